@@ -1,0 +1,52 @@
+// ============================================================================
+// rtr_pkg.sv : router constants and header fields
+// ============================================================================
+package rtr_pkg;
+
+  // Ports
+  localparam int NUM_PORTS   = 8;
+  localparam int NUM_LINKS   = 6;
+  localparam int PORT_XP     = 0;
+  localparam int PORT_XM     = 1;
+  localparam int PORT_YP     = 2;
+  localparam int PORT_YM     = 3;
+  localparam int PORT_ZP     = 4;
+  localparam int PORT_ZM     = 5;
+  localparam int PORT_MU0    = 6;
+  localparam int PORT_MU1    = 7;
+
+  // Flits, chunks and buffer
+  localparam int FLIT_W          = 64;
+  localparam int FLITS_PER_CHUNK = 8;
+  localparam int NUM_CHUNKS      = 128;
+  localparam int CHUNK_W         = 7;
+  localparam int NUM_BANKS       = 8;
+  localparam int BANK_W          = 3;
+  localparam int MAX_PKT_CHUNKS  = 4;
+
+  // Virtual channels
+  localparam int NUM_VCS    = 3;
+  localparam int VC_W       = 2;
+  localparam int VC_ADAPT   = 0;
+  localparam int VC_ESC1    = 1;
+  localparam int VC_ESC2    = 2;
+
+  // Coordinates
+  localparam int COORD_W    = 6;
+  localparam int RING_W     = 7;
+
+  // Header fields (flit 0)
+  localparam int HDR_DX_LSB  = 0;
+  localparam int HDR_DY_LSB  = 6;
+  localparam int HDR_DZ_LSB  = 12;
+  localparam int HDR_IX_LSB  = 18;
+  localparam int HDR_IY_LSB  = 24;
+  localparam int HDR_IZ_LSB  = 30;
+  localparam int HDR_IVALID  = 36;
+  localparam int HDR_VC_LSB  = 37;
+  localparam int HDR_LEN_LSB = 39;
+
+  // Credit return after a core reset
+  localparam int RESET_CREDIT_HOLD = 32;
+
+endpackage
