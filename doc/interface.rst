@@ -1,0 +1,355 @@
+.. ============================================================================
+.. interface.rst : ports, link protocol and registers of the router
+.. ============================================================================
+
+=======================================
+Penwortham-RTR Interface Specification
+=======================================
+
+1 Interfaces
+============
+
+The top module ``torus_router`` has six torus link ports, two messaging-unit
+ports and an APB slave. Port indices are 0 ``xp``, 1 ``xm``, 2 ``yp``, 3 ``ym``,
+4 ``zp``, 5 ``zm``, 6 ``mu0`` and 7 ``mu1``. ``xp`` is the link to the +X
+neighbour, so ``xp_out`` sends towards +X and ``xp_in`` receives from the +X
+neighbour, whose traffic travels in the -X direction. A packet that arrives on
+``xm_in`` travels +X, and it keeps its direction if it leaves on ``xp_out``.
+Y and Z follow the same pattern.
+
+Signals are named from the router's side. Every input is sampled and every
+output is driven by a flop at the pin, on the rising edge of its clock.
+
+2 Signals
+=========
+
+The clock, reset and test signals are listed below.
+
+=============== ===== ===== ==========================================================
+Signal          Dir   Width Description
+=============== ===== ===== ==========================================================
+``clk``         in    1     core clock, 800 MHz
+``rst_n``       in    1     core and link reset, active low, asynchronous assertion
+``pclk``        in    1     APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``     in    1     APB reset, active low, asynchronous assertion
+``scan_en``     in    1     scan shift enable, 0 in functional use
+``test_mode``   in    1     bypasses both reset synchronizers, 0 in functional use
+``scan_in``     in    9     scan chain inputs, ignored by the RTL
+``scan_out``    out   9     scan chain outputs, driven 0 by the RTL
+=============== ===== ===== ==========================================================
+
+Each torus link port P (``xp``, ``xm``, ``yp``, ``ym``, ``zp``, ``zm``) has the
+signals below.
+
+====================== ===== ===== =====================================================
+Signal                 Dir   Width Description
+====================== ===== ===== =====================================================
+``P_in_valid``         in    1     a flit is on ``P_in_flit`` at this edge
+``P_in_flit``          in    64    flit received
+``P_in_credit``        out   1     one chunk of this input's reservation freed
+``P_in_credit_vc``     out   2     VC of that credit (0, 1 or 2)
+``P_out_valid``        out   1     a flit is on ``P_out_flit`` at this edge
+``P_out_flit``         out   64    flit sent
+``P_out_credit``       in    1     one chunk freed downstream
+``P_out_credit_vc``    in    2     VC of that credit
+====================== ===== ===== =====================================================
+
+The messaging-unit ports ``mu0`` and ``mu1`` have the same signals without the
+``_vc`` signals, because injection and ejection each use one pool. Their
+``_in`` side is injection and their ``_out`` side is ejection.
+
+The APB signals are listed below.
+
+================= ===== ===== ===================================================
+Signal            Dir   Width Description
+================= ===== ===== ===================================================
+``apb_psel``      in    1     select
+``apb_penable``   in    1     access phase
+``apb_pwrite``    in    1     1 for a write
+``apb_paddr``     in    12    byte address
+``apb_pwdata``    in    32    write data
+``apb_prdata``    out   32    read data
+``apb_pready``    out   1     transfer completes at this edge
+``apb_pslverr``   out   1     error response, valid with ``apb_pready``
+================= ===== ===== ===================================================
+
+3 Link protocol
+===============
+
+3.1 Flits, chunks and packets
+-----------------------------
+
+A flit is transferred at each rising edge of ``clk`` at which ``P_in_valid``
+(or ``P_out_valid``) is high. A chunk is eight flits on eight consecutive
+cycles, with no gap inside it. Gaps are allowed only between chunks. A packet
+is one to four chunks, and packets are never interleaved on a link. Flit 0 of a
+packet is the header, and body flits are carried unchanged.
+
+The header fields are listed below.
+
+========= ===========================================================================
+Bits      Field
+========= ===========================================================================
+[5:0]     destination x
+[11:6]    destination y
+[17:12]   destination z
+[23:18]   intermediate x
+[29:24]   intermediate y
+[35:30]   intermediate z
+[36]      intermediate valid
+[38:37]   VC on this link: 0 adaptive, 1 escape phase 1, 2 escape phase 2, 3 illegal
+[40:39]   length in chunks minus one
+[63:41]   carried unchanged
+========= ===========================================================================
+
+3.2 Credits
+-----------
+
+Credits count chunks. One pulse on ``P_in_credit`` returns one chunk of this
+input's reservation on VC ``P_in_credit_vc``. One pulse on ``P_out_credit``
+tells the router that one chunk was freed downstream on VC
+``P_out_credit_vc``. There is at most one credit per cycle in each direction
+of a link. A partner must never return a credit on VC 3, and the router ignores
+such a pulse.
+
+After reset the router returns, for every input and VC, exactly its
+reservation as credit pulses, and afterwards one pulse for every chunk freed.
+The number of pulses on an input and VC therefore always equals its
+reservation plus the chunks freed since reset.
+
+3.3 Sending rules
+-----------------
+
+The rule for starting a packet depends on the port, as shown below.
+
+================ ======================================================================
+Direction        Rule
+================ ======================================================================
+Torus output     The router holds credit for the whole packet on the chosen VC
+                 before the head leaves, then sends all its chunks.
+Torus input      The neighbour follows the same rule.
+Ejection         The router holds credit for the whole packet in the port's pool
+                 before the head leaves.
+Injection        The messaging unit sends each chunk once it holds one credit
+                 (the per-chunk rule). The header VC field is ignored.
+================ ======================================================================
+
+3.4 Messaging unit obligations
+------------------------------
+
+The messaging unit must grant each ejection port at least eight chunks of
+credit, which is one largest packet plus its own credit loop. For full rate it
+must return each chunk's credit within 24 cycles of that chunk's last flit. It
+must always drain ejection, whatever the state of its injection side, because
+ejection is the sink of every route.
+
+4 Forwarding
+============
+
+Every packet leaves on an output and VC that the routing rules of the
+Penwortham-RTR Torus Router Specification, Section 3, allow, and the choice
+between allowed outputs is free. The forwarded packet differs from the received
+one only in the header fields below.
+
+=================== ===================================================================
+Field               Value on the output
+=================== ===================================================================
+[38:37] VC          the VC granted on the next link (0, 1 or 2), or 0 on ejection
+[36] valid          0 if the intermediate node is this node, otherwise unchanged
+all other bits      unchanged, the intermediate fields included
+=================== ===================================================================
+
+The head latency from input pins to output pins is at most eight cycles with no
+contention, also when the other seven outputs carry other inputs' traffic.
+
+5 Errors
+========
+
+A header is bad if any destination coordinate is at or above its ring size, if
+the intermediate-valid bit is set and any intermediate coordinate is at or
+above its ring size, or if a torus input receives VC 3. A bad packet is counted
+in its input's ERR_HDR counter and discarded whole, that is all the chunks that
+its length field gives. Its chunks are freed and their credits returned.
+
+The router tracks each sender's credit balance for every input and VC. A chunk
+whose first flit arrives while that balance is zero is a flit without credit.
+It is counted in the input's ERR_CREDIT counter and discarded, and so is the
+rest of its packet. A packet whose head has no credit is counted once, as a
+flit without credit, and its header is not checked. While the ports are closed
+(Section 6) every arriving chunk counts as a flit without credit.
+
+The counters are 16 bits wide, saturate at 0xFFFF and are cleared only by a
+core reset.
+
+A chunk after the head that arrives without credit can meet a packet whose head
+has already been forwarded. The proposed rule that makes this impossible for
+an accepted packet is recorded as DR-10 in the Penwortham-RTR Design Review.
+
+6 Resets
+========
+
+6.1 Link reset
+--------------
+
+``rst_n`` is a link reset. The system applies it to both ends of every link at
+once, that is to the six neighbours' link logic and to the messaging unit's,
+and the releases may be up to 16 cycles apart. A partner that is not reset with
+the router is outside this specification.
+
+While ``rst_n`` is asserted, and until its synchronized release two or three
+``clk`` edges after it rises, the router ignores every ``_in_valid``, drives no
+valid and no credit, and counts nothing. After release the core loads its
+configuration from the APB registers and checks it (Section 7.3). It holds
+every credit for at least 32 cycles and until the configuration is accepted.
+It then opens the ports and returns each input's reservation as credits, one per
+cycle on each link, in VC order 0, 1, 2 on torus links. Every sender therefore
+starts from zero.
+
+6.2 Each reset alone
+--------------------
+
+The outcome of each reset is given below.
+
+================================== ========================================================
+Event                              Outcome
+================================== ========================================================
+``rst_n`` alone, in mid-traffic    Buffer, queues, credits and counters cleared. APB
+                                   registers kept. Packets in the buffer are lost.
+Flit in the first cycle after      Ignored and not counted.
+``rst_n`` rises
+Flit after the synchronized        Counted as a flit without credit and discarded.
+release, before the ports open
+APB access while the core is in    Completes normally. STATUS shows CORE_RESET = 1 and
+reset or loading                   RUNNING = 0. A counter read returns 0 with no wait state.
+Counter read waiting when          Completes with data 0 once the APB side sees the core
+``rst_n`` asserts                  reset, without waiting for the snapshot.
+``presetn`` alone, in mid-traffic  Registers return to their defaults. Traffic continues
+                                   on the core's shadow copy. ``apb_pready`` low while the
+                                   synchronized APB reset is asserted.
+APB transfer in the first cycle    ``apb_pready`` stays low until the synchronized release,
+after ``presetn`` rises            two or three ``pclk`` edges later, and the transfer then
+                                   completes normally. A write takes effect.
+Core release while ``presetn`` is  The core waits with its ports closed and loads the
+asserted                           register defaults once the APB reset ends.
+``test_mode`` = 1                  Both resets act directly, without the synchronizers.
+================================== ========================================================
+
+7 Registers
+===========
+
+7.1 Register map
+----------------
+
+The registers use 12-bit byte addresses and 32-bit data in the ``pclk``
+domain. They are listed below.
+
+======================= ============ ====== ================================== =================
+Offset                  Name         Access Fields                             Reset
+======================= ============ ====== ================================== =================
+0x000                   NODE         RW     [5:0] x, [13:8] y, [21:16] z       0x0000_0000
+0x004                   RING         RW     [6:0] Sx, [14:8] Sy, [22:16] Sz    0x0004_0404
+0x010 + 4p, p = 0..5    RESV_p       RW     [7:0] VC0, [15:8] VC1, [23:16] VC2 0x0008_0804
+0x028                   RESV_MU0     RW     [7:0] pool                         0x0000_0004
+0x02C                   RESV_MU1     RW     [7:0] pool                         0x0000_0004
+0x040                   STATUS       RO     see below                          see below
+0x100 + 8p, p = 0..7    ERR_HDR_p    RO     [15:0] bad headers of input p      0
+0x104 + 8p, p = 0..7    ERR_CREDIT_p RO     [15:0] flits without credit of     0
+                                            input p
+======================= ============ ====== ================================== =================
+
+RESV_p holds the reservations of torus input p in chunks. Unused field bits
+read 0 and ignore writes. An access to an unmapped offset, or a write to a
+read-only register, completes with ``apb_pslverr`` = 1, the write is ignored
+and read data is 0.
+
+The STATUS fields are listed below. The cause bits are 0 unless CONFIG_FAULT
+is 1, and several can be set at once.
+
+===== ================== ==============================================================
+Bit   Name               Meaning
+===== ================== ==============================================================
+0     RUNNING            ports open
+1     CONFIG_FAULT       the loaded configuration failed its check
+2     CORE_RESET         core domain in reset or loading its configuration
+8     RING_RANGE         a ring size is outside 1 to 64
+9     NODE_RANGE         a node coordinate is at or above its ring size
+10    RESV_MINIMUM       a reservation is below its minimum
+11    RESV_SUM           the sum of all 20 reservations is above 128
+===== ================== ==============================================================
+
+STATUS reflects the core and is not changed by ``presetn``.
+
+7.2 Access timing
+-----------------
+
+Every transfer has a setup phase and an access phase. Reads and writes of NODE,
+RING, RESV and STATUS complete with no wait state, with ``apb_pready`` high in
+the first access cycle. A read of an ERR counter inserts wait states until a
+fresh snapshot of all sixteen counters has crossed from the core domain. The
+snapshot is taken after the access phase begins, so every event counted before
+the read began is included. At the nominal clocks a counter read completes
+within eight wait states. While the core domain is in reset, a counter read
+returns 0 with no wait state.
+
+7.3 Configuration
+-----------------
+
+Configuration takes effect only at a core reset release. On release the core
+fetches all the register values through a request/acknowledge handshake into
+shadow registers and checks them against the rules below. Writes while the core
+runs change nothing in the core until the next core reset, and they read back
+as written.
+
+* Each ring size is 1 to 64.
+* Each node coordinate is below its ring size.
+* Each torus input has at least 4 chunks on VC 0, 8 on VC 1 and 8 on VC 2.
+* Each injection pool has at least 4 chunks.
+* The 20 reservations add up to 128 chunks or fewer.
+
+A configuration that passes opens the ports. One that fails keeps every port
+closed until the next core reset. No credit is returned, every arriving chunk is
+counted as a flit without credit and dropped, and STATUS shows CONFIG_FAULT
+with its cause bits.
+
+8 Concurrent requests
+=====================
+
+The outcome wherever two requests can meet on one address or resource is
+given below.
+
+=================================== ===================================================
+Case                                Outcome
+=================================== ===================================================
+Two inputs want one output VC       One is granted, and the order is free (the RTL uses
+in one cycle                        a fair round robin). An output sends each packet
+                                    whole and never interleaves packets.
+Several outputs allowed for one     Any allowed output with credit, and the choice is
+packet                              free. Ejection uses either port with whole-packet
+                                    credit, and the order between them is free.
+Chunk allocation and frees in one   The allocation takes the free chunk chosen in the
+cycle                               cycle before. Chunks freed in this cycle become
+                                    their owner's spare or enter the free map at its
+                                    end. No chunk is given out twice.
+Credit and free for one input and   Both are counted, so no credit is lost or doubled.
+VC in one cycle                     One pulse leaves per cycle per link, and the order
+                                    between VCs is free after the reset credits.
+Credit arrives on ``P_out_credit``  Both take effect. The new credit can be used from
+while the allocator spends credit   the next cycle.
+on that output VC
+APB counter read during traffic     All sixteen counters are captured in one core cycle.
+                                    An event in that cycle may fall either side.
+APB write during the core's         The core gets each register whole, either before or
+configuration fetch                 after the write. The order is free.
+Read and write of one bank word in  Never happens. See below.
+one cycle
+Bad header without credit           Counted once, as a flit without credit.
+Counter at 0xFFFF and a new event   Stays at 0xFFFF.
+=================================== ===================================================
+
+A bank word is never read and written in one cycle, which follows from the
+lane rotation. In cycle t, bank b is written only by input i with
+b = (t + i) mod 8 and read only for a chunk of input j with
+b = (t + j - 1) mod 8, so j = i + 1 mod 8. The word written belongs to a chunk
+that input i owns, and the word read to a chunk that input j owns. A chunk has
+one owner from its allocation until it is freed after its last read, so the two
+addresses always differ.
