@@ -1,0 +1,314 @@
+# ============================================================================
+# 2_floorplan.tcl : outline, scan flops, banks, pins, taps, power grid
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_libraries slow
+read_verilog $netlist
+link_design $design
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Scan flop swap
+# ----------------------------------------------------------------------------
+# Each plain flop is rebuilt under its own name as the matching scan flop.
+# SI is looped to the flop's own QN until the chains are stitched after
+# placement, so the placer sees no shared tie net and the function stays.
+set scan_net [[$block findBTerm $scan_enable] getNet]
+set plain_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
+    lappend plain_flops $inst $size $vt
+  }
+}
+
+foreach {inst size vt} $plain_flops {
+  set name   [$inst getName]
+  set master [$db findMaster [dict get $scan_swap $size]_ASAP7_75t_$vt]
+  set pins   {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $master $name]
+  foreach {pin net} $pins {
+    [$flop findITerm $pin] connect $net
+  }
+  if {![dict exists $pins QN]} {
+    [$flop findITerm QN] connect [odb::dbNet_create $block ${name}_qn]
+  }
+  [$flop findITerm SE] connect $scan_net
+  [$flop findITerm SI] connect [[$flop findITerm QN] getNet]
+}
+puts "scan swap: [expr {[llength $plain_flops] / 3}] flops"
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+read_checked_sdc
+source $rc_script
+set_dont_use $dont_use
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Both variants derive from the base core. The narrow one keeps the height
+# and loses a strip on the east.
+set core_target [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
+set core_h      [snap [expr {sqrt($core_target / $aspect)}] $row_height]
+set base_w      [snap [expr {$core_target / $core_h}] $site_width]
+set narrow_w    [snap [expr {$base_w * (1.0 - $narrow_cut)}] $site_width]
+set core_w      [expr {$variant eq "narrow" ? $narrow_w : $base_w}]
+set die_w       [expr {$core_w + 2 * $core_margin}]
+set die_h       [expr {$core_h + 2 * $core_margin}]
+set narrow_die_w [expr {$narrow_w + 2 * $core_margin}]
+
+initialize_floorplan \
+  -site      $site_name \
+  -die_area  [list 0 0 $die_w $die_h] \
+  -core_area [list $core_margin $core_margin \
+                   [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]]
+source $tracks_script
+
+puts [format "outline: %s, cells %.1f um2, banks %.1f um2, core %.2f x %.2f um, %.2f%%" \
+        $variant $cell_area $macro_area $core_w $core_h \
+        [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+# Writes and reads rotate over the banks, so every bank sees every port alike
+# and the slots are filled in bank order: the south row holds banks 0 to 3.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    lappend banks [$inst getName] $inst
+  }
+}
+set bank_names [lsort -dictionary [dict keys $banks]]
+if {[llength $bank_names] != 8} {
+  stage_fail "expected 8 banks of $bank_master, found [llength $bank_names]"
+}
+
+set bank_w  [microns [[$db findMaster $bank_master] getWidth]]
+set bank_h  [microns [[$db findMaster $bank_master] getHeight]]
+set block_w [expr {4 * $bank_w + 2 * $bank_channel + $bank_spine}]
+set block_h [expr {2 * $bank_h + $bank_row_gap}]
+set block_x [expr {$core_margin + ($core_w - $block_w) / 2.0}]
+set block_y [expr {$core_margin + ($core_h - $block_h) / 2.0}]
+
+# Columns 0 and 1 face the west channel, 2 and 3 the east one. The pins sit
+# on the west edge of the master, so MY turns them east.
+set column_x [list \
+  $block_x \
+  [expr {$block_x + $bank_w + $bank_channel}] \
+  [expr {$block_x + 2 * $bank_w + $bank_channel + $bank_spine}] \
+  [expr {$block_x + 3 * $bank_w + 2 * $bank_channel + $bank_spine}]]
+
+# Rows sit on a grid that is common to the cell rows and the M4 tracks, so
+# the bank pins land on tracks.
+set row_y [list [expr {ceil($block_y / $macro_grid_y) * $macro_grid_y}]]
+lappend row_y [expr {ceil(([lindex $row_y 0] + $bank_h + $bank_row_gap) / $macro_grid_y) \
+                     * $macro_grid_y}]
+
+# Columns step by 0.432 um, the period shared by the sites and the M3 and M5
+# tracks, at a phase for each orientation where the router reaches the M4
+# pins clear of the bank's own supply bars. Other phases left M4 spacing
+# faults at every pin of a column.
+foreach name $bank_names index {0 1 2 3 4 5 6 7} {
+  set column [expr {$index % 4}]
+  set orient [lindex $bank_orient $column]
+  set x [expr {floor([lindex $column_x $column] / $macro_grid_x) * $macro_grid_x \
+               + [dict get $macro_phase_x $orient]}]
+  set y [lindex $row_y [expr {$index / 4}]]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [dict get $banks $name] setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc edge_pins {prefixes} {
+  set pins {}
+  foreach prefix $prefixes {
+    set inputs  {}
+    set outputs {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {$name ne $prefix && ![string match "${prefix}\\\[*" $name] &&
+          !([string index $prefix end] eq "_" && [string match "${prefix}*" $name])} {
+        continue
+      }
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend inputs $name
+      } else {
+        lappend outputs $name
+      }
+    }
+    lappend pins {*}[lsort -dictionary $inputs] {*}[lsort -dictionary $outputs]
+  }
+  return $pins
+}
+
+proc on_track {layer coord axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set track [expr {round(([dbu $coord] - $origin) / double($step))}]
+  return [microns [expr {$origin + $track * $step}]]
+}
+
+# North and south pins span the narrow outline in both variants, so they
+# keep their places when the east strip is cut.
+set edge_span(west)  [list $pin_corner_keep [expr {$die_h - $pin_corner_keep}]]
+set edge_span(east)  $edge_span(west)
+set edge_span(north) [list $pin_corner_keep [expr {$narrow_die_w - $pin_corner_keep}]]
+set edge_span(south) $edge_span(north)
+
+set placed_pins 0
+foreach edge {west east north south} {
+  set pins  [edge_pins $pin_groups($edge)]
+  lassign $edge_span($edge) start end
+  set step  [expr {($end - $start) / [llength $pins]}]
+  set index 0
+  foreach pin $pins {
+    set layer [lindex $pin_layers($edge) [expr {$index % 2}]]
+    set along [expr {$start + ($index + 0.5) * $step}]
+    switch $edge {
+      west  { set xy [list 0.0 [on_track $layer $along y]] }
+      east  { set xy [list $die_w [on_track $layer $along y]] }
+      north { set xy [list [on_track $layer $along x] $die_h] }
+      south { set xy [list [on_track $layer $along x] 0.0] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $xy -force_to_die_boundary
+    incr index
+    incr placed_pins
+  }
+}
+
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+if {$placed_pins != $signal_ports} {
+  stage_fail "pins: $placed_pins of $signal_ports ports have an edge"
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# The halo covers the gap between the two bank rows, which would otherwise
+# hold short rows without taps.
+set halo_y [expr {max($bank_halo, ([lindex $row_y 1] - [lindex $row_y 0] - $bank_h) / 2.0 + $row_height)}]
+tapcell \
+  -distance       $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master  $tap_master \
+  -halo_width_x   $bank_halo \
+  -halo_width_y   $halo_y
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core_grid -pins $pdn_pin_layer
+foreach {layer width} $pdn_rails {
+  add_pdn_stripe -grid core_grid -layer $layer -width $width -followpins
+}
+foreach {layer width pitch offset} $pdn_straps {
+  add_pdn_stripe -grid core_grid -layer $layer -width $width -pitch $pitch -offset $offset
+}
+
+# Vias above M6 get a wider cut pitch, because the default arrays break the
+# kit's cut spacing there.
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
+add_pdn_connect -grid core_grid -layers {M5 M6}
+add_pdn_connect -grid core_grid -layers {M6 M9} -cut_pitch [dict get $pdn_cut_pitch M6]
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch [dict get $pdn_cut_pitch M8]
+
+# The bank supply pins are M4 bars across the macro: M5 straps over each
+# bank reach every bar and meet the core M6 straps.
+lassign $pdn_bank_strap layer width pitch offset
+define_pdn_grid -name bank_grid -macro -cells $bank_master -grid_over_boundary
+add_pdn_stripe -grid bank_grid -layer $layer -width $width -pitch $pitch -offset $offset
+add_pdn_connect -grid bank_grid -layers {M4 M5}
+add_pdn_connect -grid bank_grid -layers {M5 M6}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Floorplan checks
+# ----------------------------------------------------------------------------
+set core [$block getCoreArea]
+set bank_boxes {}
+foreach name $bank_names {
+  set inst [dict get $banks $name]
+  set box  [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MY}} {
+    stage_fail "$name: orientation [$inst getOrient]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    stage_fail "$name: outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % [dbu $site_width] != 0 ||
+      ([$box yMin] - [$core yMin]) % [dbu $row_height] != 0} {
+    stage_fail "$name: off the placement grid"
+  }
+  foreach other $bank_boxes {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+        [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      stage_fail "$name: overlaps another bank"
+    }
+  }
+  lappend bank_boxes $box
+  foreach pin {VDD VSS} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $pin} {
+      stage_fail "$name/$pin: not on the $pin net"
+    }
+  }
+}
+
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} error]} {
+    stage_fail "power grid $net: $error"
+  }
+}
+puts "floorplan: 8 banks legal, supplies connected"
+
+save_stage 2_floorplan

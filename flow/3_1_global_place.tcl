@@ -1,0 +1,54 @@
+# ============================================================================
+# 3_1_global_place.tcl : global placement and scan stitching
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+load_stage 2_floorplan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+foreach tie $tie_cells {
+  repair_tie_fanout -separation $tie_separation $tie
+}
+
+# ----------------------------------------------------------------------------
+# First placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+stitch_scan_chains $scan_chains $scan_gate_cell $test_mode
+buffer_tree $scan_enable $scan_buffer $scan_fanout
+
+# ----------------------------------------------------------------------------
+# Placement with the chains
+# ----------------------------------------------------------------------------
+global_placement -incremental -density $place_density
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  stage_fail "$unplaced instances are not placed"
+}
+check_unconstrained
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+save_stage 3_1_global_place

@@ -1,0 +1,25 @@
+# ============================================================================
+# picture.tcl : layout picture from a stage DEF
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# The supply mesh hides everything below it, so M8 and M9 stay off.
+foreach layer {M8 M9 V7 V8} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+
+# Only a picture of an explicit area is written in an offscreen session.
+set die [[ord::get_db_block] getDieArea]
+set scale [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list 0 0 [expr {[$die xMax] / double($scale)}] [expr {[$die yMax] / double($scale)}]]
+save_image -area $area -width 1400 $::env(PNG)
+exit
