@@ -181,8 +181,10 @@ The findings are listed below.
        the flow leaves the gated registers without hold repair while
        sign-off times them. The scan-enable tree is timed in neither mode.
      - medium
-     - ``shift`` sets only ``test_mode`` by case analysis, and ``scan_en`` is
-       timed as an input with the 4 ns budget.
+     - Sign-off keeps the plan's case analysis (``scan_en`` = 1 and
+       ``test_mode`` = 1 in ``shift``). The layout flow times a copy of the
+       functional constraints with both pins left free, so shift paths get
+       hold repair.
      - sign-off timing in ``shift``, scan shift simulation
    * - DR-19
      - ``narrow`` must meet every target, but the strip gives it an aspect of

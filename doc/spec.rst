@@ -338,14 +338,15 @@ Mode      Clocks                       Case analysis
 ========= ============================ ===============================================
 ``func``  ``clk`` 1.25 ns, ``pclk``    ``scan_en`` = 0, ``test_mode`` = 0
           10 ns
-``shift`` ``clk`` and ``pclk`` 10 ns   ``test_mode`` = 1 (``scan_en`` free)
+``shift`` ``clk`` and ``pclk`` 10 ns   ``scan_en`` = 1, ``test_mode`` = 1
 ========= ============================ ===============================================
 
 In ``shift`` all ports have 4 ns outside the 10 ns period, a choice made for
-tester timing. ``scan_en`` is left free in ``shift`` and timed as an input,
-because a clock gate whose test enable is held at 1 passes no edge in the
-timer, which would leave the gated registers without hold repair. This also
-times the scan-enable tree.
+tester timing. Sign-off holds ``scan_en`` and ``test_mode`` by case analysis
+in both modes. The layout flow times one constraint set with both pins left
+free, because a clock gate whose test enable is held at 1 passes no edge in
+the flow's timer, and the gated registers would otherwise get no hold repair
+on their shift paths. Sign-off times those registers itself.
 
 7.3 Resets
 ----------
