@@ -1,0 +1,1876 @@
+// ============================================================================
+// torus_router_tb.sv : self-checking testbench of the torus router
+// ============================================================================
+`timescale 1ns/1ps
+
+module torus_router_tb;
+
+  import rtr_pkg::*;
+  import rtr_ref_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int MAX_PACKETS  = 32768;
+  localparam int ERRORS_SHOWN = 25;
+  localparam int ERRORS_STOP  = 200;
+  localparam int EJECT        = 6;
+  localparam int NO_PORT      = -1;
+
+  localparam int PKT_QUEUED  = 0;
+  localparam int PKT_SENDING = 1;
+  localparam int PKT_SENT    = 2;
+  localparam int PKT_DONE    = 3;
+  localparam int PKT_DISCARD = 4;
+  localparam int PKT_LOST    = 5;
+
+  localparam int GEN_OFF    = 0;
+  localparam int GEN_FIXED  = 1;
+  localparam int GEN_RANDOM = 2;
+
+  localparam string PORT_NAME [NUM_PORTS] = '{"xp", "xm", "yp", "ym", "zp", "zm", "mu0", "mu1"};
+
+  // ==========================================================================
+  // Run options and clocks
+  // ==========================================================================
+  string       test_name;
+  real         period_ns;
+  real         drive_delay;
+  int unsigned seed;
+
+  logic clk  = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    drive_delay = period_ns / 4.0;
+    #0.5;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB clock starts at an odd offset so that its edges drift against clk.
+  initial begin
+    #3.37;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // ==========================================================================
+  // Router pins
+  // ==========================================================================
+  logic                 rst_n   = 1'b1;
+  logic                 presetn = 1'b1;
+
+  logic [NUM_PORTS-1:0] link_valid;
+  logic [63:0]          link_flit     [NUM_PORTS];
+  logic [NUM_PORTS-1:0] stray_valid;
+  logic [63:0]          stray_flit    [NUM_PORTS];
+  wire  [NUM_PORTS-1:0] in_valid;
+  wire  [63:0]          in_flit       [NUM_PORTS];
+  wire  [NUM_PORTS-1:0] in_credit;
+  wire  [1:0]           in_credit_vc  [NUM_PORTS];
+  wire  [NUM_PORTS-1:0] out_valid;
+  wire  [63:0]          out_flit      [NUM_PORTS];
+  logic [NUM_PORTS-1:0] out_credit;
+  logic [1:0]           out_credit_vc [NUM_PORTS];
+
+  logic                 apb_psel    = 1'b0;
+  logic                 apb_penable = 1'b0;
+  logic                 apb_pwrite  = 1'b0;
+  logic [11:0]          apb_paddr   = '0;
+  logic [31:0]          apb_pwdata  = '0;
+  wire  [31:0]          apb_prdata;
+  wire                  apb_pready;
+  wire                  apb_pslverr;
+  wire  [8:0]           scan_out;
+
+  // Stray flits bypass the link models to break the link rules on purpose
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_pins
+    assign in_valid[p] = link_valid[p] | stray_valid[p];
+    assign in_flit[p]  = stray_valid[p] ? stray_flit[p] : link_flit[p];
+  end
+
+  assign in_credit_vc[PORT_MU0] = 2'b00;
+  assign in_credit_vc[PORT_MU1] = 2'b00;
+
+  torus_router dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (9'b0),
+    .scan_out         (scan_out),
+
+    .xp_in_valid      (in_valid[PORT_XP]),
+    .xp_in_flit       (in_flit[PORT_XP]),
+    .xp_in_credit     (in_credit[PORT_XP]),
+    .xp_in_credit_vc  (in_credit_vc[PORT_XP]),
+    .xp_out_valid     (out_valid[PORT_XP]),
+    .xp_out_flit      (out_flit[PORT_XP]),
+    .xp_out_credit    (out_credit[PORT_XP]),
+    .xp_out_credit_vc (out_credit_vc[PORT_XP]),
+
+    .xm_in_valid      (in_valid[PORT_XM]),
+    .xm_in_flit       (in_flit[PORT_XM]),
+    .xm_in_credit     (in_credit[PORT_XM]),
+    .xm_in_credit_vc  (in_credit_vc[PORT_XM]),
+    .xm_out_valid     (out_valid[PORT_XM]),
+    .xm_out_flit      (out_flit[PORT_XM]),
+    .xm_out_credit    (out_credit[PORT_XM]),
+    .xm_out_credit_vc (out_credit_vc[PORT_XM]),
+
+    .yp_in_valid      (in_valid[PORT_YP]),
+    .yp_in_flit       (in_flit[PORT_YP]),
+    .yp_in_credit     (in_credit[PORT_YP]),
+    .yp_in_credit_vc  (in_credit_vc[PORT_YP]),
+    .yp_out_valid     (out_valid[PORT_YP]),
+    .yp_out_flit      (out_flit[PORT_YP]),
+    .yp_out_credit    (out_credit[PORT_YP]),
+    .yp_out_credit_vc (out_credit_vc[PORT_YP]),
+
+    .ym_in_valid      (in_valid[PORT_YM]),
+    .ym_in_flit       (in_flit[PORT_YM]),
+    .ym_in_credit     (in_credit[PORT_YM]),
+    .ym_in_credit_vc  (in_credit_vc[PORT_YM]),
+    .ym_out_valid     (out_valid[PORT_YM]),
+    .ym_out_flit      (out_flit[PORT_YM]),
+    .ym_out_credit    (out_credit[PORT_YM]),
+    .ym_out_credit_vc (out_credit_vc[PORT_YM]),
+
+    .zp_in_valid      (in_valid[PORT_ZP]),
+    .zp_in_flit       (in_flit[PORT_ZP]),
+    .zp_in_credit     (in_credit[PORT_ZP]),
+    .zp_in_credit_vc  (in_credit_vc[PORT_ZP]),
+    .zp_out_valid     (out_valid[PORT_ZP]),
+    .zp_out_flit      (out_flit[PORT_ZP]),
+    .zp_out_credit    (out_credit[PORT_ZP]),
+    .zp_out_credit_vc (out_credit_vc[PORT_ZP]),
+
+    .zm_in_valid      (in_valid[PORT_ZM]),
+    .zm_in_flit       (in_flit[PORT_ZM]),
+    .zm_in_credit     (in_credit[PORT_ZM]),
+    .zm_in_credit_vc  (in_credit_vc[PORT_ZM]),
+    .zm_out_valid     (out_valid[PORT_ZM]),
+    .zm_out_flit      (out_flit[PORT_ZM]),
+    .zm_out_credit    (out_credit[PORT_ZM]),
+    .zm_out_credit_vc (out_credit_vc[PORT_ZM]),
+
+    .mu0_in_valid     (in_valid[PORT_MU0]),
+    .mu0_in_flit      (in_flit[PORT_MU0]),
+    .mu0_in_credit    (in_credit[PORT_MU0]),
+    .mu0_out_valid    (out_valid[PORT_MU0]),
+    .mu0_out_flit     (out_flit[PORT_MU0]),
+    .mu0_out_credit   (out_credit[PORT_MU0]),
+
+    .mu1_in_valid     (in_valid[PORT_MU1]),
+    .mu1_in_flit      (in_flit[PORT_MU1]),
+    .mu1_in_credit    (in_credit[PORT_MU1]),
+    .mu1_out_valid    (out_valid[PORT_MU1]),
+    .mu1_out_flit     (out_flit[PORT_MU1]),
+    .mu1_out_credit   (out_credit[PORT_MU1]),
+
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  // Reference
+  ref_config_t reg_model;
+  ref_config_t core_cfg;
+  bit          core_running;
+  int          exp_err_hdr    [NUM_PORTS];
+  int          exp_err_credit [NUM_PORTS];
+
+  // Packets
+  logic [63:0] pkt_header    [MAX_PACKETS];
+  int          pkt_port      [MAX_PACKETS];
+  int          pkt_vc_mode   [MAX_PACKETS];
+  bit          pkt_no_credit [MAX_PACKETS];
+  int          pkt_state     [MAX_PACKETS];
+  bit          pkt_seen      [MAX_PACKETS];
+  int          pkt_order     [MAX_PACKETS];
+  longint      pkt_t_in      [MAX_PACKETS];
+  int          pkt_latency   [MAX_PACKETS];
+  int          pkt_out       [MAX_PACKETS];
+  int          pkt_out_vc    [MAX_PACKETS];
+  int          next_packet;
+  int          order_count;
+  int          outstanding;
+  int          last_order    [NUM_PORTS * 4 * NUM_PORTS * 4];
+
+  // Senders into the router
+  int          tx_queue  [NUM_PORTS][$];
+  int          tx_id     [NUM_PORTS];
+  int          tx_flit   [NUM_PORTS];
+  int          tx_credit [NUM_PORTS][3];
+  bit          tx_enable [NUM_PORTS];
+  bit          tx_used   [NUM_PORTS];
+  int          tx_last_credit_vc [NUM_PORTS];
+  int          gap_percent;
+  bit          lockstep;
+
+  // Receivers of the router outputs
+  int          rx_id      [NUM_PORTS];
+  int          rx_flit    [NUM_PORTS];
+  int          rx_vc      [NUM_PORTS];
+  int          rx_balance [NUM_PORTS][3];
+  int          rx_owed    [NUM_PORTS][3];
+  bit          rx_hold    [NUM_PORTS][3];
+  int          rx_grant   [NUM_PORTS][3];
+  longint      rx_grant_at [NUM_PORTS];
+  int          rx_next_vc [NUM_PORTS];
+  longint      rx_due_time [NUM_PORTS][$];
+  int          rx_due_vc   [NUM_PORTS][$];
+  int          rx_delay_min;
+  int          rx_delay_max;
+
+  // Link partners, reset with rst_n but released on their own
+  bit          partner_reset      [NUM_PORTS];
+  bit          partner_reset_seen [NUM_PORTS];
+
+  // Traffic generators
+  int          gen_mode [NUM_PORTS];
+  int          gen_out  [NUM_PORTS];
+  int          gen_len  [NUM_PORTS];
+  int          gen_left [NUM_PORTS];
+  int          ivalid_percent;
+
+  // Reset tracking
+  longint      cycle;
+  int          rst_low_edges;
+  longint      credit_allowed_at;
+
+  // Statistics
+  int          count_adaptive;
+  int          count_escape;
+  int          count_same_ring;
+  int          count_swap;
+  int          count_tie;
+  int          count_eject [2];
+  int          max_latency;
+  longint      window_start;
+  longint      window_end;
+  int          window_in;
+  int          window_out;
+  int          window_port_in  [NUM_PORTS];
+  int          window_port_out [NUM_PORTS];
+
+  int          errors;
+  longint      watchdog_cycles;
+  longint      last_delivery;
+  int unsigned random_state;
+
+  // ==========================================================================
+  // Utilities
+  // ==========================================================================
+  task automatic fail(string message);
+    errors++;
+    if (errors <= ERRORS_SHOWN) $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic finish_run();
+    $display("run %s: %0d packets, %0d errors", test_name, next_packet, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // xorshift32, the same sequence in every simulator
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_next() % limit);
+  endfunction
+
+  function automatic logic [63:0] body_flit(int id, int index);
+    longint unsigned mix;
+    mix = longint'(id) * 64'h9E37_79B9_7F4A_7C15 ^ longint'(index) * 64'hC2B2_AE3D_27D4_EB4F;
+    mix = mix ^ (mix >> 29);
+    return {id[15:0], index[4:0], mix[42:0]};
+  endfunction
+
+  function automatic int flow_key(int in_port, int in_key, int out_port, int out_vc);
+    return ((in_port * 4 + in_key) * NUM_PORTS + out_port) * 4 + out_vc;
+  endfunction
+
+  function automatic int port_of_class(int out_class);
+    return (out_class == EJECT) ? PORT_MU0 : out_class;
+  endfunction
+
+  // ==========================================================================
+  // Packets
+  // ==========================================================================
+  function automatic int new_packet(int port, logic [63:0] header, int vc_mode, bit no_credit);
+    int id;
+    id = next_packet;
+    if (id >= MAX_PACKETS - 1) begin
+      errors++;
+      $display("ERROR cycle %0d: packet table full", cycle);
+      return 0;
+    end
+    next_packet++;
+    header[63:41]     = {id[15:0], port[2:0], id[19:16]};
+    pkt_header[id]    = header;
+    pkt_port[id]      = port;
+    pkt_vc_mode[id]   = vc_mode;
+    pkt_no_credit[id] = no_credit;
+    pkt_state[id]     = PKT_QUEUED;
+    pkt_seen[id]      = 1'b0;
+    pkt_out[id]       = NO_PORT;
+    pkt_out_vc[id]    = 0;
+    pkt_latency[id]   = -1;
+    return id;
+  endfunction
+
+  function automatic int random_length();
+    int pick;
+    pick = random_below(100);
+    if (pick < 45) return 1;
+    if (pick < 90) return 4;
+    if (pick < 95) return 2;
+    return 3;
+  endfunction
+
+  // A header whose only productive output is out_class
+  function automatic logic [63:0] header_to(int out_class, int len);
+    int coord [3];
+    int dim;
+    int size;
+    for (int d = 0; d < 3; d++) coord[d] = node_coord(core_cfg, d);
+    if (out_class != EJECT) begin
+      dim  = out_class / 2;
+      size = ring_size(core_cfg, dim);
+      coord[dim] = (out_class % 2 == 0) ? (coord[dim] + 1) % size : (coord[dim] + size - 1) % size;
+    end
+    return make_header(coord[0], coord[1], coord[2], random_below(64), random_below(64), random_below(64),
+                       1'b0, 0, len, '0);
+  endfunction
+
+  function automatic logic [63:0] random_header(int len);
+    int dest  [3];
+    int inter [3];
+    int pick;
+    int dim;
+    bit inter_valid;
+    bit inter_here;
+    pick = random_below(100);
+    for (int d = 0; d < 3; d++) dest[d] = node_coord(core_cfg, d);
+    if (pick >= 15 && pick < 50) begin
+      dim = random_below(3);
+      dest[dim] = random_below(ring_size(core_cfg, dim));
+    end else if (pick >= 50) begin
+      for (int d = 0; d < 3; d++) dest[d] = random_below(ring_size(core_cfg, d));
+    end
+    inter_valid = (random_below(100) < ivalid_percent);
+    inter_here  = (random_below(2) == 0);
+    for (int d = 0; d < 3; d++) begin
+      if (!inter_valid) inter[d] = random_below(64);
+      else if (inter_here) inter[d] = node_coord(core_cfg, d);
+      else inter[d] = random_below(ring_size(core_cfg, d));
+    end
+    return make_header(dest[0], dest[1], dest[2], inter[0], inter[1], inter[2], inter_valid,
+                       random_below(4), len, '0);
+  endfunction
+
+  function automatic int queue_packet(int port, logic [63:0] header, int vc_mode, bit no_credit);
+    int id;
+    id = new_packet(port, header, vc_mode, no_credit);
+    tx_queue[port].push_back(id);
+    return id;
+  endfunction
+
+  // ==========================================================================
+  // Router credits to the senders
+  // ==========================================================================
+  task automatic take_router_credit(int p);
+    int vc;
+    if (rst_n === 1'b1 && $isunknown(in_credit[p])) begin
+      fail($sformatf("%s_in_credit unknown", PORT_NAME[p]));
+      return;
+    end
+    if (in_credit[p] !== 1'b1) return;
+    if (rst_n !== 1'b1) return;
+    vc = (p < NUM_LINKS) ? int'(in_credit_vc[p]) : 0;
+    if (partner_reset[p]) begin
+      fail($sformatf("credit on %s while its partner is in reset", PORT_NAME[p]));
+      return;
+    end
+    if (cycle < credit_allowed_at) begin
+      fail($sformatf("credit on %s %0d cycles after reset release", PORT_NAME[p],
+                     cycle - (credit_allowed_at - RESET_CREDIT_HOLD)));
+    end
+    if (!core_running) begin
+      fail($sformatf("credit on %s while the ports are closed", PORT_NAME[p]));
+      return;
+    end
+    if (vc > 2) begin
+      fail($sformatf("credit on %s for VC 3", PORT_NAME[p]));
+      return;
+    end
+    if (p < NUM_LINKS && !tx_used[p] && vc < tx_last_credit_vc[p]) begin
+      fail($sformatf("reset credits on %s out of VC order (%0d after %0d)", PORT_NAME[p], vc,
+                     tx_last_credit_vc[p]));
+    end
+    tx_last_credit_vc[p] = vc;
+    tx_credit[p][vc]++;
+    if (tx_credit[p][vc] > reservation(core_cfg, p, vc)) begin
+      fail($sformatf("%s VC %0d holds %0d credits, reservation %0d", PORT_NAME[p], vc,
+                     tx_credit[p][vc], reservation(core_cfg, p, vc)));
+    end
+  endtask
+
+  // ==========================================================================
+  // Senders
+  // ==========================================================================
+  function automatic bit chunk_gate();
+    if (lockstep && ((cycle + 1) % FLITS_PER_CHUNK) != 0) return 1'b0;
+    if (!lockstep && gap_percent > 0 && random_below(100) < gap_percent) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic send_flit(int p);
+    int id;
+    int len;
+    id  = tx_id[p];
+    len = hdr_len(pkt_header[id]);
+    link_valid[p] <= 1'b1;
+    link_flit[p]  <= (tx_flit[p] == 0) ? pkt_header[id] : body_flit(id, tx_flit[p]);
+    if (cycle + 1 >= window_start && cycle + 1 < window_end) begin
+      window_in++;
+      window_port_in[p]++;
+    end
+    tx_flit[p]++;
+    if (tx_flit[p] == len * FLITS_PER_CHUNK) begin
+      if (pkt_state[id] == PKT_SENDING) pkt_state[id] = PKT_SENT;
+      tx_id[p] = -1;
+    end
+  endtask
+
+  task automatic start_packet(int p);
+    int          id;
+    int          len;
+    int          vc;
+    bit          ready;
+    logic [63:0] header;
+    id     = tx_queue[p][0];
+    header = pkt_header[id];
+    len    = hdr_len(header);
+    ready  = chunk_gate();
+
+    // VC and credit
+    if (p >= NUM_LINKS) begin
+      vc = hdr_vc(header);
+      if (!pkt_no_credit[id] && tx_credit[p][0] < 1) ready = 1'b0;
+    end else if (pkt_vc_mode[id] >= 0) begin
+      vc = pkt_vc_mode[id];
+      if (!pkt_no_credit[id] && vc < 3 && tx_credit[p][vc] < len) ready = 1'b0;
+    end else if (tx_credit[p][VC_ADAPT] >= len) begin
+      vc = VC_ADAPT;
+    end else begin
+      vc = header[HDR_IVALID] ? VC_ESC1 : VC_ESC2;
+      if (tx_credit[p][vc] < len) ready = 1'b0;
+    end
+    if (!ready) return;
+
+    void'(tx_queue[p].pop_front());
+    header         = set_header_vc(header, vc);
+    pkt_header[id] = header;
+    if (!pkt_no_credit[id]) begin
+      if (p >= NUM_LINKS) tx_credit[p][0] -= 1;
+      else if (vc < 3) tx_credit[p][vc] -= len;
+    end else if (p < NUM_LINKS && vc < 3) begin
+      tx_credit[p][vc] -= (tx_credit[p][vc] < len) ? tx_credit[p][vc] : len;
+    end
+    order_count++;
+    pkt_order[id] = order_count;
+    pkt_t_in[id]  = cycle + 1;
+    tx_used[p]    = 1'b1;
+
+    // Expected fate
+    if (pkt_no_credit[id] || !core_running) begin
+      pkt_state[id] = PKT_DISCARD;
+      exp_err_credit[p]++;
+    end else if (header_bad(core_cfg, p, header)) begin
+      pkt_state[id] = PKT_DISCARD;
+      exp_err_hdr[p]++;
+    end else begin
+      pkt_state[id] = PKT_SENDING;
+      outstanding++;
+    end
+
+    tx_id[p]   = id;
+    tx_flit[p] = 0;
+    send_flit(p);
+  endtask
+
+  task automatic drive_input(int p);
+    int id;
+    link_valid[p] <= 1'b0;
+    if (partner_reset[p]) begin
+      tx_id[p] = -1;
+      for (int v = 0; v < 3; v++) tx_credit[p][v] = 0;
+      tx_used[p]           = 1'b0;
+      tx_last_credit_vc[p] = 0;
+      return;
+    end
+    id = tx_id[p];
+    if (id >= 0) begin
+      if (tx_flit[p] % FLITS_PER_CHUNK != 0) begin
+        send_flit(p);
+      end else if (chunk_gate()) begin
+        if (p < NUM_LINKS || pkt_no_credit[id]) begin
+          send_flit(p);
+        end else if (tx_credit[p][0] >= 1) begin
+          tx_credit[p][0] -= 1;
+          send_flit(p);
+        end
+      end
+    end else if (tx_enable[p] && tx_queue[p].size() > 0) begin
+      start_packet(p);
+    end
+  endtask
+
+  task automatic generate_traffic(int p);
+    int          len;
+    int          id;
+    logic [63:0] header;
+    if (gen_mode[p] == GEN_OFF || gen_left[p] <= 0 || tx_queue[p].size() >= 2) return;
+    len    = (gen_len[p] == 0) ? random_length() : gen_len[p];
+    header = (gen_mode[p] == GEN_FIXED) ? header_to(gen_out[p], len) : random_header(len);
+    id     = queue_packet(p, header, -1, 1'b0);
+    gen_left[p]--;
+  endtask
+
+  // ==========================================================================
+  // Receivers and scoreboard
+  // ==========================================================================
+  task automatic schedule_credit(int o, int vc);
+    rx_due_time[o].push_back(cycle + rx_delay_min + random_below(rx_delay_max - rx_delay_min + 1));
+    rx_due_vc[o].push_back(vc);
+  endtask
+
+  task automatic receive_head(int o, logic [63:0] flit);
+    int          id;
+    int          vc;
+    int          credit;
+    string       reason;
+    ref_route_t  routed;
+    logic [63:0] expected;
+    id = int'(flit[63:48]);
+    vc = (o < NUM_LINKS) ? int'(flit[HDR_VC_LSB +: VC_W]) : 0;
+    rx_id[o] = -2;
+
+    // Identity
+    if (id >= next_packet) begin
+      fail($sformatf("%s_out: head of no packet sent (%h)", PORT_NAME[o], flit));
+      return;
+    end
+    if (pkt_seen[id] || pkt_state[id] == PKT_DONE) begin
+      fail($sformatf("%s_out: packet %0d from %s delivered twice", PORT_NAME[o], id, PORT_NAME[pkt_port[id]]));
+      return;
+    end
+    if (pkt_state[id] == PKT_DISCARD) begin
+      fail($sformatf("%s_out: packet %0d from %s forwarded, it should be discarded (header %h)", PORT_NAME[o],
+                     id, PORT_NAME[pkt_port[id]], pkt_header[id]));
+      return;
+    end
+    if (pkt_state[id] == PKT_LOST) begin
+      fail($sformatf("%s_out: packet %0d sent before the core reset came out", PORT_NAME[o], id));
+      return;
+    end
+    if (pkt_state[id] != PKT_SENDING && pkt_state[id] != PKT_SENT) begin
+      fail($sformatf("%s_out: head of unsent packet %0d", PORT_NAME[o], id));
+      return;
+    end
+
+    // Output, VC and credit
+    if (vc > 2) fail($sformatf("%s_out: packet %0d on VC 3", PORT_NAME[o], id));
+    credit = rx_balance[o][vc & 3];
+    reason = check_output(core_cfg, pkt_port[id], pkt_header[id], o, vc, credit);
+    if (reason != "") begin
+      fail($sformatf("%s_out: packet %0d from %s VC %0d, out VC %0d: %s (header %h)", PORT_NAME[o], id,
+                     PORT_NAME[pkt_port[id]], hdr_vc(pkt_header[id]), vc, reason, pkt_header[id]));
+    end
+
+    // Header rewrite
+    routed   = route(core_cfg, pkt_header[id]);
+    expected = header_out(routed, o, vc);
+    if (flit !== expected) begin
+      fail($sformatf("%s_out: packet %0d header %h, expected %h", PORT_NAME[o], id, flit, expected));
+    end
+
+    // Statistics
+    if (o >= NUM_LINKS) count_eject[o - NUM_LINKS]++;
+    else if (vc == 0) count_adaptive++;
+    else count_escape++;
+    if (o < NUM_LINKS && vc != 0 && bubble_need(pkt_port[id], hdr_vc(pkt_header[id]), o, vc, 1) == 1) begin
+      count_same_ring++;
+    end
+    if (routed.swapped) count_swap++;
+    if (routed.productive[0] && routed.productive[1] || routed.productive[2] && routed.productive[3]
+        || routed.productive[4] && routed.productive[5]) count_tie++;
+
+    pkt_seen[id]    = 1'b1;
+    pkt_out[id]     = o;
+    pkt_out_vc[id]  = vc & 3;
+    pkt_latency[id] = int'(cycle - pkt_t_in[id]);
+    rx_id[o]   = id;
+    rx_vc[o]   = vc & 3;
+    rx_flit[o] = 0;
+  endtask
+
+  task automatic complete_packet(int o);
+    int id;
+    int in_key;
+    int key;
+    id     = rx_id[o];
+    in_key = (pkt_port[id] < NUM_LINKS) ? hdr_vc(pkt_header[id]) : (pkt_header[id][HDR_IVALID] ? 1 : 2);
+    key    = flow_key(pkt_port[id], in_key, o, rx_vc[o]);
+    if (pkt_order[id] < last_order[key]) begin
+      fail($sformatf("%s_out: packet %0d from %s overtaken within its flow", PORT_NAME[o], id,
+                     PORT_NAME[pkt_port[id]]));
+    end else begin
+      last_order[key] = pkt_order[id];
+    end
+    pkt_state[id] = PKT_DONE;
+    outstanding--;
+    rx_id[o] = -1;
+    last_delivery = cycle;
+  endtask
+
+  task automatic receive_output(int o);
+    logic [63:0] flit;
+    int          id;
+    int          len;
+    if (partner_reset[o]) begin
+      if (out_valid[o] === 1'b1 && rst_n === 1'b1) begin
+        fail($sformatf("%s_out valid while its partner is in reset", PORT_NAME[o]));
+      end
+      rx_id[o] = -1;
+      for (int v = 0; v < 3; v++) begin
+        rx_balance[o][v] = 0;
+        rx_owed[o][v]    = 0;
+      end
+      rx_due_time[o].delete();
+      rx_due_vc[o].delete();
+      return;
+    end
+    if (rst_n !== 1'b1) return;
+    if ($isunknown(out_valid[o])) begin
+      fail($sformatf("%s_out_valid unknown", PORT_NAME[o]));
+      return;
+    end
+
+    if (out_valid[o] !== 1'b1) begin
+      if (rx_id[o] >= 0 && rx_flit[o] % FLITS_PER_CHUNK != 0) begin
+        fail($sformatf("%s_out: gap inside a chunk of packet %0d", PORT_NAME[o], rx_id[o]));
+        rx_id[o] = -2;
+      end
+      if (rx_id[o] == -2) rx_id[o] = -1;
+      return;
+    end
+
+    flit = out_flit[o];
+    if (cycle >= window_start && cycle < window_end) begin
+      window_out++;
+      window_port_out[o]++;
+    end
+    if (rx_id[o] == -2) return;
+    if (rx_id[o] == -1) begin
+      receive_head(o, flit);
+      if (rx_id[o] < 0) return;
+    end else if (flit !== body_flit(rx_id[o], rx_flit[o])) begin
+      fail($sformatf("%s_out: packet %0d flit %0d is %h, expected %h", PORT_NAME[o], rx_id[o], rx_flit[o],
+                     flit, body_flit(rx_id[o], rx_flit[o])));
+    end
+
+    // Chunk credit
+    id = rx_id[o];
+    if (rx_flit[o] % FLITS_PER_CHUNK == 0) begin
+      rx_balance[o][rx_vc[o]]--;
+      if (rx_balance[o][rx_vc[o]] < 0) begin
+        fail($sformatf("%s_out: chunk of packet %0d without credit on VC %0d", PORT_NAME[o], id, rx_vc[o]));
+      end
+      schedule_credit(o, rx_vc[o]);
+    end
+    rx_flit[o]++;
+    len = hdr_len(pkt_header[id]);
+    if (rx_flit[o] == len * FLITS_PER_CHUNK) complete_packet(o);
+  endtask
+
+  // Credits from the partner back to the router output
+  task automatic return_credit(int o);
+    int vc;
+    int index;
+    out_credit[o]    <= 1'b0;
+    out_credit_vc[o] <= 2'b00;
+    if (partner_reset[o]) return;
+
+    if (rx_grant_at[o] >= 0 && cycle >= rx_grant_at[o]) begin
+      for (int v = 0; v < 3; v++) rx_owed[o][v] += rx_grant[o][v];
+      rx_grant_at[o] = -1;
+    end
+    index = 0;
+    while (index < rx_due_time[o].size()) begin
+      if (rx_due_time[o][index] <= cycle) begin
+        rx_owed[o][rx_due_vc[o][index]]++;
+        rx_due_time[o].delete(index);
+        rx_due_vc[o].delete(index);
+      end else begin
+        index++;
+      end
+    end
+
+    vc = -1;
+    for (int k = 0; k < 3; k++) begin
+      int v;
+      v = (rx_next_vc[o] + k) % 3;
+      if (vc < 0 && rx_owed[o][v] > 0 && !rx_hold[o][v]) vc = v;
+    end
+    if (vc < 0) return;
+    out_credit[o]    <= 1'b1;
+    out_credit_vc[o] <= 2'(vc);
+    rx_owed[o][vc]--;
+    rx_balance[o][vc]++;
+    rx_next_vc[o] = (vc + 1) % 3;
+  endtask
+
+  // State of the links when traffic stops moving
+  task automatic dump_links();
+    int shown;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      $display("  %-3s in: queue %0d, packet %0d flit %0d, credits %0d %0d %0d | out: packet %0d, credits %0d %0d %0d, owed %0d %0d %0d, hold %b%b%b",
+               PORT_NAME[p], tx_queue[p].size(), tx_id[p], tx_flit[p], tx_credit[p][0], tx_credit[p][1],
+               tx_credit[p][2], rx_id[p], rx_balance[p][0], rx_balance[p][1], rx_balance[p][2], rx_owed[p][0],
+               rx_owed[p][1], rx_owed[p][2], rx_hold[p][0], rx_hold[p][1], rx_hold[p][2]);
+    end
+    shown = 0;
+    for (int id = 0; id < next_packet && shown < 8; id++) begin
+      if (pkt_state[id] == PKT_SENDING || pkt_state[id] == PKT_SENT) begin
+        $display("  waiting: packet %0d from %s VC %0d, header %h", id, PORT_NAME[pkt_port[id]],
+                 hdr_vc(pkt_header[id]), pkt_header[id]);
+        shown++;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Link models, one clocked process
+  // ==========================================================================
+  initial begin
+    link_valid  = '0;
+    stray_valid = '0;
+    out_credit  = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      link_flit[p]     = '0;
+      stray_flit[p]    = '0;
+      out_credit_vc[p] = '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // Reset rules at the pins
+    if (rst_n !== 1'b1) begin
+      rst_low_edges++;
+    end else begin
+      if (rst_low_edges > 0) credit_allowed_at = cycle + RESET_CREDIT_HOLD;
+      rst_low_edges = 0;
+    end
+    if (rst_low_edges >= 2) begin
+      if (out_valid !== '0) fail($sformatf("valid %b driven in reset", out_valid));
+      if (in_credit !== '0) fail($sformatf("credit %b driven in reset", in_credit));
+    end
+    if (rst_n === 1'b1 && cycle > 4 && scan_out !== 9'b0) fail($sformatf("scan_out %b in functional mode", scan_out));
+
+    // Partner releases start their own credit hold
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (partner_reset_seen[p] && !partner_reset[p]) rx_grant_at[p] = cycle + RESET_CREDIT_HOLD;
+      partner_reset_seen[p] = partner_reset[p];
+    end
+
+    for (int p = 0; p < NUM_PORTS; p++) receive_output(p);
+    for (int p = 0; p < NUM_PORTS; p++) take_router_credit(p);
+    for (int p = 0; p < NUM_PORTS; p++) return_credit(p);
+    for (int p = 0; p < NUM_PORTS; p++) generate_traffic(p);
+    for (int p = 0; p < NUM_PORTS; p++) drive_input(p);
+
+    // Stalls last one period at most, so a silent router has deadlocked
+    if (outstanding > 0 && cycle - last_delivery > 4000) begin
+      fail($sformatf("no packet delivered for 4000 cycles, %0d outstanding", outstanding));
+      dump_links();
+      finish_run();
+    end
+    if (outstanding == 0) last_delivery = cycle;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    if (errors >= ERRORS_STOP) finish_run();
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  bit          apb_request = 1'b0;
+  bit          apb_req_release = 1'b0;
+  bit          apb_req_write;
+  logic [11:0] apb_req_addr;
+  logic [31:0] apb_req_wdata;
+  logic [31:0] apb_rsp_rdata;
+  bit          apb_rsp_slverr;
+  int          apb_rsp_waits;
+
+  // A request with apb_req_release set lifts presetn with its setup phase.
+  initial begin
+    forever begin
+      @(posedge pclk);
+      if (apb_request) begin
+        #1;
+        if (apb_req_release) presetn = 1'b1;
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = apb_req_write;
+        apb_paddr   = apb_req_addr;
+        apb_pwdata  = apb_req_wdata;
+        @(posedge pclk);
+        #1;
+        apb_penable   = 1'b1;
+        apb_rsp_waits = 0;
+        forever begin
+          @(posedge pclk);
+          if (apb_pready === 1'b1) break;
+          if ($isunknown(apb_pready) && presetn === 1'b1) fail("apb_pready unknown");
+          apb_rsp_waits++;
+          if (apb_rsp_waits > 2000) begin
+            fail($sformatf("APB access to %h never completes", apb_req_addr));
+            break;
+          end
+        end
+        apb_rsp_rdata  = apb_prdata;
+        apb_rsp_slverr = apb_pslverr;
+        if (!apb_req_write && $isunknown(apb_rsp_rdata)) begin
+          fail($sformatf("APB read of %h returns %h", apb_req_addr, apb_rsp_rdata));
+        end
+        if (apb_req_write && !apb_rsp_slverr && reg_kind(apb_req_addr) == REG_RW) begin
+          reg_model = config_write(reg_model, apb_req_addr, apb_req_wdata);
+        end
+        #1;
+        apb_psel        = 1'b0;
+        apb_penable     = 1'b0;
+        apb_req_release = 1'b0;
+        apb_request     = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Test process tasks
+  // ==========================================================================
+  task automatic wait_clk(int count);
+    repeat (count) @(posedge clk);
+    #(drive_delay);
+  endtask
+
+  task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output int waits);
+    apb_req_write = write;
+    apb_req_addr  = addr;
+    apb_req_wdata = wdata;
+    apb_request   = 1'b1;
+    wait (!apb_request);
+    rdata  = apb_rsp_rdata;
+    slverr = apb_rsp_slverr;
+    waits  = apb_rsp_waits;
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit          slverr;
+    int          waits;
+    apb_access(1'b1, addr, data, rdata, slverr, waits);
+    if (slverr != (reg_kind(addr) != REG_RW)) begin
+      fail($sformatf("APB write of %h: PSLVERR %0d", addr, slverr));
+    end
+    if (reg_kind(addr) == REG_RW && waits != 0) begin
+      fail($sformatf("APB write of %h took %0d wait states", addr, waits));
+    end
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
+    bit slverr;
+    int waits;
+    apb_access(1'b0, addr, '0, data, slverr, waits);
+    if (slverr != (reg_kind(addr) == REG_UNMAPPED)) begin
+      fail($sformatf("APB read of %h: PSLVERR %0d", addr, slverr));
+    end
+    if (reg_kind(addr) != REG_COUNTER && waits != 0) begin
+      fail($sformatf("APB read of %h took %0d wait states", addr, waits));
+    end
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] expected);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if (data !== expected) fail($sformatf("APB read of %h is %h, expected %h", addr, data, expected));
+  endtask
+
+  task automatic do_write_config(ref_config_t cfg);
+    logic [11:0] addr;
+    ref_config_t target;
+    target = cfg;
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 10; r++) begin
+      addr = (r == 0) ? ADDR_NODE : (r == 1) ? ADDR_RING : ADDR_RESV + 12'(4 * (r - 2));
+      if (config_read(reg_model, addr) != config_read(target, addr)) apb_write(addr, config_read(target, addr));
+    end
+  endtask
+
+  // Wait for the core to finish loading, then compare STATUS
+  task automatic do_check_status();
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end while (data[STATUS_CORE_RESET] === 1'b1 && polls < 40);
+    if (data !== status_loaded(core_cfg)) begin
+      fail($sformatf("STATUS %h after the core reset, expected %h", data, status_loaded(core_cfg)));
+    end
+  endtask
+
+  task automatic do_check_counters();
+    logic [31:0] data;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      apb_read(ADDR_ERR_HDR + 12'(8 * p), data);
+      if (data !== 32'(exp_err_hdr[p])) begin
+        fail($sformatf("ERR_HDR_%0d is %0d, expected %0d", p, data, exp_err_hdr[p]));
+      end
+      apb_read(ADDR_ERR_CRD + 12'(8 * p), data);
+      if (data !== 32'(exp_err_credit[p])) begin
+        fail($sformatf("ERR_CREDIT_%0d is %0d, expected %0d", p, data, exp_err_credit[p]));
+      end
+    end
+  endtask
+
+  task automatic set_partner_defaults();
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < 3; v++) begin
+        rx_hold[o][v]  = 1'b0;
+        rx_grant[o][v] = (o < NUM_LINKS) ? reservation(config_default(), o, v) : ((v == 0) ? 8 : 0);
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int p = 0; p < NUM_PORTS; p++) gen_mode[p] = GEN_OFF;
+  endtask
+
+  // Packets inside the router or on a link are gone after a core reset
+  task automatic drop_in_flight();
+    for (int id = 0; id < next_packet; id++) begin
+      if (pkt_state[id] == PKT_SENDING || pkt_state[id] == PKT_SENT) begin
+        pkt_state[id] = PKT_LOST;
+        outstanding--;
+      end else if (pkt_state[id] == PKT_DISCARD) begin
+        pkt_state[id] = PKT_LOST;
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      exp_err_hdr[p]    = 0;
+      exp_err_credit[p] = 0;
+    end
+  endtask
+
+  // rst_n as a link reset: the partners reset with the router and release
+  // up to skew cycles before or after it.
+  task automatic do_core_reset(int hold, int skew, int stray_port);
+    int offset [NUM_PORTS];
+    wait_clk(1);
+    rst_n = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) partner_reset[p] = 1'b1;
+    drop_in_flight();
+    wait_clk(hold);
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      offset[p] = (skew > 0 && p != stray_port) ? random_below(2 * skew + 1) - skew : 0;
+    end
+    core_cfg     = reg_model;
+    core_running = (config_fault(core_cfg) == 4'b0);
+    for (int step = -skew; step <= skew; step++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (offset[p] == step) partner_reset[p] = 1'b0;
+      end
+      if (step == 0) begin
+        rst_n = 1'b1;
+        if (stray_port != NO_PORT) begin
+          stray_flit[stray_port]  = header_to(PORT_XP, 1);
+          stray_valid[stray_port] = 1'b1;
+        end
+      end
+      wait_clk(1);
+      stray_valid = '0;
+    end
+  endtask
+
+  // Every sender holds its whole reservation and every partner grant is out
+  task automatic do_wait_ready(int timeout);
+    bit ready;
+    for (int t = 0; t < timeout; t++) begin
+      ready = 1'b1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (partner_reset[p] || rx_grant_at[p] >= 0) ready = 1'b0;
+        for (int v = 0; v < ((p < NUM_LINKS) ? 3 : 1); v++) begin
+          if (tx_credit[p][v] != reservation(core_cfg, p, v)) ready = 1'b0;
+          if (rx_owed[p][v] != 0 && !rx_hold[p][v]) ready = 1'b0;
+        end
+      end
+      if (ready) return;
+      wait_clk(1);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      fail($sformatf("%s: credits %0d %0d %0d after the reset, reservation %0d %0d %0d", PORT_NAME[p],
+                     tx_credit[p][0], tx_credit[p][1], tx_credit[p][2], reservation(core_cfg, p, 0),
+                     reservation(core_cfg, p, 1), reservation(core_cfg, p, 2)));
+    end
+  endtask
+
+  // Both resets from power-up, with the configuration written in between
+  task automatic do_start_up(ref_config_t cfg);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) partner_reset[p] = 1'b1;
+    repeat (3) @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+    do_write_config(cfg);
+    do_core_reset(4, 0, NO_PORT);
+    do_wait_ready(400);
+    do_check_status();
+  endtask
+
+  // Wait until every packet is delivered, then compare credits and counters
+  task automatic do_drain(int timeout);
+    bit busy;
+    int shown;
+    stop_traffic();
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < 3; v++) rx_hold[o][v] = 1'b0;
+    end
+    for (int t = 0; t < timeout; t++) begin
+      busy = (outstanding != 0);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (tx_queue[p].size() != 0 || tx_id[p] >= 0) busy = 1'b1;
+      end
+      if (!busy) break;
+      wait_clk(1);
+    end
+    if (busy) begin
+      fail($sformatf("%0d packets still undelivered after %0d cycles", outstanding, timeout));
+      shown = 0;
+      for (int id = 0; id < next_packet && shown < 5; id++) begin
+        if (pkt_state[id] == PKT_SENDING || pkt_state[id] == PKT_SENT) begin
+          $display("  missing packet %0d from %s, header %h", id, PORT_NAME[pkt_port[id]], pkt_header[id]);
+          shown++;
+        end
+      end
+    end
+    wait_clk(64);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < ((p < NUM_LINKS) ? 3 : 1); v++) begin
+        if (core_running && tx_credit[p][v] != reservation(core_cfg, p, v)) begin
+          fail($sformatf("%s VC %0d: %0d credits returned in all, reservation %0d", PORT_NAME[p], v,
+                         tx_credit[p][v], reservation(core_cfg, p, v)));
+        end
+      end
+      if (rx_id[p] != -1) fail($sformatf("%s_out stopped inside a packet", PORT_NAME[p]));
+    end
+  endtask
+
+  task automatic wait_done(int id, int timeout);
+    for (int t = 0; t < timeout && pkt_state[id] != PKT_DONE; t++) wait_clk(1);
+    if (pkt_state[id] != PKT_DONE) fail($sformatf("packet %0d from %s not delivered in %0d cycles", id,
+                                                  PORT_NAME[pkt_port[id]], timeout));
+  endtask
+
+  task automatic expect_held(int id, int cycles);
+    wait_clk(cycles);
+    if (pkt_seen[id]) fail($sformatf("packet %0d from %s left on %s VC %0d without the credit it needs", id,
+                                     PORT_NAME[pkt_port[id]], PORT_NAME[pkt_out[id]], pkt_out_vc[id]));
+  endtask
+
+  task automatic expect_route(int id, int out_port, int out_vc);
+    if (pkt_state[id] == PKT_DONE && (pkt_out[id] != out_port || pkt_out_vc[id] != out_vc)) begin
+      fail($sformatf("packet %0d left on %s VC %0d, expected %s VC %0d", id, PORT_NAME[pkt_out[id]],
+                     pkt_out_vc[id], PORT_NAME[out_port], out_vc));
+    end
+  endtask
+
+  // Random output stalls, one period each, push packets onto the escape VCs
+  task automatic traffic_with_stalls(int period, int stalls);
+    bit busy;
+    busy = 1'b1;
+    while (busy) begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        for (int v = 0; v < 3; v++) rx_hold[o][v] = 1'b0;
+      end
+      for (int k = 0; k < stalls; k++) begin
+        int o;
+        o = random_below(NUM_PORTS);
+        rx_hold[o][(o < NUM_LINKS) ? random_below(3) : 0] = 1'b1;
+      end
+      wait_clk(period);
+      busy = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (gen_mode[p] != GEN_OFF && gen_left[p] > 0) busy = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic start_random_traffic(int packets);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      gen_mode[p]  = GEN_RANDOM;
+      gen_len[p]   = 0;
+      gen_left[p]  = packets;
+      tx_enable[p] = 1'b1;
+    end
+  endtask
+
+  task automatic give_credit(int o, int vc, int count);
+    rx_owed[o][vc] += count;
+  endtask
+
+  // ==========================================================================
+  // Bench commands
+  // ==========================================================================
+  // The longer tasks run in this one process and the runs call them through
+  // a command word. Verilator inlines every task call, and calling them
+  // directly from the runs made the test process too large to compile.
+  typedef enum int {
+    CMD_NONE,
+    CMD_START_UP,
+    CMD_CORE_RESET,
+    CMD_WAIT_READY,
+    CMD_DRAIN,
+    CMD_STATUS,
+    CMD_COUNTERS,
+    CMD_WRITE_CONFIG
+  } command_e;
+
+  command_e    command = CMD_NONE;
+  int          command_arg [3];
+  ref_config_t command_cfg;
+
+  initial begin
+    forever begin
+      wait (command != CMD_NONE);
+      case (command)
+        CMD_START_UP:     do_start_up(command_cfg);
+        CMD_CORE_RESET:   do_core_reset(command_arg[0], command_arg[1], command_arg[2]);
+        CMD_WAIT_READY:   do_wait_ready(command_arg[0]);
+        CMD_DRAIN:        do_drain(command_arg[0]);
+        CMD_STATUS:       do_check_status();
+        CMD_COUNTERS:     do_check_counters();
+        CMD_WRITE_CONFIG: do_write_config(command_cfg);
+        default:          ;
+      endcase
+      command = CMD_NONE;
+    end
+  end
+
+  task automatic run_command(command_e kind, int arg0 = 0, int arg1 = 0, int arg2 = 0);
+    command_arg[0] = arg0;
+    command_arg[1] = arg1;
+    command_arg[2] = arg2;
+    command        = kind;
+    wait (command == CMD_NONE);
+  endtask
+
+  task automatic start_up(ref_config_t cfg);
+    command_cfg = cfg;
+    run_command(CMD_START_UP);
+  endtask
+
+  task automatic core_reset(int hold, int skew, int stray_port);
+    run_command(CMD_CORE_RESET, hold, skew, stray_port);
+  endtask
+
+  task automatic wait_ready(int timeout);
+    run_command(CMD_WAIT_READY, timeout);
+  endtask
+
+  task automatic drain(int timeout);
+    run_command(CMD_DRAIN, timeout);
+  endtask
+
+  task automatic check_status();
+    run_command(CMD_STATUS);
+  endtask
+
+  task automatic check_counters();
+    run_command(CMD_COUNTERS);
+  endtask
+
+  task automatic write_config(ref_config_t cfg);
+    command_cfg = cfg;
+    run_command(CMD_WRITE_CONFIG);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  function automatic ref_config_t config_at(int x, int y, int z, int size_x, int size_y, int size_z);
+    ref_config_t cfg;
+    cfg        = config_default();
+    cfg.node_x = x[5:0];
+    cfg.node_y = y[5:0];
+    cfg.node_z = z[5:0];
+    cfg.ring_x = size_x[6:0];
+    cfg.ring_y = size_y[6:0];
+    cfg.ring_z = size_z[6:0];
+    return cfg;
+  endfunction
+
+  // Sustained permutation with 4-chunk packets, every input starting together
+  task automatic run_workload();
+    real flits_in;
+    real flits_out;
+    start_up(config_at(0, 3, 1, 4, 4, 4));
+    rx_delay_min = 1;
+    rx_delay_max = 1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      gen_mode[p] = GEN_FIXED;
+      gen_out[p]  = ((p + 2) % NUM_PORTS >= NUM_LINKS) ? EJECT : (p + 2) % NUM_PORTS;
+      gen_len[p]  = 4;
+      gen_left[p] = 1000000;
+    end
+    wait_clk(4);
+    for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
+
+    wait_clk(512);
+    window_start = cycle + 2;
+    window_end   = window_start + 32 * 32;
+    wait_clk(32 * 32 + 2);
+    drain(2000);
+
+    flits_in  = real'(window_in) / real'(window_end - window_start);
+    flits_out = real'(window_out) / real'(window_end - window_start);
+    $display("FIGURE flits_in_per_cycle %0.4f", flits_in);
+    $display("FIGURE flits_out_per_cycle %0.4f", flits_out);
+    if (window_in != 8 * (window_end - window_start) || window_out != 8 * (window_end - window_start)) begin
+      fail($sformatf("%0d flits in and %0d out in %0d cycles, eight per cycle each way expected", window_in,
+                     window_out, window_end - window_start));
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        $display("  %s: %0d flits in, %0d out", PORT_NAME[p], window_port_in[p], window_port_out[p]);
+      end
+    end
+    check_counters();
+  endtask
+
+  // Head latency, idle and with the other outputs busy
+  task automatic run_latency();
+    int id;
+    int others [$];
+    int inputs [$];
+    int idle_max;
+    start_up(config_at(0, 3, 1, 4, 4, 4));
+    rx_delay_min = 1;
+    rx_delay_max = 2;
+    for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
+
+    // Idle
+    /*verilator unroll_disable*/
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      /*verilator unroll_disable*/
+      for (int oc = 0; oc <= EJECT; oc++) begin
+        wait_clk(random_below(8));
+        id = queue_packet(i, header_to(oc, 1 + 3 * random_below(2)), -1, 1'b0);
+        wait_done(id, 200);
+        if (pkt_state[id] == PKT_DONE) begin
+          if (pkt_latency[id] > max_latency) max_latency = pkt_latency[id];
+          if (pkt_latency[id] > 8) fail($sformatf("idle head latency %0d from %s to %s", pkt_latency[id],
+                                                  PORT_NAME[i], PORT_NAME[pkt_out[id]]));
+          if (pkt_out_vc[id] != VC_ADAPT) fail($sformatf("packet %0d took escape VC %0d with adaptive credit free",
+                                                         id, pkt_out_vc[id]));
+        end
+      end
+    end
+    idle_max = max_latency;
+
+    // Busy: ejection probes see the six torus outputs loaded
+    /*verilator unroll_disable*/
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      /*verilator unroll_disable*/
+      for (int oc = 0; oc <= EJECT; oc++) begin
+        others.delete();
+        inputs.delete();
+        for (int o = 0; o < NUM_LINKS; o++) if (o != oc) others.push_back(o);
+        if (oc != EJECT) begin
+          others.push_back(EJECT);
+          others.push_back(EJECT);
+        end
+        for (int p = 0; p < NUM_PORTS; p++) if (p != i) inputs.push_back(p);
+        for (int k = 0; k < others.size(); k++) begin
+          gen_mode[inputs[k]] = GEN_FIXED;
+          gen_out[inputs[k]]  = others[k];
+          gen_len[inputs[k]]  = 4;
+          gen_left[inputs[k]] = 1000;
+        end
+        wait_clk(80 + random_below(32));
+        id = queue_packet(i, header_to(oc, 1), -1, 1'b0);
+        wait_done(id, 200);
+        if (pkt_state[id] == PKT_DONE) begin
+          if (pkt_latency[id] > max_latency) max_latency = pkt_latency[id];
+          if (pkt_latency[id] > 8) fail($sformatf("busy head latency %0d from %s to %s", pkt_latency[id],
+                                                  PORT_NAME[i], PORT_NAME[pkt_out[id]]));
+        end
+        drain(600);
+      end
+    end
+    $display("head latency: %0d cycles idle, %0d with the other outputs busy", idle_max, max_latency);
+    $display("FIGURE head_latency_cycles %0d", max_latency);
+    if (max_latency > 8) fail($sformatf("head latency %0d cycles, at most 8 allowed", max_latency));
+  endtask
+
+  // Random traffic with stalls: adaptive, escape, ties, swaps, ejection
+  task automatic run_routing();
+    case (seed % 3)
+      1:       start_up(config_at(3, 0, 2, 4, 4, 4));
+      2:       start_up(config_at(4, 1, 0, 5, 2, 1));
+      default: start_up(config_at(63, 31, 6, 64, 63, 7));
+    endcase
+    rx_delay_min   = 1;
+    rx_delay_max   = 6;
+    gap_percent    = 10;
+    ivalid_percent = 30;
+    start_random_traffic(160);
+    traffic_with_stalls(48, 4);
+    drain(4000);
+    check_counters();
+    $display("routing: %0d adaptive, %0d escape (%0d same ring), %0d/%0d ejected, %0d swaps, %0d ties",
+             count_adaptive, count_escape, count_same_ring, count_eject[0], count_eject[1], count_swap, count_tie);
+    if (count_escape == 0 || count_adaptive == 0 || count_eject[0] == 0 || count_eject[1] == 0
+        || count_swap == 0) begin
+      fail("traffic never used one of adaptive, escape, both ejection ports or a swap");
+    end
+  endtask
+
+  // Every input starting chunks in the same cycle, mixed lengths
+  task automatic run_lockstep();
+    start_up(config_at(1, 2, 3, 4, 4, 4));
+    rx_delay_min   = 1;
+    rx_delay_max   = 3;
+    lockstep       = 1'b1;
+    ivalid_percent = 20;
+    start_random_traffic(120);
+    traffic_with_stalls(64, 2);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // Directed cases of the escape choice and the bubble rule
+  task automatic escape_case(int in_port, logic [63:0] header, int vc_mode, int out_port, int out_vc,
+                             int grant, int short_by);
+    int id;
+    set_partner_defaults();
+    for (int o = 0; o < NUM_LINKS; o++) rx_grant[o][VC_ADAPT] = 0;
+    rx_grant[out_port][out_vc] = grant;
+    core_reset(6, 0, NO_PORT);
+    wait_ready(300);
+    id = queue_packet(in_port, header, vc_mode, 1'b0);
+    if (short_by > 0) begin
+      expect_held(id, 150);
+      give_credit(out_port, out_vc, short_by);
+    end
+    wait_done(id, 200);
+    expect_route(id, out_port, out_vc);
+  endtask
+
+  task automatic run_escape();
+    int id;
+    start_up(config_at(1, 1, 1, 4, 4, 4));
+    rx_delay_min = 1;
+    rx_delay_max = 4;
+    for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
+
+    // Injection enters a new ring
+    escape_case(PORT_MU0, make_header(2, 1, 1, 0, 0, 0, 0, 0, 4, '0), -1, PORT_XP, VC_ESC2, 7, 1);
+    escape_case(PORT_MU1, make_header(2, 1, 1, 0, 0, 0, 0, 0, 1, '0), -1, PORT_XP, VC_ESC2, 4, 1);
+    // Same VC, same ring, same direction
+    escape_case(PORT_XM, make_header(2, 1, 1, 0, 0, 0, 0, 0, 4, '0), VC_ESC2, PORT_XP, VC_ESC2, 4, 0);
+    // Same VC from another ring, and a turn back
+    escape_case(PORT_YM, make_header(2, 1, 1, 0, 0, 0, 0, 0, 4, '0), VC_ESC2, PORT_XP, VC_ESC2, 7, 1);
+    escape_case(PORT_XP, make_header(2, 1, 1, 0, 0, 0, 0, 0, 4, '0), VC_ESC2, PORT_XP, VC_ESC2, 7, 1);
+    // Adaptive arrival joining the escape ring
+    escape_case(PORT_XM, make_header(2, 1, 1, 0, 0, 0, 0, 0, 2, '0), VC_ADAPT, PORT_XP, VC_ESC2, 5, 1);
+    // Swap at this node moves the packet to phase 2
+    escape_case(PORT_XM, make_header(2, 1, 1, 1, 1, 1, 1, 0, 4, '0), VC_ESC1, PORT_XP, VC_ESC2, 7, 1);
+    // Phase 1 towards an intermediate node on a tie keeps its ring
+    escape_case(PORT_XM, make_header(1, 1, 1, 3, 1, 1, 1, 0, 4, '0), VC_ESC1, PORT_XP, VC_ESC1, 4, 0);
+    // Dimension order first takes x
+    escape_case(PORT_MU0, make_header(2, 2, 2, 0, 0, 0, 0, 0, 1, '0), -1, PORT_XP, VC_ESC2, 5, 0);
+    escape_case(PORT_ZP, make_header(1, 0, 0, 0, 0, 0, 0, 0, 3, '0), VC_ESC2, PORT_YM, VC_ESC2, 6, 1);
+    // Destination here but the intermediate node still ahead
+    escape_case(PORT_MU0, make_header(1, 1, 1, 2, 1, 1, 1, 0, 1, '0), -1, PORT_XP, VC_ESC1, 5, 0);
+
+    // Adaptive on a tie may take either direction
+    set_partner_defaults();
+    for (int o = 0; o < NUM_LINKS; o++) rx_grant[o][VC_ADAPT] = 0;
+    rx_grant[PORT_XM][VC_ADAPT] = 4;
+    rx_grant[PORT_XP][VC_ESC2]  = 0;
+    core_reset(6, 8, NO_PORT);
+    wait_ready(300);
+    id = queue_packet(PORT_MU0, make_header(3, 1, 1, 0, 0, 0, 0, 0, 4, '0), -1, 1'b0);
+    wait_done(id, 200);
+    expect_route(id, PORT_XM, VC_ADAPT);
+
+    // Ejection takes the port with credit, after a swap too
+    set_partner_defaults();
+    rx_grant[PORT_MU0][0] = 0;
+    rx_grant[PORT_MU1][0] = 4;
+    core_reset(6, 8, NO_PORT);
+    wait_ready(300);
+    rx_hold[PORT_MU1][0] = 1'b1;
+    id = queue_packet(PORT_YP, make_header(1, 1, 1, 1, 1, 1, 1, 0, 4, '0), VC_ESC1, 1'b0);
+    wait_done(id, 200);
+    expect_route(id, PORT_MU1, 0);
+    id = queue_packet(PORT_MU1, make_header(1, 1, 1, 0, 0, 0, 0, 3, 4, '0), -1, 1'b0);
+    expect_held(id, 100);
+    give_credit(PORT_MU0, 0, 8);
+    wait_done(id, 200);
+    expect_route(id, PORT_MU0, 0);
+    drain(500);
+  endtask
+
+  // Bad headers and chunks without credit, with traffic around them
+  task automatic run_errors();
+    int dim;
+    int bad;
+    logic [63:0] header;
+    start_up(config_at(1, 1, 1, 4, 4, 4));
+    rx_delay_min = 1;
+    rx_delay_max = 4;
+
+    // Fill one VC of every input towards a blocked output, then overrun it
+    set_partner_defaults();
+    for (int v = 0; v < 3; v++) rx_grant[PORT_XP][v] = 0;
+    core_reset(6, 0, NO_PORT);
+    wait_ready(300);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < ((p < NUM_LINKS) ? ((p == PORT_YM) ? 6 : 8) : 4); k++) begin
+        void'(queue_packet(p, make_header(2, 1, 1, 2, 1, 1, 1, 0, 1, '0), VC_ESC1, 1'b0));
+      end
+      tx_enable[p] = 1'b1;
+    end
+    wait_clk(120);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (tx_queue[p].size() != 0) fail($sformatf("%s sender still holds packets", PORT_NAME[p]));
+      void'(queue_packet(p, make_header(2, 2, 1, 0, 0, 0, 0, 0, (p == PORT_YP || p >= PORT_YM) ? 4 : 1, '0),
+                         VC_ESC1, 1'b1));
+    end
+    wait_clk(60);
+
+    // A 4-chunk packet counts at least its first chunk without credit. The
+    // one on ym leaves with two credits, which must come back.
+    /*verilator unroll_disable*/
+    for (int p = PORT_YP; p < NUM_PORTS; p++) begin
+      logic [31:0] count;
+      apb_read(ADDR_ERR_CRD + 12'(8 * p), count);
+      if (count < 1 || count > 4) fail($sformatf("ERR_CREDIT_%0d is %0d after a 4-chunk packet without credit", p, count));
+      exp_err_credit[p] = int'(count);
+    end
+    give_credit(PORT_XP, VC_ADAPT, 4);
+    give_credit(PORT_XP, VC_ESC1, 8);
+    give_credit(PORT_XP, VC_ESC2, 8);
+
+    // Bad headers among good traffic, a different count on every input
+    ivalid_percent = 20;
+    start_random_traffic(40);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 10 * NUM_PORTS; k++) begin
+      int p;
+      int round;
+      p     = k % NUM_PORTS;
+      round = k / NUM_PORTS;
+      if (round <= p + 2) begin
+        dim    = random_below(3);
+        bad    = ring_size(core_cfg, dim) + random_below(64 - ring_size(core_cfg, dim));
+        header = random_header(random_length());
+        case (round % 6)
+          0: header[HDR_DX_LSB + COORD_W * dim +: COORD_W] = bad[5:0];
+          1: begin
+            header[HDR_IVALID] = 1'b1;
+            header[HDR_IX_LSB + COORD_W * dim +: COORD_W] = bad[5:0];
+          end
+          2: begin
+            header[HDR_IVALID] = 1'b0;
+            header[HDR_IX_LSB + COORD_W * dim +: COORD_W] = bad[5:0];
+          end
+          3: header[HDR_DX_LSB + COORD_W * dim +: COORD_W] = 6'd63;
+          4: header = set_header_vc(header, 3);
+          default: ;
+        endcase
+        void'(queue_packet(p, header, (round % 6 == 4) ? 3 : -1, 1'b0));
+        wait_clk(4 + random_below(12));
+      end
+    end
+    wait_clk(400);
+    drain(3000);
+    check_counters();
+    $display("errors: %0d bad headers and %0d chunks without credit sent",
+             exp_err_hdr.sum(), exp_err_credit.sum());
+  endtask
+
+  // rst_n in mid-traffic, with skewed partner releases
+  task automatic run_core_reset();
+    logic [31:0] data;
+    bit          slverr;
+    int          waits;
+    start_up(config_at(2, 1, 3, 4, 3, 5));
+    rx_delay_min   = 1;
+    rx_delay_max   = 5;
+    gap_percent    = 5;
+    ivalid_percent = 25;
+    start_random_traffic(1000000);
+    wait_clk(400 + random_below(64));
+
+    // Short reset, a stray flit in the first cycle after it. The senders wait
+    // for the whole reservation here so that the returned credits are counted
+    // before traffic starts again.
+    for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b0;
+    core_reset(12, 16, PORT_YM);
+    wait_ready(400);
+    for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
+    wait_clk(300);
+    apb_read(ADDR_ERR_CRD + 12'(8 * PORT_YM), data);
+    if (data > 1) fail($sformatf("ERR_CREDIT_%0d is %0d after one stray flit", PORT_YM, data));
+    exp_err_credit[PORT_YM] = int'(data);
+    drain(3000);
+    check_counters();
+    apb_expect(ADDR_NODE, config_read(reg_model, ADDR_NODE));
+    apb_expect(ADDR_RING, config_read(reg_model, ADDR_RING));
+
+    // Long reset, registers and counters read inside it
+    start_random_traffic(1000000);
+    wait_clk(300 + random_below(64));
+    fork
+      core_reset(120, 16, PORT_MU1);
+      begin
+        wait_clk(40);
+        apb_access(1'b0, ADDR_ERR_HDR + 12'(8 * PORT_XM), '0, data, slverr, waits);
+        if (data !== 32'b0 || waits != 0 || slverr) begin
+          fail($sformatf("counter read in core reset gave %h after %0d wait states", data, waits));
+        end
+        apb_read(ADDR_STATUS, data);
+        if (data[STATUS_CORE_RESET] !== 1'b1 || data[STATUS_RUNNING] !== 1'b0) begin
+          fail($sformatf("STATUS %h in core reset", data));
+        end
+      end
+    join
+    check_status();
+    wait_clk(300);
+    apb_read(ADDR_ERR_CRD + 12'(8 * PORT_MU1), data);
+    if (data > 1) fail($sformatf("ERR_CREDIT_%0d is %0d after one stray flit", PORT_MU1, data));
+    exp_err_credit[PORT_MU1] = int'(data);
+    drain(3000);
+    check_counters();
+  endtask
+
+  // presetn alone in mid-traffic, and a write in its first cycle
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    bit          slverr;
+    int          waits;
+    start_up(config_at(1, 3, 2, 4, 4, 4));
+    rx_delay_min   = 1;
+    rx_delay_max   = 4;
+    ivalid_percent = 25;
+    start_random_traffic(1000000);
+    wait_clk(200);
+
+    // Register writes while running change nothing in the core
+    apb_write(ADDR_NODE, 32'h0000_0000);
+    apb_write(ADDR_RING, 32'h0005_0505);
+    apb_write(ADDR_RESV_MU1, 32'h0000_0009);
+    wait_clk(200);
+
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    reg_model = config_default();
+
+    // Setup phase in the first pclk cycle after the release
+    apb_req_release = 1'b1;
+    apb_access(1'b1, ADDR_NODE, 32'h0002_0103, data, slverr, waits);
+    if (waits == 0 || waits > 100 || slverr) begin
+      fail($sformatf("write in the first cycle after presetn: %0d wait states, PSLVERR %0d", waits, slverr));
+    end
+
+    apb_expect(ADDR_NODE, 32'h0002_0103);
+    apb_expect(ADDR_RING, config_read(config_default(), ADDR_RING));
+    apb_expect(ADDR_RESV_MU1, config_read(config_default(), ADDR_RESV_MU1));
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_LINKS; p++) begin
+      apb_expect(ADDR_RESV + 12'(4 * p), config_read(config_default(), ADDR_RESV + 12'(4 * p)));
+    end
+    apb_expect(ADDR_STATUS, status_loaded(core_cfg));
+    check_counters();
+    wait_clk(200);
+    drain(3000);
+    check_counters();
+
+    // The next core reset loads the registers as they are now
+    core_reset(8, 4, NO_PORT);
+    wait_ready(400);
+    check_status();
+    start_random_traffic(60);
+    traffic_with_stalls(64, 1);
+    drain(3000);
+  endtask
+
+  // Every illegal configuration keeps the ports closed
+  task automatic fault_case(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] count;
+    int          port;
+    ref_config_t restore;
+    restore = reg_model;
+    apb_write(addr, data);
+    core_reset(6, 8, NO_PORT);
+    check_status();
+    wait_clk(60);
+    port = random_below(NUM_PORTS);
+    stray_flit[port]  = header_to(EJECT, 1);
+    stray_valid[port] = 1'b1;
+    wait_clk(1);
+    stray_valid = '0;
+    wait_clk(20);
+    apb_read(ADDR_ERR_CRD + 12'(8 * port), count);
+    if (count !== 32'd1) fail($sformatf("closed ports: ERR_CREDIT_%0d is %0d after one flit", port, count));
+    apb_expect(ADDR_ERR_HDR + 12'(8 * port), 32'd0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (tx_credit[p][0] + tx_credit[p][1] + tx_credit[p][2] != 0) fail("credits with the ports closed");
+    end
+    write_config(restore);
+  endtask
+
+  task automatic run_config();
+    start_up(config_at(2, 2, 2, 4, 4, 4));
+    rx_delay_min = 1;
+    rx_delay_max = 3;
+
+    fault_case(ADDR_RING, 32'h0004_0400);
+    fault_case(ADDR_RING, 32'h0004_4104);
+    fault_case(ADDR_RING, 32'h007F_0404);
+    fault_case(ADDR_NODE, 32'h0002_0204);
+    fault_case(ADDR_NODE, 32'h003F_0202);
+    fault_case(ADDR_RESV + 12'h8, 32'h0008_0803);
+    fault_case(ADDR_RESV + 12'h10, 32'h0008_0704);
+    fault_case(ADDR_RESV + 12'h14, 32'h0000_0804);
+    fault_case(ADDR_RESV_MU0, 32'h0000_0000);
+    fault_case(ADDR_RESV_MU1, 32'h0000_0003);
+    fault_case(ADDR_RESV, 32'h0008_0805);
+    fault_case(ADDR_RESV_MU0, 32'h0000_00FF);
+    fault_case(ADDR_RESV + 12'h4, 32'h000A_0803);
+
+    // A legal set opens the ports again
+    write_config(config_at(3, 1, 0, 5, 3, 4));
+    core_reset(6, 16, NO_PORT);
+    wait_ready(400);
+    check_status();
+    ivalid_percent = 25;
+    start_random_traffic(50);
+    traffic_with_stalls(64, 1);
+    drain(3000);
+    check_counters();
+  endtask
+
+  // Register map: reset values, masks, errors, counters
+  task automatic run_registers();
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] pattern;
+    bit          slverr;
+    int          waits;
+    logic [11:0] unmapped [9] = '{12'h008, 12'h00C, 12'h030, 12'h03C, 12'h044, 12'h0FC, 12'h140, 12'h800, 12'hFFC};
+
+    // Reset values with the core still in reset
+    presetn = 1'b0;
+    rst_n   = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) partner_reset[p] = 1'b1;
+    repeat (3) @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 10; r++) begin
+      addr = (r == 0) ? ADDR_NODE : (r == 1) ? ADDR_RING : ADDR_RESV + 12'(4 * (r - 2));
+      apb_expect(addr, config_read(config_default(), addr));
+    end
+    apb_read(ADDR_STATUS, data);
+    if (data[STATUS_CORE_RESET] !== 1'b1 || data[STATUS_RUNNING] !== 1'b0) fail($sformatf("STATUS %h in reset", data));
+    apb_access(1'b0, ADDR_ERR_CRD + 12'h18, '0, data, slverr, waits);
+    if (data !== 32'b0 || waits != 0 || slverr) fail("counter read in core reset not zero at once");
+    core_reset(4, 0, NO_PORT);
+    wait_ready(400);
+    check_status();
+    check_counters();
+
+    // Field masks
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 10; r++) begin
+      addr = (r == 0) ? ADDR_NODE : (r == 1) ? ADDR_RING : ADDR_RESV + 12'(4 * (r - 2));
+      pattern = random_next();
+      apb_write(addr, 32'hFFFF_FFFF);
+      apb_expect(addr, reg_write_mask(addr));
+      apb_write(addr, pattern);
+      apb_expect(addr, pattern & reg_write_mask(addr));
+      apb_write(addr, 32'h0);
+      apb_expect(addr, 32'h0);
+    end
+
+    // Read-only and unmapped offsets
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, status_loaded(core_cfg));
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      apb_write(ADDR_ERR_HDR + 12'(8 * p), 32'h0000_FFFF);
+      apb_write(ADDR_ERR_CRD + 12'(8 * p), 32'h0000_FFFF);
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 9; k++) begin
+      apb_access(1'b0, unmapped[k], '0, data, slverr, waits);
+      if (!slverr || data !== 32'b0) fail($sformatf("read of unmapped %h: data %h PSLVERR %0d", unmapped[k], data, slverr));
+      apb_access(1'b1, unmapped[k], 32'hFFFF_FFFF, data, slverr, waits);
+      if (!slverr) fail($sformatf("write of unmapped %h completed without PSLVERR", unmapped[k]));
+    end
+    check_counters();
+
+    // A running core ignores new register values
+    write_config(config_at(3, 3, 3, 4, 4, 4));
+    ivalid_percent = 25;
+    start_random_traffic(30);
+    traffic_with_stalls(64, 0);
+    drain(3000);
+    write_config(core_cfg);
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 10; r++) begin
+      addr = (r == 0) ? ADDR_NODE : (r == 1) ? ADDR_RING : ADDR_RESV + 12'(4 * (r - 2));
+      apb_expect(addr, config_read(core_cfg, addr));
+    end
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  // Both resets fall at power-up so that their synchronizers see an edge
+  initial begin
+    #0.2;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #0.8;
+    random_state    = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+    reg_model       = config_default();
+    core_cfg        = config_default();
+    core_running    = 1'b0;
+    next_packet     = 0;
+    order_count     = 0;
+    outstanding     = 0;
+    errors          = 0;
+    cycle           = 0;
+    rst_low_edges   = 0;
+    credit_allowed_at = 0;
+    gap_percent     = 0;
+    lockstep        = 1'b0;
+    ivalid_percent  = 0;
+    rx_delay_min    = 1;
+    rx_delay_max    = 1;
+    max_latency     = 0;
+    window_start    = -1;
+    window_end      = -1;
+    window_in       = 0;
+    window_out      = 0;
+    window_port_in  = '{default: 0};
+    window_port_out = '{default: 0};
+    count_adaptive  = 0;
+    count_escape    = 0;
+    count_same_ring = 0;
+    count_swap      = 0;
+    count_tie       = 0;
+    count_eject     = '{0, 0};
+    watchdog_cycles = 50000;
+    last_delivery   = 0;
+    for (int k = 0; k < NUM_PORTS * 4 * NUM_PORTS * 4; k++) last_order[k] = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      tx_id[p]              = -1;
+      tx_flit[p]            = 0;
+      tx_enable[p]          = 1'b0;
+      tx_used[p]            = 1'b0;
+      tx_last_credit_vc[p]  = 0;
+      rx_id[p]              = -1;
+      rx_flit[p]            = 0;
+      rx_vc[p]              = 0;
+      rx_grant_at[p]        = -1;
+      rx_next_vc[p]         = 0;
+      partner_reset[p]      = 1'b1;
+      partner_reset_seen[p] = 1'b1;
+      gen_mode[p]           = GEN_OFF;
+      gen_out[p]            = 0;
+      gen_len[p]            = 0;
+      gen_left[p]           = 0;
+      exp_err_hdr[p]        = 0;
+      exp_err_credit[p]     = 0;
+      for (int v = 0; v < 3; v++) begin
+        tx_credit[p][v]  = 0;
+        rx_balance[p][v] = 0;
+        rx_owed[p][v]    = 0;
+      end
+    end
+    set_partner_defaults();
+
+    case (test_name)
+      "workload":   run_workload();
+      "latency":    run_latency();
+      "routing":    run_routing();
+      "lockstep":   run_lockstep();
+      "escape":     run_escape();
+      "errors":     run_errors();
+      "core_reset": run_core_reset();
+      "apb_reset":  run_apb_reset();
+      "config":     run_config();
+      "registers":  run_registers();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_clk(4);
+    finish_run();
+  end
+
+endmodule
+
