@@ -49,4 +49,35 @@ package rtr_pkg;
   // Credit return after a core reset
   localparam int RESET_CREDIT_HOLD = 32;
 
+  // Widths
+  localparam int PORT_W  = 3;
+  localparam int LEN_W   = 2;
+  localparam int COUNT_W = 16;
+
+  // Reservations in chunks. The minimums add up to the whole buffer, so a
+  // configuration that passes the check holds exactly these values.
+  localparam int RESV_ADAPT    = 4;
+  localparam int RESV_ESCAPE   = 8;
+  localparam int RESV_INJECT   = 4;
+  localparam int RESV_LINK     = RESV_ADAPT + 2 * RESV_ESCAPE;
+  localparam int SPARE_CHUNKS  = 2;
+
+  // Departure queue depths and output credit counters
+  localparam int EJECT_QUEUE = 8;
+  localparam int CREDIT_W    = 5;
+
+  // Arrival queue entry
+  localparam int ENTRY_CHUNK_LSB  = 0;
+  localparam int ENTRY_BANK_LSB   = 7;
+  localparam int ENTRY_LAST_LSB   = 10;
+  localparam int ARRIVE_PHASE2    = 12;
+  localparam int ARRIVE_PROD_LSB  = 13;
+  localparam int ARRIVE_ESC_LSB   = 19;
+  localparam int ARRIVE_W         = 22;
+
+  // Departure queue entry
+  localparam int DEPART_INPUT_LSB = 12;
+  localparam int DEPART_VC_LSB    = 15;
+  localparam int DEPART_W         = 17;
+
 endpackage

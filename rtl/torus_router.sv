@@ -99,4 +99,424 @@ module torus_router (
   output logic        apb_pslverr
 );
 
+  import rtr_pkg::*;
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  logic core_rst_n;
+  logic apb_rst_n;
+
+  rtr_reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  rtr_reset_sync u_apb_reset (
+    .clk       (pclk),
+    .rst_n_in  (presetn),
+    .test_mode (test_mode),
+    .rst_n_out (apb_rst_n)
+  );
+
+  // Scan chains are stitched after synthesis
+  assign scan_out = '0;
+
+  // ==========================================================================
+  // Port bundles, indexed xp, xm, yp, ym, zp, zm, mu0, mu1
+  // ==========================================================================
+  logic [NUM_PORTS-1:0]             in_valid;
+  logic [NUM_PORTS-1:0][FLIT_W-1:0] in_flit;
+  logic [NUM_PORTS-1:0]             in_credit;
+  logic [NUM_PORTS-1:0][VC_W-1:0]   in_credit_vc;
+  logic [NUM_PORTS-1:0]             out_valid;
+  logic [NUM_PORTS-1:0][FLIT_W-1:0] out_flit;
+  logic [NUM_PORTS-1:0]             out_credit;
+  logic [NUM_PORTS-1:0][VC_W-1:0]   out_credit_vc;
+
+  assign in_valid = {mu1_in_valid, mu0_in_valid, zm_in_valid, zp_in_valid,
+                     ym_in_valid, yp_in_valid, xm_in_valid, xp_in_valid};
+  assign in_flit  = {mu1_in_flit, mu0_in_flit, zm_in_flit, zp_in_flit,
+                     ym_in_flit, yp_in_flit, xm_in_flit, xp_in_flit};
+
+  assign out_credit    = {mu1_out_credit, mu0_out_credit, zm_out_credit, zp_out_credit,
+                          ym_out_credit, yp_out_credit, xm_out_credit, xp_out_credit};
+  assign out_credit_vc = {2'b00, 2'b00, zm_out_credit_vc, zp_out_credit_vc,
+                          ym_out_credit_vc, yp_out_credit_vc, xm_out_credit_vc, xp_out_credit_vc};
+
+  assign xp_in_credit     = in_credit[PORT_XP];
+  assign xm_in_credit     = in_credit[PORT_XM];
+  assign yp_in_credit     = in_credit[PORT_YP];
+  assign ym_in_credit     = in_credit[PORT_YM];
+  assign zp_in_credit     = in_credit[PORT_ZP];
+  assign zm_in_credit     = in_credit[PORT_ZM];
+  assign mu0_in_credit    = in_credit[PORT_MU0];
+  assign mu1_in_credit    = in_credit[PORT_MU1];
+  assign xp_in_credit_vc  = in_credit_vc[PORT_XP];
+  assign xm_in_credit_vc  = in_credit_vc[PORT_XM];
+  assign yp_in_credit_vc  = in_credit_vc[PORT_YP];
+  assign ym_in_credit_vc  = in_credit_vc[PORT_YM];
+  assign zp_in_credit_vc  = in_credit_vc[PORT_ZP];
+  assign zm_in_credit_vc  = in_credit_vc[PORT_ZM];
+
+  assign xp_out_valid  = out_valid[PORT_XP];
+  assign xm_out_valid  = out_valid[PORT_XM];
+  assign yp_out_valid  = out_valid[PORT_YP];
+  assign ym_out_valid  = out_valid[PORT_YM];
+  assign zp_out_valid  = out_valid[PORT_ZP];
+  assign zm_out_valid  = out_valid[PORT_ZM];
+  assign mu0_out_valid = out_valid[PORT_MU0];
+  assign mu1_out_valid = out_valid[PORT_MU1];
+  assign xp_out_flit   = out_flit[PORT_XP];
+  assign xm_out_flit   = out_flit[PORT_XM];
+  assign yp_out_flit   = out_flit[PORT_YP];
+  assign ym_out_flit   = out_flit[PORT_YM];
+  assign zp_out_flit   = out_flit[PORT_ZP];
+  assign zm_out_flit   = out_flit[PORT_ZM];
+  assign mu0_out_flit  = out_flit[PORT_MU0];
+  assign mu1_out_flit  = out_flit[PORT_MU1];
+
+  // ==========================================================================
+  // Configuration and status
+  // ==========================================================================
+  logic [3*COORD_W-1:0]       apb_node;
+  logic [3*RING_W-1:0]        apb_ring;
+  logic [NUM_LINKS-1:0][23:0] apb_resv_link;
+  logic [1:0][7:0]            apb_resv_inject;
+  logic [7:0]                 apb_status;
+  logic [3*COORD_W-1:0]       node;
+  logic [3*RING_W-1:0]        ring;
+  logic                       alloc_enable;
+  logic                       credit_start;
+  logic                       ports_open;
+  logic                       spares_ready;
+  logic                       counter_request;
+  logic [PORT_W:0]            counter_index;
+  logic                       counter_done;
+  logic [COUNT_W-1:0]         counter_data;
+
+  rtr_apb_regs u_apb_regs (
+    .pclk            (pclk),
+    .apb_rst_n       (apb_rst_n),
+    .scan_en         (scan_en),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .node            (apb_node),
+    .ring            (apb_ring),
+    .resv_link       (apb_resv_link),
+    .resv_inject     (apb_resv_inject),
+    .core_status     ({apb_status[7:4], apb_status[2:0]}),
+    .counter_request (counter_request),
+    .counter_index   (counter_index),
+    .counter_done    (counter_done),
+    .counter_data    (counter_data)
+  );
+
+  rtr_config_sync u_config_sync (
+    .pclk            (pclk),
+    .apb_rst_n       (apb_rst_n),
+    .apb_node        (apb_node),
+    .apb_ring        (apb_ring),
+    .apb_resv_link   (apb_resv_link),
+    .apb_resv_inject (apb_resv_inject),
+    .apb_status      (apb_status),
+    .clk             (clk),
+    .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
+    .spares_ready    (spares_ready),
+    .node            (node),
+    .ring            (ring),
+    .alloc_enable    (alloc_enable),
+    .credit_start    (credit_start),
+    .ports_open      (ports_open)
+  );
+
+  logic [NUM_PORTS-1:0][COUNT_W-1:0] header_errors;
+  logic [NUM_PORTS-1:0][COUNT_W-1:0] credit_errors;
+
+  rtr_counter_sync u_counter_sync (
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
+    .header_errors (header_errors),
+    .credit_errors (credit_errors),
+    .pclk          (pclk),
+    .apb_rst_n     (apb_rst_n),
+    .core_in_reset (!apb_status[3]),
+    .read_request  (counter_request),
+    .read_index    (counter_index),
+    .read_done     (counter_done),
+    .read_data     (counter_data)
+  );
+
+  // ==========================================================================
+  // Input units
+  // ==========================================================================
+  logic [BANK_W-1:0]                 phase;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0] spare_chunk;
+  logic [NUM_PORTS-1:0]              spare_take;
+  logic [NUM_PORTS-1:0]              arrive_valid;
+  logic [NUM_PORTS-1:0][VC_W-1:0]    arrive_vc;
+  logic [NUM_PORTS-1:0][ARRIVE_W-1:0] arrive_entry;
+  logic [NUM_PORTS-1:0]              write_valid;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0] write_chunk;
+  logic [NUM_PORTS-1:0][FLIT_W-1:0]  write_flit;
+  logic [NUM_PORTS-1:0]              write_start;
+  logic [NUM_PORTS-1:0]              write_link;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0] write_prev;
+  logic [NUM_PORTS-1:0][BANK_W-1:0]  write_bank;
+  logic [NUM_PORTS-1:0]              free_valid;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0] free_chunk;
+  logic [NUM_PORTS-1:0][PORT_W-1:0]  free_input;
+  logic [NUM_PORTS-1:0][VC_W-1:0]    free_vc;
+  logic [NUM_PORTS-1:0]              free_await;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_input
+    rtr_input_unit #(
+      .PORT (port)
+    ) u_input (
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .ports_open    (ports_open),
+      .credit_start  (credit_start),
+      .phase         (phase),
+      .node          (node),
+      .ring          (ring),
+      .in_valid      (in_valid[port]),
+      .in_flit       (in_flit[port]),
+      .in_credit     (in_credit[port]),
+      .in_credit_vc  (in_credit_vc[port]),
+      .spare_chunk   (spare_chunk[port]),
+      .spare_take    (spare_take[port]),
+      .arrive_valid  (arrive_valid[port]),
+      .arrive_vc     (arrive_vc[port]),
+      .arrive_entry  (arrive_entry[port]),
+      .write_valid   (write_valid[port]),
+      .write_chunk   (write_chunk[port]),
+      .write_flit    (write_flit[port]),
+      .write_start   (write_start[port]),
+      .write_link    (write_link[port]),
+      .write_prev    (write_prev[port]),
+      .write_bank    (write_bank[port]),
+      .free_valid    (free_valid),
+      .free_input    (free_input),
+      .free_vc       (free_vc),
+      .header_errors (header_errors[port]),
+      .credit_errors (credit_errors[port])
+    );
+  end
+
+  // ==========================================================================
+  // Buffer control and allocation
+  // ==========================================================================
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_valid;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][ARRIVE_W-1:0] arrival_entry;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_pop;
+  logic [NUM_PORTS-1:0]                            reserve_valid;
+  logic [NUM_PORTS-1:0][VC_W-1:0]                  reserve_vc;
+  logic [NUM_PORTS-1:0][LEN_W-1:0]                 reserve_last;
+  logic [NUM_PORTS-1:0]                            depart_valid;
+  logic [NUM_PORTS-1:0][VC_W-1:0]                  depart_vc;
+  logic [NUM_PORTS-1:0][DEPART_W-1:0]              depart_entry;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               depart_room;
+  logic [NUM_PORTS-1:0]                            depart_empty;
+  logic [NUM_PORTS-1:0]                            stream_active;
+  logic [NUM_PORTS-1:0][PORT_W-1:0]                stream_input;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_valid;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][DEPART_W-1:0] departure_entry;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_pop;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0]               lookup_chunk;
+  logic [NUM_PORTS-1:0]                            lookup_started;
+  logic                                            scan_linked;
+  logic [CHUNK_W-1:0]                              scan_next;
+  logic [BANK_W-1:0]                               scan_bank;
+  logic                                            link_write;
+  logic [PORT_W-1:0]                               link_source;
+  logic [CHUNK_W-1:0]                              link_prev;
+  logic [CHUNK_W-1:0]                              link_next;
+  logic [BANK_W-1:0]                               link_bank;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][CREDIT_W-1:0] credit;
+
+  rtr_buffer_ctrl u_buffer_ctrl (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .alloc_enable    (alloc_enable),
+    .phase           (phase),
+    .spares_ready    (spares_ready),
+    .spare_chunk     (spare_chunk),
+    .spare_take      (spare_take),
+    .write_start     (write_start),
+    .write_link      (write_link),
+    .write_chunk     (write_chunk),
+    .write_prev      (write_prev),
+    .write_bank      (write_bank),
+    .arrive_valid    (arrive_valid),
+    .arrive_vc       (arrive_vc),
+    .arrive_entry    (arrive_entry),
+    .arrival_valid   (arrival_valid),
+    .arrival_entry   (arrival_entry),
+    .arrival_pop     (arrival_pop),
+    .reserve_valid   (reserve_valid),
+    .reserve_vc      (reserve_vc),
+    .depart_valid    (depart_valid),
+    .depart_vc       (depart_vc),
+    .depart_entry    (depart_entry),
+    .depart_room     (depart_room),
+    .depart_empty    (depart_empty),
+    .departure_valid (departure_valid),
+    .departure_entry (departure_entry),
+    .departure_pop   (departure_pop),
+    .lookup_chunk    (lookup_chunk),
+    .lookup_started  (lookup_started),
+    .scan_linked     (scan_linked),
+    .scan_next       (scan_next),
+    .scan_bank       (scan_bank),
+    .link_write      (link_write),
+    .link_source     (link_source),
+    .link_prev       (link_prev),
+    .link_next       (link_next),
+    .link_bank       (link_bank),
+    .free_valid      (free_valid),
+    .free_chunk      (free_chunk),
+    .free_input      (free_input),
+    .free_await      (free_await)
+  );
+
+  rtr_switch_alloc u_switch_alloc (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .arrival_valid (arrival_valid),
+    .arrival_entry (arrival_entry),
+    .arrival_pop   (arrival_pop),
+    .credit        (credit),
+    .depart_room   (depart_room),
+    .depart_empty  (depart_empty),
+    .stream_active (stream_active),
+    .stream_input  (stream_input),
+    .reserve_valid (reserve_valid),
+    .reserve_vc    (reserve_vc),
+    .reserve_last  (reserve_last),
+    .depart_valid  (depart_valid),
+    .depart_vc     (depart_vc),
+    .depart_entry  (depart_entry)
+  );
+
+  // ==========================================================================
+  // Banks and crossbars
+  // ==========================================================================
+  logic [NUM_BANKS-1:0]              bank_write;
+  logic [NUM_BANKS-1:0][CHUNK_W-1:0] bank_write_addr;
+  logic [NUM_BANKS-1:0][FLIT_W-1:0]  bank_write_data;
+  logic [NUM_BANKS-1:0]              bank_read;
+  logic [NUM_BANKS-1:0][CHUNK_W-1:0] bank_read_addr;
+  logic [NUM_BANKS-1:0][FLIT_W-1:0]  bank_read_data;
+
+  rtr_write_xbar u_write_xbar (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .phase       (phase),
+    .write_valid (write_valid),
+    .write_chunk (write_chunk),
+    .write_flit  (write_flit),
+    .bank_write  (bank_write),
+    .bank_addr   (bank_write_addr),
+    .bank_data   (bank_write_data)
+  );
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+    rtr_bank u_bank (
+      .clk     (clk),
+      .wr_en   (bank_write[bank]),
+      .wr_addr (bank_write_addr[bank]),
+      .wr_data (bank_write_data[bank]),
+      .rd_en   (bank_read[bank]),
+      .rd_addr (bank_read_addr[bank]),
+      .rd_data (bank_read_data[bank])
+    );
+  end
+
+  logic [NUM_PORTS-1:0]              request_valid;
+  logic [NUM_PORTS-1:0][PORT_W-1:0]  request_input;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0] request_chunk;
+  logic [NUM_PORTS-1:0]              request_grant;
+  logic [NUM_PORTS-1:0][BANK_W-1:0]  read_bank;
+  logic [NUM_PORTS-1:0][FLIT_W-1:0]  read_data;
+
+  rtr_read_sched u_read_sched (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .phase         (phase),
+    .request_valid (request_valid),
+    .request_input (request_input),
+    .request_chunk (request_chunk),
+    .request_grant (request_grant),
+    .bank_read     (bank_read),
+    .bank_addr     (bank_read_addr)
+  );
+
+  rtr_read_xbar u_read_xbar (
+    .bank_data (bank_read_data),
+    .read_bank (read_bank),
+    .read_data (read_data)
+  );
+
+  // ==========================================================================
+  // Output units
+  // ==========================================================================
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_output
+    rtr_output_unit #(
+      .PORT (port)
+    ) u_output (
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
+      .phase           (phase),
+      .departure_valid (departure_valid[port]),
+      .departure_entry (departure_entry[port]),
+      .departure_pop   (departure_pop[port]),
+      .lookup_chunk    (lookup_chunk[port]),
+      .lookup_started  (lookup_started[port]),
+      .scan_linked     (scan_linked),
+      .scan_next       (scan_next),
+      .scan_bank       (scan_bank),
+      .link_write      (link_write),
+      .link_source     (link_source),
+      .link_prev       (link_prev),
+      .link_next       (link_next),
+      .link_bank       (link_bank),
+      .request_valid   (request_valid[port]),
+      .request_input   (request_input[port]),
+      .request_chunk   (request_chunk[port]),
+      .request_grant   (request_grant[port]),
+      .read_bank       (read_bank[port]),
+      .read_data       (read_data[port]),
+      .free_valid      (free_valid[port]),
+      .free_chunk      (free_chunk[port]),
+      .free_input      (free_input[port]),
+      .free_vc         (free_vc[port]),
+      .free_await      (free_await[port]),
+      .reserve_valid   (reserve_valid[port]),
+      .reserve_vc      (reserve_vc[port]),
+      .reserve_last    (reserve_last[port]),
+      .credit          (credit[port]),
+      .stream_active   (stream_active[port]),
+      .stream_input    (stream_input[port]),
+      .out_valid       (out_valid[port]),
+      .out_flit        (out_flit[port]),
+      .out_credit      (out_credit[port]),
+      .out_credit_vc   (out_credit_vc[port])
+    );
+  end
+
 endmodule

@@ -1,0 +1,87 @@
+// ============================================================================
+// rtr_counter_sync.sv : error counter snapshot into the APB domain
+// ============================================================================
+module rtr_counter_sync
+  import rtr_pkg::*;
+(
+  // Core domain
+  input  logic                              clk,
+  input  logic                              core_rst_n,
+  input  logic                              scan_en,
+  input  logic [NUM_PORTS-1:0][COUNT_W-1:0] header_errors,
+  input  logic [NUM_PORTS-1:0][COUNT_W-1:0] credit_errors,
+
+  // APB domain
+  input  logic                              pclk,
+  input  logic                              apb_rst_n,
+  input  logic                              core_in_reset,
+  input  logic                              read_request,
+  input  logic [PORT_W:0]                   read_index,
+  output logic                              read_done,
+  output logic [COUNT_W-1:0]                read_data
+);
+
+  // ==========================================================================
+  // Core snapshot
+  // ==========================================================================
+  logic                                request;
+  logic                                request_seen;
+  logic                                acknowledge;
+  logic                                acknowledge_seen;
+  logic [2*NUM_PORTS-1:0][COUNT_W-1:0] snapshot;
+  logic                                snapshot_clk;
+
+  rtr_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_seen;
+    end
+  end
+
+  rtr_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (request_seen && !acknowledge),
+    .test_enable (scan_en),
+    .gclk        (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      snapshot[2*port]   <= header_errors[port];
+      snapshot[2*port+1] <= credit_errors[port];
+    end
+  end
+
+  // ==========================================================================
+  // One fresh snapshot per counter read
+  // ==========================================================================
+  rtr_sync u_acknowledge_sync (
+    .clk (pclk),
+    .d   (acknowledge),
+    .q   (acknowledge_seen)
+  );
+
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
+      request <= 1'b0;
+    end else if (request) begin
+      if (acknowledge_seen || core_in_reset) begin
+        request <= 1'b0;
+      end
+    end else if (read_request && !acknowledge_seen && !core_in_reset) begin
+      request <= 1'b1;
+    end
+  end
+
+  // A core in reset has no counters to read, so the access ends at once
+  assign read_done = read_request && (core_in_reset || (request && acknowledge_seen));
+  assign read_data = core_in_reset ? '0 : snapshot[read_index];
+
+endmodule

@@ -1,0 +1,297 @@
+// ============================================================================
+// rtr_switch_alloc.sv : output and VC choice with credit reservation
+// ============================================================================
+module rtr_switch_alloc
+  import rtr_pkg::*;
+(
+  input  logic                                            clk,
+  input  logic                                            rst_n,
+
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_valid,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][ARRIVE_W-1:0] arrival_entry,
+  output logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_pop,
+
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][CREDIT_W-1:0] credit,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               depart_room,
+  input  logic [NUM_PORTS-1:0]                            depart_empty,
+  input  logic [NUM_PORTS-1:0]                            stream_active,
+  input  logic [NUM_PORTS-1:0][PORT_W-1:0]                stream_input,
+
+  output logic [NUM_PORTS-1:0]                            reserve_valid,
+  output logic [NUM_PORTS-1:0][VC_W-1:0]                  reserve_vc,
+  output logic [NUM_PORTS-1:0][LEN_W-1:0]                 reserve_last,
+
+  output logic [NUM_PORTS-1:0]                            depart_valid,
+  output logic [NUM_PORTS-1:0][VC_W-1:0]                  depart_vc,
+  output logic [NUM_PORTS-1:0][DEPART_W-1:0]              depart_entry
+);
+
+  // Round robin from the pointer
+  function automatic logic [PORT_W:0] pick(input logic [NUM_PORTS-1:0] request,
+                                           input logic [PORT_W-1:0]    first);
+    logic [NUM_PORTS-1:0] upper;
+    logic [NUM_PORTS-1:0] pool;
+    logic [PORT_W-1:0]    index;
+    upper = request & ~((NUM_PORTS'(1) << first) - NUM_PORTS'(1));
+    pool  = (upper != '0) ? upper : request;
+    index = '0;
+    for (int k = NUM_PORTS - 1; k >= 0; k--) begin
+      if (pool[k]) begin
+        index = PORT_W'(k);
+      end
+    end
+    return {|request, index};
+  endfunction
+
+  // ==========================================================================
+  // Output and VC offered to each queued packet
+  // ==========================================================================
+  // An output is free for an input when nothing waits for it and it streams
+  // nothing or that input's previous packet. Preferring free outputs keeps
+  // two streams from queueing on one port while another idles.
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]             free_for;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_free
+    for (genvar out = 0; out < NUM_PORTS; out++) begin : g_out
+      assign free_for[port][out] = depart_empty[out]
+                                && (!stream_active[out] || (stream_input[out] == PORT_W'(port)));
+    end
+  end
+
+  // Credit for one to eight chunks, per output and VC
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][7:0]          enough;
+
+  for (genvar out = 0; out < NUM_PORTS; out++) begin : g_enough
+    for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_vc
+      for (genvar chunks = 0; chunks < 8; chunks++) begin : g_chunks
+        assign enough[out][vc][chunks] = depart_room[out][vc] && (credit[out][vc] > CREDIT_W'(chunks));
+      end
+    end
+  end
+
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               offer_ok;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][PORT_W-1:0]   offer_port;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][VC_W-1:0]     offer_vc;
+  logic [NUM_PORTS-1:0]                            eject_second;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_input
+    for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_vc
+      logic [ARRIVE_W-1:0] entry;
+      logic [LEN_W-1:0]    last;
+      logic [5:0]          productive;
+      logic [PORT_W-1:0]   escape_port;
+      logic [VC_W-1:0]     escape_vc;
+      logic                keeps_ring;
+      logic [2:0]          escape_index;
+      logic [7:0]          escape_enough;
+      logic [1:0]          eject_ok;
+      logic [1:0]          eject_free;
+      logic                eject_second_pick;
+      logic [5:0]          adapt_ok;
+      logic [5:0]          adapt_free;
+      logic [5:0]          adapt_pick;
+      logic                escape_ok;
+
+      assign entry       = arrival_entry[port][vc];
+      assign last        = entry[ENTRY_LAST_LSB +: LEN_W];
+      assign productive  = entry[ARRIVE_PROD_LSB +: 6];
+      assign escape_port = entry[ARRIVE_ESC_LSB +: PORT_W];
+      assign escape_vc   = entry[ARRIVE_PHASE2] ? VC_W'(VC_ESC2) : VC_W'(VC_ESC1);
+
+      // Bubble rule. Only a packet that stays on its escape ring in the same
+      // direction may take the last free packet slot. The top bit of the
+      // index asks for one largest packet (four chunks) more.
+      assign keeps_ring   = (port < NUM_LINKS) && (escape_vc == VC_W'(vc))
+                         && (escape_port == (PORT_W'(port) ^ PORT_W'(1)));
+      assign escape_index = {!keeps_ring, last};
+
+      always_comb begin
+        escape_enough = '0;
+        for (int out = 0; out < NUM_LINKS; out++) begin
+          if (escape_port == PORT_W'(out)) begin
+            escape_enough = escape_enough | (entry[ARRIVE_PHASE2] ? enough[out][VC_ESC2] : enough[out][VC_ESC1]);
+          end
+        end
+      end
+
+      assign escape_ok   = escape_enough[escape_index];
+      assign eject_ok[0] = enough[PORT_MU0][VC_ADAPT][{1'b0, last}];
+      assign eject_ok[1] = enough[PORT_MU1][VC_ADAPT][{1'b0, last}];
+
+      assign eject_free[0] = eject_ok[0] && free_for[port][PORT_MU0];
+      assign eject_free[1] = eject_ok[1] && free_for[port][PORT_MU1];
+
+      // A free port first, else alternate
+      always_comb begin
+        if (eject_free[0] != eject_free[1]) begin
+          eject_second_pick = eject_free[1];
+        end else begin
+          eject_second_pick = eject_ok[1] && (eject_second[port] || !eject_ok[0]);
+        end
+      end
+
+      for (genvar out = 0; out < NUM_LINKS; out++) begin : g_adapt
+        assign adapt_ok[out]   = productive[out] && enough[out][VC_ADAPT][{1'b0, last}];
+        assign adapt_free[out] = adapt_ok[out] && free_for[port][out];
+      end
+
+      assign adapt_pick = (adapt_free != '0) ? adapt_free : adapt_ok;
+
+      always_comb begin
+        offer_port[port][vc] = escape_port;
+        offer_vc[port][vc]   = escape_vc;
+        offer_ok[port][vc]   = arrival_valid[port][vc] && escape_ok;
+        if (productive == '0) begin
+          offer_ok[port][vc]   = arrival_valid[port][vc] && (|eject_ok);
+          offer_vc[port][vc]   = VC_W'(VC_ADAPT);
+          offer_port[port][vc] = eject_second_pick ? PORT_W'(PORT_MU1) : PORT_W'(PORT_MU0);
+        end else if (|adapt_ok) begin
+          offer_ok[port][vc] = arrival_valid[port][vc];
+          offer_vc[port][vc] = VC_W'(VC_ADAPT);
+          for (int out = NUM_LINKS - 1; out >= 0; out--) begin
+            if (adapt_pick[out]) begin
+              offer_port[port][vc] = PORT_W'(out);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // One queue per input asks
+  // ==========================================================================
+  logic [NUM_PORTS-1:0][1:0]            vc_pointer;
+  logic [NUM_PORTS-1:0]                 ask_valid;
+  logic [NUM_PORTS-1:0][VC_W-1:0]       ask_queue;
+  logic [NUM_PORTS-1:0][PORT_W-1:0]     ask_port;
+  logic [NUM_PORTS-1:0][VC_W-1:0]       ask_vc;
+  logic [NUM_PORTS-1:0][ARRIVE_W-1:0]   ask_entry;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_ask
+    logic [PORT_W:0] choice;
+
+    assign choice          = pick(NUM_PORTS'(offer_ok[port]), {1'b0, vc_pointer[port]});
+    assign ask_valid[port] = choice[PORT_W];
+    assign ask_queue[port] = choice[VC_W-1:0];
+
+    always_comb begin
+      ask_port[port]  = '0;
+      ask_vc[port]    = '0;
+      ask_entry[port] = '0;
+      for (int vc = 0; vc < NUM_VCS; vc++) begin
+        if (ask_queue[port] == VC_W'(vc)) begin
+          ask_port[port]  = ask_port[port] | offer_port[port][vc];
+          ask_vc[port]    = ask_vc[port] | offer_vc[port][vc];
+          ask_entry[port] = ask_entry[port] | arrival_entry[port][vc];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Round robin per output
+  // ==========================================================================
+  logic [NUM_PORTS-1:0][PORT_W-1:0] out_pointer;
+  logic [NUM_PORTS-1:0][PORT_W:0]   winner;
+  logic [NUM_PORTS-1:0]             granted;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0] won_chunk;
+  logic [NUM_PORTS-1:0][BANK_W-1:0]  won_bank;
+  logic [NUM_PORTS-1:0][VC_W-1:0]    won_queue;
+
+  for (genvar out = 0; out < NUM_PORTS; out++) begin : g_output
+    logic [NUM_PORTS-1:0] asking;
+
+    for (genvar port = 0; port < NUM_PORTS; port++) begin : g_asking
+      assign asking[port] = ask_valid[port] && (ask_port[port] == PORT_W'(out));
+    end
+
+    assign winner[out]        = pick(asking, out_pointer[out]);
+    assign reserve_valid[out] = winner[out][PORT_W];
+
+    always_comb begin
+      reserve_vc[out]   = '0;
+      reserve_last[out] = '0;
+      won_chunk[out]    = '0;
+      won_bank[out]     = '0;
+      won_queue[out]    = '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (winner[out][PORT_W-1:0] == PORT_W'(port)) begin
+          reserve_vc[out]   = reserve_vc[out] | ask_vc[port];
+          reserve_last[out] = reserve_last[out] | ask_entry[port][ENTRY_LAST_LSB +: LEN_W];
+          won_chunk[out]    = won_chunk[out] | ask_entry[port][ENTRY_CHUNK_LSB +: CHUNK_W];
+          won_bank[out]     = won_bank[out] | ask_entry[port][ENTRY_BANK_LSB +: BANK_W];
+          won_queue[out]    = won_queue[out] | ask_queue[port];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    granted = '0;
+    for (int out = 0; out < NUM_PORTS; out++) begin
+      if (winner[out][PORT_W]) begin
+        granted[winner[out][PORT_W-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    arrival_pop = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (granted[port]) begin
+        arrival_pop[port][ask_queue[port]] = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pointers
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vc_pointer   <= '0;
+      out_pointer  <= '0;
+      eject_second <= '0;
+    end else begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (granted[port]) begin
+          vc_pointer[port] <= (ask_queue[port] == 2'd2) ? 2'd0 : ask_queue[port] + 2'd1;
+          if (ask_port[port] == PORT_W'(PORT_MU0)) begin
+            eject_second[port] <= 1'b1;
+          end else if (ask_port[port] == PORT_W'(PORT_MU1)) begin
+            eject_second[port] <= 1'b0;
+          end
+        end
+      end
+      for (int out = 0; out < NUM_PORTS; out++) begin
+        if (winner[out][PORT_W]) begin
+          out_pointer[out] <= winner[out][PORT_W-1:0] + PORT_W'(1);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Grants to the departure queues
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      depart_valid <= '0;
+    end else begin
+      depart_valid <= reserve_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int out = 0; out < NUM_PORTS; out++) begin
+      depart_vc[out]                                <= reserve_vc[out];
+      depart_entry[out][ENTRY_CHUNK_LSB +: CHUNK_W] <= won_chunk[out];
+      depart_entry[out][ENTRY_BANK_LSB +: BANK_W]   <= won_bank[out];
+      depart_entry[out][ENTRY_LAST_LSB +: LEN_W]    <= reserve_last[out];
+      depart_entry[out][DEPART_INPUT_LSB +: PORT_W] <= winner[out][PORT_W-1:0];
+      depart_entry[out][DEPART_VC_LSB +: VC_W]      <= won_queue[out];
+    end
+  end
+
+endmodule
