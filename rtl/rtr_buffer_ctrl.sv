@@ -20,7 +20,7 @@ module rtr_buffer_ctrl
   input  logic [NUM_PORTS-1:0]                            write_link,
   input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]               write_chunk,
   input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]               write_prev,
-  input  logic [NUM_PORTS-1:0][BANK_W-1:0]                write_bank,
+  input  logic [NUM_PORTS-1:0][BANK_W-1:0]                write_turn,
 
   // Arrival queues
   input  logic [NUM_PORTS-1:0]                            arrive_valid,
@@ -39,20 +39,20 @@ module rtr_buffer_ctrl
   output logic [NUM_PORTS-1:0][NUM_VCS-1:0]               depart_room,
   output logic [NUM_PORTS-1:0]                            depart_empty,
   output logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_valid,
+  output logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_started,
   output logic [NUM_PORTS-1:0][NUM_VCS-1:0][DEPART_W-1:0] departure_entry,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_pop,
 
-  // Chunk lookups by the outputs
-  input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]               lookup_chunk,
-  output logic [NUM_PORTS-1:0]                            lookup_started,
+  // Chunk links for the outputs
+  input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]               stream_chunk,
   output logic                                            scan_linked,
   output logic [CHUNK_W-1:0]                              scan_next,
-  output logic [BANK_W-1:0]                               scan_bank,
+  output logic [BANK_W-1:0]                               scan_turn,
   output logic                                            link_write,
   output logic [PORT_W-1:0]                               link_source,
   output logic [CHUNK_W-1:0]                              link_prev,
   output logic [CHUNK_W-1:0]                              link_next,
-  output logic [BANK_W-1:0]                               link_bank,
+  output logic [BANK_W-1:0]                               link_turn,
 
   // Chunks freed by the outputs
   input  logic [NUM_PORTS-1:0]                            free_valid,
@@ -318,10 +318,7 @@ module rtr_buffer_ctrl
   // Chunk link table
   // ==========================================================================
   logic [NUM_PORTS-1:0]                begun_start;
-  logic [NUM_PORTS-1:0]                begun_link;
   logic [NUM_PORTS-1:0][CHUNK_W-1:0]   begun_chunk;
-  logic [NUM_PORTS-1:0][CHUNK_W-1:0]   begun_prev;
-  logic [NUM_PORTS-1:0][BANK_W-1:0]    begun_bank;
   logic [NUM_CHUNKS-1:0]               started;
   logic [NUM_CHUNKS-1:0]               linked;
   logic [NUM_CHUNKS-1:0]               started_set;
@@ -333,17 +330,13 @@ module rtr_buffer_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       begun_start <= '0;
-      begun_link  <= '0;
     end else begin
       begun_start <= write_start;
-      begun_link  <= write_start & write_link;
     end
   end
 
   always_ff @(posedge clk) begin
     begun_chunk <= write_chunk;
-    begun_prev  <= write_prev;
-    begun_bank  <= write_bank;
   end
 
   always_comb begin
@@ -358,49 +351,42 @@ module rtr_buffer_ctrl
   // Links share one write port. An input starts a chunk at most every eight
   // cycles and the round robin serves it within eight, so one waiting link
   // per input is enough. A late link only delays the read by a rotation.
+  // The choice is made from the write staging and registered, so the link
+  // is written and broadcast with the bank write of its chunk.
+  logic [NUM_PORTS-1:0]              staged_link;
   logic [NUM_PORTS-1:0]              link_pending;
   logic [NUM_PORTS-1:0][CHUNK_W-1:0] pending_prev;
   logic [NUM_PORTS-1:0][CHUNK_W-1:0] pending_chunk;
-  logic [NUM_PORTS-1:0][BANK_W-1:0]  pending_bank;
+  logic [NUM_PORTS-1:0][BANK_W-1:0]  pending_turn;
   logic [NUM_PORTS-1:0]              link_request;
   logic [PORT_W-1:0]                 link_pointer;
   logic [PORT_W:0]                   link_pick;
+  logic [CHUNK_W-1:0]                chosen_prev;
+  logic [CHUNK_W+BANK_W-1:0]         chosen_data;
 
-  assign link_request = link_pending | begun_link;
+  assign staged_link  = write_start & write_link;
+  assign link_request = link_pending | staged_link;
   assign link_pick    = pick(link_request, link_pointer);
 
   always_comb begin
-    link_prev = '0;
-    link_data = '0;
+    chosen_prev = '0;
+    chosen_data = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       if (link_pick[PORT_W-1:0] == PORT_W'(port)) begin
-        link_prev = link_prev | (begun_link[port] ? begun_prev[port] : pending_prev[port]);
-        link_data = link_data | (begun_link[port] ? {begun_bank[port], begun_chunk[port]}
-                                                  : {pending_bank[port], pending_chunk[port]});
+        chosen_prev = chosen_prev | (staged_link[port] ? write_prev[port] : pending_prev[port]);
+        chosen_data = chosen_data | (staged_link[port] ? {write_turn[port], write_chunk[port]}
+                                                       : {pending_turn[port], pending_chunk[port]});
       end
-    end
-  end
-
-  assign link_write  = link_pick[PORT_W];
-  assign link_source = link_pick[PORT_W-1:0];
-  assign link_next  = link_data[CHUNK_W-1:0];
-  assign link_bank  = link_data[CHUNK_W +: BANK_W];
-
-  // A chunk that follows itself was freed and taken again before its link
-  // was written. Only the broadcast carries that link, because the entry
-  // already belongs to the new chunk.
-  always_comb begin
-    linked_set = '0;
-    if (link_write && (link_prev != link_next)) begin
-      linked_set[link_prev] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      link_write   <= 1'b0;
       link_pending <= '0;
       link_pointer <= '0;
     end else begin
+      link_write <= link_pick[PORT_W];
       for (int port = 0; port < NUM_PORTS; port++) begin
         link_pending[port] <= link_request[port] && !(link_pick[PORT_W] && (link_pick[PORT_W-1:0] == PORT_W'(port)));
       end
@@ -411,12 +397,31 @@ module rtr_buffer_ctrl
   end
 
   always_ff @(posedge clk) begin
+    link_source <= link_pick[PORT_W-1:0];
+    link_prev   <= chosen_prev;
+    link_data   <= chosen_data;
+  end
+
+  assign link_next = link_data[CHUNK_W-1:0];
+  assign link_turn = link_data[CHUNK_W +: BANK_W];
+
+  always_ff @(posedge clk) begin
     for (int port = 0; port < NUM_PORTS; port++) begin
-      if (begun_link[port]) begin
-        pending_prev[port]  <= begun_prev[port];
-        pending_chunk[port] <= begun_chunk[port];
-        pending_bank[port]  <= begun_bank[port];
+      if (staged_link[port]) begin
+        pending_prev[port]  <= write_prev[port];
+        pending_chunk[port] <= write_chunk[port];
+        pending_turn[port]  <= write_turn[port];
       end
+    end
+  end
+
+  // A chunk that follows itself was freed and taken again before its link
+  // was written. Only the broadcast carries that link, because the entry
+  // already belongs to the new chunk.
+  always_comb begin
+    linked_set = '0;
+    if (link_write && (link_prev != link_next)) begin
+      linked_set[link_prev] = 1'b1;
     end
   end
 
@@ -448,27 +453,15 @@ module rtr_buffer_ctrl
     assign link[chunk] = value;
   end
 
-  // Started bits have a read port per output. The links have one, which
-  // serves the outputs in turn by bank phase; an output usually takes its
-  // link from the write broadcast instead.
+  // The links have one read port, which serves the outputs in turn by bank
+  // phase. An output usually takes its link from the broadcast instead.
   logic [CHUNK_W-1:0] scan_chunk;
-
-  always_comb begin
-    lookup_started = '0;
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      for (int chunk = 0; chunk < NUM_CHUNKS; chunk++) begin
-        if (lookup_chunk[port] == CHUNK_W'(chunk)) begin
-          lookup_started[port] = lookup_started[port] | started[chunk];
-        end
-      end
-    end
-  end
 
   always_comb begin
     scan_chunk = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       if (phase == BANK_W'(port)) begin
-        scan_chunk = scan_chunk | lookup_chunk[port];
+        scan_chunk = scan_chunk | stream_chunk[port];
       end
     end
   end
@@ -476,12 +469,12 @@ module rtr_buffer_ctrl
   always_comb begin
     scan_linked = 1'b0;
     scan_next   = '0;
-    scan_bank   = '0;
+    scan_turn   = '0;
     for (int chunk = 0; chunk < NUM_CHUNKS; chunk++) begin
       if (scan_chunk == CHUNK_W'(chunk)) begin
         scan_linked = scan_linked | linked[chunk];
         scan_next   = scan_next | link[chunk][CHUNK_W-1:0];
-        scan_bank   = scan_bank | link[chunk][CHUNK_W +: BANK_W];
+        scan_turn   = scan_turn | link[chunk][CHUNK_W +: BANK_W];
       end
     end
   end
@@ -489,6 +482,8 @@ module rtr_buffer_ctrl
   // ==========================================================================
   // Arrival queues, one per input and VC
   // ==========================================================================
+  // A pop comes late in the cycle from the allocators, so every next value
+  // is prepared for both outcomes and the pop only selects between them.
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_arrival
     for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_vc
       if ((port < NUM_LINKS) || (vc == 0)) begin : g_queue
@@ -500,8 +495,10 @@ module rtr_buffer_ctrl
         logic [PTR_W-1:0]               read_pointer;
         logic [PTR_W:0]                 count;
         logic                           push;
+        logic                           pop;
 
         assign push = arrive_valid[port] && (arrive_vc[port] == VC_W'(vc));
+        assign pop  = arrival_pop[port][vc];
 
         always_ff @(posedge clk) begin
           if (!rst_n) begin
@@ -510,8 +507,8 @@ module rtr_buffer_ctrl
             count         <= '0;
           end else begin
             write_pointer <= write_pointer + PTR_W'(push);
-            read_pointer  <= read_pointer + PTR_W'(arrival_pop[port][vc]);
-            count         <= count + (PTR_W+1)'(push) - (PTR_W+1)'(arrival_pop[port][vc]);
+            read_pointer  <= pop ? read_pointer + PTR_W'(1) : read_pointer;
+            count         <= pop ? count + (PTR_W+1)'(push) - (PTR_W+1)'(1) : count + (PTR_W+1)'(push);
           end
         end
 
@@ -537,11 +534,10 @@ module rtr_buffer_ctrl
 
         // The head is kept in a register of its own, so the allocation
         // that reads it sees no multiplexer in front of it.
-        logic [PTR_W-1:0]    next_pointer;
         logic [ARRIVE_W-1:0] following;
         logic [ARRIVE_W-1:0] head;
-
-        assign next_pointer = read_pointer + PTR_W'(arrival_pop[port][vc]);
+        logic [ARRIVE_W-1:0] head_kept;
+        logic [ARRIVE_W-1:0] head_popped;
 
         always_comb begin
           following = '0;
@@ -552,12 +548,11 @@ module rtr_buffer_ctrl
           end
         end
 
+        assign head_kept   = (push && (count == '0)) ? arrive_entry[port] : head;
+        assign head_popped = (push && (count == (PTR_W+1)'(1))) ? arrive_entry[port] : following;
+
         always_ff @(posedge clk) begin
-          if (push && (write_pointer == next_pointer)) begin
-            head <= arrive_entry[port];
-          end else if (arrival_pop[port][vc]) begin
-            head <= following;
-          end
+          head <= pop ? head_popped : head_kept;
         end
 
         assign arrival_entry[port][vc] = head;
@@ -588,24 +583,51 @@ module rtr_buffer_ctrl
         logic [PTR_W-1:0]               read_pointer;
         logic [PTR_W:0]                 count;
         logic [PTR_W:0]                 claimed;
+        logic                           room;
+        logic                           none;
         logic                           push;
         logic                           claim;
+        logic                           pop;
 
         assign push  = depart_valid[port] && (depart_vc[port] == VC_W'(vc));
         assign claim = reserve_valid[port] && (reserve_vc[port] == VC_W'(vc));
+        assign pop   = departure_pop[port][vc];
 
-        // A slot is claimed at the grant, a cycle before the entry is written
+        // A slot is claimed at the grant, a cycle before the entry is
+        // written. Room and emptiness are kept as flags of their own, set
+        // from the claim count that the late claim and pop select.
+        logic [PTR_W:0] claimed_up;
+        logic [PTR_W:0] claimed_down;
+        logic [PTR_W:0] claimed_next;
+
+        assign claimed_up   = claimed + (PTR_W+1)'(1);
+        assign claimed_down = claimed - (PTR_W+1)'(1);
+
+        always_comb begin
+          if (claim && !pop) begin
+            claimed_next = claimed_up;
+          end else if (pop && !claim) begin
+            claimed_next = claimed_down;
+          end else begin
+            claimed_next = claimed;
+          end
+        end
+
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             write_pointer <= '0;
             read_pointer  <= '0;
             count         <= '0;
             claimed       <= '0;
+            room          <= 1'b1;
+            none          <= 1'b1;
           end else begin
             write_pointer <= write_pointer + PTR_W'(push);
-            read_pointer  <= read_pointer + PTR_W'(departure_pop[port][vc]);
-            count         <= count + (PTR_W+1)'(push) - (PTR_W+1)'(departure_pop[port][vc]);
-            claimed       <= claimed + (PTR_W+1)'(claim) - (PTR_W+1)'(departure_pop[port][vc]);
+            read_pointer  <= pop ? read_pointer + PTR_W'(1) : read_pointer;
+            count         <= pop ? count + (PTR_W+1)'(push) - (PTR_W+1)'(1) : count + (PTR_W+1)'(push);
+            claimed       <= claimed_next;
+            room          <= (claimed_next != (PTR_W+1)'(DEPTH));
+            none          <= (claimed_next == '0);
           end
         end
 
@@ -627,17 +649,16 @@ module rtr_buffer_ctrl
           assign slot[index] = value;
         end
 
-        assign depart_room[port][vc]     = (claimed != (PTR_W+1)'(DEPTH));
-        assign depart_none[port][vc]     = (claimed == '0);
+        assign depart_room[port][vc]     = room;
+        assign depart_none[port][vc]     = none;
         assign departure_valid[port][vc] = (count != '0);
 
-        // The head is kept in a register of its own, so the allocation
-        // that reads it sees no multiplexer in front of it.
-        logic [PTR_W-1:0]    next_pointer;
+        // The head is kept in a register of its own, so the output that
+        // reads it sees no multiplexer in front of it.
         logic [DEPART_W-1:0] following;
         logic [DEPART_W-1:0] head;
-
-        assign next_pointer = read_pointer + PTR_W'(departure_pop[port][vc]);
+        logic [DEPART_W-1:0] head_kept;
+        logic [DEPART_W-1:0] head_popped;
 
         always_comb begin
           following = '0;
@@ -648,20 +669,30 @@ module rtr_buffer_ctrl
           end
         end
 
+        assign head_kept   = (push && (count == '0)) ? depart_entry[port] : head;
+        assign head_popped = (push && (count == (PTR_W+1)'(1))) ? depart_entry[port] : following;
+
         always_ff @(posedge clk) begin
-          if (push && (write_pointer == next_pointer)) begin
-            head <= depart_entry[port];
-          end else if (departure_pop[port][vc]) begin
-            head <= following;
-          end
+          head <= pop ? head_popped : head_kept;
         end
 
         assign departure_entry[port][vc] = head;
+
+        // Started bit of the head chunk
+        always_comb begin
+          departure_started[port][vc] = 1'b0;
+          for (int chunk = 0; chunk < NUM_CHUNKS; chunk++) begin
+            if (head[ENTRY_CHUNK_LSB +: CHUNK_W] == CHUNK_W'(chunk)) begin
+              departure_started[port][vc] = departure_started[port][vc] | started[chunk];
+            end
+          end
+        end
       end else begin : g_none
-        assign depart_room[port][vc]     = 1'b0;
-        assign depart_none[port][vc]     = 1'b1;
-        assign departure_valid[port][vc] = 1'b0;
-        assign departure_entry[port][vc] = '0;
+        assign depart_room[port][vc]       = 1'b0;
+        assign depart_none[port][vc]       = 1'b1;
+        assign departure_valid[port][vc]   = 1'b0;
+        assign departure_started[port][vc] = 1'b0;
+        assign departure_entry[port][vc]   = '0;
       end
     end
   end

@@ -62,6 +62,9 @@ module rtr_counter_sync
   // ==========================================================================
   // One fresh snapshot per counter read
   // ==========================================================================
+  logic               captured;
+  logic [COUNT_W-1:0] value;
+
   rtr_sync u_acknowledge_sync (
     .clk (pclk),
     .d   (acknowledge),
@@ -75,13 +78,31 @@ module rtr_counter_sync
       if (acknowledge_seen || core_in_reset) begin
         request <= 1'b0;
       end
-    end else if (read_request && !acknowledge_seen && !core_in_reset) begin
+    end else if (read_request && !acknowledge_seen && !core_in_reset && !captured) begin
       request <= 1'b1;
     end
   end
 
+  // The snapshot is captured into pclk flops when the acknowledge arrives,
+  // so no core register reaches the APB read data.
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
+      captured <= 1'b0;
+    end else if (read_done || core_in_reset) begin
+      captured <= 1'b0;
+    end else if (request && acknowledge_seen) begin
+      captured <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (request && acknowledge_seen) begin
+      value <= snapshot[read_index];
+    end
+  end
+
   // A core in reset has no counters to read, so the access ends at once
-  assign read_done = read_request && (core_in_reset || (request && acknowledge_seen));
-  assign read_data = core_in_reset ? '0 : snapshot[read_index];
+  assign read_done = read_request && (core_in_reset || captured);
+  assign read_data = core_in_reset ? '0 : value;
 
 endmodule

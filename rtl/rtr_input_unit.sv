@@ -33,7 +33,7 @@ module rtr_input_unit
   output logic                             write_start,
   output logic                             write_link,
   output logic [CHUNK_W-1:0]               write_prev,
-  output logic [BANK_W-1:0]                write_bank,
+  output logic [BANK_W-1:0]                write_turn,
 
   input  logic [NUM_PORTS-1:0]             free_valid,
   input  logic [NUM_PORTS-1:0][PORT_W-1:0] free_input,
@@ -134,7 +134,7 @@ module rtr_input_unit
   logic               keep_chunk;
   logic               consume;
   logic               missing_credit;
-  logic [BANK_W-1:0]  start_bank;
+  logic [BANK_W-1:0]  read_turn;
 
   assign accept      = flit_valid && ports_open;
   assign header      = !in_packet;
@@ -164,9 +164,14 @@ module rtr_input_unit
   assign keep_chunk     = chunk_start && paid_chunk && (header ? (whole_ok && !bad_header) : packet_keep);
   assign consume        = chunk_start && paid_chunk;
   assign missing_credit = chunk_start && !paid_chunk && !illegal_chunk;
-  assign start_bank     = phase + BANK_W'(PORT + 2);
 
   assign spare_take = keep_chunk;
+
+  // Flit 0 reaches bank (phase + PORT + 2) two cycles on and is read one
+  // cycle after that, when the bank phase stands at phase + 3. Entries and
+  // links carry this read turn, so an output compares it with the phase
+  // alone.
+  assign read_turn = phase + BANK_W'(3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -220,7 +225,7 @@ module rtr_input_unit
   always_comb begin
     arrive_entry                                  = '0;
     arrive_entry[ENTRY_CHUNK_LSB +: CHUNK_W]      = spare_chunk;
-    arrive_entry[ENTRY_BANK_LSB +: BANK_W]        = start_bank;
+    arrive_entry[ENTRY_TURN_LSB +: BANK_W]        = read_turn;
     arrive_entry[ENTRY_LAST_LSB +: LEN_W]         = header_last;
     arrive_entry[ARRIVE_PHASE2]                   = !toward_intermediate;
     arrive_entry[ARRIVE_PROD_LSB +: 6]            = productive;
@@ -245,7 +250,7 @@ module rtr_input_unit
     write_flit[HDR_IVALID] <= flit[HDR_IVALID] && !(header && swap);
     write_chunk            <= chunk_start ? spare_chunk : current_chunk;
     write_prev             <= current_chunk;
-    write_bank             <= start_bank;
+    write_turn             <= read_turn;
   end
 
   always_ff @(posedge clk) begin

@@ -9,22 +9,20 @@ module rtr_output_unit
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
-  input  logic [BANK_W-1:0]                 phase,
 
   input  logic [NUM_VCS-1:0]                departure_valid,
+  input  logic [NUM_VCS-1:0]                departure_started,
   input  logic [NUM_VCS-1:0][DEPART_W-1:0]  departure_entry,
   output logic [NUM_VCS-1:0]                departure_pop,
 
-  output logic [CHUNK_W-1:0]                lookup_chunk,
-  input  logic                              lookup_started,
   input  logic                              scan_linked,
   input  logic [CHUNK_W-1:0]                scan_next,
-  input  logic [BANK_W-1:0]                 scan_bank,
+  input  logic [BANK_W-1:0]                 scan_turn,
   input  logic                              link_write,
   input  logic [PORT_W-1:0]                 link_source,
   input  logic [CHUNK_W-1:0]                link_prev,
   input  logic [CHUNK_W-1:0]                link_next,
-  input  logic [BANK_W-1:0]                 link_bank,
+  input  logic [BANK_W-1:0]                 link_turn,
 
   output logic                              request_valid,
   output logic [PORT_W-1:0]                 request_input,
@@ -45,6 +43,7 @@ module rtr_output_unit
   output logic [NUM_VCS-1:0][CREDIT_W-1:0]  credit,
   output logic                              stream_active,
   output logic [PORT_W-1:0]                 stream_input,
+  output logic [CHUNK_W-1:0]                stream_chunk,
 
   output logic                              out_valid,
   output logic [FLIT_W-1:0]                 out_flit,
@@ -55,11 +54,20 @@ module rtr_output_unit
   localparam bit IS_LINK = (PORT < NUM_LINKS);
   localparam int VCS     = IS_LINK ? NUM_VCS : 1;
 
-  function automatic logic aligned(input logic [BANK_W-1:0] now,
-                                   input logic [PORT_W-1:0] input_port,
-                                   input logic [BANK_W-1:0] bank);
-    return (now + BANK_W'(input_port) - BANK_W'(1)) == bank;
-  endfunction
+  // ==========================================================================
+  // Bank phase
+  // ==========================================================================
+  // Each output counts the phase itself. The copy is equal to the buffer
+  // controller's, and keeps the read choice off one register of high fanout.
+  logic [BANK_W-1:0] phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + BANK_W'(1);
+    end
+  end
 
   // ==========================================================================
   // Packet in progress
@@ -73,44 +81,51 @@ module rtr_output_unit
   logic [2:0]         reads_left;
   logic               next_valid;
   logic [CHUNK_W-1:0] next_chunk;
-  logic [BANK_W-1:0]  next_bank;
+  logic [BANK_W-1:0]  next_turn;
 
   assign stream_active = active;
   assign stream_input  = current_input;
+  assign stream_chunk  = current_chunk;
 
   // ==========================================================================
   // Next packet
   // ==========================================================================
+  // A head is ready in its read turn once its flit 0 is written
   logic [VCS-1:0]      head_ready;
+  logic [VCS-1:0]      head_pick;
   logic [1:0]          vc_pointer;
   logic [VC_W-1:0]     head_vc;
   logic                head_any;
   logic [DEPART_W-1:0] head;
 
   for (genvar vc = 0; vc < VCS; vc++) begin : g_ready
-    assign head_ready[vc] = departure_valid[vc]
-                         && aligned(phase,
-                                    departure_entry[vc][DEPART_INPUT_LSB +: PORT_W],
-                                    departure_entry[vc][ENTRY_BANK_LSB +: BANK_W]);
+    assign head_ready[vc] = departure_valid[vc] && departure_started[vc]
+                         && (departure_entry[vc][ENTRY_TURN_LSB +: BANK_W] == phase);
   end
 
   // Round robin over the VCs
   always_comb begin
-    head_vc  = '0;
-    head_any = 1'b0;
-    for (int step = 0; step < VCS; step++) begin
-      if (!head_any && head_ready[(32'(vc_pointer) + step) % VCS]) begin
-        head_any = 1'b1;
-        head_vc  = VC_W'((32'(vc_pointer) + step) % VCS);
+    head_pick = '0;
+    for (int first = 0; first < VCS; first++) begin
+      if (vc_pointer == 2'(first)) begin
+        for (int step = VCS - 1; step >= 0; step--) begin
+          if (head_ready[(first + step) % VCS]) begin
+            head_pick                      = '0;
+            head_pick[(first + step) % VCS] = 1'b1;
+          end
+        end
       end
     end
   end
 
   always_comb begin
-    head = '0;
+    head     = '0;
+    head_vc  = '0;
+    head_any = |head_pick;
     for (int vc = 0; vc < VCS; vc++) begin
-      if (head_vc == VC_W'(vc)) begin
-        head = departure_entry[vc];
+      if (head_pick[vc]) begin
+        head    = head | departure_entry[vc];
+        head_vc = head_vc | VC_W'(vc);
       end
     end
   end
@@ -118,15 +133,12 @@ module rtr_output_unit
   // ==========================================================================
   // Read requests
   // ==========================================================================
+  // A later chunk is read in its turn once the previous chunk links to it
   logic want_head;
   logic want_next;
 
-  // A head is read once its flit 0 is written, a later chunk once the
-  // previous chunk links to it.
-  assign lookup_chunk = active ? current_chunk : head[ENTRY_CHUNK_LSB +: CHUNK_W];
-  assign want_head    = !active && head_any && lookup_started;
-  assign want_next    = active && (reads_left == 3'd0) && next_valid
-                     && aligned(phase, current_input, next_bank);
+  assign want_head = !active && head_any;
+  assign want_next = active && (reads_left == 3'd0) && next_valid && (next_turn == phase);
 
   assign request_valid = want_head || want_next;
   assign request_input = active ? current_input : head[DEPART_INPUT_LSB +: PORT_W];
@@ -156,16 +168,11 @@ module rtr_output_unit
   always_ff @(posedge clk) begin
     if (!next_valid) begin
       next_chunk <= heard ? link_next : scan_next;
-      next_bank  <= heard ? link_bank : scan_bank;
+      next_turn  <= heard ? link_turn : scan_turn;
     end
   end
 
-  always_comb begin
-    departure_pop = '0;
-    if (!active && request_grant) begin
-      departure_pop[head_vc] = 1'b1;
-    end
-  end
+  assign departure_pop = (!active && request_grant) ? NUM_VCS'(head_pick) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,22 +245,32 @@ module rtr_output_unit
   // ==========================================================================
   // Read data and output register
   // ==========================================================================
-  logic data_valid;
-  logic data_header;
-  logic flit_clk;
+  // The read scheduler registers the bank address, so the data of a read
+  // granted in cycle t leaves the bank in cycle t + 2.
+  logic              read_valid;
+  logic              read_header;
+  logic [BANK_W-1:0] read_lane;
+  logic              data_valid;
+  logic              data_header;
+  logic              flit_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_valid  <= 1'b0;
+      read_header <= 1'b0;
       data_valid  <= 1'b0;
       data_header <= 1'b0;
     end else begin
-      data_valid  <= request_grant || (reads_left != 3'd0);
-      data_header <= request_grant && !active;
+      read_valid  <= request_grant || (reads_left != 3'd0);
+      read_header <= request_grant && !active;
+      data_valid  <= read_valid;
+      data_header <= read_header;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_bank <= phase + BANK_W'(request_input) - BANK_W'(1);
+    read_lane <= phase + BANK_W'(request_input) - BANK_W'(1);
+    read_bank <= read_lane;
   end
 
   always_ff @(posedge clk) begin

@@ -68,7 +68,7 @@ package rtr_pkg;
 
   // Arrival queue entry
   localparam int ENTRY_CHUNK_LSB  = 0;
-  localparam int ENTRY_BANK_LSB   = 7;
+  localparam int ENTRY_TURN_LSB   = 7;
   localparam int ENTRY_LAST_LSB   = 10;
   localparam int ARRIVE_PHASE2    = 12;
   localparam int ARRIVE_PROD_LSB  = 13;

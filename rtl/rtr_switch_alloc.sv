@@ -196,7 +196,7 @@ module rtr_switch_alloc
   logic [NUM_PORTS-1:0][PORT_W:0]   winner;
   logic [NUM_PORTS-1:0]             granted;
   logic [NUM_PORTS-1:0][CHUNK_W-1:0] won_chunk;
-  logic [NUM_PORTS-1:0][BANK_W-1:0]  won_bank;
+  logic [NUM_PORTS-1:0][BANK_W-1:0]  won_turn;
   logic [NUM_PORTS-1:0][VC_W-1:0]    won_queue;
 
   for (genvar out = 0; out < NUM_PORTS; out++) begin : g_output
@@ -213,14 +213,14 @@ module rtr_switch_alloc
       reserve_vc[out]   = '0;
       reserve_last[out] = '0;
       won_chunk[out]    = '0;
-      won_bank[out]     = '0;
+      won_turn[out]     = '0;
       won_queue[out]    = '0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (winner[out][PORT_W-1:0] == PORT_W'(port)) begin
           reserve_vc[out]   = reserve_vc[out] | ask_vc[port];
           reserve_last[out] = reserve_last[out] | ask_entry[port][ENTRY_LAST_LSB +: LEN_W];
           won_chunk[out]    = won_chunk[out] | ask_entry[port][ENTRY_CHUNK_LSB +: CHUNK_W];
-          won_bank[out]     = won_bank[out] | ask_entry[port][ENTRY_BANK_LSB +: BANK_W];
+          won_turn[out]     = won_turn[out] | ask_entry[port][ENTRY_TURN_LSB +: BANK_W];
           won_queue[out]    = won_queue[out] | ask_queue[port];
         end
       end
@@ -287,7 +287,7 @@ module rtr_switch_alloc
     for (int out = 0; out < NUM_PORTS; out++) begin
       depart_vc[out]                                <= reserve_vc[out];
       depart_entry[out][ENTRY_CHUNK_LSB +: CHUNK_W] <= won_chunk[out];
-      depart_entry[out][ENTRY_BANK_LSB +: BANK_W]   <= won_bank[out];
+      depart_entry[out][ENTRY_TURN_LSB +: BANK_W]   <= won_turn[out];
       depart_entry[out][ENTRY_LAST_LSB +: LEN_W]    <= reserve_last[out];
       depart_entry[out][DEPART_INPUT_LSB +: PORT_W] <= winner[out][PORT_W-1:0];
       depart_entry[out][DEPART_VC_LSB +: VC_W]      <= won_queue[out];

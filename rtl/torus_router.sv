@@ -272,7 +272,7 @@ module torus_router (
   logic [NUM_PORTS-1:0]              write_start;
   logic [NUM_PORTS-1:0]              write_link;
   logic [NUM_PORTS-1:0][CHUNK_W-1:0] write_prev;
-  logic [NUM_PORTS-1:0][BANK_W-1:0]  write_bank;
+  logic [NUM_PORTS-1:0][BANK_W-1:0]  write_turn;
   logic [NUM_PORTS-1:0]              free_valid;
   logic [NUM_PORTS-1:0][CHUNK_W-1:0] free_chunk;
   logic [NUM_PORTS-1:0][PORT_W-1:0]  free_input;
@@ -306,7 +306,7 @@ module torus_router (
       .write_start   (write_start[port]),
       .write_link    (write_link[port]),
       .write_prev    (write_prev[port]),
-      .write_bank    (write_bank[port]),
+      .write_turn    (write_turn[port]),
       .free_valid    (free_valid),
       .free_input    (free_input),
       .free_vc       (free_vc),
@@ -334,62 +334,62 @@ module torus_router (
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_valid;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][DEPART_W-1:0] departure_entry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_pop;
-  logic [NUM_PORTS-1:0][CHUNK_W-1:0]               lookup_chunk;
-  logic [NUM_PORTS-1:0]                            lookup_started;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_started;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0]               stream_chunk;
   logic                                            scan_linked;
   logic [CHUNK_W-1:0]                              scan_next;
-  logic [BANK_W-1:0]                               scan_bank;
+  logic [BANK_W-1:0]                               scan_turn;
   logic                                            link_write;
   logic [PORT_W-1:0]                               link_source;
   logic [CHUNK_W-1:0]                              link_prev;
   logic [CHUNK_W-1:0]                              link_next;
-  logic [BANK_W-1:0]                               link_bank;
+  logic [BANK_W-1:0]                               link_turn;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][CREDIT_W-1:0] credit;
 
   rtr_buffer_ctrl u_buffer_ctrl (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .alloc_enable    (alloc_enable),
-    .phase           (phase),
-    .spares_ready    (spares_ready),
-    .spare_chunk     (spare_chunk),
-    .spare_take      (spare_take),
-    .write_start     (write_start),
-    .write_link      (write_link),
-    .write_chunk     (write_chunk),
-    .write_prev      (write_prev),
-    .write_bank      (write_bank),
-    .arrive_valid    (arrive_valid),
-    .arrive_vc       (arrive_vc),
-    .arrive_entry    (arrive_entry),
-    .arrival_valid   (arrival_valid),
-    .arrival_entry   (arrival_entry),
-    .arrival_pop     (arrival_pop),
-    .reserve_valid   (reserve_valid),
-    .reserve_vc      (reserve_vc),
-    .depart_valid    (depart_valid),
-    .depart_vc       (depart_vc),
-    .depart_entry    (depart_entry),
-    .depart_room     (depart_room),
-    .depart_empty    (depart_empty),
-    .departure_valid (departure_valid),
-    .departure_entry (departure_entry),
-    .departure_pop   (departure_pop),
-    .lookup_chunk    (lookup_chunk),
-    .lookup_started  (lookup_started),
-    .scan_linked     (scan_linked),
-    .scan_next       (scan_next),
-    .scan_bank       (scan_bank),
-    .link_write      (link_write),
-    .link_source     (link_source),
-    .link_prev       (link_prev),
-    .link_next       (link_next),
-    .link_bank       (link_bank),
-    .free_valid      (free_valid),
-    .free_chunk      (free_chunk),
-    .free_input      (free_input),
-    .free_await      (free_await)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .alloc_enable      (alloc_enable),
+    .phase             (phase),
+    .spares_ready      (spares_ready),
+    .spare_chunk       (spare_chunk),
+    .spare_take        (spare_take),
+    .write_start       (write_start),
+    .write_link        (write_link),
+    .write_chunk       (write_chunk),
+    .write_prev        (write_prev),
+    .write_turn        (write_turn),
+    .arrive_valid      (arrive_valid),
+    .arrive_vc         (arrive_vc),
+    .arrive_entry      (arrive_entry),
+    .arrival_valid     (arrival_valid),
+    .arrival_entry     (arrival_entry),
+    .arrival_pop       (arrival_pop),
+    .reserve_valid     (reserve_valid),
+    .reserve_vc        (reserve_vc),
+    .depart_valid      (depart_valid),
+    .depart_vc         (depart_vc),
+    .depart_entry      (depart_entry),
+    .depart_room       (depart_room),
+    .depart_empty      (depart_empty),
+    .departure_valid   (departure_valid),
+    .departure_started (departure_started),
+    .departure_entry   (departure_entry),
+    .departure_pop     (departure_pop),
+    .stream_chunk      (stream_chunk),
+    .scan_linked       (scan_linked),
+    .scan_next         (scan_next),
+    .scan_turn         (scan_turn),
+    .link_write        (link_write),
+    .link_source       (link_source),
+    .link_prev         (link_prev),
+    .link_next         (link_next),
+    .link_turn         (link_turn),
+    .free_valid        (free_valid),
+    .free_chunk        (free_chunk),
+    .free_input        (free_input),
+    .free_await        (free_await)
   );
 
   rtr_switch_alloc u_switch_alloc (
@@ -456,7 +456,6 @@ module torus_router (
   rtr_read_sched u_read_sched (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .phase         (phase),
     .request_valid (request_valid),
     .request_input (request_input),
     .request_chunk (request_chunk),
@@ -478,44 +477,43 @@ module torus_router (
     rtr_output_unit #(
       .PORT (port)
     ) u_output (
-      .clk             (clk),
-      .rst_n           (core_rst_n),
-      .scan_en         (scan_en),
-      .phase           (phase),
-      .departure_valid (departure_valid[port]),
-      .departure_entry (departure_entry[port]),
-      .departure_pop   (departure_pop[port]),
-      .lookup_chunk    (lookup_chunk[port]),
-      .lookup_started  (lookup_started[port]),
-      .scan_linked     (scan_linked),
-      .scan_next       (scan_next),
-      .scan_bank       (scan_bank),
-      .link_write      (link_write),
-      .link_source     (link_source),
-      .link_prev       (link_prev),
-      .link_next       (link_next),
-      .link_bank       (link_bank),
-      .request_valid   (request_valid[port]),
-      .request_input   (request_input[port]),
-      .request_chunk   (request_chunk[port]),
-      .request_grant   (request_grant[port]),
-      .read_bank       (read_bank[port]),
-      .read_data       (read_data[port]),
-      .free_valid      (free_valid[port]),
-      .free_chunk      (free_chunk[port]),
-      .free_input      (free_input[port]),
-      .free_vc         (free_vc[port]),
-      .free_await      (free_await[port]),
-      .reserve_valid   (reserve_valid[port]),
-      .reserve_vc      (reserve_vc[port]),
-      .reserve_last    (reserve_last[port]),
-      .credit          (credit[port]),
-      .stream_active   (stream_active[port]),
-      .stream_input    (stream_input[port]),
-      .out_valid       (out_valid[port]),
-      .out_flit        (out_flit[port]),
-      .out_credit      (out_credit[port]),
-      .out_credit_vc   (out_credit_vc[port])
+      .clk               (clk),
+      .rst_n             (core_rst_n),
+      .scan_en           (scan_en),
+      .departure_valid   (departure_valid[port]),
+      .departure_started (departure_started[port]),
+      .departure_entry   (departure_entry[port]),
+      .departure_pop     (departure_pop[port]),
+      .scan_linked       (scan_linked),
+      .scan_next         (scan_next),
+      .scan_turn         (scan_turn),
+      .link_write        (link_write),
+      .link_source       (link_source),
+      .link_prev         (link_prev),
+      .link_next         (link_next),
+      .link_turn         (link_turn),
+      .request_valid     (request_valid[port]),
+      .request_input     (request_input[port]),
+      .request_chunk     (request_chunk[port]),
+      .request_grant     (request_grant[port]),
+      .read_bank         (read_bank[port]),
+      .read_data         (read_data[port]),
+      .free_valid        (free_valid[port]),
+      .free_chunk        (free_chunk[port]),
+      .free_input        (free_input[port]),
+      .free_vc           (free_vc[port]),
+      .free_await        (free_await[port]),
+      .reserve_valid     (reserve_valid[port]),
+      .reserve_vc        (reserve_vc[port]),
+      .reserve_last      (reserve_last[port]),
+      .credit            (credit[port]),
+      .stream_active     (stream_active[port]),
+      .stream_input      (stream_input[port]),
+      .stream_chunk      (stream_chunk[port]),
+      .out_valid         (out_valid[port]),
+      .out_flit          (out_flit[port]),
+      .out_credit        (out_credit[port]),
+      .out_credit_vc     (out_credit_vc[port])
     );
   end
 
