@@ -13,9 +13,14 @@ The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, area and pins
 against the floorplan, timing budgets by edge and corner, and the clock and
 power plans. DR-1 to DR-9 were found before design work began and are fixed in
-the plan. DR-10 to DR-19 were found while the specification was written. The
-covering tests are the testbench runs, the protocol models run by
-``make model`` and the flow runs. None of them has been run yet.
+the plan. DR-10 to DR-19 were found while the specification was written.
+DR-20 to DR-23 are hazards that the testbench and the allocation model found in
+the RTL where it departs from the plan. They are recorded here with their
+fixes, but those departures have not had a review of their own. The covering
+tests are the testbench runs, the protocol models run by ``make model`` and
+the flow runs. The last runs of the testbench and of the models passed, and
+their results are given in the Penwortham-RTR Torus Router Specification,
+Sections 11 and 12. The flow and sign-off results are kept in the run records.
 
 The findings are listed below.
 
@@ -44,7 +49,7 @@ The findings are listed below.
      - high
      - Up to two spares per input, each backed by a reserved chunk that its
        sender may still use. The refill deadline becomes sixteen cycles.
-     - ``instep``, ``protocol/alloc.m``
+     - ``lockstep``, ``protocol/alloc.m``
    * - DR-3
      - The +X sender holds 2 of 4 credits when ``rst_n`` is pulsed at this
        router alone. The router returns 4 fresh credits, the sender then holds
@@ -52,14 +57,16 @@ The findings are listed below.
      - high
      - ``rst_n`` is a link reset applied to both ends, with releases up to 16
        cycles apart. Credits are held for 32 cycles after release.
-     - ``reset_core``, ``protocol/link.m``
+     - ``core_reset``, ``protocol/link.m``
    * - DR-4
      - Seven busy outputs hold seven of the eight read phases when an idle
        input's head arrives for an idle output. Under free phase choice the
        head waits up to seven cycles and reaches the pins in cycle 13.
      - medium
-     - Reads rotate one cycle behind writes, so an input's chunks are always
-       read on its own lane at a lag of 1 modulo 8.
+     - Each input has its own read slot, chosen one cycle behind its writes,
+       so its chunks are always read on its own lane at a lag of 1 modulo 8.
+       The RTL registers the read address before the bank, which makes the
+       head latency seven cycles.
      - ``latency``
    * - DR-5
      - A wire stage added between write staging and the bank moves the write
@@ -68,15 +75,17 @@ The findings are listed below.
      - medium
      - An output starts any chunk, the head included, only once its started
        bit is set.
-     - ``protocol/alloc.m``, payload checks in ``random`` and ``workload``
+     - ``protocol/alloc.m``, payload checks in every run
    * - DR-6
      - ``presetn`` rises just after a ``pclk`` edge. A write with no wait state
        completes two edges later while the synchronized reset still holds the
        registers, so it is lost with ``apb_pready`` high and ``apb_pslverr``
        low.
      - medium
-     - ``apb_pready`` is low while the synchronized APB reset is asserted.
-     - ``reset_apb``
+     - ``apb_pready`` is low while the synchronized APB reset is asserted
+       and rises one cycle after its release. Writes are taken in every
+       access cycle from the release on.
+     - ``apb_reset``
    * - DR-7
      - Ring size 4 with x = 5 is accepted, and a packet for x = 1 then has no
        productive X direction and blocks its input VC. An injection pool of 0
@@ -99,9 +108,10 @@ The findings are listed below.
        passes a netlist of 140,000 cells.
      - medium
      - None. The base is twice the estimate on purpose, because synthesis
-       settings alone move the count by half. The first count is reported
-       against the estimate of 50,000.
-     - first synthesis run record
+       settings alone move the count by half. The first synthesis of the
+       complete RTL gave 91,760 cells (184% of 50,000), and the area rework
+       brought it to about 50,700.
+     - first synthesis and the run records
    * - DR-10
      - ``mu0`` has sent P0 (4 chunks, phase 1), which waits on ``yp`` for
        VC 1 credit, and then the head chunk of P1 on one credit. P1 is granted
@@ -112,21 +122,21 @@ The findings are listed below.
        and no packet moves. A torus sender that runs out of credit after its
        head was forwarded stalls an output in the same way.
      - high
-     - Proposed, not yet in the plan or the interface. A packet is
-       offered to the allocator only when every chunk that it still lacks is
-       covered by credit that its sender holds, or by chunks of packets of
-       the same input that already have an output. This keeps the full rate
-       of DR-1. A torus head whose sender's balance is below the packet's
-       length counts as a flit without credit.
-     - open: ``protocol/link.m`` with a partly injected packet, ``random``,
-       ``errors``
+     - Resolved in the RTL. The output frees each chunk right after its last
+       read, so P1's chunk 0 returns the credit that chunk 1 needs. A torus
+       head whose sender lacks credit for the whole packet is discarded
+       whole, and each chunk without credit counts as a flit without credit,
+       so an accepted torus packet is always paid in full. A messaging unit
+       that breaks the per-chunk rule is left open as DR-23.
+     - ``routing``, ``lockstep``, ``errors``. Not model-checked (the link
+       model moves an injected packet only when it is whole).
    * - DR-11
      - A counter read waits for its snapshot when ``rst_n`` asserts. The core
        side in reset never acknowledges, so the APB transfer never completes.
      - medium
      - The APB side ends the wait with data 0 once it sees the synchronized
        core reset.
-     - ``reset_core``
+     - Not covered. ``core_reset`` reads a counter only inside the reset.
    * - DR-12
      - At power-up ``rst_n`` is released while ``presetn`` is still asserted.
        A fetch request that the APB side loses in reset leaves the core
@@ -134,7 +144,7 @@ The findings are listed below.
      - medium
      - A four-phase handshake whose request is held until acknowledged. The
        APB side answers once out of reset, and the core loads the defaults.
-     - ``reset_apb``
+     - Not covered. Every run releases ``presetn`` first.
    * - DR-13
      - The core is sized for 44% from the frozen netlist, but sign-off's
        utilization also counts taps and repair buffers. If repair adds 10% of
@@ -167,7 +177,8 @@ The findings are listed below.
      - low
      - The interface bounds the return to 24 cycles after a chunk's last
        flit.
-     - ``workload`` (its link models return credits within the bound)
+     - Not covered. The link models of ``workload`` return credits within
+       six cycles.
    * - DR-17
      - The banks' supply pins are M4 stripes across each 8.36 um bank. Sparse
        M5 straps at a pitch of 10 um can miss a bank and leave its supply
@@ -193,3 +204,46 @@ The findings are listed below.
      - None. The requirements define ``narrow`` by the strip, so the outline
        target applies to ``base`` and ``narrow`` follows from it.
      - outline check, ``narrow`` pin comparison
+   * - DR-20
+     - ``mu0`` has P0 (three chunks) waiting in its arrival queue and sends
+       the head chunk of P1 on the fourth credit of its pool. The output streaming P1
+       keeps chunk 0 until chunk 1 starts, as the allocation model's fix
+       asks, but chunk 1 needs the credit that only chunk 0 would return.
+       The testbench stopped on this.
+     - high
+     - Every chunk is freed right after its last read and returns its credit
+       then.
+     - ``routing``, ``lockstep``
+   * - DR-21
+     - With chunks freed at their last read, a sender waits for credit after
+       the head, so the head's link is not yet written when it is freed. A
+       plain free would put the chunk in the free map, another input could
+       take it, and the late link would land on that chunk's new life.
+     - high
+     - An output that reaches the last read without the link waits for its
+       turn on the table read port and then frees the chunk marked. A marked
+       chunk always goes back to its owner, as a third spare if need be,
+       behind its other spares, and the output takes the link from the
+       broadcast.
+     - ``routing``, ``lockstep`` and ``core_reset``, each of which makes
+       marked frees. The allocation model checks the first cut's rule, not
+       this one.
+   * - DR-22
+     - Two inputs eject towards ``mu0`` and ``mu1``. Both packets are
+       offered the same port with credit, queue there one behind the other
+       and leave the other port idle, and ``workload`` falls below 8.0 flits
+       out per cycle.
+     - medium
+     - Ejection and adaptive choice prefer an output that is idle or already
+       streaming the same input, with nothing queued for it.
+     - ``workload``
+   * - DR-23
+     - The messaging unit sends a packet's head chunk and then a body chunk
+       without credit. The body chunk and the rest of the packet are counted
+       and discarded, but the head is already on its output, which waits for
+       the missing chunk until the next core reset.
+     - medium
+     - None. The per-chunk rule is part of the interface, so this case is a
+       protocol violation by the messaging unit. It is stated in the
+       interface as outside the contract and listed as a known limitation.
+     - Not covered.

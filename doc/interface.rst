@@ -17,8 +17,10 @@ neighbour, whose traffic travels in the -X direction. A packet that arrives on
 ``xm_in`` travels +X, and it keeps its direction if it leaves on ``xp_out``.
 Y and Z follow the same pattern.
 
-Signals are named from the router's side. Every input is sampled and every
-output is driven by a flop at the pin, on the rising edge of its clock.
+Signals are named from the router's side. Every link input is sampled and
+every link output is driven by a flop at the pin, on the rising edge of
+``clk``. The APB inputs are sampled on the rising edge of ``pclk``, and the APB
+outputs are decoded within the access phase (Section 7.2).
 
 2 Signals
 =========
@@ -143,6 +145,12 @@ must return each chunk's credit within 24 cycles of that chunk's last flit. It
 must always drain ejection, whatever the state of its injection side, because
 ejection is the sink of every route.
 
+On injection the messaging unit must follow the per-chunk rule inside a packet
+as well. A body chunk sent without credit is a protocol violation and lies
+outside this specification. The router counts and discards that chunk and the
+rest of its packet, but the head may already be on its output, which then
+waits for the missing chunk until the next core reset.
+
 4 Forwarding
 ============
 
@@ -160,7 +168,8 @@ all other bits      unchanged, the intermediate fields included
 =================== ===================================================================
 
 The head latency from input pins to output pins is at most eight cycles with no
-contention, also when the other seven outputs carry other inputs' traffic.
+contention, also when the other seven outputs carry other inputs' traffic. The
+design as built takes seven.
 
 5 Errors
 ========
@@ -168,22 +177,40 @@ contention, also when the other seven outputs carry other inputs' traffic.
 A header is bad if any destination coordinate is at or above its ring size, if
 the intermediate-valid bit is set and any intermediate coordinate is at or
 above its ring size, or if a torus input receives VC 3. A bad packet is counted
-in its input's ERR_HDR counter and discarded whole, that is all the chunks that
-its length field gives. Its chunks are freed and their credits returned.
+once in its input's ERR_HDR counter and discarded whole, that is all the chunks
+that its length field gives. Chunks that its sender paid for are refunded, so
+their credits come back.
 
-The router tracks each sender's credit balance for every input and VC. A chunk
-whose first flit arrives while that balance is zero is a flit without credit.
-It is counted in the input's ERR_CREDIT counter and discarded, and so is the
-rest of its packet. A packet whose head has no credit is counted once, as a
-flit without credit, and its header is not checked. While the ports are closed
-(Section 6) every arriving chunk counts as a flit without credit.
+The router tracks each sender's credit balance for every input and VC, and a
+chunk that arrives while the balance does not cover it is a flit without
+credit. The rules differ by port, as listed below. Unless the table says
+otherwise, the packet is discarded whole, each chunk that was paid for is
+refunded, and each chunk without credit adds one to the input's ERR_CREDIT
+counter.
+
+=================== ======================================================================
+Port                Rule
+=================== ======================================================================
+Torus input         The head must find a balance of at least the packet's length. If it
+                    does not, the first chunks up to the balance are paid and refunded,
+                    and every later chunk counts once. A packet whose head finds a
+                    balance of zero therefore counts once per chunk.
+Injection           Each chunk needs a balance of one. A chunk without it counts once,
+                    and the rest of its packet is discarded, paid chunks refunded and
+                    unpaid chunks counted. If the head was accepted, the case of
+                    Section 3.4 applies.
+VC 3 on a torus     Counts once in ERR_HDR only. Its chunks are neither paid nor
+input               counted as flits without credit.
+Ports closed        Every flit that arrives counts once, whatever its position in a
+                    packet (Section 6).
+=================== ======================================================================
+
+A bad header on a legal VC is checked whatever the balance, so a bad packet
+that also lacks credit counts once in ERR_HDR and once in ERR_CREDIT for each
+chunk without credit.
 
 The counters are 16 bits wide, saturate at 0xFFFF and are cleared only by a
 core reset.
-
-A chunk after the head that arrives without credit can meet a packet whose head
-has already been forwarded. The proposed rule that makes this impossible for
-an accepted packet is recorded as DR-10 in the Penwortham-RTR Design Review.
 
 6 Resets
 ========
@@ -199,11 +226,12 @@ the router is outside this specification.
 While ``rst_n`` is asserted, and until its synchronized release two or three
 ``clk`` edges after it rises, the router ignores every ``_in_valid``, drives no
 valid and no credit, and counts nothing. After release the core loads its
-configuration from the APB registers and checks it (Section 7.3). It holds
-every credit for at least 32 cycles and until the configuration is accepted.
-It then opens the ports and returns each input's reservation as credits, one per
-cycle on each link, in VC order 0, 1, 2 on torus links. Every sender therefore
-starts from zero.
+configuration from the APB registers and checks it (Section 7.3), and gives
+every input its two spare chunks. It holds every credit for at least 32 cycles,
+until the configuration is accepted and until the spares are in place. It then
+opens the ports and returns each input's reservation as credits, one per cycle
+on each link, in VC order 0, 1, 2 on torus links. Every sender therefore starts
+from zero.
 
 6.2 Each reset alone
 --------------------
@@ -217,18 +245,23 @@ Event                              Outcome
                                    registers kept. Packets in the buffer are lost.
 Flit in the first cycle after      Ignored and not counted.
 ``rst_n`` rises
-Flit after the synchronized        Counted as a flit without credit and discarded.
-release, before the ports open
+Flit after the synchronized        Each flit counted as a flit without credit and
+release, before the ports open     discarded.
 APB access while the core is in    Completes normally. STATUS shows CORE_RESET = 1 and
-reset or loading                   RUNNING = 0. A counter read returns 0 with no wait state.
+reset or loading                   RUNNING = 0 until the ports open or the check fails.
+                                   A counter read returns 0 with no wait state while
+                                   the core domain is in reset.
 Counter read waiting when          Completes with data 0 once the APB side sees the core
 ``rst_n`` asserts                  reset, without waiting for the snapshot.
 ``presetn`` alone, in mid-traffic  Registers return to their defaults. Traffic continues
                                    on the core's shadow copy. ``apb_pready`` low while the
                                    synchronized APB reset is asserted.
-APB transfer in the first cycle    ``apb_pready`` stays low until the synchronized release,
-after ``presetn`` rises            two or three ``pclk`` edges later, and the transfer then
-                                   completes normally. A write takes effect.
+APB transfer in the first cycle    ``apb_pready`` stays low until one cycle after the
+after ``presetn`` rises            synchronized release, which comes two or three ``pclk``
+                                   edges after ``presetn`` rises. The transfer then
+                                   completes normally. A write takes effect, because
+                                   writes are taken in every access cycle from the
+                                   synchronized release on.
 Core release while ``presetn`` is  The core waits with its ports closed and loads the
 asserted                           register defaults once the APB reset ends.
 ``test_mode`` = 1                  Both resets act directly, without the synchronizers.
@@ -270,7 +303,7 @@ Bit   Name               Meaning
 ===== ================== ==============================================================
 0     RUNNING            ports open
 1     CONFIG_FAULT       the loaded configuration failed its check
-2     CORE_RESET         core domain in reset or loading its configuration
+2     CORE_RESET         core domain in reset, or not yet RUNNING or CONFIG_FAULT
 8     RING_RANGE         a ring size is outside 1 to 64
 9     NODE_RANGE         a node coordinate is at or above its ring size
 10    RESV_MINIMUM       a reservation is below its minimum
@@ -284,7 +317,10 @@ STATUS reflects the core and is not changed by ``presetn``.
 
 Every transfer has a setup phase and an access phase. Reads and writes of NODE,
 RING, RESV and STATUS complete with no wait state, with ``apb_pready`` high in
-the first access cycle. A read of an ERR counter inserts wait states until a
+the first access cycle. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are
+decoded within the access phase from the address, the control inputs and
+``pclk`` registers. A write is taken at the end of every access cycle, so a
+write that is extended by wait states is written again with the same data. A read of an ERR counter inserts wait states until a
 fresh snapshot of all sixteen counters has crossed from the core domain. The
 snapshot is taken after the access phase begins, so every event counted before
 the read began is included. At the nominal clocks a counter read completes
@@ -295,10 +331,12 @@ returns 0 with no wait state.
 -----------------
 
 Configuration takes effect only at a core reset release. On release the core
-fetches all the register values through a request/acknowledge handshake into
+fetches the register values through a request/acknowledge handshake into
 shadow registers and checks them against the rules below. Writes while the core
 runs change nothing in the core until the next core reset, and they read back
-as written.
+as written. The core uses the default reservations as constants. A
+configuration that passes the check holds exactly the defaults, because the
+minimums add up to the whole buffer of 128 chunks.
 
 * Each ring size is 1 to 64.
 * Each node coordinate is below its ring size.
@@ -307,7 +345,7 @@ as written.
 * The 20 reservations add up to 128 chunks or fewer.
 
 A configuration that passes opens the ports. One that fails keeps every port
-closed until the next core reset. No credit is returned, every arriving chunk is
+closed until the next core reset. No credit is returned, every arriving flit is
 counted as a flit without credit and dropped, and STATUS shows CONFIG_FAULT
 with its cause bits.
 
@@ -326,30 +364,41 @@ in one cycle                        a fair round robin). An output sends each pa
 Several outputs allowed for one     Any allowed output with credit, and the choice is
 packet                              free. Ejection uses either port with whole-packet
                                     credit, and the order between them is free.
+Packets of one source to one        The order is free, because they may take different
+destination                         outputs, VCs and ejection ports.
+Two outputs want chunks of one      One reads the chunk, round robin, and the other
+input in one cycle                  waits eight cycles for that input's next read turn.
+Several inputs start chunks in one  One link is written per cycle, round robin. The
+cycle                               others wait, and a late link delays the read of its
+                                    chunk by eight or sixteen cycles.
 Chunk allocation and frees in one   The allocation takes the free chunk chosen in the
 cycle                               cycle before. Chunks freed in this cycle become
                                     their owner's spare or enter the free map at its
                                     end. No chunk is given out twice.
 Credit and free for one input and   Both are counted, so no credit is lost or doubled.
-VC in one cycle                     One pulse leaves per cycle per link, and the order
-                                    between VCs is free after the reset credits.
+VC in one cycle                     One pulse leaves per cycle per link, lowest VC
+                                    first.
 Credit arrives on ``P_out_credit``  Both take effect. The new credit can be used from
-while the allocator spends credit   the next cycle.
+while the allocator spends credit   the second cycle after it is at the pins.
 on that output VC
 APB counter read during traffic     All sixteen counters are captured in one core cycle.
                                     An event in that cycle may fall either side.
 APB write during the core's         The core gets each register whole, either before or
 configuration fetch                 after the write. The order is free.
+STATUS read while the core opens    The bits cross one by one, so a read in the ``pclk``
+its ports or fails its check        cycle of the change may show some bits old and some
+                                    new. The next read is consistent.
 Read and write of one bank word in  Never happens. See below.
 one cycle
-Bad header without credit           Counted once, as a flit without credit.
+Bad header without credit           Counted once in ERR_HDR, and once in ERR_CREDIT for
+                                    each chunk without credit (Section 5).
 Counter at 0xFFFF and a new event   Stays at 0xFFFF.
 =================================== ===================================================
 
 A bank word is never read and written in one cycle, which follows from the
 lane rotation. In cycle t, bank b is written only by input i with
 b = (t + i) mod 8 and read only for a chunk of input j with
-b = (t + j - 1) mod 8, so j = i + 1 mod 8. The word written belongs to a chunk
-that input i owns, and the word read to a chunk that input j owns. A chunk has
-one owner from its allocation until it is freed after its last read, so the two
-addresses always differ.
+b = (t + j - 2) mod 8, so j = i + 2 mod 8. The word written belongs to a chunk
+that input i holds, and the word read to a chunk that input j holds. A chunk
+has one owner from its allocation until it is freed, and it is freed only
+after its last read has been issued, so the two addresses always differ.

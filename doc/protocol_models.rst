@@ -6,7 +6,7 @@ Two Murphi models in ``protocol/`` check the link protocol and the allocation
 pipeline. ``make model`` runs them with Rumur outside CI, and a model that runs
 past five minutes counts as failed.
 
-11.1 Link model
+12.1 Link model
 ---------------
 
 ``link.m`` holds a ring of four routers joined by their plus links, each with
@@ -40,11 +40,17 @@ The model leaves out the following:
 * more than three live packets, and more than one while any router still holds
   its credits.
 
-With three packets the ring cannot fill, so the model cannot show a deadlock of
-the escape ring. The bubble rule rests on the argument under flow control and
-on the ``routing`` and ``random`` runs.
+Because an injected packet moves on only when it is whole, the model cannot
+show the deadlock of DR-10, which needs a partly injected packet on an output.
 
-11.2 Allocation model
+The model does not exercise a deadlock of the escape ring. With at most three
+live packets the ring of four never fills, and a run with the bubble rule taken
+out also ended without error. A version with four live packets had explored
+3.57 million states, with its queue still growing, when it reached the
+five-minute limit, so the model was cut back to three. The bubble rule rests on
+the argument of Section 3.5 and on the ``escape`` and ``routing`` runs.
+
+12.2 Allocation model
 ---------------------
 
 ``alloc.m`` runs the buffer controller one clock cycle per step for two
@@ -64,14 +70,16 @@ may still use, that credits balance, that links never cross inputs, that no
 flit is read before it is written, that chunks and packets of one input reach
 an output in order, and that the buffer can always drain.
 
-It leaves out the VCs, the bank lanes and the read phase. Two outputs that want
+Its outputs keep a chunk until they start the next chunk of the packet, which
+is the rule of the first cut (Section 12.4). It leaves out the VCs, the bank
+lanes and the read slots. Two outputs that want
 chunks of one input take turns for whole chunks, and the lower output wins.
 Outputs never lack downstream credit, and the switch allocator grants as flit 0
 arrives. Input 1 sends to output 0 only, which keeps the run under five minutes.
 Chunk numbers form a symmetric type, so any free chunk can stand in for the
 lowest one.
 
-11.3 Results
+12.3 Results
 ------------
 
 The table below gives the last run of ``make model`` with two threads.
@@ -79,21 +87,29 @@ The table below gives the last run of ``make model`` with two threads.
 ===========  ===========  ===========  =======  ========
 Model        States       Rules fired  Seconds  Result
 ===========  ===========  ===========  =======  ========
-``link``     377,774      1,268,234    36       no error
-``alloc``    196,332      488,316      42       no error
+``link``     377,774      1,268,234    35       no error
+``alloc``    196,332      488,316      40       no error
 ===========  ===========  ===========  =======  ========
 
-11.4 Findings and decisions
+12.4 Findings and decisions
 ---------------------------
 
 The link model found no fault. The allocation model found one in the pipeline
-as first written. An
-output freed each chunk as it read the last flit and then followed the chunk's
-link. When a sender waited for credit after the head of a 2-chunk packet, the
-head was still its input's last chunk and had no link yet, so freeing it lost
-the rest of the packet. The fix is that an output keeps a chunk until it
-starts the next chunk of the packet, or until the packet ends, and frees it
-then. The credit is delayed only while the next chunk is missing.
+as first written. An output freed each chunk as it read the last flit and then
+followed the chunk's link. When a sender waited for credit after the head of a
+2-chunk packet, the head was still its input's last chunk and had no link yet,
+so freeing it lost the rest of the packet. The model's fix is that an output
+keeps a chunk until it starts the next chunk of the packet, or until the packet
+ends.
+
+The RTL later left that fix. With per-chunk injection a held chunk can be the
+one whose credit the messaging unit needs to send the next chunk, and the
+testbench deadlocked on it (DR-20). The model could not show this, because its
+outputs never lack credit and a packet never waits for an output while its
+input's credits are spent. The RTL therefore frees every chunk after its last
+read and sends a chunk freed before its link back to its owner as a marked
+spare (Section 4.4). The model has not been brought up to this rule, so the
+marked free is covered by the testbench alone.
 
 The decisions taken in writing the models are listed below.
 
@@ -102,30 +118,34 @@ The decisions taken in writing the models are listed below.
 * Release steps are 16 cycles, so the skew is one step and the hold two.
 * The allocation model puts one wire stage between the grant and the bank
   write, so that only the started bit keeps the head read behind its write.
-* A freed chunk kept as a spare is linked behind its input's last chunk in the
-  cycle that frees it, which is a link write outside the one that the
-  allocator makes.
-* Order between packets of one source and destination is free, because they
-  may take different VCs and either ejection port. The models check order only
-  within one input and one output.
+* In the allocation model a freed chunk kept as a spare is linked behind its
+  input's last chunk in the cycle that frees it. The RTL writes no link at a
+  free, because its links are written when a chunk starts.
+* The order of packets within one flow, from one source to one destination, is
+  free. Under adaptive routing they may take different outputs and VCs, and
+  either ejection port. The models check order only within one input and one
+  output.
 
-11.5 Seeded faults
+12.5 Seeded faults
 ------------------
 
 Each model was run with faults put in on purpose, and the faults were then
 taken out. The table below gives the message, the states explored until it,
 and the testbench run that covers the same case.
 
-====================================  ==================================  =======  ==============
+====================================  ==================================  =======  ====================
 Fault                                 Message                             States   Testbench run
-====================================  ==================================  =======  ==============
-Credit hold of 16 cycles (``link``)   reset credits to a sender in reset  76       ``reset_core``
-Bubble rule dropped (``link``)        none found                          383,006  ``routing``
+====================================  ==================================  =======  ====================
+Credit hold of 16 cycles (``link``)   reset credits to a sender in reset  76       ``core_reset``
+Bubble rule dropped (``link``)        none found                          383,006  ``escape``
 Head read before started (``alloc``)  flit read before it was written     45       ``latency``
-One spare per input (``alloc``)       flit 0 arrived with no spare chunk  107      ``instep``
-Chunk freed before link (``alloc``)   next chunk unlinked at free         87,212   ``workload``
-====================================  ==================================  =======  ==============
+One spare per input (``alloc``)       flit 0 arrived with no spare chunk  107      ``lockstep``
+Chunk freed before link (``alloc``)   next chunk unlinked at free         87,212   ``routing``
+====================================  ==================================  =======  ====================
 
-The last row is the fault of 11.4, put back into the final model. The
-``workload`` run covers it because its 4-chunk packets on both injection ports
-meet 4-chunk pools, so the messaging unit waits for credit inside a packet.
+The last row is the fault of Section 12.4, put back into the final model. In
+the RTL the same case takes the marked free of Section 4.4. The ``routing`` run
+reaches it, because its senders leave gaps between chunks and its messaging
+units wait for credit inside packets while outputs are stalled. The ``escape``
+run checks that the bubble rule holds a packet back, which the model with the
+rule dropped could not show.

@@ -24,14 +24,16 @@ Chapter 4, Section 4.1.
 
 The data flow of one packet is as follows. The input unit registers each flit
 at the pin, computes the productive directions from the header, swaps in the
-final destination at the intermediate node and checks the header. It then
-writes the flits into the central buffer, one flit per cycle on a rotating bank
-lane. The buffer controller links each chunk behind the previous one of its
-input. The switch allocator gives the packet an output and a VC with enough
-downstream credit, and the packet joins that output's departure queue. The
-output unit reads the chunks back on the input's lane, rewrites the header VC
-and drives the flits from a register at the pin. A freed chunk returns one
-credit to the sender that filled it.
+final destination at the intermediate node and checks the header and the
+sender's credit. It writes the flits into the central buffer, one flit per
+cycle on a rotating bank lane, into chunks that it holds as spares. When a
+chunk after the head starts, its link is written behind the previous chunk.
+The head waits in the input's arrival queue until the switch allocator gives
+it an output and a VC with enough downstream credit, and then joins that
+output's departure queue. The output unit reads the chunks back in the input's
+read slot, rewrites the header VC and drives the flits from a register at the
+pin. Each chunk is freed right after its last read and returns one credit to
+the sender that filled it.
 
 Coordinates, ring sizes, reservations and error counters are held behind an
 APB slave in its own clock domain. The design is one level, ``torus_router``,
@@ -39,17 +41,18 @@ in ASAP7. Two revisions are built from one frozen, scan-inserted netlist:
 ``base`` at 44% utilization and ``narrow`` with a strip taken off the east
 edge at 48%.
 
-The units are listed below in the order in which they are built.
+The units are listed below in the order in which they were built.
 
 =========================================== ===== =============================================
 Module                                      Count Function
 =========================================== ===== =============================================
-``rtr_buffer_ctrl``                         1     free list, chunk links, queues, allocation
+``rtr_buffer_ctrl``                         1     free map, spares, chunk links, packet queues
 ``rtr_switch_alloc``                        1     output and VC choice, credit, bubble rule
-``rtr_read_sched``                          1     which output reads each input's lane
-``rtr_input_unit``                          8     input register, checks, swap, write staging
+``rtr_read_sched``                          1     read slots, one per input, bank addresses
+``rtr_input_unit``                          8     input register, checks, swap, write staging,
+                                                  sender credit
 ``rtr_route``                               8     productive directions across the wraparound
-``rtr_output_unit``                         8     output register, VC rewrite, credit counters
+``rtr_output_unit``                         8     packet streaming, VC rewrite, output credit
 ``rtr_write_xbar``, ``rtr_read_xbar``       1     8 x 8 crossbars of 64 bits
 ``rtr_bank``                                8     wrapper of ``fakeregfile_128x64``
 ``rtr_apb_regs``                            1     APB slave and registers
@@ -58,13 +61,17 @@ Module                                      Count Function
 ``rtr_clock_gate``                          many  ICG wrapper
 =========================================== ===== =============================================
 
+Where the RTL departs from the first cut of the architecture plan, Section 10
+gives the change and its reason.
+
 2 Ports
 =======
 
 The ports are grouped by the die edge that they face. Each link port is
 registered at the pin with no logic between pin and flop (Section 8). The
-signals, header field and register is specified in the Penwortham-RTR Interface
-Specification, and the pin counts per edge are derived in Section 9.3.
+signals, header fields and registers are specified in the Penwortham-RTR
+Interface Specification, and the pin counts per edge are derived in Section
+9.3.
 
 The table below summarizes the interfaces.
 
@@ -107,12 +114,20 @@ phase 1, used before the intermediate node. VC 2 is the escape VC of phase 2,
 used after the intermediate node or when there is none. A packet is in phase 1
 while its intermediate-valid bit is set and in phase 2 otherwise.
 
-The allocator first offers a packet each productive torus output whose VC 0
+The allocator first offers a packet the productive torus outputs whose VC 0
 has credit for the whole packet. Any packet may take VC 0 at any hop, whatever
 VC it arrived on. Failing that, the packet uses the escape VC of its phase on
 the dimension-order output, which is X first, then Y, then Z, the shorter way
 round, and plus on a tie. The output unit writes the VC that was granted into
 header bits [38:37]. On ejection it writes 0.
+
+Among the outputs that qualify, the allocator prefers one that is free for the
+packet's input. An output is free when no packet waits in its departure queues
+and it is idle or streaming a packet of the same input. Among free outputs, or
+among all qualifying ones if none is free, the lowest port index wins. Ejection
+takes the free port if only one is free, and otherwise alternates between the
+two ports for each input. Without this preference two ejecting streams queued
+on one port while the other idled, and the ``workload`` run lost throughput.
 
 3.3 Bubble rule
 ---------------
@@ -146,11 +161,22 @@ Chapter 4, Section 4.1). Ejection is the sink of every route, and the
 messaging unit must always drain it.
 
 This argument assumes virtual cut-through, in which a packet that has started
-on an output will finish in bounded time. Torus senders hold credit for the
-whole packet before its head leaves. The injection ports relax this rule
-(Section 5.3), and a partly injected packet can hold a torus link while it
-waits for the messaging unit's next credit. The consequence and the proposed
-rule are recorded as DR-10 in the Penwortham-RTR Design Review.
+on an output finishes in bounded time. A torus sender holds credit for the
+whole packet before its head leaves, and a torus head whose sender lacks it is
+discarded whole (Section 5.5), so every torus packet that is accepted is paid
+for in full. Injection relaxes the rule (Section 5.3), and a partly injected
+packet holds its output while the messaging unit waits for a credit. The
+packet's own chunks provide that credit. The output frees each chunk right
+after its last read (Section 4.4), the credit goes back to the messaging unit,
+and the messaging unit spends it on the next chunk of the same packet, because
+packets are not interleaved on a link. The output is therefore held only for
+bounded time. This resolves DR-10 of the Penwortham-RTR Design Review.
+
+A messaging unit that sends a body chunk without credit breaks the per-chunk
+rule. That chunk and the rest of its packet are counted and discarded, but the
+head may already be on its output, which then waits for the missing chunk
+until the next core reset. This case lies outside the interface and is a known
+limitation of the design.
 
 4 Central buffer
 ================
@@ -159,28 +185,42 @@ rule are recorded as DR-10 in the Penwortham-RTR Design Review.
 -------------------
 
 Chunk c occupies address c in all eight banks, one flit per bank. Writes
-rotate, so in cycle t input i may write only bank (t + i) mod 8, and no two
-inputs ever write the same bank. A chunk records its start bank s, the bank
-that took flit 0, and flit k lies in bank (s + k) mod 8.
+rotate, so in cycle t input i writes only bank (t + i) mod 8, and no two
+inputs ever write the same bank. Each flit of a chunk lies in the bank after
+the one that took the flit before it.
 
-Reads rotate one cycle behind the writes. In cycle t, bank (t + i - 1) mod 8 is
-read for a chunk written by input i. Flit k of a chunk written from cycle t0 is
-therefore read in a cycle t0 + k + 1 + 8m for some m of 0 or more, which is a
-lag of 1 modulo 8. Reads of chunks from different inputs never meet on a bank
-port. Two outputs that want chunks of one input take turns by chunk, which is
-contention. An uncontended head is read one cycle after it is written, whatever
-the other outputs are doing.
+Each input has one read slot, and the reads rotate with the writes. In cycle t
+the slot of input i presents its address to bank (t + i - 2) mod 8. The slot
+is chosen one cycle earlier and the address is held in a register, which keeps
+the choice and the wires to the bank block in separate cycles. A read chosen
+one cycle after its flit was written therefore reaches the bank that holds the
+flit, and so does a read chosen 8m cycles later. The lag of a read, counted
+from the write to the choice, is 1, 9, 17 and so on. Reads of different inputs
+never meet on a bank port, and a reader never overtakes the writer. A slot is
+held for the eight flits of one chunk. Outputs that want chunks of one input
+take turns by chunk, round robin, which is the only contention on a read.
+
+An uncontended head is read at lag 1, whatever the other outputs are doing. A
+body chunk is read at lag 1 when its link is known in time (Section 4.3). A
+link that waited for the shared write port, or one that the output takes from
+the shared table read, can delay the read by one or two rotations (lag 9 or 17).
+An output whose next packet comes from another input waits for that
+input's slot, which can idle it for up to seven cycles at the packet boundary.
+Under a permutation every output serves one input, so neither delay costs
+throughput there.
 
 4.2 Allocation loop
 -------------------
 
 Flit 0 of a chunk is written into a chunk that the input already holds as a
 spare, so a chunk never waits for allocation. In one cycle
-``rtr_buffer_ctrl`` grants one input (round robin), pops a free chunk and links
-it behind that input's last chunk. The grant, the pop and the link write form
-one loop that cannot be pipelined. The free list is a 128-bit map whose next
-free index is registered one cycle ahead, so the loop holds an arbiter, one
-decode and one link write.
+``rtr_buffer_ctrl`` grants one input (round robin), pops the free chunk chosen
+in the cycle before and appends it to that input's spares. The grant, the pop
+and the spare write form one loop that cannot be pipelined. The free list is a
+128-bit map whose lowest free chunk is found by groups of eight and registered
+one cycle ahead, so the loop holds an arbiter, one decode and the spare write.
+The link to a chunk is written only when the chunk starts (Section 4.3), which
+keeps the link table out of this loop.
 
 Each input keeps up to two spares. The refill deadline follows from the worst
 case, in which all eight inputs start a chunk in the same cycle t. Their
@@ -192,28 +232,83 @@ refill is needed only by cycle t + 16. In steady state the eight inputs together
 need at most one chunk per cycle, so the backlog of requests never exceeds
 eight and each refill meets the sixteen-cycle deadline.
 
-An input holds no more spares than it has reserved chunks that its sender may
-still use, so a spare never takes a chunk that a credit has promised elsewhere.
-The spares are allocated before the reset credits leave. A freed chunk (up to
-eight per cycle) becomes its owner's spare if the owner lacks one, and otherwise
-sets its bit in the map. In both cases one credit is queued for the owning input
-and VC.
+An input never holds more chunks, spares included, than the sum of its
+reservations (20 on a torus input and 4 on an injection port). The
+reservations add up to the whole buffer, so a spare never takes a chunk that
+another input's credits have promised. The spares of every input are allocated
+before the reset credits leave.
 
-4.3 Queues and started bits
----------------------------
+4.3 Queues and links
+--------------------
 
-A packet waits in its input's arrival queue (one per input and VC) until
-``rtr_switch_alloc`` grants it an output and a VC. It then joins that
-departure queue (one per output and VC). For each chunk the flop arrays hold
-the next chunk, the start bank, the owner (input and VC) and a started bit,
-which is set when flit 0 is written. For each head chunk they hold the next
-packet.
+A packet's head entry waits in its input's arrival queue, one per input and
+VC, until ``rtr_switch_alloc`` grants it an output and a VC. The entry then
+joins that output's departure queue for the granted VC. Each queue is a small
+FIFO of packet entries, which hold the head chunk, its read turn and the
+length, and in a departure queue also the input and its VC. The head entry of
+each queue sits in a register of its own.
 
-An output starts a chunk, the head included, only once its started bit is set.
-It follows a next-chunk link on the same condition, because a spare is linked
-before its data arrives. A wire stage added later on the write path therefore
-delays the read rather than returning the old word. A writer never stalls
-inside a chunk, so a reader that starts behind it never overtakes it.
+The queue depths, in packets, are listed below.
+
+====================== ============ ====================
+Queue                  Torus port   Messaging-unit port
+====================== ============ ====================
+Arrival, VC 0          4            4 (injection)
+Arrival, VC 1 and 2    8 each       none
+Departure, VC 0        4            8 (ejection)
+Departure, VC 1 and 2  8 each       none
+====================== ============ ====================
+
+An arrival queue cannot overflow, because every packet in it holds at least
+one chunk of its input's reservation on that VC. A departure slot is claimed at
+the grant, and the allocator grants only into a queue with room.
+
+For each chunk the flop arrays hold a started bit, set with the bank write of
+flit 0, a linked bit and the link, which names the next chunk of the packet and
+its read turn. A link is written when the next chunk starts, not at
+allocation. The inputs share one link write port. Links that wait for it are
+served round robin, with at most one waiting link per input, which is enough
+because an input starts a chunk at most every eight cycles and the round robin
+serves it within eight. Each link write is broadcast to the outputs, and the
+output streaming the previous chunk takes its next chunk from the broadcast.
+An output that reached the previous chunk only after the broadcast reads the
+table instead. The table has one read port, which the outputs take in turn by
+bank phase (output p in the cycles where the phase equals p).
+
+An output starts a head only once its started bit is set, so a wire stage added
+on the write path delays the read rather than returning the old word. For a
+body chunk the link is the proof, because it is written in the cycle of the
+bank write of that chunk's flit 0. A writer never stalls inside a chunk, so a
+reader that starts behind it never overtakes it.
+
+4.4 Freeing chunks
+------------------
+
+An output frees each chunk right after its last read, and every freed chunk
+returns one credit to the input and VC that filled it. Up to eight chunks are
+freed in a cycle. A chunk whose link is known, or that ends its packet,
+becomes its owner's spare if the owner holds fewer than two, and otherwise sets
+its bit in the free map. At most one chunk per input and cycle becomes a spare
+this way.
+
+A chunk can reach its last read before its successor has arrived, when the
+sender waits for credit inside a packet. The output then waits for its turn on
+the table read port. If the link is still missing there, the output frees the
+chunk and marks the free. A marked chunk always goes back to its owner, as a
+third spare if need be, behind the spares that the owner already holds. The
+owner therefore starts the missing successor before it can reuse the marked
+chunk, so the late link can never land on a chunk that another input has
+taken. The output keeps listening to the broadcast for the link. When the
+owner held no other spare, the successor is written into the marked chunk
+itself and its link names the chunk as its own successor. Only the broadcast
+carries such a link, because the table entry already belongs to the new chunk.
+
+The first cut freed a chunk only when the output started the next chunk of the
+packet. With per-chunk injection this deadlocked in the testbench, because the
+messaging unit could run out of credit for a chunk that only the held chunk
+would have paid for. The allocation model had shown the opposite hazard, an
+output that frees a chunk at its last flit and then follows a link that is not
+yet written, which loses the rest of the packet. The marked free covers both.
 
 5 Flow control
 ==============
@@ -234,23 +329,29 @@ The defaults use the whole buffer::
     6 x (4 + 8 + 8) + 2 x 4 = 120 + 8 = 128 chunks
 
 The requirements allow 64 to 128 chunks after trial synthesis. The minimums
-alone add up to 128, so the buffer stays at 128 chunks whatever the first
-synthesis gives. A smaller buffer would have to drop the bubble or a VC.
+alone add up to 128, so the buffer stays at 128 chunks whatever synthesis
+gives. A smaller buffer would have to drop the bubble or a VC.
+
+The reservation registers are loaded and checked at every core reset release
+(Section 7.3), but the core uses the defaults as constants. A configuration
+that passes the check holds exactly the defaults, because the minimums already
+add up to 128.
 
 5.2 Full rate on a torus link
 -----------------------------
 
 A 4-chunk packet occupies a link for 32 cycles. Without contention the
-downstream router frees chunk j of a packet at cycle 8j + 12 after the head
-reached its pins and returns its credit at 8j + 13, so the last credit of a
-packet is back 37 cycles after its head. The planned lag from a credit at the
-pins to the head that it allows is six cycles, and eight at most. One VC of
-four chunks would therefore give one packet in at least 43 cycles.
+downstream router returns the credit of chunk j at its pins 8j + 14 cycles
+after the head reached its input pins (Section 6), so the last credit of a
+packet is back at cycle 38. From a credit at the output's pins to a head that
+it allows takes 7 cycles when the head's read slot lines up, and up to 14 when
+the head waits for its slot. One VC of four chunks would therefore give one
+packet in at least 45 cycles.
 
 A sender that alternates VC 0 and an escape VC gives each VC one packet in 64
-cycles. Both credit loops close within 45 cycles, so each VC is idle again when
-its turn comes and the link stays full. An escape VC of eight chunks then also
-meets the bubble rule of a packet that enters a new ring.
+cycles. Both credit loops close within 38 + 14 = 52 cycles, so each VC is free
+again when its turn comes and the link stays full. An escape VC of eight chunks
+then also meets the bubble rule of a packet that enters a new ring.
 
 5.3 Injection
 -------------
@@ -258,24 +359,41 @@ meets the bubble rule of a packet that enters a new ring.
 On injection the messaging unit sends each chunk once it holds one credit
 (the per-chunk rule). Injection lies on no ring, and the output that streams
 the packet frees its chunks. A whole-packet rule with a pool of four chunks
-would allow the next head only at cycle 38, which is 32 flits in 38 cycles
-(0.84 flits per cycle and at most 7.68 for the router). A fifth chunk does not
-fit, because the torus minimums already take 120 of the 128.
+would hold the messaging unit to one 4-chunk packet in at least 38 cycles,
+which is 0.84 flits per cycle and at most 7.68 for the router. A fifth chunk
+does not fit, because the torus minimums already take 120 of the 128.
 
-Under the per-chunk rule a chunk sent at cycle T returns its credit at T + 13.
-A pool of four chunks covers 32 cycles of chunks, which leaves 19 cycles for
-the messaging unit's own reaction. The header VC field is ignored on injection.
+Under the per-chunk rule the credit of a chunk is at the injection port's pins
+14 cycles after the chunk's flit 0 when the link to the next chunk is known at
+its last read, and up to eight cycles later when it is not (Section 4.4). A
+pool of four chunks covers 32 cycles of chunks, which leaves 18 cycles for the
+messaging unit's own reaction. The header VC field is ignored on injection.
 
 5.4 Ejection
 ------------
 
 The router sends a packet on ejection only with credit for the whole packet in
 that port's pool. The messaging unit must grant each ejection port at least
-eight chunks, which is one largest packet plus its own credit loop. With eight
-chunks, the packet after next needs the credits of the current one by cycle 64
-less the router's lag of eight cycles. The messaging unit must therefore return
-each chunk's credit within 24 cycles of that chunk's last flit, and it must
+eight chunks, which is one largest packet plus its own credit loop.
+
+With eight chunks the packet after next, C, needs the credits of the current
+packet, A. The last flit of A leaves 31 cycles after its head, and the head of
+C must leave 64 cycles after it. The router needs a credit at its pins seven
+cycles before the head that it allows, so the credits of A must be back by
+cycle 57, which is 26 cycles after the last flit of A. The interface therefore
+asks the messaging unit to return each chunk's credit within 24 cycles of that
+chunk's last flit, which leaves two cycles of margin. The messaging unit must
 always drain ejection, whatever its injection side is doing.
+
+5.5 Senders without credit
+--------------------------
+
+The router keeps each sender's credit balance for every input and VC. On a
+torus link the head must find the whole packet paid. If it does not, the chunks
+that the balance covers are taken and refunded, so the balance stays in step
+with the sender's own count, and each chunk that finds no credit is counted.
+The packet is discarded whole. On injection every chunk is checked on its own.
+The counts are given in the Penwortham-RTR Interface Specification, Section 5.
 
 6 Pipeline and latency
 ======================
@@ -283,28 +401,36 @@ always drain ejection, whatever its injection side is doing.
 Head latency runs from the cycle in which the head flit is at the input pins to
 the cycle in which it is at the output pins. The limit is eight cycles with no
 contention, also when the other seven outputs are busy with other inputs'
-traffic. The plan uses six, which leaves two cycles for wire stages that
-placement may ask for.
+traffic.
 
-The head flit's planned pipeline is shown below.
+The head flit's pipeline as built is shown below.
 
-===== ===============================================================
+===== ===================================================================
 Cycle Stage
-===== ===============================================================
-0     flit at the input pins
-1     input register, route computation, intermediate swap
-2     write staging into the crossbar, switch allocation request
-3     bank write, grant joins the departure queue
-4     read lane chosen, bank read address
-5     bank data through the read crossbar, header VC rewrite
-6     output register drives the pins
-===== ===============================================================
+===== ===================================================================
+0     flit at the input pins, taken into the input register
+1     header decode, route computation, intermediate swap, checks, spare
+      taken, arrival queue entry
+2     write staging into the write crossbar, switch allocation
+3     bank input register drives the bank, flit 0 written at the end of the
+      cycle, started bit set, grant joins the departure queue
+4     head ready in its read turn, read slot chosen
+5     registered read address at the bank
+6     bank data through the read crossbar, header VC rewrite
+7     output register drives the pins
+===== ===================================================================
 
-Because reads rotate one cycle behind writes, the read of cycle 4 never waits
-for a lane that another output holds for a different input. The sustained
-throughput is eight flits in and eight out every cycle under a permutation that
-loads all eight outputs, with 4-chunk packets on all inputs and prompt credit
-return downstream.
+The plan's first cut used six cycles. The seventh registers the bank read
+address, which separates the read choice from the wires to the bank block, so
+one cycle is left for a wire stage that placement may ask for. Because each
+input has its own read slot, the choice of cycle 4 never waits for another
+input's traffic. The same pipeline sets the credit loop of a chunk. Its last
+read is chosen in cycle 11, it is freed in cycle 12, and its credit is at the
+input's pins in cycle 14.
+
+The sustained throughput is eight flits in and eight out every cycle under a
+permutation that loads all eight outputs, with 4-chunk packets on all inputs
+and prompt credit return downstream.
 
 7 Clocks, resets and modes
 ==========================
@@ -367,14 +493,17 @@ Reset           Behaviour
 ``rst_n`` alone Clears the buffer, queues, credits and error counters, and keeps
                 the APB registers. While it is asserted the router ignores all
                 ``_in_valid`` and drives no valid and no credit. After release the
-                core loads and checks its shadow configuration, holds all credits
-                for at least 32 cycles and until the configuration is accepted, and
-                then returns each input's reservation as credits, one per cycle per
-                link. Each sender therefore starts from zero.
+                core loads and checks its shadow configuration, allocates the
+                spares, holds all credits for at least 32 cycles, and then opens
+                the ports and returns each input's reservation as credits, one per
+                cycle per link. Each sender therefore starts from zero. STATUS
+                shows CORE_RESET until the ports open or the check fails.
 ``presetn``     Restores the register defaults and restarts the counter snapshots.
 alone           Traffic keeps running on the core's shadow copy. ``apb_pready``
-                is held low while the synchronized APB reset is asserted, so no
-                transfer completes into logic that is still in reset.
+                is held low while the synchronized APB reset is asserted and
+                rises one ``pclk`` cycle after its release, so no transfer
+                completes into logic that is still in reset. Register writes are
+                taken in every access cycle from the release on.
 =============== ====================================================================
 
 A configuration changes only at a core reset release, never under live
@@ -388,10 +517,12 @@ Penwortham-RTR Interface Specification, Section 6.
 
 Crossings use the wrappers only. The configuration reaches the core through a
 four-phase request/acknowledge handshake on ``rtr_sync`` into shadow
-registers, and the error counters reach APB through the same handshake as a
-snapshot of all sixteen. The handshake data is held stable while the request is
-up. The STATUS bits pass through ``rtr_sync`` one by one. They change only
-during a core reset and the configuration load that follows it.
+registers. The APB side checks the registers when it answers the request and
+sends the cause bits of the check with the node coordinates and ring sizes.
+The error counters reach APB through the same kind of handshake. The core takes
+a snapshot of all sixteen, and the APB side captures the one that is read into
+``pclk`` flops. The handshake data is held stable while the request is up. The
+STATUS bits pass through ``rtr_sync`` one by one.
 
 All crossings and both reset inputs are bounded by
 ``set_max_delay -ignore_clock_latency`` of one core period (1.25 ns), with
@@ -411,19 +542,22 @@ X and Y links    W, N   625 ps    625 ps         587 ps
 Z links          S      680 ps    570 ps         532 ps
 Messaging unit   E      812 ps    438 ps         400 ps
 APB              S      4 ns      6 ns           5.962 ns
+APB, in to out   S      4 + 4 ns  2 ns           1.962 ns
 ================ ====== ========= ============== ====================
 
 The east interface leaves only 438 ps inside the block, and 400 ps after
 uncertainty. It is the binding edge. The messaging unit launches from its SRAM
 read and captures into its SRAM write with no flop between, so the router
-cannot ask for more. As a consequence each port is registered at the edge with
-no logic between pin and flop. An input path holds the pin buffer, a short wire
-and the flop's setup, and an output path holds the clock-to-output delay, a
-short wire and the output buffer.
+cannot ask for more. As a consequence each link port is registered at the edge
+with no logic between pin and flop. An input path holds the pin buffer, a short
+wire and the flop's setup, and an output path holds the clock-to-output delay,
+a short wire and the output buffer.
 
-The APB ports follow the same rule. A read is answered from registers loaded at
-the end of the setup phase, so ``apb_prdata``, ``apb_pready`` and
-``apb_pslverr`` come from flops.
+The APB slave answers within the access phase. ``apb_prdata``, ``apb_pready``
+and ``apb_pslverr`` are decoded from the address, the control inputs and
+``pclk`` registers, so a path from an APB input to an APB output has 2 ns inside
+the block. A counter value is captured into ``pclk`` flops before it is read,
+so no core register reaches an APB output.
 
 The port registers must lie within 62.5 ps (5% of the period) of the mean
 arrival of ``clk`` at every corner. The minimum external delays are zero, so an
@@ -431,10 +565,13 @@ input register clocked after the mean, or an output register clocked before
 it, needs hold repair at the port (see DR-15 of the Penwortham-RTR Design
 Review).
 
-Inside the block the bank read of cycle 5 is the tightest path. The bank's
-clock-to-data delay is 218 ps in the typical model, and 240 ps with the derate,
-which leaves about 970 ps for the read crossbar and the VC rewrite. This figure
-is an estimate, because it rests on the typical-only bank model.
+The bank is read at the end of cycle 5, and its data cross the read crossbar
+into the output register in cycle 6. The bank's clock-to-data delay is 218 ps
+in the typical model, and 240 ps with the derate, which leaves about 970 ps for
+the read crossbar and the VC rewrite. This figure is an estimate, because it
+rests on the typical-only bank model. The tightest paths of the RTL are in
+switch allocation (credit, offer, output choice and reservation) and in the
+read choice of cycle 4. Their slack is tracked in the run records.
 
 9 Physical plan
 ===============
@@ -447,24 +584,37 @@ netlist over the core area. The core is a rectangle 1.5 wide to 1 high, so for a
 utilization U the core follows from these relations::
 
     A_core = (A_cells + A_macros) / U
-    W      = sqrt(1.5 x A_core)
-    H      = W / 1.5
+    H      = sqrt(A_core / 1.5)
+    W      = A_core / H
 
-The banks take 8 x 8.36 um x 33.6 um = 2,247 um2. The plan's first estimate of
-the cells is 7,500 um2 (about 50,000 cells). The outline below follows from
-that estimate, and the first synthesis replaces it.
+``narrow`` keeps the height H and removes 4/48 of the width from the east, so
+its core area is 44/48 of ``base`` and its utilization 48%. Its aspect of 1.375
+is a consequence of the strip and not a target. The floorplan script applies
+these relations to the scan-inserted netlist, snapped to the rows and sites,
+and prints the outline. The banks take 8 x 8.36 um x 33.6 um = 2,247 um2.
 
-========== ===== ============= ============ ============ ==========
-Revision   U     Core area     Width        Height       Aspect
-========== ===== ============= ============ ============ ==========
-``base``   44%   22,152 um2    182.3 um     121.5 um     1.5
-``narrow`` 48%   20,306 um2    167.1 um     121.5 um     1.375
-========== ===== ============= ============ ============ ==========
+The cell counts of synthesis so far are listed below.
 
-``narrow`` keeps the height and removes 4/48 of the width (15.2 um) from the
-east. Its aspect is a consequence of the strip and not a target. Sign-off's own
-utilization figure also counts taps and the buffers added by repair, so it will
-read higher than U (see DR-13).
+====================================== ==================== ============ ============
+Netlist                                Cells                Registers    Of 50,000
+====================================== ==================== ============ ============
+First synthesis of the complete RTL    91,760               11,742       184%
+After the area rework                  about 50,700         about 12,800 about 101%
+Frozen netlist                         in the run records
+====================================== ==================== ============ ============
+
+The first synthesis also missed the clock by about 1.6 ns by synthesis's own
+layout estimate. The rework used one-hot AND-OR selects in the crossbars,
+lookups and queue reads, FIFO queues in place of the chunk table's queue links,
+and one shared link write port (Section 10). The final cell count, area and
+outline come from the synthesis and floorplan runs of the frozen netlist and
+are kept in the run records rather than here.
+
+The pin budget of Section 9.3 is worked on the outline of the plan's estimate
+of 7,500 um2 of cells, which gives a ``base`` core of 182.3 um by 121.5 um and
+a ``narrow`` core 167.1 um wide. A larger netlist only lengthens the edges.
+Sign-off's own utilization figure also counts taps and the buffers added by
+repair, so it will read higher than U (see DR-13).
 
 9.2 Floorplan
 -------------
@@ -572,10 +722,46 @@ clock gate is an ``rtr_clock_gate`` whose test enable is ``scan_en``.
 in ``func``. The RTL ignores ``scan_in`` and drives ``scan_out`` to 0, because
 scan is inserted after synthesis. Shift runs at 100 MHz.
 
-10 Verification
+10 Changes from the plan
+========================
+
+The RTL departs from the first cut of the architecture plan (Penwortham-RTR
+Architecture, Sections 4 and 5) in the points below. Each row names the section
+of this specification that describes the design as built.
+
+========================== ================================= ======================================== =======
+Plan                       As built                          Reason                                   Section
+========================== ================================= ======================================== =======
+Arrival and departure      Small FIFOs of packet entries per Much cheaper in cells                    4.3
+queues as next-packet      input or output and VC
+links in the chunk table
+Link written at            Link written when the next chunk  Fewer cells and a shorter allocation     4.3
+allocation, inside the     starts, one shared write port,    loop. A body chunk may be read one or
+one-cycle loop             broadcast to the outputs, one     two rotations late (lag 9 or 17).
+                           shared table read port
+Chunk kept until the next  Chunk freed after its last read,  The testbench found a credit deadlock    4.4
+chunk starts (allocation   a chunk freed before its link     with per-chunk injection
+model)                     returned as a marked spare
+Spares limited by the      Chunks held per input limited to  One counter per input, and the           4.2
+reserved chunks that the   the sum of its reservations       reservations fill the buffer exactly
+sender may still use
+Reservations from APB set  Loaded and checked, the defaults  The minimums add up to 128, so only the  5.1
+the credits                used as constants                 defaults pass the check
+Any qualifying output      An output that is free for the    Two ejecting streams collided and the    3.2
+                           input is preferred                ``workload`` run lost throughput
+Head latency of 6 cycles,  7 cycles, read address            Timing of the read choice                6
+read one cycle behind the  registered before the bank
+write
+========================== ================================= ======================================== =======
+
+These changes alter the architecture, and DR-20 to DR-23 of the
+Penwortham-RTR Design Review record the hazards that the testbench and the
+allocation model found in them.
+
+11 Verification
 ===============
 
-10.1 Reference model and testbench
+11.1 Reference model and testbench
 ----------------------------------
 
 This specification and a reference model come before the RTL. The reference
@@ -583,41 +769,90 @@ model gives, for every packet, the set of outputs and VCs that the rules of
 Section 3 allow, the forwarded header, and the expected error counts. The
 top-level testbench is self-checking and is written from this specification by
 an author other than the RTL's. Link models on all ports follow the link and
-reset rules of the Penwortham-RTR Interface Specification and check each
-payload.
+reset rules of the Penwortham-RTR Interface Specification, and every run checks
+each payload, each forwarded header and the credits returned.
 
 The testbench runs are listed below.
 
 ================ ==========================================================================
 Run              What it drives and checks
 ================ ==========================================================================
-``workload``     a permutation that loads all eight outputs, 4-chunk packets on all
-                 inputs including both injection ports, prompt credit return, throughput
-                 and the activity for power
-``latency``      head latency on each input and productive output, idle and with the
-                 seven other outputs busy
-``routing``      productive directions across the wraparound and at the S/2 tie, adaptive
-                 choice, escape order, bubble rule, VC rewrite, ejection on either port
-``intermediate`` the swap at the intermediate node, the phase change and bit 36
-``errors``       each kind of bad header, flits without credit, discard of whole packets,
-                 credit return after a discard, counter saturation
-``reset_core``   ``rst_n`` alone in mid-traffic with the link models reset with it, skewed
-                 releases, the credit hold, a counter read in flight, the first cycle after
-``reset_apb``    ``presetn`` alone in mid-traffic, an APB write in the first cycle after
-                 release read back, ``rst_n`` released while ``presetn`` is held
-``config``       each illegal configuration, its STATUS bits and closed ports
-``instep``       all eight inputs starting chunks in the same cycle, repeatedly
-``registers``    reset values, access types, unused bits, error responses, wait states
-``random``       random legal traffic and random credit delays, checked by the model
+``workload``     a permutation that loads all eight outputs with 4-chunk packets on every
+                 input, both injection ports included, prompt credit return, throughput
+                 over a steady window and the activity for power
+``latency``      head latency from each input to each output class, idle and with the
+                 other outputs loaded by 4-chunk streams from the other inputs
+``routing``      random legal traffic with random output stalls, gaps and credit delays,
+                 with seeds 1, 2 and 3 on rings of 4 x 4 x 4, 5 x 2 x 1 and 64 x 63 x 7.
+                 It covers adaptive choice, the escape order, the S/2 tie, the
+                 intermediate swap and bit 36, and ejection on both ports, and fails
+                 unless adaptive, escape, both ejection ports and a swap each occur.
+``lockstep``     all inputs starting chunks in the same cycle, repeatedly, with mixed
+                 lengths and intermediate nodes
+``escape``       directed cases of the escape choice and the bubble rule: injection,
+                 same ring and direction, another ring, a turn back, an adaptive
+                 arrival, the swap to phase 2, a phase 1 tie, dimension order, and the
+                 choice of ejection port by credit
+``errors``       every kind of bad header among good traffic, a packet sent without
+                 credit on every input once one VC of each is full (4-chunk packets on
+                 six inputs), credit return after a discard, the counters
+``core_reset``   ``rst_n`` in mid-traffic with the link models reset with it and released
+                 up to 16 cycles apart, a stray flit in the first cycle after release,
+                 the credit hold and order, a counter read and a STATUS read inside a
+                 long reset
+``apb_reset``    ``presetn`` alone in mid-traffic, register writes that a running core
+                 ignores, a write whose setup phase is the first ``pclk`` cycle after
+                 release, read back, then a core reset that loads the new values
+``config``       thirteen illegal configurations, their STATUS bits and closed ports (one
+                 flit counted, no credit), then a legal set
+``registers``    reset values with the core in reset, field masks, read-only and
+                 unmapped offsets, a counter read in core reset, writes while running
 ================ ==========================================================================
 
 The ``workload`` run prints ``FIGURE flits_in_per_cycle N`` and
-``FIGURE flits_out_per_cycle N``, counted over a steady window of whole packet
-periods after warm-up. A sustained design gives exactly 8.0. The ``latency``
-run prints ``FIGURE head_latency_cycles N``, the largest head latency that it
-measured. The goals are at least 8.0, at least 8.0 and at most 8.
+``FIGURE flits_out_per_cycle N``, counted over a steady window of 1,024 cycles
+after warm-up. A sustained design gives exactly 8.0. The ``latency`` run prints
+``FIGURE head_latency_cycles N``, the largest head latency that it measured.
+The goals are at least 8.0, at least 8.0 and at most 8.
 
-10.2 Sign-off
+The last runs of all twelve on the RTL as described here are listed below.
+They were made in the two-state simulator, with random initial values from one
+seed.
+
+====================== ======== ======= ===============================================
+Run                    Packets  Result  Figures
+====================== ======== ======= ===============================================
+``workload``           408      pass    8.0000 flits in, 8.0000 flits out per cycle
+``latency``            2,402    pass    7 cycles idle, 7 with the other outputs busy
+``routing``, seed 1    1,280    pass    684 adaptive, 327 escape, 213 swaps, 513 ties
+``routing``, seed 2    1,280    pass    573 adaptive, 240 escape, 209 swaps, 418 ties
+``routing``, seed 3    1,280    pass    746 adaptive, 346 escape, 199 swaps, 19 ties
+``lockstep``           960      pass
+``escape``             14       pass
+``errors``             306      pass    35 bad headers, 24 chunks without credit
+``core_reset``         497      pass
+``apb_reset``          915      pass
+``config``             400      pass
+``registers``          240      pass
+====================== ======== ======= ===============================================
+
+The four-state simulator passed each run once on an earlier state of the RTL
+and has not been run on this one. The runs on the netlists belong to sign-off
+and are kept in the run records.
+
+The cases below are not covered by any run:
+
+* a counter that saturates at 0xFFFF,
+* a counter read that is waiting when ``rst_n`` asserts (DR-11),
+* a core reset released while ``presetn`` is still asserted (DR-12),
+* a messaging unit that sends a body chunk without credit (Section 3.5),
+* a STATUS read in the ``pclk`` cycle in which the core opens its ports,
+* the 24-cycle bound on ejection credit return, because the link models return
+  credits within six cycles,
+* the exact number of counts for a torus packet that arrives with part of its
+  credit, because the ``errors`` run accepts one to four.
+
+11.2 Sign-off
 -------------
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
@@ -640,11 +875,10 @@ The project's own scripts cover the rest:
 * the floorplan check in CI (utilization, keep-outs, pin sides, macro
   orientation, chains and routing layers).
 
-With one level there is no hierarchy to time flat. At the time of writing no
-run of the testbench, the models or the flow has been made, and the figures in
-this document are planned or estimated.
+With one level there is no hierarchy to time flat. The results of synthesis,
+layout and sign-off are kept in the run records.
 
-11 Protocol models
+12 Protocol models
 ==================
 
 .. include:: protocol_models.rst
