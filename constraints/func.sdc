@@ -108,7 +108,3 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Reset inputs are timed to no clock and have no hold check.
 set_false_path -hold -from [get_ports {rst_n presetn}]
-# With test_mode low, presetn reaches the APB outputs only through its
-# synchronizer. The direct path left in the netlist runs through the
-# glitch-free form of the bypass mux, which case analysis cannot cut.
-set_false_path -from [get_ports presetn] -to [get_ports {apb_prdata apb_pready apb_pslverr}]
