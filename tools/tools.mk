@@ -173,3 +173,10 @@ sim:
 	      fi; \
 	    done; \
 	    [ $$failed -eq 0 ]; }
+
+# ----------------------------------------------------------------------------
+# Own check benches
+# ----------------------------------------------------------------------------
+# One bench of the project's own checks, four-state, on kit cell models at
+# zero delay. Arguments: top, files, log. A failing bench exits non-zero.
+SIM_CHECK         =  $(SIM) $(2) --top $(1) --timescale 1ns/1ps > $(3) 2>&1
