@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_chains.py : trace scan chains through a netlist
+# ============================================================================
+
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+CHAINS = 9
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*;", re.M)
+
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    cells = {}
+    loads = defaultdict(list)
+    for master, name, body in INSTANCE.findall(text):
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        cells[name.strip()] = (master, pins)
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads[net].append((name.strip(), pin))
+
+    # An assign makes the port and its net one
+    alias = {}
+    for left, right in ASSIGN.findall(text):
+        alias[right.strip()] = left.strip()
+    return cells, loads, alias
+
+
+def passes_through(master, pin, pins):
+    """Cells that the chain may cross, and whether they invert."""
+    if re.match(r"(BUF|HB)", master) and pin == "A":
+        return False
+    if master.startswith("INV") and pin == "A":
+        return True
+    if master.startswith("AND2") and "test_mode" in (pins.get("A"), pins.get("B")):
+        return False
+    return None
+
+
+def next_stage(net, port, cells, loads, alias, depth=8):
+    """The scan flop or scan port that a net reaches, with the inversion."""
+    frontier = [(net, False)]
+    found = []
+    for _ in range(depth):
+        following = []
+        for current, inverted in frontier:
+            if alias.get(current) == port:
+                found.append(("port", inverted))
+            for name, pin in loads.get(current, []):
+                master, pins = cells[name]
+                if pin == "SI":
+                    found.append((name, inverted))
+                    continue
+                inverts = passes_through(master, pin, pins)
+                if inverts is not None and "Y" in pins:
+                    following.append((pins["Y"], inverted ^ inverts))
+        if found:
+            return found
+        frontier = following
+    return found
+
+
+def trace(index, cells, loads, alias):
+    port_in = f"scan_in[{index}]"
+    port_out = f"scan_out[{index}]"
+    flops = []
+    inverted = False
+    net = port_in
+    seen = set()
+    while True:
+        found = next_stage(net, port_out, cells, loads, alias)
+        if len(found) != 1:
+            where = flops[-1] if flops else port_in
+            reached = ", ".join(name for name, _ in found) or "nothing"
+            return None, f"chain {index}: after {where} reaches {reached}"
+        name, through_inverter = found[0]
+        inverted ^= through_inverter
+        if name == "port":
+            return (flops, inverted), None
+        if name in seen:
+            return None, f"chain {index}: loops at {name}"
+        seen.add(name)
+        flops.append(name)
+        inverted = not inverted
+        net = cells[name][1].get("QN")
+        if net is None:
+            return None, f"chain {index}: {name} has no QN"
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: scan_chains.py NETLIST PACKAGE_OUT")
+    cells, loads, alias = read_netlist(sys.argv[1])
+    scan_flops = {name for name, (master, pins) in cells.items() if "SI" in pins}
+
+    lengths = []
+    inversions = []
+    chained = set()
+    errors = []
+    for index in range(CHAINS):
+        result, error = trace(index, cells, loads, alias)
+        if error:
+            errors.append(error)
+            lengths.append(0)
+            inversions.append(0)
+            continue
+        flops, inverted = result
+        chained.update(flops)
+        lengths.append(len(flops))
+        inversions.append(int(inverted))
+        print(f"scan chain {index}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}")
+
+    missing = len(scan_flops - chained)
+    if missing:
+        errors.append(f"{missing} of {len(scan_flops)} scan flops on no chain")
+
+    package = Path(sys.argv[2])
+    package.parent.mkdir(parents=True, exist_ok=True)
+    package.write_text(
+        "package scan_chains_pkg;\n"
+        f"  localparam int CHAINS = {CHAINS};\n"
+        f"  localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n"
+        f"  localparam bit INVERT [CHAINS] = '{{{', '.join(map(str, inversions))}}};\n"
+        "endpackage\n")
+
+    for error in errors:
+        print(f"scan: FAIL, {error}")
+    if errors:
+        sys.exit(1)
+    print(f"scan: {len(chained)} of {len(scan_flops)} scan flops on {CHAINS} chains")
+
+
+if __name__ == "__main__":
+    main()
