@@ -124,7 +124,12 @@ log_file: 'eqcheck.log'
 endef
 export EQCHECK_JOB
 
-.PHONY: eqcheck eqcheck-synth
+.PHONY: eqcheck eqcheck-synth equivalence equivalence-synth
+
+# Tool-neutral names that the rest of the project calls
+equivalence: eqcheck
+equivalence-synth: eqcheck-synth
+
 eqcheck-synth: $(SYNTH_NETLIST)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eqcheck NETLIST=$(SYNTH_NETLIST)
 
