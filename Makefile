@@ -6,7 +6,7 @@ include tools/tools.mk
 
 VARIANT          ?= base
 FLOW_DIR         =  build/$(VARIANT)
-FLOW_SDC         ?= constraints/func.sdc
+FLOW_SDC         ?= $(FLOW_DIR)/flow.sdc
 PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD         ?= openroad
 KLAYOUT          ?= klayout
@@ -16,7 +16,7 @@ ifeq ($(filter $(VARIANT),base narrow),)
 $(error VARIANT must be base or narrow, not '$(VARIANT)')
 endif
 
-.PHONY: all floorplan place cts route finish ci-flow check-floorplan picture signoff model clean-flow FORCE
+.PHONY: all floorplan place cts route eco finish views ci-flow check-floorplan picture signoff model clean-flow FORCE
 all: finish
 
 # ----------------------------------------------------------------------------
@@ -44,25 +44,88 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).md5
 	  $(FLOW_DIR)/$(1).log || true
 endef
 
+# Layout times with the functional constraints, scan_en and test_mode left
+# free and the scan ports budgeted, so that the chains get hold repair too.
+# The sign-off modes keep their case analysis.
+$(FLOW_DIR)/flow.sdc: constraints/func.sdc flow/scan_ports.sdc
+	@mkdir -p $(@D)
+	@grep -v -E '^set_case_analysis .*(scan_en|test_mode)' constraints/func.sdc > $@.new
+	@test $$(grep -c -E '^set_case_analysis' constraints/func.sdc) -eq \
+	      $$(( $$(grep -c -E '^set_case_analysis' $@.new) + 2 )) \
+	  || { echo "flow.sdc: case analysis on scan_en and test_mode not found"; rm $@.new; exit 1; }
+	@cat flow/scan_ports.sdc >> $@.new
+	@mv $@.new $@
+
 $(eval $(call flow_stage,2_floorplan,$(SYNTH_NETLIST) $(FLOW_SDC)))
 $(eval $(call flow_stage,3_1_global_place,$(FLOW_DIR)/2_floorplan.odb flow/scan.tcl))
 $(eval $(call flow_stage,3_2_detail_place,$(FLOW_DIR)/3_1_global_place.odb))
 $(eval $(call flow_stage,4_cts,$(FLOW_DIR)/3_2_detail_place.odb))
 $(eval $(call flow_stage,5_route,$(FLOW_DIR)/4_cts.odb))
 $(eval $(call flow_stage,6_finish,$(FLOW_DIR)/5_route.odb))
+$(eval $(call flow_stage,7_eco,$(FLOW_DIR)/6_finish.odb))
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place:     $(FLOW_DIR)/3_2_detail_place.odb
 cts:       $(FLOW_DIR)/4_cts.odb
 route:     $(FLOW_DIR)/5_route.odb
-finish:    $(FLOW_DIR)/6_finish.gds $(FLOW_DIR)/layout.png
+eco:       $(FLOW_DIR)/7_eco.odb
+finish:    $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
 
-$(FLOW_DIR)/6_finish.gds: $(FLOW_DIR)/6_finish.odb flow/merge_gds.py
-	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(FLOW_DIR)/6_finish.def \
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+# Sign-off reads the final layout as 6_final, which is the design after the
+# ECO stage, or the finished one where the ECO had nothing to repair.
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/7_eco.odb
+	cp $(FLOW_DIR)/7_eco.def $@
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/merge_gds.py
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(abspath $<) \
 	  -rd gds_file=$(abspath $@) -rd platform_dir=$(PLATFORM_DIR)
 
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_finish.odb flow/picture.tcl
-	@$(MAKE) --no-print-directory picture CHECK_DEF=$(FLOW_DIR)/6_finish.def PNG=$@
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	@$(MAKE) --no-print-directory picture CHECK_DEF=$< PNG=$@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The timing models are written one corner a session, from the functional
+# constraints without set_driving_cell, whose delay the model would
+# otherwise count into every arc.
+VIEWS_DIR    = $(FLOW_DIR)/views
+VIEW_CORNERS = slow fast
+VIEWS        = $(addprefix $(VIEWS_DIR)/torus_router,.gds .lef .v .spef .sdc) \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/torus_router_$(corner).lib)
+VIEW_ENV     = $(STAGE_ENV) VIEWS_DIR=$(VIEWS_DIR)
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/torus_router.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/torus_router.spef: $(FLOW_DIR)/7_eco.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/7_eco.spef $@
+
+$(VIEWS_DIR)/torus_router.lef $(VIEWS_DIR)/torus_router.v $(VIEWS_DIR)/torus_router.sdc &: \
+  $(FLOW_DIR)/7_eco.odb constraints/func.sdc flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views $(VARIANT): abstract, netlist, constraints"
+	@$(VIEW_ENV) SDC=constraints/func.sdc $(PNR) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
+	  || { grep -E 'FLOW FAIL|ERROR|Error' $(VIEWS_DIR)/views.log | tail -n 20; exit 1; }
+
+$(FLOW_DIR)/model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@.new
+	@mv $@.new $@
+
+$(VIEWS_DIR)/torus_router_%.lib: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/model.sdc flow/timing_model.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	@echo "views $(VARIANT): timing model, $* corner"
+	@$(VIEW_ENV) SDC=$(FLOW_DIR)/model.sdc CORNER=$* $(PNR) flow/timing_model.tcl \
+	  > $(VIEWS_DIR)/timing_model_$*.log 2>&1 \
+	  || { grep -E 'FLOW FAIL|ERROR|Error' $(VIEWS_DIR)/timing_model_$*.log | tail -n 20; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Floorplan check and picture
@@ -93,11 +156,123 @@ picture:
 ci-flow: synth $(FLOW_DIR)/3_1_global_place.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/3_1_global_place.def
 
+# Function checks of sign-off, the flow through global placement, the
+# equivalence of the placed netlist with the RTL, and the early sign-off
+# checks on the placed DEF. The first step that fails stops the run.
+CI_JOBS          ?= $(THREADS)
+CI_SIGNOFF       ?= build/signoff
+PLACED           =  $(FLOW_DIR)/3_1_global_place
+
+.PHONY: ci
+ci:
+	signoff run signoff/torus_router.toml -D variant=$(VARIANT) --only lock,design,bench,mutants \
+	  --out $(CI_SIGNOFF)/ci-function -j $(CI_JOBS)
+	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory $(PLACED).v
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED).v
+	signoff run signoff/torus_router.toml -D variant=$(VARIANT) --early $(PLACED).def \
+	  --out $(CI_SIGNOFF)/ci-early
+
+# A stage writes its DEF with its database. The placed netlist is written
+# from the DEF, since the layout flow keeps none.
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+$(PLACED).v: $(PLACED).odb scripts/write_netlist.tcl
+	@DEF=$(PLACED).def NETLIST_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
+	  NETLIST= SDC= $(OPENROAD) -no_init -no_splash -exit scripts/write_netlist.tcl \
+	  > $(FLOW_DIR)/write_netlist.log 2>&1 || { tail -n 20 $(FLOW_DIR)/write_netlist.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# The plan's targets that the project checks itself: a scan shift through
+# every chain, control outputs known after reset, utilization by the plan's
+# definition and the SLVT share. Skew and insertion delay at the port
+# registers are sign-off's own figures (clocks check), so they are not
+# measured here again.
+CHECK_DIR        =  build/checks/$(VARIANT)
+CELL_MODELS      =  build/checks/cells.v
+CELL_LIBS        := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                      $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+BANK_MODEL       =  macros/fakeregfile_128x64.sv
+LEF_FILES        =  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                    $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+SCAN_NETLIST     ?= $(PLACED).v
+RESET_NETLIST    ?= $(SYNTH_NETLIST)
+UTIL_DEF         ?= $(PLACED).def
+UTIL_FROZEN      ?= $(FLOW_DIR)/2_floorplan.def
+UTIL_TARGET      =  $(if $(filter narrow,$(VARIANT)),48,44)
+VT_INPUT         ?= $(PLACED).def
+OWN_CHECKS       =  check-scan check-reset-x check-util check-vt
+
+# Each check is seen to fail on a damaged input:
+#   make check-scan    SCAN_NETLIST=$(CHECK_DIR)/scan_cut_enable.v
+#   make check-reset-x RESET_NETLIST=$(CHECK_DIR)/reset_cut_clear.v
+#   make check-util    UTIL_DEF=tests/cases/util_sparse.def UTIL_FROZEN=tests/cases/util_sparse.def
+#   make check-vt      VT_INPUT=tests/cases/vt_slvt_heavy.v
+
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks:
+	@failed=; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py $@ $(CELL_LIBS)
+
+check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(CHECK_DIR)/scan_chains_pkg.sv
+	@$(call SIM_CHECK,scan_shift_tb,$(CELL_MODELS) $(BANK_MODEL) $(CHECK_DIR)/scan_chains_pkg.sv \
+	  $(SCAN_NETLIST) scripts/scan_shift_tb.sv,$(CHECK_DIR)/scan_shift.log) \
+	  || { grep -E 'scan|rror' $(CHECK_DIR)/scan_shift.log | tail -n 20; exit 1; }
+	@tail -n 1 $(CHECK_DIR)/scan_shift.log
+
+check-reset-x: $(CELL_MODELS) $(RESET_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	@$(call SIM_CHECK,reset_x_tb,$(CELL_MODELS) $(BANK_MODEL) $(RESET_NETLIST) \
+	  scripts/reset_x_tb.sv,$(CHECK_DIR)/reset_x.log) \
+	  || { grep -E 'reset-x|rror' $(CHECK_DIR)/reset_x.log | tail -n 30; exit 1; }
+	@tail -n 1 $(CHECK_DIR)/reset_x.log
+
+check-util: $(UTIL_DEF) $(UTIL_FROZEN)
+	python3 scripts/check_util.py --def $(UTIL_DEF) --frozen $(UTIL_FROZEN) \
+	  --target $(UTIL_TARGET) --lef $(LEF_FILES)
+
+check-vt: $(VT_INPUT)
+	python3 scripts/check_vt.py $(VT_INPUT)
+
+# Damaged inputs
+$(CHECK_DIR)/scan_cut_enable.v: $(PLACED).v
+	@mkdir -p $(@D)
+	sed "0,/\.SE(/s/\.SE([^)]*)/.SE(1'b0)/" $< > $@
+
+$(CHECK_DIR)/reset_cut_clear.v: $(SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	sed "s/\.RESETN(rst_n)/.RESETN(1'b1)/" $< > $@
+
 # ----------------------------------------------------------------------------
 # Sign-off and protocol models
 # ----------------------------------------------------------------------------
-signoff: finish
-	signoff run signoff/torus_router.toml
+# Both revisions from a clean checkout to GDS and views, sign-off of each,
+# then the own checks on each routed netlist. Every step runs, and the target
+# fails if any of them failed.
+SIGNOFF_VARIANTS ?= base narrow
+
+signoff:
+	@failed=; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  $(MAKE) --no-print-directory VARIANT=$$variant finish views || failed="$$failed $$variant:build"; \
+	  signoff run signoff/torus_router.toml -D variant=$$variant \
+	    --out build/signoff/torus_router-$$variant || failed="$$failed $$variant:signoff"; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant own-checks \
+	    SCAN_NETLIST=build/$$variant/views/torus_router.v || failed="$$failed $$variant:own-checks"; \
+	done; \
+	[ -z "$$failed" ] || { echo "signoff failed:$$failed"; exit 1; }
 
 ifneq ($(wildcard protocol/model.mk),)
 include protocol/model.mk

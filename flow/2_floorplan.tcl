@@ -252,12 +252,15 @@ foreach {layer width pitch offset} $pdn_straps {
   add_pdn_stripe -grid core_grid -layer $layer -width $width -pitch $pitch -offset $offset
 }
 
-# Vias above M6 get a wider cut pitch, because the default arrays break the
-# kit's cut spacing there.
+# M6 reaches the mesh through M7 straps. A stacked via from M6 straight to
+# M9 leaves M7 pads wider than the M7 width limit and V6 cuts 34 nm apart.
+# The V6 and V8 arrays get a wider cut pitch, because the default arrays
+# break the kit's cut spacing there.
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
-add_pdn_connect -grid core_grid -layers {M6 M9} -cut_pitch [dict get $pdn_cut_pitch M6]
+add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch [dict get $pdn_cut_pitch M6]
+add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch [dict get $pdn_cut_pitch M8]
 
 # The bank supply pins are M4 bars across the macro: M5 straps over each

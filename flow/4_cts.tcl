@@ -6,22 +6,27 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 3_2_detail_place {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Bank clock pins
 # ----------------------------------------------------------------------------
-# The tree builder gives macros a tree of their own, which clocks them well
-# ahead of the registers. The bank clock pins are taken off before the tree
-# and joined to the nearest register leaf after it.
-set bank_clocks {}
+# The tree builder gives macros a tree of their own, which clocks the banks
+# well ahead of the registers and takes that time from every write into
+# them. The bank clock pins are taken off before the tree and hung on it
+# afterwards.
+set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
-    foreach pin {rclk wclk} {
-      set iterm [$inst findITerm $pin]
-      lappend bank_clocks $iterm
-      $iterm disconnect
+    set clock_net [[$inst findITerm [lindex $bank_clock_pins 0]] getNet]
+    if {[$clock_net getBTerms] eq "" || [[lindex [$clock_net getBTerms] 0] getName] ne $bank_clock} {
+      stage_fail "[$inst getName]: clock pins not on the $bank_clock port"
     }
+    foreach pin $bank_clock_pins {
+      [$inst findITerm $pin] disconnect
+    }
+    lappend banks $inst
   }
 }
 
@@ -29,48 +34,90 @@ foreach inst [$block getInsts] {
 # Clock tree
 # ----------------------------------------------------------------------------
 set_wire_rc -clock -layer $cts_wire_layer
+set_max_transition -clock_path $cts_max_slew [all_clocks]
 clock_tree_synthesis \
   -root_buf $cts_root_buf \
   -buf_list $cts_buffers \
   -sink_clustering_enable
 
-# Leaf nets: driven by a tree buffer and loaded by register clock pins
+# ----------------------------------------------------------------------------
+# Banks on the register tree
+# ----------------------------------------------------------------------------
+# A leaf is a tree buffer that drives register clock pins and reaches the
+# clock port through buffers alone, so a bank hung beside it keeps its
+# ungated clock.
+proc reaches_port {iterm port} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port}]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set leaves {}
-foreach net [$block getNets] {
-  set driver ""
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" &&
-              [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr sinks
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $cts_buffers [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set registers 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" &&
+        [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
     }
   }
-  if {$driver ne "" && $sinks > 0 && [string match BUF* [[$driver getMaster] getName]]} {
-    lassign [$driver getLocation] x y
-    lappend leaves [list $net $x $y]
+  if {$registers > 0 && [reaches_port [$inst findITerm A] $bank_clock]} {
+    lappend leaves $inst
   }
 }
 if {[llength $leaves] == 0} {
-  stage_fail "clock tree: no register leaf found for the banks"
+  stage_fail "clock tree: no ungated register leaf for the banks"
 }
 
-foreach iterm $bank_clocks {
-  lassign [$iterm getAvgXY] found x y
+# Each bank gets a buffer of its own beside its clock pins, fed from the
+# input of its nearest leaf, so it sees the arrival of the registers without
+# loading their net. The two bank clock pins take 50 fF, which a leaf-sized
+# buffer drives with over 60 ps of slew.
+set index 0
+foreach bank $banks {
+  lassign [[$bank findITerm [lindex $bank_clock_pins 0]] getAvgXY] found x y
   set best ""
-  set best_distance ""
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  set buffer [odb::dbInst_create $block [$db findMaster $bank_clock_buffer] bank_clock_buf_$index]
+  set net    [odb::dbNet_create $block bank_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $bank_clock_pins {
+    [$bank findITerm $pin] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "bank clock: %s beside %s, %.1f um away" [$bank getName] [$best getName] \
+          [microns $best_distance]]
+  incr index
 }
-puts "bank clocks: [llength $bank_clocks] pins on register leaves"
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Propagated clocks and repair

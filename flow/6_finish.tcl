@@ -1,5 +1,5 @@
 # ============================================================================
-# 6_finish.tcl : fill, extraction, final reports and views
+# 6_finish.tcl : final checks, extraction and timing reports
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -7,34 +7,32 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 5_route {slow fast} 1
 
 # ----------------------------------------------------------------------------
-# Fill
+# Placement and supplies
 # ----------------------------------------------------------------------------
-filler_placement $fill_cells
 global_connect
 check_placement
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $results_dir/6_grid_$net.rpt} error]} {
+    stage_fail "power grid $net: $error"
+  }
+}
+puts "finish: placement legal, VDD and VSS grids connected"
+
+# Extraction drops the small patches that the router adds, so the database
+# is written first.
+save_stage 6_finish
 
 # ----------------------------------------------------------------------------
 # Extraction and timing
 # ----------------------------------------------------------------------------
-# The kit gives M8 and M9 no resistance, which stops any drop analysis on
-# the supply mesh.
-foreach {layer resistance} $layer_res {
-  set_layer_rc -layer $layer -resistance $resistance
-}
+extract_to_spef $results_dir/6_finish.spef
 
-extract_parasitics -ext_model_file $rcx_rules
-set report $results_dir/6_final_timing.rpt
+set report $results_dir/6_finish_timing.rpt
 report_clock_skew > $report
 report_checks -path_delay max -group_path_count 10 >> $report
 report_checks -path_delay min -group_path_count 10 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-write_spef    $results_dir/6_finish.spef
-write_verilog $results_dir/6_finish.v
-save_stage 6_finish

@@ -67,6 +67,32 @@ proc stage_fail {message} {
 }
 
 # ----------------------------------------------------------------------------
+# Routing and extraction
+# ----------------------------------------------------------------------------
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    stage_fail "no DRC report $report"
+  }
+  set stream [open $report]
+  set markers [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $markers
+}
+
+# The kit gives M8 and M9 no resistance, which stops any drop analysis on
+# the supply mesh. The timer takes extracted parasitics only from a SPEF
+# file, so the file is read back.
+proc extract_to_spef {spef} {
+  global layer_res rcx_rules
+  foreach {layer resistance} $layer_res {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  read_spef  $spef
+}
+
+# ----------------------------------------------------------------------------
 # Constraint checks
 # ----------------------------------------------------------------------------
 # A name that matches nothing is only a warning in the timer, so the log of

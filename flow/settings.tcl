@@ -76,10 +76,11 @@ set tap_distance   25.0
 
 # Power grid: layer, width, pitch, offset
 set pdn_rails      {M1 0.018 M2 0.018}
-set pdn_straps     {M5 0.12 10.8 2.7  M6 0.288 12.0 3.0  M8 1.6 16.0 4.0  M9 1.6 16.0 4.0}
+set pdn_straps     {M5 0.12 10.8 2.7  M6 0.288 12.0 3.0  M7 0.544 16.0 12.0
+                    M8 1.6 16.0 4.0  M9 1.6 16.0 4.0}
 set pdn_bank_strap {M5 0.12 2.0 0.6}
 set pdn_pin_layer  M9
-set pdn_cut_pitch  {M6 {0.078 0.078} M8 {0.114 0.114}}
+set pdn_cut_pitch  {M6 {0.08 0.08} M8 {0.114 0.114}}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -95,10 +96,14 @@ set tie_separation 2.0
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set cts_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buf   BUFx12f_ASAP7_75t_L
-set cts_wire_layer M5
-set hold_margin    15
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buf      BUFx12f_ASAP7_75t_L
+set cts_wire_layer    M5
+set cts_max_slew      60
+set bank_clock        clk
+set bank_clock_pins   {rclk wclk}
+set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set hold_margin       15
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
