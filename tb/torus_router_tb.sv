@@ -59,8 +59,9 @@ module torus_router_tb;
   // ==========================================================================
   // Router pins
   // ==========================================================================
-  logic                 rst_n   = 1'b1;
-  logic                 presetn = 1'b1;
+  logic                 rst_n     = 1'b1;
+  logic                 presetn   = 1'b1;
+  logic                 test_mode = 1'b0;
 
   logic [NUM_PORTS-1:0] link_valid;
   logic [63:0]          link_flit     [NUM_PORTS];
@@ -100,7 +101,7 @@ module torus_router_tb;
     .pclk             (pclk),
     .presetn          (presetn),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          (9'b0),
     .scan_out         (scan_out),
 
@@ -267,6 +268,7 @@ module torus_router_tb;
   int          window_port_out [NUM_PORTS];
 
   int          errors;
+  int          stall_limit;
   longint      watchdog_cycles;
   longint      last_delivery;
   int unsigned random_state;
@@ -802,7 +804,9 @@ module torus_router_tb;
       if (out_valid !== '0) fail($sformatf("valid %b driven in reset", out_valid));
       if (in_credit !== '0) fail($sformatf("credit %b driven in reset", in_credit));
     end
-    if (rst_n === 1'b1 && cycle > 4 && scan_out !== 9'b0) fail($sformatf("scan_out %b in functional mode", scan_out));
+    if (rst_n === 1'b1 && test_mode === 1'b0 && cycle > 4 && scan_out !== 9'b0) begin
+      fail($sformatf("scan_out %b in functional mode", scan_out));
+    end
 
     // Partner releases start their own credit hold
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -817,8 +821,8 @@ module torus_router_tb;
     for (int p = 0; p < NUM_PORTS; p++) drive_input(p);
 
     // Stalls last one period at most, so a silent router has deadlocked
-    if (outstanding > 0 && cycle - last_delivery > 4000) begin
-      fail($sformatf("no packet delivered for 4000 cycles, %0d outstanding", outstanding));
+    if (outstanding > 0 && cycle - last_delivery > stall_limit) begin
+      fail($sformatf("no packet delivered for %0d cycles, %0d outstanding", stall_limit, outstanding));
       dump_links();
       finish_run();
     end
@@ -1379,6 +1383,39 @@ module torus_router_tb;
     end
   endtask
 
+  // The whole buffer filled while every output is closed, then drained
+  // through one output VC. One-chunk packets make every chunk a head there
+  // once. Longer packets are read long after their links were written.
+  task automatic full_buffer_case(int out_port, int out_vc, int len);
+    bit busy;
+    set_partner_defaults();
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) rx_grant[o][v] = 0;
+    end
+    core_reset(6, 0, NO_PORT);
+    wait_ready(300);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int vc = 0; vc < ((p < NUM_LINKS) ? NUM_VCS : 1); vc++) begin
+        for (int k = 0; k < reservation(core_cfg, p, vc) / len; k++) begin
+          void'(queue_packet(p, (out_port >= NUM_LINKS) ? header_to(EJECT, len)
+                                  : header_phase(out_port, len, (out_vc == VC_ESC1) ? VC_ESC1 : VC_ESC2),
+                             (p < NUM_LINKS) ? vc : -1, 1'b0));
+        end
+      end
+    end
+    busy = 1'b1;
+    for (int t = 0; t < 600 && busy; t++) begin
+      busy = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) if (tx_queue[p].size() != 0 || tx_id[p] >= 0) busy = 1'b1;
+      wait_clk(1);
+    end
+    if (busy) fail("senders could not fill the buffer");
+    wait_clk(16);
+    give_credit(out_port, out_vc, (out_port >= NUM_LINKS) ? 8 : reservation(config_default(), out_port, out_vc));
+    drain(4000);
+  endtask
+
   // Every input starting chunks in the same cycle, mixed lengths
   task automatic run_lockstep();
     start_up(config_at(1, 2, 3, 4, 4, 4));
@@ -1389,6 +1426,16 @@ module torus_router_tb;
     start_random_traffic(120);
     traffic_with_stalls(64, 2);
     drain(4000);
+    check_counters();
+
+    // Full buffer through every output VC
+    watchdog_cycles = 120000;
+    /*verilator unroll_disable*/
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      /*verilator unroll_disable*/
+      for (int v = 0; v < ((o < NUM_LINKS) ? NUM_VCS : 1); v++) full_buffer_case(o, v, 1);
+      full_buffer_case(o, (o < NUM_LINKS) ? VC_ESC2 : 0, MAX_PKT_CHUNKS);
+    end
     check_counters();
   endtask
 
@@ -1408,6 +1455,147 @@ module torus_router_tb;
     end
     wait_done(id, 200);
     expect_route(id, out_port, out_vc);
+  endtask
+
+  // Target one hop behind out_port, with or without an intermediate node
+  function automatic logic [63:0] header_phase(int out_port, int len, int phase);
+    logic [63:0] header;
+    header = header_to(out_port, len);
+    if (phase == VC_ESC1) begin
+      header = make_header(random_below(ring_size(core_cfg, 0)), random_below(ring_size(core_cfg, 1)),
+                           random_below(ring_size(core_cfg, 2)), hdr_dest(header, 0), hdr_dest(header, 1),
+                           hdr_dest(header, 2), 1'b1, 0, len, '0);
+    end
+    return header;
+  endfunction
+
+  // Adaptive credit one chunk short: every input, arrival VC, output and
+  // phase must fall back on the escape VC
+  task automatic adaptive_sweep();
+    for (int len = 1; len <= MAX_PKT_CHUNKS; len++) begin
+      set_partner_defaults();
+      for (int o = 0; o < NUM_LINKS; o++) rx_grant[o][VC_ADAPT] = len - 1;
+      core_reset(6, 0, NO_PORT);
+      wait_ready(300);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int vc = 0; vc < ((p < NUM_LINKS) ? NUM_VCS : 1); vc++) begin
+          for (int o = 0; o < NUM_LINKS; o++) begin
+            for (int phase = VC_ESC1; phase <= VC_ESC2; phase++) begin
+              void'(queue_packet(p, header_phase(o, len, phase), (p < NUM_LINKS) ? vc : -1, 1'b0));
+            end
+          end
+        end
+      end
+      drain(4000);
+    end
+  endtask
+
+  // One round of bubble cases, at most one per output VC. Each output VC
+  // starts one chunk short of what the packet needs, so the packet must
+  // wait, and one more credit lets it go. The partner then keeps the
+  // returned credits back until the next round sets the count again.
+  task automatic bubble_round(int len, bit new_ring, int round);
+    int  id   [NUM_PORTS];
+    int  out  [NUM_PORTS];
+    int  esc  [NUM_PORTS];
+    int  vc   [NUM_PORTS];
+    int  need;
+    bit  busy;
+    need = new_ring ? len + BUBBLE_EXTRA : len;
+
+    // Cases of this round
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      id[p] = -1;
+      if (new_ring) begin
+        vc[p]  = (p < NUM_LINKS) ? round / 12 : 0;
+        out[p] = (p + round) % NUM_LINKS;
+        esc[p] = VC_ESC1 + (round / 6 + ((p < NUM_LINKS) ? 0 : 1)) % 2;
+        if (p >= NUM_LINKS && round >= 12) continue;
+        if (p < NUM_LINKS && vc[p] == esc[p] && out[p] == (p ^ 1)) continue;
+      end else begin
+        if (p >= NUM_LINKS) continue;
+        vc[p]  = VC_ESC1 + round;
+        out[p] = p ^ 1;
+        esc[p] = vc[p];
+      end
+      id[p] = 0;
+      rx_hold[out[p]][esc[p]] = 1'b0;
+      rx_owed[out[p]][esc[p]] = need - 1 - rx_balance[out[p]][esc[p]];
+      if (rx_owed[out[p]][esc[p]] < 0) fail($sformatf("bubble case: %s VC %0d holds %0d credits, %0d wanted",
+                                                      PORT_NAME[out[p]], esc[p], rx_balance[out[p]][esc[p]],
+                                                      need - 1));
+    end
+
+    // Credit one short, then the packets
+    busy = 1'b1;
+    for (int t = 0; t < 40 && busy; t++) begin
+      busy = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) if (id[p] >= 0 && rx_owed[out[p]][esc[p]] > 0) busy = 1'b1;
+      wait_clk(1);
+    end
+    wait_clk(3);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (id[p] >= 0) id[p] = queue_packet(p, header_phase(out[p], len, esc[p]), (p < NUM_LINKS) ? vc[p] : -1, 1'b0);
+    end
+    wait_clk(8 * len + 16);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (id[p] >= 0 && pkt_seen[id[p]]) begin
+        fail($sformatf("packet %0d from %s VC %0d left on %s VC %0d with %0d credits, bubble rule needs %0d",
+                       id[p], PORT_NAME[p], vc[p], PORT_NAME[pkt_out[id[p]]], pkt_out_vc[id[p]], need - 1, need));
+      end
+    end
+
+    // The last credit, then hold the returns
+    for (int p = 0; p < NUM_PORTS; p++) if (id[p] >= 0) give_credit(out[p], esc[p], 1);
+    for (int t = 0; t < 200; t++) begin
+      busy = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (id[p] >= 0) begin
+          if (pkt_seen[id[p]]) rx_hold[pkt_out[id[p]]][pkt_out_vc[id[p]]] = 1'b1;
+          if (pkt_state[id[p]] != PKT_DONE) busy = 1'b1;
+        end
+      end
+      for (int o = 0; o < NUM_PORTS; o++) if (rx_due_time[o].size() != 0) busy = 1'b1;
+      if (!busy) break;
+      wait_clk(1);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (id[p] >= 0) begin
+        if (pkt_state[id[p]] != PKT_DONE) fail($sformatf("packet %0d from %s not delivered", id[p], PORT_NAME[p]));
+        expect_route(id[p], out[p], esc[p]);
+      end
+    end
+  endtask
+
+  // Rounds in rising need, so no output VC ever has to give credit back
+  task automatic bubble_sweep();
+    set_partner_defaults();
+    for (int o = 0; o < NUM_LINKS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) rx_grant[o][v] = 0;
+    end
+    core_reset(6, 0, NO_PORT);
+    wait_ready(300);
+    rx_delay_min = 12;
+    rx_delay_max = 12;
+    /*verilator unroll_disable*/
+    for (int len = 1; len <= MAX_PKT_CHUNKS; len++) begin
+      /*verilator unroll_disable*/
+      for (int round = 0; round < 2; round++) bubble_round(len, 1'b0, round);
+    end
+    /*verilator unroll_disable*/
+    for (int len = 1; len <= MAX_PKT_CHUNKS; len++) begin
+      /*verilator unroll_disable*/
+      for (int round = 0; round < 36; round++) bubble_round(len, 1'b1, round);
+    end
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        rx_hold[o][v] = 1'b0;
+        rx_owed[o][v] = 0;
+      end
+    end
+    rx_delay_min = 1;
+    rx_delay_max = 4;
   endtask
 
   task automatic run_escape();
@@ -1464,13 +1652,104 @@ module torus_router_tb;
     wait_done(id, 200);
     expect_route(id, PORT_MU0, 0);
     drain(500);
+
+    // Every input, arrival VC, output, phase and length
+    adaptive_sweep();
+    bubble_sweep();
+    drain(500);
+  endtask
+
+  // Error count targets. The first check sets bits 0 to 4 of every counter,
+  // the second bits 5 to 9, and no two counters ever read the same.
+  function automatic int counter_target(int stage, int p);
+    return (stage == 0) ? 31 + 32 * p : 992 + p;
+  endfunction
+
+  // One-chunk packets without credit up to the target. A sender that still
+  // holds credit spends it first on a packet towards the blocked output.
+  task automatic credit_flood(int stage);
+    int left [NUM_PORTS];
+    int vc;
+    bit busy;
+    for (int p = 0; p < NUM_PORTS; p++) left[p] = counter_target(stage, p) - exp_err_credit[p];
+    busy = 1'b1;
+    while (busy) begin
+      busy = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        vc = (p < NUM_LINKS) ? VC_ESC1 : 0;
+        if (tx_queue[p].size() == 0) begin
+          if (tx_credit[p][vc] > 0) begin
+            void'(queue_packet(p, make_header(2, 1, 1, 2, 1, 1, 1, 0, 1, '0), VC_ESC1, 1'b0));
+          end else if (left[p] > 0) begin
+            void'(queue_packet(p, make_header(2, 2, 1, 0, 0, 0, 0, 0, 1, '0), VC_ESC1, 1'b1));
+            left[p]--;
+          end
+        end
+        if (left[p] > 0 || tx_queue[p].size() != 0 || tx_id[p] >= 0) busy = 1'b1;
+      end
+      wait_clk(1);
+    end
+    wait_clk(8);
+  endtask
+
+  // Every kind of bad header up to the target, and now and then a header
+  // that only looks bad
+  task automatic header_flood(int stage);
+    int          left  [NUM_PORTS];
+    int          count [NUM_PORTS];
+    int          dim;
+    int          bad;
+    int          kind;
+    int          vc_mode;
+    bit          busy;
+    logic [63:0] header;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      left[p]  = counter_target(stage, p) - exp_err_hdr[p];
+      count[p] = 0;
+    end
+    busy = 1'b1;
+    while (busy) begin
+      busy = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (tx_queue[p].size() < 2 && left[p] > 0) begin
+          dim     = random_below(3);
+          bad     = ring_size(core_cfg, dim) + random_below(64 - ring_size(core_cfg, dim));
+          header  = random_header((count[p] % 4 == 3) ? random_length() : 1);
+          kind    = (count[p] % 9 == 8) ? 5 : count[p] % 5;
+          vc_mode = -1;
+          case (kind)
+            0: header[HDR_DX_LSB + COORD_W * dim +: COORD_W] = bad[5:0];
+            1: begin
+              header[HDR_IVALID] = 1'b1;
+              header[HDR_IX_LSB + COORD_W * dim +: COORD_W] = bad[5:0];
+            end
+            2: header[HDR_DX_LSB + COORD_W * dim +: COORD_W] = 6'd63;
+            3: begin
+              header  = set_header_vc(header, 3);
+              vc_mode = 3;
+            end
+            4: begin
+              header[HDR_IVALID] = 1'b1;
+              header[HDR_IX_LSB + COORD_W * dim +: COORD_W] = 6'd63;
+            end
+            default: begin
+              header[HDR_IVALID] = 1'b0;
+              header[HDR_IX_LSB + COORD_W * dim +: COORD_W] = bad[5:0];
+            end
+          endcase
+          void'(queue_packet(p, header, vc_mode, 1'b0));
+          if (kind != 5 && (kind != 3 || p < NUM_LINKS)) left[p]--;
+          count[p]++;
+        end
+        if (left[p] > 0 || tx_queue[p].size() != 0 || tx_id[p] >= 0) busy = 1'b1;
+      end
+      wait_clk(1);
+    end
+    wait_clk(8);
   endtask
 
   // Bad headers and chunks without credit, with traffic around them
   task automatic run_errors();
-    int dim;
-    int bad;
-    logic [63:0] header;
     start_up(config_at(1, 1, 1, 4, 4, 4));
     rx_delay_min = 1;
     rx_delay_max = 4;
@@ -1504,40 +1783,25 @@ module torus_router_tb;
       if (count < 1 || count > 4) fail($sformatf("ERR_CREDIT_%0d is %0d after a 4-chunk packet without credit", p, count));
       exp_err_credit[p] = int'(count);
     end
+
+    // More chunks without credit while the buffer is still blocked
+    stall_limit = 16000;
+    /*verilator unroll_disable*/
+    for (int stage = 0; stage < 2; stage++) begin
+      credit_flood(stage);
+      check_counters();
+    end
     give_credit(PORT_XP, VC_ADAPT, 4);
     give_credit(PORT_XP, VC_ESC1, 8);
     give_credit(PORT_XP, VC_ESC2, 8);
 
-    // Bad headers among good traffic, a different count on every input
+    // Bad headers among good traffic, to the same targets
     ivalid_percent = 20;
     start_random_traffic(40);
     /*verilator unroll_disable*/
-    for (int k = 0; k < 10 * NUM_PORTS; k++) begin
-      int p;
-      int round;
-      p     = k % NUM_PORTS;
-      round = k / NUM_PORTS;
-      if (round <= p + 2) begin
-        dim    = random_below(3);
-        bad    = ring_size(core_cfg, dim) + random_below(64 - ring_size(core_cfg, dim));
-        header = random_header(random_length());
-        case (round % 6)
-          0: header[HDR_DX_LSB + COORD_W * dim +: COORD_W] = bad[5:0];
-          1: begin
-            header[HDR_IVALID] = 1'b1;
-            header[HDR_IX_LSB + COORD_W * dim +: COORD_W] = bad[5:0];
-          end
-          2: begin
-            header[HDR_IVALID] = 1'b0;
-            header[HDR_IX_LSB + COORD_W * dim +: COORD_W] = bad[5:0];
-          end
-          3: header[HDR_DX_LSB + COORD_W * dim +: COORD_W] = 6'd63;
-          4: header = set_header_vc(header, 3);
-          default: ;
-        endcase
-        void'(queue_packet(p, header, (round % 6 == 4) ? 3 : -1, 1'b0));
-        wait_clk(4 + random_below(12));
-      end
+    for (int stage = 0; stage < 2; stage++) begin
+      header_flood(stage);
+      check_counters();
     end
     wait_clk(400);
     drain(3000);
@@ -1599,6 +1863,20 @@ module torus_router_tb;
     exp_err_credit[PORT_MU1] = int'(data);
     drain(3000);
     check_counters();
+
+    // rst_n again while the last release is still loading its configuration
+    /*verilator unroll_disable*/
+    for (int delay = 8; delay <= 48; delay += 8) begin
+      core_reset(6, 0, NO_PORT);
+      wait_clk(delay);
+      core_reset(3, 0, NO_PORT);
+      wait_ready(400);
+      check_status();
+    end
+    start_random_traffic(40);
+    traffic_with_stalls(64, 1);
+    drain(3000);
+    check_counters();
   endtask
 
   // presetn alone in mid-traffic, and a write in its first cycle
@@ -1652,6 +1930,29 @@ module torus_router_tb;
     start_random_traffic(60);
     traffic_with_stalls(64, 1);
     drain(3000);
+
+    // With test_mode both resets bypass their synchronizers, so a transfer
+    // set up as presetn rises completes without a wait state
+    test_mode = 1'b1;
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    reg_model = config_default();
+    apb_req_release = 1'b1;
+    apb_access(1'b1, ADDR_NODE, 32'h0001_0302, data, slverr, waits);
+    if (waits != 0 || slverr) begin
+      fail($sformatf("write as presetn rises in test mode: %0d wait states, PSLVERR %0d", waits, slverr));
+    end
+    apb_expect(ADDR_NODE, 32'h0001_0302);
+    core_reset(6, 4, NO_PORT);
+    wait_ready(400);
+    check_status();
+    start_random_traffic(30);
+    traffic_with_stalls(64, 1);
+    drain(3000);
+    check_counters();
+    test_mode = 1'b0;
   endtask
 
   // Every illegal configuration keeps the ports closed
@@ -1826,6 +2127,7 @@ module torus_router_tb;
     count_tie       = 0;
     count_eject     = '{0, 0};
     watchdog_cycles = 50000;
+    stall_limit     = 4000;
     last_delivery   = 0;
     for (int k = 0; k < NUM_PORTS * 4 * NUM_PORTS * 4; k++) last_order[k] = 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
