@@ -28,6 +28,14 @@ stitch_scan_chains $scan_chains $scan_gate_cell $test_mode
 buffer_tree $scan_enable $scan_buffer $scan_fanout
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, also those whose first or
+# last cell is logic (APB decode, scan gates), so the drive and load at the
+# pins do not depend on that logic.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
 # Placement with the chains
 # ----------------------------------------------------------------------------
 global_placement -incremental -density $place_density

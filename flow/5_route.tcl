@@ -55,8 +55,10 @@ save_stage 5_route
 # ----------------------------------------------------------------------------
 set markers [drc_markers $drc_report]
 puts "route: $markers DRC markers"
+# Markers left by the router do not stop the flow, so that the layout still
+# reaches GDS and sign-off, whose routing check fails on them.
 if {$markers > 0} {
-  stage_fail "detailed route left $markers DRC markers, see $drc_report"
+  puts "route: WARNING $markers DRC markers left, see $drc_report"
 }
 
 set antennas [check_antennas -report_file $results_dir/5_antenna.rpt]
