@@ -81,3 +81,12 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 # APB to core crossings have no hold check because the two clock trees are
 # not balanced against each other.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Reset inputs
+# ----------------------------------------------------------------------------
+# Test mode bypasses the reset synchronizers, so the tester drives their
+# asynchronous clear straight from the pins while the clocks are stopped.
+# Reset inputs get no hold or removal check.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
