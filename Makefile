@@ -86,6 +86,11 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/merge_gds.py
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 	@$(MAKE) --no-print-directory picture CHECK_DEF=$< PNG=$@
 
+# The README's picture is the routed base layout, reduced to 640 pixels and
+# 32 colours so that it stays small in the repository.
+doc/layout.png: build/base/layout.png
+	convert $< -resize 640x -colors 32 PNG8:$@
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------

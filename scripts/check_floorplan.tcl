@@ -278,12 +278,57 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Loads of a net, looking through buffers (port, hold and repair buffers)
+proc loads_through_buffers {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set out  [$inst findITerm Y]
+      if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Ports reached from a net through buffers
+proc ports_through_buffers {net} {
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach port [$current getBTerms] {
+      lappend ports [$port getName]
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set out  [$inst findITerm Y]
+      if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]] &&
+          $out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend nets [$out getNet]
+      }
+    }
+  }
+  return $ports
+}
+
 # scan_in[k] reaches the first SI through one gate, and the chain runs QN to
-# SI until a gate drives scan_out[k].
+# SI until a gate drives scan_out[k]. Buffers on the way are looked through.
 proc trace_chain {index} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set gates [lmap iterm [$net getITerms] {$iterm getInst}]
+  set gates [lmap iterm [loads_through_buffers $net] {$iterm getInst}]
   if {[llength $gates] != 1} {
     return [list error "scan_in\[$index\] drives [llength $gates] cells"]
   }
@@ -291,8 +336,9 @@ proc trace_chain {index} {
   set flops {}
   set limit [llength [$block getInsts]]
   while {1} {
+    set loads [loads_through_buffers $net]
     set next ""
-    foreach iterm [$net getITerms] {
+    foreach iterm $loads {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         set next [$iterm getInst]
       }
@@ -306,14 +352,11 @@ proc trace_chain {index} {
     lappend flops $next
     set net [[$next findITerm QN] getNet]
   }
-  foreach iterm [$net getITerms] {
+  foreach iterm $loads {
     set out [[$iterm getInst] findITerm Y]
-    if {[$iterm isInputSignal] && $out ne "NULL" && [$out getNet] ne "NULL"} {
-      foreach port [[$out getNet] getBTerms] {
-        if {[$port getName] eq "scan_out\[$index\]"} {
-          return [list ok $flops]
-        }
-      }
+    if {$out ne "NULL" && [$out getNet] ne "NULL" &&
+        [lsearch -exact [ports_through_buffers [$out getNet]] "scan_out\[$index\]"] >= 0} {
+      return [list ok $flops]
     }
   }
   return [list error "chain $index does not reach scan_out\[$index\]"]
