@@ -19,6 +19,7 @@ def read_netlist(path):
     text = Path(path).read_text()
     cells = {}
     loads = defaultdict(list)
+    drivers = {}
     for master, name, body in INSTANCE.findall(text):
         if master in ("module", "input", "output", "wire", "assign"):
             continue
@@ -27,11 +28,23 @@ def read_netlist(path):
         for pin, net in pins.items():
             if pin not in OUTPUT_PINS:
                 loads[net].append((name.strip(), pin))
+            else:
+                drivers[net.strip()] = (master, pins)
 
     # An assign makes the port and its net one
     alias = {}
     for left, right in ASSIGN.findall(text):
         alias[right.strip()] = left.strip()
+
+    # Port buffers put a buffer between test_mode and its gates
+    for master, pins in cells.values():
+        if master.startswith("AND2"):
+            for pin in ("A", "B"):
+                net = pins.get(pin)
+                while net in drivers and re.match(r"BUF", drivers[net][0]):
+                    net = drivers[net][1].get("A")
+                if net == "test_mode":
+                    pins["test_mode_pin"] = pin
     return cells, loads, alias
 
 
@@ -41,7 +54,7 @@ def passes_through(master, pin, pins):
         return False
     if master.startswith("INV") and pin == "A":
         return True
-    if master.startswith("AND2") and "test_mode" in (pins.get("A"), pins.get("B")):
+    if master.startswith("AND2") and "test_mode_pin" in pins and pin != pins["test_mode_pin"]:
         return False
     return None
 
@@ -53,7 +66,7 @@ def next_stage(net, port, cells, loads, alias, depth=8):
     for _ in range(depth):
         following = []
         for current, inverted in frontier:
-            if alias.get(current) == port:
+            if current == port or alias.get(current) == port:
                 found.append(("port", inverted))
             for name, pin in loads.get(current, []):
                 master, pins = cells[name]
