@@ -60,6 +60,12 @@ def main():
                 extra.append(ICG_MODEL.format(name=name))
                 written.add(name)
 
+    # Well taps have no Liberty view and no pins, and stay in routed netlists
+    for flavour in ("L", "R", "SL"):
+        name = f"TAPCELL_ASAP7_75t_{flavour}"
+        if name not in written:
+            extra.append(f"module {name} ();\nendmodule\n")
+
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text(models + "".join(extra))
     print(f"cell models: {len(written)} cells, {len(extra)} clock gates modelled by hand")
