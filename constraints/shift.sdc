@@ -51,7 +51,7 @@ set core_edge [at_mean_arrival clk]
 set apb_edge  [at_mean_arrival pclk]
 
 # The ninth chain (index 8) holds the APB domain, so its pins go with pclk.
-set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata presetn scan_in[8]}]
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata scan_in[8]}]
 set apb_outputs [get_ports {apb_prdata apb_pready apb_pslverr scan_out[8]}]
 set_input_delay  {*}$apb_edge -max 4000 $apb_inputs
 set_input_delay  {*}$apb_edge -min 0    $apb_inputs
@@ -59,7 +59,8 @@ set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0    $apb_outputs
 
 # Every other port goes with clk
-set core_inputs  [delete_from_list [all_inputs -no_clocks] $apb_inputs]
+set reset_inputs [get_ports {rst_n presetn}]
+set core_inputs  [delete_from_list [all_inputs -no_clocks] [concat $apb_inputs $reset_inputs]]
 set core_outputs [delete_from_list [all_outputs] $apb_outputs]
 set_input_delay  {*}$core_edge -max 4000 $core_inputs
 set_input_delay  {*}$core_edge -min 0    $core_inputs
@@ -86,7 +87,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Reset inputs
 # ----------------------------------------------------------------------------
 # Test mode bypasses the reset synchronizers, so the tester drives their
-# asynchronous clear straight from the pins while the clocks are stopped.
-# Reset inputs get no hold or removal check.
-set_false_path -hold -from [get_ports {rst_n presetn}]
-
+# asynchronous clear straight from the pins. As in functional mode, one core
+# period bounds the wire to the flops.
+set_max_delay 1250 -ignore_clock_latency -from $reset_inputs
+# Reset inputs are timed to no clock and have no hold or removal check.
+set_false_path -hold -from $reset_inputs
