@@ -136,7 +136,8 @@ The findings are listed below.
      - medium
      - The APB side ends the wait with data 0 once it sees the synchronized
        core reset.
-     - Not covered. ``core_reset`` reads a counter only inside the reset.
+     - ``apb_reset`` (a counter read in its wait states when ``rst_n``
+       asserts must end with 0 or the counter's value).
    * - DR-12
      - At power-up ``rst_n`` is released while ``presetn`` is still asserted.
        A fetch request that the APB side loses in reset leaves the core
@@ -144,7 +145,8 @@ The findings are listed below.
      - medium
      - A four-phase handshake whose request is held until acknowledged. The
        APB side answers once out of reset, and the core loads the defaults.
-     - Not covered. Every run releases ``presetn`` first.
+     - ``apb_reset`` (``rst_n`` released 20 ``pclk`` cycles before
+       ``presetn``, then the ports must open with the defaults).
    * - DR-13
      - The core is sized for 44% from the frozen netlist, but sign-off's
        utilization also counts taps and repair buffers. If repair adds 10% of

@@ -843,8 +843,6 @@ and are kept in the run records.
 The cases below are not covered by any run:
 
 * a counter that saturates at 0xFFFF,
-* a counter read that is waiting when ``rst_n`` asserts (DR-11),
-* a core reset released while ``presetn`` is still asserted (DR-12),
 * a messaging unit that sends a body chunk without credit (Section 3.5),
 * a STATUS read in the ``pclk`` cycle in which the core opens its ports,
 * the 24-cycle bound on ejection credit return, because the link models return

@@ -1884,6 +1884,7 @@ module torus_router_tb;
     logic [31:0] data;
     bit          slverr;
     int          waits;
+    int          expected_count;
     start_up(config_at(1, 3, 2, 4, 4, 4));
     rx_delay_min   = 1;
     rx_delay_max   = 4;
@@ -1930,6 +1931,42 @@ module torus_router_tb;
     start_random_traffic(60);
     traffic_with_stalls(64, 1);
     drain(3000);
+
+    // A counter read that is waiting for its snapshot when rst_n asserts ends
+    // with 0 or the counter's value, and never hangs
+    expected_count = exp_err_hdr[PORT_XP];
+    fork
+      begin
+        apb_access(1'b0, ADDR_ERR_HDR + 12'(8 * PORT_XP), '0, data, slverr, waits);
+        if (slverr || waits > 100 || (data !== 32'b0 && data !== 32'(expected_count))) begin
+          fail($sformatf("counter read across rst_n gave %h after %0d wait states", data, waits));
+        end
+      end
+      begin
+        wait (apb_penable === 1'b1);
+        wait_clk(2);
+        core_reset(20, 0, NO_PORT);
+      end
+    join
+    wait_ready(400);
+    check_status();
+
+    // rst_n released while presetn still holds the registers in reset: the
+    // core loads the defaults once the APB side is out of reset
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    reg_model = config_default();
+    core_reset(6, 0, NO_PORT);
+    repeat (20) @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    wait_ready(1200);
+    check_status();
+    start_random_traffic(30);
+    traffic_with_stalls(64, 1);
+    drain(3000);
+    check_counters();
 
     // With test_mode both resets bypass their synchronizers, so a transfer
     // set up as presetn rises completes without a wait state
