@@ -37,6 +37,12 @@ outputs and unread inputs, and a removal miss of 82 ps at SS in shift mode on
 the core reset synchronizer. The port buffers, two ``[[allow]]`` entries and
 the reset bound in the shift constraints answer those three.
 
+The clocks, sdc, constrained, exceptions, goals and record checks had not
+reported when this record was written: their timing audit of the routed
+layout was still running after an hour at the slow corner of both modes. The
+early run of the same constraints on the placed layout passed sdc (23 of 23),
+constrained (19 of 19) and exceptions (3 of 3).
+
 Diagnosis of the open misses.
 
 * Crossings. ``rtr_reset_sync`` selects the raw reset pin in test mode.

@@ -53,7 +53,10 @@ pass (`make model`, outside CI).
 The design is not signed off. The sign-off command's full run on the routed
 base layout (R06) failed in three checks (crossings, drc and ir) and passed
 slack in both modes at every corner, electrical, gate simulation, equivalence,
-routing and LVS. The misses are listed in
+routing and LVS. Its clocks, sdc, constrained, exceptions, goals and record
+checks had not reported when this was written (their timing audit was still
+running after an hour); the early run of the same constraints on the placed
+layout passed sdc, constrained and exceptions. The misses are listed in
 `signoff/pending`, each with its figure and cause. The ones that need an RTL
 change are the crossings: the reset synchronizers' test-mode bypass lets the
 raw reset pins reach logic in functional mode, and the STATUS bits are decoded
@@ -80,7 +83,8 @@ The test command of the project is
 
     make ci
 
-which runs, in order: the sign-off command's lock, design, testbench and
+which takes about 15 minutes at six threads and runs, in order: the sign-off
+command's lock, design, testbench and
 mutant checks; synthesis, floorplan and global placement with the flow's
 constraint, macro and supply checks and the floorplan check; the equivalence
 check of the placed netlist against the RTL; and the sign-off command's early
