@@ -80,4 +80,21 @@ package rtr_pkg;
   localparam int DEPART_VC_LSB    = 15;
   localparam int DEPART_W         = 17;
 
+  // Round robin from the pointer
+  function automatic logic [PORT_W:0] pick(input logic [NUM_PORTS-1:0] request,
+                                           input logic [PORT_W-1:0]    first);
+    logic [NUM_PORTS-1:0] upper;
+    logic [NUM_PORTS-1:0] pool;
+    logic [PORT_W-1:0]    index;
+    upper = request & ~((NUM_PORTS'(1) << first) - NUM_PORTS'(1));
+    pool  = (upper != '0) ? upper : request;
+    index = '0;
+    for (int k = NUM_PORTS - 1; k >= 0; k--) begin
+      if (pool[k]) begin
+        index = PORT_W'(k);
+      end
+    end
+    return {|request, index};
+  endfunction
+
 endpackage
