@@ -15,7 +15,8 @@ against the floorplan, timing budgets by edge and corner, and the clock and
 power plans. DR-1 to DR-9 were found before design work began and are fixed in
 the plan. DR-10 to DR-19 were found while the specification was written.
 DR-20 to DR-23 are hazards that the testbench and the allocation model found in
-the RTL where it departs from the plan. They are recorded here with their
+the RTL where it departs from the plan. DR-24 to DR-27 were found in a second
+reading of the plan against the requirements, after the first layout. They are recorded here with their
 fixes, but those departures have not had a review of their own. The covering
 tests are the testbench runs, the protocol models run by ``make model`` and
 the flow runs. The last runs of the testbench and of the models passed, and
@@ -249,3 +250,55 @@ The findings are listed below.
        protocol violation by the messaging unit. It is stated in the
        interface as outside the contract and listed as a known limitation.
      - Not covered.
+   * - DR-24
+     - An escape ring of eight nodes carries 1-, 3- and 4-chunk packets that
+       all continue in +X, with every escape buffer full but for a packet
+       that has just entered node 3 and left four chunks free. Node 2's
+       1-chunk head moves on, which leaves three chunks free at node 3 and
+       one at node 2. The heads at nodes 1 and 2 need four each, and no
+       packet can move although the ring holds four free chunks.
+     - high
+     - On the escape VCs every packet is charged four credits whatever its
+       length. Entering a ring needs eight and continuing needs four, and
+       the receiver returns the unused credits with the packet's last chunk,
+       so free space comes in whole packet slots.
+     - ``make model`` (ring model, old rule seen to deadlock), ``escape``
+   * - DR-25
+     - Inputs 0 and 1 receive 1-chunk packets at full rate and alternate
+       between outputs A and B, so each output is offered one flit per
+       cycle. Reads must start in the writing input's slot, so output A
+       idles at every switch between the inputs, and two outputs that want
+       chunks of one input share its slot. Throughput falls to about 67%,
+       while the permutation run still gives 8.0.
+     - high
+     - Not built. Every chunk laid out alike (flit k in bank k), input
+       staging of up to seven flits, one read rotation for each output and a
+       bank bypass for a head whose output is idle. The requirement of eight
+       flits out every cycle stays open for such traffic.
+     - ``shuffle``, which fails on the design as built and runs as a known
+       miss (``make known-misses``)
+   * - DR-26
+     - Two inputs send continuous 1-chunk packets to +X at twice the link's
+       rate. A 4-chunk packet from a third input that can only leave on +X
+       needs four VC 0 credits, or eight escape credits to enter the ring.
+       Each returning VC 0 credit is taken at once by a 1-chunk packet, so
+       the long packet is never eligible and its arrival queue stops.
+     - high
+     - Each output holds one credit-starved packet, chosen round robin, and
+       grants its VC 0 to that packet only until it fits. Escape credits
+       are never held. With DR-24 a 1-chunk packet also needs eight escape
+       credits to enter a ring.
+     - ``escape`` (the held packet leaves within the bound of its credit
+       loop, and is never delivered with the hold removed)
+   * - DR-27
+     - The neighbour leaves reset 16 cycles before the router and returns its
+       reservations from its cycle 32, while the router still loads its
+       configuration and keeps its ports closed. The plan did not say whether
+       a closed port counts incoming credits, and a lost credit would leave
+       an escape VC unable to take a 4-chunk packet.
+     - medium
+     - The output credit counters count from the synchronized release of the
+       core reset, whether the ports are open or not. The RTL already did
+       so, and the specification now says it.
+     - ``core_reset`` (router released 16 cycles late) and ``apb_reset``
+       (late ``presetn``), each of which spends every credit afterwards

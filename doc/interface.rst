@@ -116,8 +116,15 @@ such a pulse.
 
 After reset the router returns, for every input and VC, exactly its
 reservation as credit pulses, and afterwards one pulse for every chunk freed.
-The number of pulses on an input and VC therefore always equals its
-reservation plus the chunks freed since reset.
+On the escape VCs (1 and 2) a packet is charged four credits whatever its
+length, so with the free of a packet's last chunk the router also returns four
+minus its length. The number of pulses on an input and VC therefore equals its
+reservation plus the chunks freed since reset, plus, on an escape VC, four
+minus the length of every packet whose last chunk was freed.
+
+The router counts the pulses on ``P_out_credit`` from the synchronized release
+of ``rst_n`` on, whether its ports are open or not, so credits that a partner
+returns while the router still loads its configuration are kept.
 
 3.3 Sending rules
 -----------------
@@ -127,8 +134,11 @@ The rule for starting a packet depends on the port, as shown below.
 ================ ======================================================================
 Direction        Rule
 ================ ======================================================================
-Torus output     The router holds credit for the whole packet on the chosen VC
-                 before the head leaves, then sends all its chunks.
+Torus output     On VC 0 the router holds credit for the whole packet before the
+                 head leaves. On an escape VC it holds four credits, or eight
+                 when the packet enters a new ring (Penwortham-RTR Torus Router
+                 Specification, Section 3.3), and spends four. It then sends
+                 all the packet's chunks.
 Torus input      The neighbour follows the same rule.
 Ejection         The router holds credit for the whole packet in the port's pool
                  before the head leaves.
@@ -179,7 +189,9 @@ the intermediate-valid bit is set and any intermediate coordinate is at or
 above its ring size, or if a torus input receives VC 3. A bad packet is counted
 once in its input's ERR_HDR counter and discarded whole, that is all the chunks
 that its length field gives. Chunks that its sender paid for are refunded, so
-their credits come back.
+their credits come back. On an escape VC a bad packet whose head found a
+balance of four is refunded all four credits, its length in chunks and four
+minus the length with them.
 
 The router tracks each sender's credit balance for every input and VC, and a
 chunk that arrives while the balance does not cover it is a flit without
@@ -191,10 +203,13 @@ counter.
 =================== ======================================================================
 Port                Rule
 =================== ======================================================================
-Torus input         The head must find a balance of at least the packet's length. If it
-                    does not, the first chunks up to the balance are paid and refunded,
-                    and every later chunk counts once. A packet whose head finds a
-                    balance of zero therefore counts once per chunk.
+Torus input         The head must find a balance of at least the packet's length on VC 0,
+                    and of at least four on VC 1 and 2, where a kept packet takes four.
+                    If it does not, the first chunks up to the balance are paid and
+                    refunded, and every later chunk counts once. A packet whose head
+                    finds a balance of zero therefore counts once per chunk, and one on
+                    VC 1 or 2 whose balance covers its length but not four is
+                    discarded and counts nothing.
 Injection           Each chunk needs a balance of one. A chunk without it counts once,
                     and the rest of its packet is discarded, paid chunks refunded and
                     unpaid chunks counted. If the head was accepted, the case of

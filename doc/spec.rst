@@ -129,17 +129,40 @@ takes the free port if only one is free, and otherwise alternates between the
 two ports for each input. Without this preference two ejecting streams queued
 on one port while the other idled, and the ``workload`` run lost throughput.
 
+Short packets must not starve a long one of VC 0 credit. A queued packet is
+credit-starved on an output when that output is one of its VC 0 candidates (a
+productive torus output, or an ejection port), it is offered no output at all,
+and another input's packet is granted VC 0 of that output in the same cycle.
+Each output then holds one starved packet, chosen round robin by input when
+several qualify. While an output holds a packet, its VC 0 is granted to that
+packet only, so the credits that return collect until the packet fits. The
+hold ends when the packet is granted, on any output and VC. Escape credits are
+never held, because the rings must keep draining (DR-26).
+
 3.3 Bubble rule
 ---------------
 
-A packet that enters a new escape ring needs credit for its own length plus
-four chunks on that VC, which keeps room for one largest packet in the ring
-(Nordbotten, Chapter 2, Section 2.4.5). One case does not enter a new ring: a
-packet that arrived on the same escape VC from the same ring and keeps its
-direction. It needs credit for its own length only. For example, a packet that
-arrived on ``xm_in`` with VC 2 and leaves on ``xp_out`` with VC 2 keeps its
-direction. Injected packets and packets that change dimension or phase always
-enter a new ring.
+On the escape VCs a packet is charged four credits, the length of a largest
+packet, whatever its own length. A packet that keeps to its escape ring needs
+four credits, and a packet that enters a new escape ring needs eight, which
+keeps room for one largest packet in the ring (Nordbotten, Chapter 2,
+Section 2.4.5). The receiver returns the four credits as one for each chunk
+that it frees and the rest, four minus the length, with the free of the
+packet's last chunk. An escape VC of eight chunks therefore holds at most two
+packets, and its free space comes in whole packet slots.
+
+One case does not enter a new ring: a packet that arrived on the same escape VC
+from the same ring and keeps its direction. For example, a packet that arrived
+on ``xm_in`` with VC 2 and leaves on ``xp_out`` with VC 2 keeps its direction.
+Injected packets and packets that change dimension or phase always enter a new
+ring.
+
+The first rule charged a packet its own length, plus four to enter a ring. On
+a ring that carries 1-, 3- and 4-chunk packets, the free chunks could then be
+split into pieces of fewer than four on several nodes, so that no head fitted
+anywhere although the ring had four free chunks (DR-24 of the Penwortham-RTR
+Design Review). With whole slots, a ring that holds one free slot always has a
+head that can move into it.
 
 3.4 Intermediate node
 ---------------------
@@ -208,6 +231,17 @@ An output whose next packet comes from another input waits for that
 input's slot, which can idle it for up to seven cycles at the packet boundary.
 Under a permutation every output serves one input, so neither delay costs
 throughput there.
+
+Under traffic whose destinations change from packet to packet, both delays cost
+throughput, and the read slots fall short of the requirement of eight flits
+out every cycle. An output that alternates between two inputs whose slots lie
+four cycles apart idles four cycles at each switch, and two outputs that want
+chunks of one input share its one slot. The ``shuffle`` run measures this case
+and fails (Section 11, DR-25). The fix, which is not built, lays every chunk
+out alike, flit k in bank k. Each input then stages up to seven flits so that
+flit 0 of a chunk meets bank 0 in its write turn, each output reads in a
+rotation of its own, and a head whose output is idle passes the banks so that
+the staging does not add to the head latency.
 
 4.2 Allocation loop
 -------------------
@@ -331,6 +365,9 @@ The defaults use the whole buffer::
 The requirements allow 64 to 128 chunks after trial synthesis. The minimums
 alone add up to 128, so the buffer stays at 128 chunks whatever synthesis
 gives. A smaller buffer would have to drop the bubble or a VC.
+
+On the escape VCs the credits are spent and returned in fours (Section 3.3),
+so the eight chunks of each escape reservation serve as two packet slots.
 
 The reservation registers are loaded and checked at every core reset release
 (Section 7.3), but the core uses the defaults as constants. A configuration
@@ -496,8 +533,10 @@ Reset           Behaviour
                 core loads and checks its shadow configuration, allocates the
                 spares, holds all credits for at least 32 cycles, and then opens
                 the ports and returns each input's reservation as credits, one per
-                cycle per link. Each sender therefore starts from zero. STATUS
-                shows CORE_RESET until the ports open or the check fails.
+                cycle per link. Each sender therefore starts from zero. The
+                output credit counters count from the synchronized release,
+                whether the ports are open or not (DR-27). STATUS shows
+                CORE_RESET until the ports open or the check fails.
 ``presetn``     Restores the register defaults and restarts the counter snapshots.
 alone           Traffic keeps running on the core's shadow copy. ``apb_pready``
                 is held low while the synchronized APB reset is asserted and
@@ -792,22 +831,40 @@ Run              What it drives and checks
 ``escape``       directed cases of the escape choice and the bubble rule: injection,
                  same ring and direction, another ring, a turn back, an adaptive
                  arrival, the swap to phase 2, a phase 1 tie, dimension order, and the
-                 choice of ejection port by credit
+                 choice of ejection port by credit. The escape charge: with credits
+                 withheld, two 1-chunk packets on eight credits, an entering packet
+                 held at four and seven credits, four credits back for each escape
+                 packet of one to four chunks. The VC 0 hold: a 4-chunk packet
+                 behind two streams of 1-chunk packets to ``xp_out`` leaves within
+                 171 cycles, the bound of its credit loop
 ``errors``       every kind of bad header among good traffic, a packet sent without
                  credit on every input once one VC of each is full (4-chunk packets on
                  six inputs), credit return after a discard, the counters
 ``core_reset``   ``rst_n`` in mid-traffic with the link models reset with it and released
                  up to 16 cycles apart, a stray flit in the first cycle after release,
                  the credit hold and order, a counter read and a STATUS read inside a
-                 long reset
+                 long reset, and the router released 16 cycles after every partner,
+                 whose reservations arrive while its ports are closed and must all be
+                 spent afterwards
 ``apb_reset``    ``presetn`` alone in mid-traffic, register writes that a running core
                  ignores, a write whose setup phase is the first ``pclk`` cycle after
-                 release, read back, then a core reset that loads the new values
-``config``       thirteen illegal configurations, their STATUS bits and closed ports (one
-                 flit counted, no credit), then a legal set
-``registers``    reset values with the core in reset, field masks, read-only and
-                 unmapped offsets, a counter read in core reset, writes while running
+                 release, read back, then a core reset that loads the new values, and
+                 a core reset under a late ``presetn`` release, after which every
+                 partner credit must be spent
+``config``       reset values with the core in reset, field masks, read-only and
+                 unmapped offsets, a counter read in core reset, writes while running,
+                 then thirteen illegal configurations, their STATUS bits and closed
+                 ports (one flit counted, no credit), then a legal set
+``shuffle``      1-chunk packets whose destinations change with every packet while each
+                 output is offered one flit per cycle, first from two inputs to two
+                 outputs, then from all eight inputs to all eight outputs. It fails
+                 unless every loaded output carries one flit per cycle.
 ================ ==========================================================================
+
+The ``shuffle`` run fails on the design as built (Section 4.1). It is kept out
+of the sign-off bench, whose mutant check needs every run to pass, and
+``make known-misses`` runs it, in CI too, and passes only while it fails with
+its own message.
 
 The ``workload`` run prints ``FIGURE flits_in_per_cycle N`` and
 ``FIGURE flits_out_per_cycle N``, counted over a steady window of 1,024 cycles
@@ -815,29 +872,30 @@ after warm-up. A sustained design gives exactly 8.0. The ``latency`` run prints
 ``FIGURE head_latency_cycles N``, the largest head latency that it measured.
 The goals are at least 8.0, at least 8.0 and at most 8.
 
-The last runs of all twelve on the RTL as described here are listed below.
-They were made in the two-state simulator, with random initial values from one
-seed.
+The last runs on the RTL as described here are listed below. They were made in
+the two-state simulator of sign-off's bench check, with random initial values
+from one seed, and ``shuffle`` in the four-state simulator.
 
 ====================== ======== ======= ===============================================
 Run                    Packets  Result  Figures
 ====================== ======== ======= ===============================================
 ``workload``           408      pass    8.0000 flits in, 8.0000 flits out per cycle
-``latency``            2,402    pass    7 cycles idle, 7 with the other outputs busy
-``routing``, seed 1    1,280    pass    684 adaptive, 327 escape, 213 swaps, 513 ties
-``routing``, seed 2    1,280    pass    573 adaptive, 240 escape, 209 swaps, 418 ties
-``routing``, seed 3    1,280    pass    746 adaptive, 346 escape, 199 swaps, 19 ties
-``lockstep``           960      pass
-``escape``             14       pass
-``errors``             306      pass    35 bad headers, 24 chunks without credit
-``core_reset``         497      pass
-``apb_reset``          915      pass
-``config``             400      pass
-``registers``          240      pass
+``latency``            2,381    pass    7 cycles idle, 7 with the other outputs busy
+``routing``, seed 1    1,280    pass    692 adaptive, 331 escape, 195 swaps, 526 ties
+``routing``, seed 2    1,280    pass    568 adaptive, 244 escape, 220 swaps, 414 ties
+``routing``, seed 3    1,280    pass    730 adaptive, 369 escape, 195 swaps, 12 ties
+``lockstep``           2,336    pass
+``escape``             1,999    pass    held 4-chunk packet left after 87 cycles
+``errors``             17,797   pass    7,964 bad headers, 7,964 chunks without credit
+``core_reset``         833      pass
+``apb_reset``          1,456    pass
+``config``             640      pass
+``shuffle``            1,222    fail    2.0 of 2.0 flits out per cycle from two inputs,
+                                        5.04 of 8.0 from eight (0.56 to 0.67 an output)
 ====================== ======== ======= ===============================================
 
-The four-state simulator passed each run once on an earlier state of the RTL
-and has not been run on this one. The runs on the netlists belong to sign-off
+The four-state simulator gave the same results for every run on this RTL. The
+runs on the netlists belong to sign-off
 and are kept in the run records.
 
 The cases below are not covered by any run:
@@ -848,7 +906,10 @@ The cases below are not covered by any run:
 * the 24-cycle bound on ejection credit return, because the link models return
   credits within six cycles,
 * the exact number of counts for a torus packet that arrives with part of its
-  credit, because the ``errors`` run accepts one to four.
+  credit, because the ``errors`` run accepts one to four,
+* an escape packet that arrives with a balance of one to three credits,
+* the two-input ``shuffle`` case with inputs whose slots lie four cycles apart,
+  because both inputs start their chunks in step there.
 
 11.2 Sign-off
 -------------
