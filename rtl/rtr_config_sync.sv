@@ -191,23 +191,25 @@ module rtr_config_sync
   // Status back to APB
   // ==========================================================================
   // STATUS shows the core in reset until the ports open or the check fails.
-  // Counter reads only need the core out of reset.
+  // Counter reads only need the core out of reset. The state is decoded into
+  // flops ahead of the synchronizer, so each first stage samples one flop.
   logic       awake;
+  logic [2:0] status;
   logic [7:0] core_status;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      awake <= 1'b0;
+      awake  <= 1'b0;
+      status <= 3'b100;
     end else begin
-      awake <= 1'b1;
+      awake  <= 1'b1;
+      status <= {(state != RUNNING) && (state != FAULT),
+                 (state == FAULT),
+                 (state == RUNNING)};
     end
   end
 
-  assign core_status = {cause,
-                        awake,
-                        (state != RUNNING) && (state != FAULT),
-                        (state == FAULT),
-                        (state == RUNNING)};
+  assign core_status = {cause, awake, status};
 
   rtr_sync #(.WIDTH(8)) u_status_sync (
     .clk (pclk),

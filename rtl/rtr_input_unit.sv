@@ -38,6 +38,7 @@ module rtr_input_unit
   input  logic [NUM_PORTS-1:0]             free_valid,
   input  logic [NUM_PORTS-1:0][PORT_W-1:0] free_input,
   input  logic [NUM_PORTS-1:0][VC_W-1:0]   free_vc,
+  input  logic [NUM_PORTS-1:0][LEN_W-1:0]  free_extra,
 
   output logic [COUNT_W-1:0]               header_errors,
   output logic [COUNT_W-1:0]               credit_errors
@@ -150,16 +151,18 @@ module rtr_input_unit
     end
   end
 
-  // A torus sender needs credit for the whole packet before the head leaves.
-  // One that sends without it spends what it holds on the first chunks, and
-  // only those are refunded, so credits returned meanwhile do not pay for
-  // the rest. Injection pays chunk by chunk.
+  // A torus sender needs credit for the whole packet before the head leaves,
+  // four chunks on an escape VC. One that sends without it spends what it
+  // holds on the first chunks, and only those are refunded, so credits
+  // returned meanwhile do not pay for the rest. Injection pays chunk by chunk.
   logic               illegal_chunk;
+  logic               escape_chunk;
   logic               whole_ok;
   logic [LEN_W-1:0]   paid_left;
 
   assign illegal_chunk  = IS_LINK && (chunk_vc == 2'd3);
-  assign whole_ok       = IS_LINK ? (chunk_balance > 4'(header_last)) : 1'b1;
+  assign escape_chunk   = IS_LINK && (chunk_vc != VC_W'(VC_ADAPT));
+  assign whole_ok       = !IS_LINK || (chunk_balance > (escape_chunk ? 4'(MAX_PKT_CHUNKS - 1) : 4'(header_last)));
   assign paid_chunk     = !illegal_chunk && ((header || !IS_LINK) ? (chunk_balance != '0) : (paid_left != '0));
   assign keep_chunk     = chunk_start && paid_chunk && (header ? (whole_ok && !bad_header) : packet_keep);
   assign consume        = chunk_start && paid_chunk;
@@ -269,17 +272,20 @@ module rtr_input_unit
   // Credit return
   // ==========================================================================
   logic [VCS-1:0][3:0] freed;
-  logic [VCS-1:0]      refund;
+  logic [VCS-1:0][3:0] refund;
   logic [VCS-1:0]      send;
   logic [VCS-1:0]      taken;
+  logic [VCS-1:0][3:0] charged;
   logic [VC_W-1:0]     send_vc;
 
+  // One credit per freed chunk, and the rest of four with the last chunk of
+  // an escape packet
   always_comb begin
     freed = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int vc = 0; vc < VCS; vc++) begin
         if (free_valid[port] && (free_input[port] == PORT_W'(PORT)) && (free_vc[port] == VC_W'(vc))) begin
-          freed[vc] = freed[vc] + 4'd1;
+          freed[vc] = freed[vc] + 4'd1 + 4'(free_extra[port]);
         end
       end
     end
@@ -300,8 +306,18 @@ module rtr_input_unit
   for (genvar vc = 0; vc < VCS; vc++) begin : g_vc
     localparam int RESERVED = (vc == 0) ? (IS_LINK ? RESV_ADAPT : RESV_INJECT) : RESV_ESCAPE;
 
-    assign taken[vc]  = consume && (chunk_vc == VC_W'(vc));
-    assign refund[vc] = taken[vc] && !keep_chunk;
+    assign taken[vc] = consume && (chunk_vc == VC_W'(vc));
+
+    // An escape head that finds four credits takes the rest of the four at
+    // once. A bad header refunds all four, because its sender spent four.
+    if (IS_LINK && (vc != VC_ADAPT)) begin : g_escape
+      assign charged[vc] = (taken[vc] && header && whole_ok) ? 4'(MAX_PKT_CHUNKS) - 4'(header_last)
+                                                            : 4'(taken[vc]);
+    end else begin : g_adapt
+      assign charged[vc] = 4'(taken[vc]);
+    end
+
+    assign refund[vc] = keep_chunk ? '0 : charged[vc];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -311,9 +327,9 @@ module rtr_input_unit
         if (credit_start) begin
           pending[vc] <= 4'(RESERVED);
         end else begin
-          pending[vc] <= pending[vc] + freed[vc] + 4'(refund[vc]) - 4'(send[vc]);
+          pending[vc] <= pending[vc] + freed[vc] + refund[vc] - 4'(send[vc]);
         end
-        balance[vc] <= balance[vc] + 4'(send[vc]) - 4'(taken[vc]);
+        balance[vc] <= balance[vc] + 4'(send[vc]) - charged[vc];
       end
     end
   end

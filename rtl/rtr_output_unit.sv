@@ -35,6 +35,7 @@ module rtr_output_unit
   output logic [CHUNK_W-1:0]                free_chunk,
   output logic [PORT_W-1:0]                 free_input,
   output logic [VC_W-1:0]                   free_vc,
+  output logic [LEN_W-1:0]                  free_extra,
   output logic                              free_await,
 
   input  logic                              reserve_valid,
@@ -78,6 +79,7 @@ module rtr_output_unit
   logic [VC_W-1:0]    current_vc;
   logic [VC_W-1:0]    out_vc;
   logic [LEN_W-1:0]   chunks_left;
+  logic [LEN_W-1:0]   escape_extra;
   logic [2:0]         reads_left;
   logic               next_valid;
   logic [CHUNK_W-1:0] next_chunk;
@@ -182,6 +184,7 @@ module rtr_output_unit
       current_vc    <= '0;
       out_vc        <= '0;
       chunks_left   <= '0;
+      escape_extra  <= '0;
       reads_left    <= '0;
       vc_pointer    <= '0;
     end else if (request_grant) begin
@@ -195,6 +198,8 @@ module rtr_output_unit
         current_vc    <= head[DEPART_VC_LSB +: VC_W];
         out_vc        <= head_vc;
         chunks_left   <= head[ENTRY_LAST_LSB +: LEN_W];
+        escape_extra  <= (head[DEPART_VC_LSB +: VC_W] == VC_W'(VC_ADAPT)) ? '0
+                       : LEN_W'(MAX_PKT_CHUNKS - 1) - head[ENTRY_LAST_LSB +: LEN_W];
         vc_pointer    <= (32'(head_vc) + 1 == VCS) ? 2'd0 : 2'(head_vc) + 2'd1;
       end
     end else if (reads_left != 3'd0) begin
@@ -236,10 +241,13 @@ module rtr_output_unit
     end
   end
 
+  // A packet that arrived on an escape VC was charged four chunks, and the
+  // free of its last chunk returns the difference to its length
   always_ff @(posedge clk) begin
     free_chunk <= current_chunk;
     free_input <= current_input;
     free_vc    <= current_vc;
+    free_extra <= (chunks_left == '0) ? escape_extra : '0;
   end
 
   // ==========================================================================
@@ -316,14 +324,17 @@ module rtr_output_unit
       assign reserved = reserve_valid && (reserve_vc == VC_W'(vc));
 
       // The four possible reservations are subtracted ahead of the grant,
-      // which arrives late in the cycle
+      // which arrives late in the cycle. An escape VC spends four chunks on
+      // every packet.
       logic [CREDIT_W-1:0]                      kept;
       logic [MAX_PKT_CHUNKS-1:0][CREDIT_W-1:0] spent;
 
       assign kept = credit[vc] + CREDIT_W'(returned);
 
       for (genvar chunks = 0; chunks < MAX_PKT_CHUNKS; chunks++) begin : g_spent
-        assign spent[chunks] = kept - CREDIT_W'(chunks + 1);
+        localparam int CHARGED = (vc == VC_ADAPT) ? chunks + 1 : MAX_PKT_CHUNKS;
+
+        assign spent[chunks] = kept - CREDIT_W'(CHARGED);
       end
 
       always_ff @(posedge clk) begin

@@ -19,7 +19,9 @@ module rtr_reset_sync (
     end
   end
 
-  // The tester drives the reset pin directly in test mode.
-  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+  // The tester drives the reset pin directly in test mode. An OR replaces the
+  // multiplexer, whose consensus term would let the pin reach the output with
+  // test_mode at 0. Both are equal, because the stages clear while the pin is low.
+  assign rst_n_out = stage[1] | (test_mode & rst_n_in);
 
 endmodule

@@ -52,6 +52,12 @@ module rtr_switch_alloc
     end
   end
 
+  // VC 0 of a holding output is offered to its held queue only. The hold is
+  // registered, so it only masks the credit check.
+  logic [NUM_PORTS-1:0]                            held;
+  logic [NUM_PORTS-1:0][PORT_W-1:0]                held_input;
+  logic [NUM_PORTS-1:0][VC_W-1:0]                  held_queue;
+
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]               offer_ok;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][PORT_W-1:0]   offer_port;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][VC_W-1:0]     offer_vc;
@@ -59,21 +65,22 @@ module rtr_switch_alloc
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_input
     for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_vc
-      logic [ARRIVE_W-1:0] entry;
-      logic [LEN_W-1:0]    last;
-      logic [5:0]          productive;
-      logic [PORT_W-1:0]   escape_port;
-      logic [VC_W-1:0]     escape_vc;
-      logic                keeps_ring;
-      logic [2:0]          escape_index;
-      logic [7:0]          escape_enough;
-      logic [1:0]          eject_ok;
-      logic [1:0]          eject_free;
-      logic                eject_second_pick;
-      logic [5:0]          adapt_ok;
-      logic [5:0]          adapt_free;
-      logic [5:0]          adapt_pick;
-      logic                escape_ok;
+      logic [ARRIVE_W-1:0]  entry;
+      logic [LEN_W-1:0]     last;
+      logic [5:0]           productive;
+      logic [PORT_W-1:0]    escape_port;
+      logic [VC_W-1:0]      escape_vc;
+      logic                 keeps_ring;
+      logic [2:0]           escape_index;
+      logic [7:0]           escape_enough;
+      logic [NUM_PORTS-1:0] adapt_enough;
+      logic [1:0]           eject_ok;
+      logic [1:0]           eject_free;
+      logic                 eject_second_pick;
+      logic [5:0]           adapt_ok;
+      logic [5:0]           adapt_free;
+      logic [5:0]           adapt_pick;
+      logic                 escape_ok;
 
       assign entry       = arrival_entry[port][vc];
       assign last        = entry[ENTRY_LAST_LSB +: LEN_W];
@@ -81,12 +88,12 @@ module rtr_switch_alloc
       assign escape_port = entry[ARRIVE_ESC_LSB +: PORT_W];
       assign escape_vc   = entry[ARRIVE_PHASE2] ? VC_W'(VC_ESC2) : VC_W'(VC_ESC1);
 
-      // Bubble rule. Only a packet that stays on its escape ring in the same
-      // direction may take the last free packet slot. The top bit of the
-      // index asks for one largest packet (four chunks) more.
+      // Bubble rule. Every packet is charged four credits on an escape VC,
+      // so only a packet that stays on its escape ring in the same direction
+      // may take the last free packet slot. Entering a ring asks for eight.
       assign keeps_ring   = (port < NUM_LINKS) && (escape_vc == VC_W'(vc))
                          && (escape_port == (PORT_W'(port) ^ PORT_W'(1)));
-      assign escape_index = {!keeps_ring, last};
+      assign escape_index = {!keeps_ring, 2'b11};
 
       always_comb begin
         escape_enough = '0;
@@ -97,9 +104,16 @@ module rtr_switch_alloc
         end
       end
 
+      // Adaptive credit, unless another queue holds the output
+      for (genvar out = 0; out < NUM_PORTS; out++) begin : g_hold_mask
+        assign adapt_enough[out] = enough[out][VC_ADAPT][{1'b0, last}]
+                                && (!held[out] || ((held_input[out] == PORT_W'(port))
+                                                   && (held_queue[out] == VC_W'(vc))));
+      end
+
       assign escape_ok   = escape_enough[escape_index];
-      assign eject_ok[0] = enough[PORT_MU0][VC_ADAPT][{1'b0, last}];
-      assign eject_ok[1] = enough[PORT_MU1][VC_ADAPT][{1'b0, last}];
+      assign eject_ok[0] = adapt_enough[PORT_MU0];
+      assign eject_ok[1] = adapt_enough[PORT_MU1];
 
       assign eject_free[0] = eject_ok[0] && free_for[port][PORT_MU0];
       assign eject_free[1] = eject_ok[1] && free_for[port][PORT_MU1];
@@ -114,7 +128,7 @@ module rtr_switch_alloc
       end
 
       for (genvar out = 0; out < NUM_LINKS; out++) begin : g_adapt
-        assign adapt_ok[out]   = productive[out] && enough[out][VC_ADAPT][{1'b0, last}];
+        assign adapt_ok[out]   = productive[out] && adapt_enough[out];
         assign adapt_free[out] = adapt_ok[out] && free_for[port][out];
       end
 
@@ -224,6 +238,80 @@ module rtr_switch_alloc
     for (int port = 0; port < NUM_PORTS; port++) begin
       if (granted[port]) begin
         arrival_pop[port][ask_queue[port]] = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // VC 0 hold against starvation
+  // ==========================================================================
+  // A queue offered nothing is starved on each of its VC 0 candidates (its
+  // productive torus outputs, or both ejection ports) that another input wins
+  // on VC 0 in this cycle.
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] candidate;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_candidate
+    for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_vc
+      logic [5:0] productive;
+
+      assign productive                             = arrival_entry[port][vc][ARRIVE_PROD_LSB +: 6];
+      assign candidate[port][vc][NUM_LINKS-1:0]     = productive;
+      assign candidate[port][vc][PORT_MU1:PORT_MU0] = (productive == '0) ? 2'b11 : 2'b00;
+    end
+  end
+
+  // Lowest starved queue of each input
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]           starved;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][VC_W-1:0] starved_queue;
+
+  always_comb begin
+    starved       = '0;
+    starved_queue = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int vc = NUM_VCS - 1; vc >= 0; vc--) begin
+        if (arrival_valid[port][vc] && !offer_ok[port][vc]) begin
+          for (int out = 0; out < NUM_PORTS; out++) begin
+            if (candidate[port][vc][out]) begin
+              starved[out][port]       = 1'b1;
+              starved_queue[out][port] = VC_W'(vc);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  logic [NUM_PORTS-1:0][PORT_W-1:0] hold_pointer;
+  logic [NUM_PORTS-1:0][PORT_W:0]   hold_choice;
+
+  for (genvar out = 0; out < NUM_PORTS; out++) begin : g_hold
+    logic                 adapt_granted;
+    logic [NUM_PORTS-1:0] hold_request;
+
+    assign adapt_granted    = winner[out][PORT_W] && (reserve_vc[out] == VC_W'(VC_ADAPT));
+    assign hold_request     = adapt_granted ? (starved[out] & ~(NUM_PORTS'(1) << winner[out][PORT_W-1:0])) : '0;
+    assign hold_choice[out] = pick(hold_request, hold_pointer[out]);
+  end
+
+  // The hold ends when the held queue is granted, on any output and VC
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held         <= '0;
+      held_input   <= '0;
+      held_queue   <= '0;
+      hold_pointer <= '0;
+    end else begin
+      for (int out = 0; out < NUM_PORTS; out++) begin
+        if (held[out]) begin
+          if (arrival_pop[held_input[out]][held_queue[out]]) begin
+            held[out] <= 1'b0;
+          end
+        end else if (hold_choice[out][PORT_W]) begin
+          held[out]         <= 1'b1;
+          held_input[out]   <= hold_choice[out][PORT_W-1:0];
+          held_queue[out]   <= starved_queue[out][hold_choice[out][PORT_W-1:0]];
+          hold_pointer[out] <= hold_choice[out][PORT_W-1:0] + PORT_W'(1);
+        end
       end
     end
   end

@@ -277,6 +277,7 @@ module torus_router (
   logic [NUM_PORTS-1:0][CHUNK_W-1:0] free_chunk;
   logic [NUM_PORTS-1:0][PORT_W-1:0]  free_input;
   logic [NUM_PORTS-1:0][VC_W-1:0]    free_vc;
+  logic [NUM_PORTS-1:0][LEN_W-1:0]   free_extra;
   logic [NUM_PORTS-1:0]              free_await;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_input
@@ -310,6 +311,7 @@ module torus_router (
       .free_valid    (free_valid),
       .free_input    (free_input),
       .free_vc       (free_vc),
+      .free_extra    (free_extra),
       .header_errors (header_errors[port]),
       .credit_errors (credit_errors[port])
     );
@@ -502,6 +504,7 @@ module torus_router (
       .free_chunk        (free_chunk[port]),
       .free_input        (free_input[port]),
       .free_vc           (free_vc[port]),
+      .free_extra        (free_extra[port]),
       .free_await        (free_await[port]),
       .reserve_valid     (reserve_valid[port]),
       .reserve_vc        (reserve_vc[port]),
