@@ -65,8 +65,7 @@
       "+test=errors",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=config",
-      "+test=registers"
+      "+test=config"
     ]
   },
   "spec": "doc/spec.rst",

@@ -44,8 +44,10 @@ package rtr_ref_pkg;
   localparam int MIN_RESV_MU  = 4;
   localparam int MAX_RING     = 64;
 
-  // Extra credit that a packet entering a new escape ring must leave free
-  localparam int BUBBLE_EXTRA = MAX_PKT_CHUNKS;
+  // Escape VCs charge every packet one largest packet, and entering a ring
+  // needs room for two
+  localparam int ESCAPE_CHARGE = MAX_PKT_CHUNKS;
+  localparam int ENTER_NEED    = 2 * ESCAPE_CHARGE;
 
   typedef enum int {
     REG_RW,
@@ -305,11 +307,19 @@ package rtr_ref_pkg;
     return result;
   endfunction
 
+  // Same escape VC, same ring, same direction
+  function automatic bit keeps_ring(int in_port, int in_vc, int out_port, int out_vc);
+    return (in_port < NUM_LINKS) && (in_vc == out_vc) && (out_port == (in_port ^ 1));
+  endfunction
+
   // Credit that an escape allocation needs under the bubble rule
-  function automatic int bubble_need(int in_port, int in_vc, int out_port, int out_vc, int len);
-    bit same_ring;
-    same_ring = (in_port < NUM_LINKS) && (in_vc == out_vc) && (out_port == (in_port ^ 1));
-    return same_ring ? len : len + BUBBLE_EXTRA;
+  function automatic int bubble_need(int in_port, int in_vc, int out_port, int out_vc);
+    return keeps_ring(in_port, in_vc, out_port, out_vc) ? ESCAPE_CHARGE : ENTER_NEED;
+  endfunction
+
+  // Credits that a packet spends on a torus link
+  function automatic int link_charge(int vc, int len);
+    return (vc == VC_ADAPT) ? len : ESCAPE_CHARGE;
   endfunction
 
   // Header as it must leave on out_port with out_vc
@@ -340,7 +350,7 @@ package rtr_ref_pkg;
     if (out_vc != int'(routed.phase)) return $sformatf("escape VC %0d for a phase %0d packet", out_vc, routed.phase);
     if (out_port != int'(routed.escape_port)) return $sformatf("escape on port %0d, dimension order gives %0d",
                                                             out_port, routed.escape_port);
-    need = bubble_need(in_port, hdr_vc(header_in), out_port, out_vc, len);
+    need = bubble_need(in_port, hdr_vc(header_in), out_port, out_vc);
     if (credit < need) return $sformatf("escape head with %0d credits, bubble rule needs %0d", credit, need);
     return "";
   endfunction

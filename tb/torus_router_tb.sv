@@ -27,6 +27,7 @@ module torus_router_tb;
   localparam int GEN_OFF    = 0;
   localparam int GEN_FIXED  = 1;
   localparam int GEN_RANDOM = 2;
+  localparam int GEN_ROTATE = 3;
 
   localparam string PORT_NAME [NUM_PORTS] = '{"xp", "xm", "yp", "ym", "zp", "zm", "mu0", "mu1"};
 
@@ -198,6 +199,7 @@ module torus_router_tb;
   int          pkt_port      [MAX_PACKETS];
   int          pkt_vc_mode   [MAX_PACKETS];
   bit          pkt_no_credit [MAX_PACKETS];
+  bit          pkt_enter     [MAX_PACKETS];
   int          pkt_state     [MAX_PACKETS];
   bit          pkt_seen      [MAX_PACKETS];
   int          pkt_order     [MAX_PACKETS];
@@ -215,6 +217,7 @@ module torus_router_tb;
   int          tx_id     [NUM_PORTS];
   int          tx_flit   [NUM_PORTS];
   int          tx_credit [NUM_PORTS][3];
+  int          tx_returned [NUM_PORTS][3];
   bit          tx_enable [NUM_PORTS];
   bit          tx_used   [NUM_PORTS];
   int          tx_last_credit_vc [NUM_PORTS];
@@ -228,6 +231,7 @@ module torus_router_tb;
   int          rx_balance [NUM_PORTS][3];
   int          rx_owed    [NUM_PORTS][3];
   bit          rx_hold    [NUM_PORTS][3];
+  int          rx_release [NUM_PORTS][3];
   int          rx_grant   [NUM_PORTS][3];
   longint      rx_grant_at [NUM_PORTS];
   int          rx_next_vc [NUM_PORTS];
@@ -245,6 +249,9 @@ module torus_router_tb;
   int          gen_out  [NUM_PORTS];
   int          gen_len  [NUM_PORTS];
   int          gen_left [NUM_PORTS];
+  int          gen_step [NUM_PORTS];
+  int          gen_table [NUM_PORTS];
+  int          gen_period;
   int          ivalid_percent;
 
   // Reset tracking
@@ -336,6 +343,7 @@ module torus_router_tb;
     pkt_port[id]      = port;
     pkt_vc_mode[id]   = vc_mode;
     pkt_no_credit[id] = no_credit;
+    pkt_enter[id]     = (vc_mode < 0) ? (random_below(2) == 0) : 1'b0;
     pkt_state[id]     = PKT_QUEUED;
     pkt_seen[id]      = 1'b0;
     pkt_out[id]       = NO_PORT;
@@ -435,6 +443,7 @@ module torus_router_tb;
     end
     tx_last_credit_vc[p] = vc;
     tx_credit[p][vc]++;
+    tx_returned[p][vc]++;
     if (tx_credit[p][vc] > reservation(core_cfg, p, vc)) begin
       fail($sformatf("%s VC %0d holds %0d credits, reservation %0d", PORT_NAME[p], vc,
                      tx_credit[p][vc], reservation(core_cfg, p, vc)));
@@ -468,6 +477,12 @@ module torus_router_tb;
     end
   endtask
 
+  // A neighbour keeps the bubble rule on its own escape output
+  function automatic int sender_need(int id, int vc, int len);
+    if (vc == VC_ADAPT) return len;
+    return pkt_enter[id] ? ENTER_NEED : ESCAPE_CHARGE;
+  endfunction
+
   task automatic start_packet(int p);
     int          id;
     int          len;
@@ -485,12 +500,12 @@ module torus_router_tb;
       if (!pkt_no_credit[id] && tx_credit[p][0] < 1) ready = 1'b0;
     end else if (pkt_vc_mode[id] >= 0) begin
       vc = pkt_vc_mode[id];
-      if (!pkt_no_credit[id] && vc < 3 && tx_credit[p][vc] < len) ready = 1'b0;
+      if (!pkt_no_credit[id] && vc < 3 && tx_credit[p][vc] < sender_need(id, vc, len)) ready = 1'b0;
     end else if (tx_credit[p][VC_ADAPT] >= len) begin
       vc = VC_ADAPT;
     end else begin
       vc = header[HDR_IVALID] ? VC_ESC1 : VC_ESC2;
-      if (tx_credit[p][vc] < len) ready = 1'b0;
+      if (tx_credit[p][vc] < sender_need(id, vc, len)) ready = 1'b0;
     end
     if (!ready) return;
 
@@ -499,7 +514,7 @@ module torus_router_tb;
     pkt_header[id] = header;
     if (!pkt_no_credit[id]) begin
       if (p >= NUM_LINKS) tx_credit[p][0] -= 1;
-      else if (vc < 3) tx_credit[p][vc] -= len;
+      else if (vc < 3) tx_credit[p][vc] -= link_charge(vc, len);
     end else if (p < NUM_LINKS && vc < 3) begin
       tx_credit[p][vc] -= (tx_credit[p][vc] < len) ? tx_credit[p][vc] : len;
     end
@@ -557,9 +572,14 @@ module torus_router_tb;
     int          id;
     logic [63:0] header;
     if (gen_mode[p] == GEN_OFF || gen_left[p] <= 0 || tx_queue[p].size() >= 2) return;
-    len    = (gen_len[p] == 0) ? random_length() : gen_len[p];
-    header = (gen_mode[p] == GEN_FIXED) ? header_to(gen_out[p], len) : random_header(len);
-    id     = queue_packet(p, header, -1, 1'b0);
+    len = (gen_len[p] == 0) ? random_length() : gen_len[p];
+    case (gen_mode[p])
+      GEN_FIXED:  header = header_to(gen_out[p], len);
+      GEN_ROTATE: header = header_to(gen_table[(gen_out[p] + gen_step[p]) % gen_period], len);
+      default:    header = random_header(len);
+    endcase
+    id = queue_packet(p, header, -1, 1'b0);
+    gen_step[p]++;
     gen_left[p]--;
   endtask
 
@@ -625,7 +645,7 @@ module torus_router_tb;
     if (o >= NUM_LINKS) count_eject[o - NUM_LINKS]++;
     else if (vc == 0) count_adaptive++;
     else count_escape++;
-    if (o < NUM_LINKS && vc != 0 && bubble_need(pkt_port[id], hdr_vc(pkt_header[id]), o, vc, 1) == 1) begin
+    if (o < NUM_LINKS && vc != 0 && keeps_ring(pkt_port[id], hdr_vc(pkt_header[id]), o, vc)) begin
       count_same_ring++;
     end
     if (routed.swapped) count_swap++;
@@ -672,6 +692,7 @@ module torus_router_tb;
       for (int v = 0; v < 3; v++) begin
         rx_balance[o][v] = 0;
         rx_owed[o][v]    = 0;
+        rx_release[o][v] = 0;
       end
       rx_due_time[o].delete();
       rx_due_vc[o].delete();
@@ -706,17 +727,25 @@ module torus_router_tb;
                      flit, body_flit(rx_id[o], rx_flit[o])));
     end
 
-    // Chunk credit
-    id = rx_id[o];
+    // Chunk credit. An escape packet spends four at its head, and the four
+    // come back as one for each chunk and the rest with the last.
+    id  = rx_id[o];
+    len = hdr_len(pkt_header[id]);
     if (rx_flit[o] % FLITS_PER_CHUNK == 0) begin
-      rx_balance[o][rx_vc[o]]--;
+      if (o >= NUM_LINKS || rx_vc[o] == VC_ADAPT) begin
+        rx_balance[o][rx_vc[o]]--;
+      end else if (rx_flit[o] == 0) begin
+        rx_balance[o][rx_vc[o]] -= ESCAPE_CHARGE;
+      end
       if (rx_balance[o][rx_vc[o]] < 0) begin
         fail($sformatf("%s_out: chunk of packet %0d without credit on VC %0d", PORT_NAME[o], id, rx_vc[o]));
       end
       schedule_credit(o, rx_vc[o]);
+      if (o < NUM_LINKS && rx_vc[o] != VC_ADAPT && rx_flit[o] == (len - 1) * FLITS_PER_CHUNK) begin
+        for (int k = len; k < ESCAPE_CHARGE; k++) schedule_credit(o, rx_vc[o]);
+      end
     end
     rx_flit[o]++;
-    len = hdr_len(pkt_header[id]);
     if (rx_flit[o] == len * FLITS_PER_CHUNK) complete_packet(o);
   endtask
 
@@ -747,11 +776,12 @@ module torus_router_tb;
     for (int k = 0; k < 3; k++) begin
       int v;
       v = (rx_next_vc[o] + k) % 3;
-      if (vc < 0 && rx_owed[o][v] > 0 && !rx_hold[o][v]) vc = v;
+      if (vc < 0 && rx_owed[o][v] > 0 && (!rx_hold[o][v] || rx_release[o][v] > 0)) vc = v;
     end
     if (vc < 0) return;
     out_credit[o]    <= 1'b1;
     out_credit_vc[o] <= 2'(vc);
+    if (rx_hold[o][vc]) rx_release[o][vc]--;
     rx_owed[o][vc]--;
     rx_balance[o][vc]++;
     rx_next_vc[o] = (vc + 1) % 3;
@@ -983,8 +1013,9 @@ module torus_router_tb;
   task automatic set_partner_defaults();
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int v = 0; v < 3; v++) begin
-        rx_hold[o][v]  = 1'b0;
-        rx_grant[o][v] = (o < NUM_LINKS) ? reservation(config_default(), o, v) : ((v == 0) ? 8 : 0);
+        rx_hold[o][v]    = 1'b0;
+        rx_release[o][v] = 0;
+        rx_grant[o][v]   = (o < NUM_LINKS) ? reservation(config_default(), o, v) : ((v == 0) ? 8 : 0);
       end
     end
   endtask
@@ -1010,7 +1041,8 @@ module torus_router_tb;
   endtask
 
   // rst_n as a link reset: the partners reset with the router and release
-  // up to skew cycles before or after it.
+  // up to skew cycles before or after it. A negative skew releases every
+  // partner that many cycles before the router.
   task automatic do_core_reset(int hold, int skew, int stray_port);
     int offset [NUM_PORTS];
     wait_clk(1);
@@ -1020,11 +1052,12 @@ module torus_router_tb;
     wait_clk(hold);
 
     for (int p = 0; p < NUM_PORTS; p++) begin
-      offset[p] = (skew > 0 && p != stray_port) ? random_below(2 * skew + 1) - skew : 0;
+      if (skew < 0) offset[p] = skew;
+      else offset[p] = (skew > 0 && p != stray_port) ? random_below(2 * skew + 1) - skew : 0;
     end
     core_cfg     = reg_model;
     core_running = (config_fault(core_cfg) == 4'b0);
-    for (int step = -skew; step <= skew; step++) begin
+    for (int step = (skew < 0) ? skew : -skew; step <= ((skew < 0) ? 0 : skew); step++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (offset[p] == step) partner_reset[p] = 1'b0;
       end
@@ -1069,7 +1102,8 @@ module torus_router_tb;
     for (int p = 0; p < NUM_PORTS; p++) partner_reset[p] = 1'b1;
     repeat (3) @(posedge pclk);
     #1;
-    presetn = 1'b1;
+    presetn   = 1'b1;
+    reg_model = config_default();
     repeat (3) @(posedge pclk);
     do_write_config(cfg);
     do_core_reset(4, 0, NO_PORT);
@@ -1112,6 +1146,64 @@ module torus_router_tb;
         end
       end
       if (rx_id[p] != -1) fail($sformatf("%s_out stopped inside a packet", PORT_NAME[p]));
+    end
+  endtask
+
+  // Every credit of every output spent with the partners' returns held
+  // back. A credit that the router lost leaves a packet waiting, so each
+  // step has a time-out. VC 0 goes first, so that the escape packets find
+  // it empty. Each escape packet keeps its ring and needs four credits.
+  task automatic do_use_every_credit(int timeout);
+    int  ids      [$];
+    int  out_port [$];
+    int  out_vc   [$];
+    bit  busy;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) rx_hold[o][v] = 1'b1;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
+
+    for (int step = 0; step < 2; step++) begin
+      ids.delete();
+      out_port.delete();
+      out_vc.delete();
+      for (int o = 0; o < NUM_LINKS; o++) begin
+        if (step == 0) begin
+          ids.push_back(queue_packet(o ^ 1, header_to(o, MAX_PKT_CHUNKS), VC_ADAPT, 1'b0));
+          out_port.push_back(o);
+          out_vc.push_back(VC_ADAPT);
+        end else begin
+          for (int vc = VC_ESC1; vc <= VC_ESC2; vc++) begin
+            for (int k = 0; k < reservation(config_default(), o, vc) / ESCAPE_CHARGE; k++) begin
+              ids.push_back(queue_packet(o ^ 1, header_phase(o, MAX_PKT_CHUNKS, vc), vc, 1'b0));
+              out_port.push_back(o);
+              out_vc.push_back(vc);
+            end
+          end
+        end
+      end
+      if (step == 0) begin
+        for (int k = 0; k < 4; k++) begin
+          ids.push_back(queue_packet(PORT_MU0 + k % 2, header_to(EJECT, MAX_PKT_CHUNKS), -1, 1'b0));
+          out_port.push_back(NO_PORT);
+          out_vc.push_back(0);
+        end
+      end
+
+      busy = 1'b1;
+      for (int t = 0; t < timeout && busy; t++) begin
+        wait_clk(1);
+        busy = 1'b0;
+        foreach (ids[k]) if (pkt_state[ids[k]] != PKT_DONE) busy = 1'b1;
+      end
+      foreach (ids[k]) begin
+        if (pkt_state[ids[k]] != PKT_DONE) begin
+          fail($sformatf("every credit: packet %0d from %s still waiting after %0d cycles", ids[k],
+                         PORT_NAME[pkt_port[ids[k]]], timeout));
+        end else if (out_port[k] != NO_PORT) begin
+          expect_route(ids[k], out_port[k], out_vc[k]);
+        end
+      end
     end
   endtask
 
@@ -1182,7 +1274,8 @@ module torus_router_tb;
     CMD_DRAIN,
     CMD_STATUS,
     CMD_COUNTERS,
-    CMD_WRITE_CONFIG
+    CMD_WRITE_CONFIG,
+    CMD_USE_CREDITS
   } command_e;
 
   command_e    command = CMD_NONE;
@@ -1200,6 +1293,7 @@ module torus_router_tb;
         CMD_STATUS:       do_check_status();
         CMD_COUNTERS:     do_check_counters();
         CMD_WRITE_CONFIG: do_write_config(command_cfg);
+        CMD_USE_CREDITS:  do_use_every_credit(command_arg[0]);
         default:          ;
       endcase
       command = CMD_NONE;
@@ -1242,6 +1336,10 @@ module torus_router_tb;
   task automatic write_config(ref_config_t cfg);
     command_cfg = cfg;
     run_command(CMD_WRITE_CONFIG);
+  endtask
+
+  task automatic use_every_credit(int timeout);
+    run_command(CMD_USE_CREDITS, timeout);
   endtask
 
   // ==========================================================================
@@ -1292,6 +1390,83 @@ module torus_router_tb;
         $display("  %s: %0d flits in, %0d out", PORT_NAME[p], window_port_in[p], window_port_out[p]);
       end
     end
+    check_counters();
+  endtask
+
+  // One-chunk packets whose outputs change with every packet, while each
+  // loaded output is still offered exactly one flit per cycle. In the first
+  // phase xp and xm alternate between yp and zp, in the second packet k of
+  // input i goes to output (i + k) mod 8, ejection for 6 and 7. All inputs
+  // start their chunks in step.
+  task automatic shuffle_phase(int phase);
+    int  loaded [$];
+    int  cycles;
+    int  total;
+    bit  short_output;
+    real rate;
+    gen_period = (phase == 1) ? 2 : NUM_PORTS;
+    for (int k = 0; k < NUM_PORTS; k++) gen_table[k] = (k < NUM_LINKS) ? k : EJECT;
+    if (phase == 1) begin
+      gen_table[0] = PORT_YP;
+      gen_table[1] = PORT_ZP;
+      loaded = '{PORT_YP, PORT_ZP};
+    end else begin
+      loaded = '{PORT_XP, PORT_XM, PORT_YP, PORT_YM, PORT_ZP, PORT_ZM, PORT_MU0, PORT_MU1};
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      tx_enable[p] = 1'b0;
+      if (phase == 1 && p > PORT_XM) continue;
+      gen_mode[p] = GEN_ROTATE;
+      gen_out[p]  = p;
+      gen_len[p]  = 1;
+      gen_left[p] = 1000000;
+      gen_step[p] = 0;
+    end
+    wait_clk(4);
+    for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
+
+    // Steady window of whole packet periods after the queues have settled
+    wait_clk(256);
+    window_start = cycle + 2;
+    window_end   = window_start + 128 * FLITS_PER_CHUNK;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      window_port_in[p]  = 0;
+      window_port_out[p] = 0;
+    end
+    wait_clk(128 * FLITS_PER_CHUNK + 2);
+    cycles = int'(window_end - window_start);
+    drain(3000);
+    window_start = -1;
+    window_end   = -1;
+
+    short_output = 1'b0;
+    total        = 0;
+    foreach (loaded[k]) begin
+      rate = real'(window_port_out[loaded[k]]) / real'(cycles);
+      $display("shuffle phase %0d: %-3s carries %0.4f flits per cycle", phase, PORT_NAME[loaded[k]], rate);
+      if (window_port_out[loaded[k]] < cycles) short_output = 1'b1;
+      total += window_port_out[loaded[k]];
+    end
+    $display("shuffle phase %0d: %0.4f flits out per cycle, %0d offered", phase, real'(total) / real'(cycles),
+             loaded.size());
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (window_port_in[p] != 0) begin
+        $display("shuffle phase %0d: %-3s takes %0.4f flits per cycle", phase, PORT_NAME[p],
+                 real'(window_port_in[p]) / real'(cycles));
+      end
+    end
+    if (short_output) begin
+      fail($sformatf("shuffle phase %0d: a loaded output carries less than one flit per cycle", phase));
+    end
+  endtask
+
+  task automatic run_shuffle();
+    start_up(config_at(1, 2, 1, 4, 4, 4));
+    rx_delay_min = 1;
+    rx_delay_max = 1;
+    lockstep     = 1'b1;
+    shuffle_phase(1);
+    shuffle_phase(2);
     check_counters();
   endtask
 
@@ -1383,9 +1558,11 @@ module torus_router_tb;
     end
   endtask
 
-  // The whole buffer filled while every output is closed, then drained
-  // through one output VC. One-chunk packets make every chunk a head there
-  // once. Longer packets are read long after their links were written.
+  // Every sender spends its whole reservation while every output is closed,
+  // then the buffer drains through one output VC. One-chunk packets make
+  // every chunk a head there once, and an escape VC takes two packets
+  // whatever their length. Longer packets are read long after their links
+  // were written.
   task automatic full_buffer_case(int out_port, int out_vc, int len);
     bit busy;
     set_partner_defaults();
@@ -1397,7 +1574,7 @@ module torus_router_tb;
     /*verilator unroll_disable*/
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int vc = 0; vc < ((p < NUM_LINKS) ? NUM_VCS : 1); vc++) begin
-        for (int k = 0; k < reservation(core_cfg, p, vc) / len; k++) begin
+        for (int k = 0; k < reservation(core_cfg, p, vc) / ((p < NUM_LINKS) ? link_charge(vc, len) : len); k++) begin
           void'(queue_packet(p, (out_port >= NUM_LINKS) ? header_to(EJECT, len)
                                   : header_phase(out_port, len, (out_vc == VC_ESC1) ? VC_ESC1 : VC_ESC2),
                              (p < NUM_LINKS) ? vc : -1, 1'b0));
@@ -1502,7 +1679,7 @@ module torus_router_tb;
     int  vc   [NUM_PORTS];
     int  need;
     bit  busy;
-    need = new_ring ? len + BUBBLE_EXTRA : len;
+    need = new_ring ? ENTER_NEED : ESCAPE_CHARGE;
 
     // Cases of this round
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1598,6 +1775,123 @@ module torus_router_tb;
     rx_delay_max = 4;
   endtask
 
+  // Packet slots of an escape VC. The partner holds its returns back and
+  // releases them in small steps, so eight credits must carry exactly two
+  // one-chunk packets, each four released one more, and a packet that
+  // enters the ring must wait for eight.
+  task automatic escape_charge();
+    int ids [$];
+    int id;
+    int seen;
+    int given;
+    int returned;
+    int release_at [4] = '{0, 3, 1, 4};
+    int seen_after [4] = '{2, 2, 3, 4};
+
+    set_partner_defaults();
+    for (int o = 0; o < NUM_LINKS; o++) rx_grant[o][VC_ADAPT] = 0;
+    core_reset(6, 0, NO_PORT);
+    wait_ready(300);
+    rx_hold[PORT_XP][VC_ESC2] = 1'b1;
+    for (int k = 0; k < 4; k++) ids.push_back(queue_packet(PORT_XM, header_to(PORT_XP, 1), VC_ESC2, 1'b0));
+    given = reservation(config_default(), PORT_XP, VC_ESC2);
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 4; step++) begin
+      rx_release[PORT_XP][VC_ESC2] += release_at[step];
+      given += release_at[step];
+      wait_clk(160);
+      seen = 0;
+      foreach (ids[k]) if (pkt_seen[ids[k]]) seen++;
+      if (seen != seen_after[step]) begin
+        fail($sformatf("escape charge: %0d one-chunk packets on xp VC 2 with %0d credits given, %0d expected",
+                       seen, given, seen_after[step]));
+      end
+    end
+
+    // Entering the ring with four and with seven credits
+    id = queue_packet(PORT_MU0, header_to(PORT_XP, 1), -1, 1'b0);
+    rx_release[PORT_XP][VC_ESC2] += 4;
+    expect_held(id, 160);
+    rx_release[PORT_XP][VC_ESC2] += 3;
+    expect_held(id, 160);
+    rx_release[PORT_XP][VC_ESC2] += 1;
+    wait_done(id, 200);
+    expect_route(id, PORT_XP, VC_ESC2);
+    rx_hold[PORT_XP][VC_ESC2]    = 1'b0;
+    rx_release[PORT_XP][VC_ESC2] = 0;
+
+    // Four credits come back for every escape packet, one per chunk and the
+    // rest with its last
+    /*verilator unroll_disable*/
+    for (int len = 1; len <= MAX_PKT_CHUNKS; len++) begin
+      wait_clk(40);
+      returned = tx_returned[PORT_XM][VC_ESC1];
+      id       = queue_packet(PORT_XM, header_phase(PORT_XP, len, VC_ESC1), VC_ESC1, 1'b0);
+      wait_done(id, 200);
+      expect_route(id, PORT_XP, VC_ESC1);
+      wait_clk(40);
+      if (tx_returned[PORT_XM][VC_ESC1] - returned != ESCAPE_CHARGE) begin
+        fail($sformatf("a %0d-chunk escape packet returned %0d credits to xm VC 1, %0d expected", len,
+                       tx_returned[PORT_XM][VC_ESC1] - returned, ESCAPE_CHARGE));
+      end
+    end
+    drain(500);
+  endtask
+
+  // A 4-chunk packet injected for the +X ring while two inputs stream
+  // one-chunk packets there at twice what the link takes. Once another
+  // input takes VC 0 of xp, the output holds it for the long packet, so at
+  // most five VC 0 chunks leave ahead of it (four owed and the one that
+  // started the hold), each perhaps behind one escape packet, and each
+  // packet may wait seven cycles for its read slot. The last credit then
+  // takes the partner's delay and one cycle to the pins, and a head leaves
+  // at most 14 cycles after its credit. Two cycles bring the head into its
+  // arrival queue. The sources keep sending until it has left, and xp_out
+  // must be at least half busy meanwhile. The partner grants one escape
+  // packet slot on VC 2, as a neighbour whose ring is full, so packets from
+  // xm keep the ring moving and the long packet, which enters it, needs VC 0.
+  task automatic starve_case();
+    int id;
+    int bound;
+    int flits_out;
+    int load_cycles;
+    bound = 2 + 10 * (FLITS_PER_CHUNK + 7) + (rx_delay_max + 1) + 14;
+    set_partner_defaults();
+    rx_grant[PORT_XP][VC_ESC2] = ESCAPE_CHARGE;
+    core_reset(6, 0, NO_PORT);
+    wait_ready(300);
+    for (int p = PORT_XM; p <= PORT_YP; p++) begin
+      gen_mode[p]  = GEN_FIXED;
+      gen_out[p]   = PORT_XP;
+      gen_len[p]   = 1;
+      gen_left[p]  = 1000000;
+      tx_enable[p] = 1'b1;
+    end
+    wait_clk(300);
+
+    window_start             = cycle;
+    window_end               = cycle + 100000;
+    window_port_out[PORT_XP] = 0;
+    id = queue_packet(PORT_MU0, header_to(PORT_XP, 4), -1, 1'b0);
+    wait_done(id, 4 * bound);
+    flits_out    = window_port_out[PORT_XP];
+    load_cycles  = int'(cycle - window_start);
+    window_start = -1;
+    window_end   = -1;
+    stop_traffic();
+    if (pkt_state[id] == PKT_DONE) begin
+      $display("starve: the 4-chunk packet left on VC %0d after %0d cycles, bound %0d", pkt_out_vc[id],
+               pkt_latency[id], bound);
+      $display("starve: xp_out carried %0d flits in those %0d cycles", flits_out, load_cycles);
+      if (pkt_latency[id] > bound) fail($sformatf("4-chunk packet to xp took %0d cycles under load, bound %0d",
+                                                  pkt_latency[id], bound));
+      if (tx_queue[PORT_XM].size() == 0 || tx_queue[PORT_YP].size() == 0 || 2 * flits_out < load_cycles) begin
+        fail("starve: the load on xp did not last until the 4-chunk packet left");
+      end
+    end
+    drain(3000);
+  endtask
+
   task automatic run_escape();
     int id;
     start_up(config_at(1, 1, 1, 4, 4, 4));
@@ -1605,25 +1899,29 @@ module torus_router_tb;
     rx_delay_max = 4;
     for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
 
-    // Injection enters a new ring
+    // Injection enters a new ring, whatever its length
     escape_case(PORT_MU0, make_header(2, 1, 1, 0, 0, 0, 0, 0, 4, '0), -1, PORT_XP, VC_ESC2, 7, 1);
-    escape_case(PORT_MU1, make_header(2, 1, 1, 0, 0, 0, 0, 0, 1, '0), -1, PORT_XP, VC_ESC2, 4, 1);
+    escape_case(PORT_MU1, make_header(2, 1, 1, 0, 0, 0, 0, 0, 1, '0), -1, PORT_XP, VC_ESC2, 7, 1);
     // Same VC, same ring, same direction
     escape_case(PORT_XM, make_header(2, 1, 1, 0, 0, 0, 0, 0, 4, '0), VC_ESC2, PORT_XP, VC_ESC2, 4, 0);
+    escape_case(PORT_XM, make_header(2, 1, 1, 0, 0, 0, 0, 0, 1, '0), VC_ESC2, PORT_XP, VC_ESC2, 3, 1);
     // Same VC from another ring, and a turn back
     escape_case(PORT_YM, make_header(2, 1, 1, 0, 0, 0, 0, 0, 4, '0), VC_ESC2, PORT_XP, VC_ESC2, 7, 1);
     escape_case(PORT_XP, make_header(2, 1, 1, 0, 0, 0, 0, 0, 4, '0), VC_ESC2, PORT_XP, VC_ESC2, 7, 1);
     // Adaptive arrival joining the escape ring
-    escape_case(PORT_XM, make_header(2, 1, 1, 0, 0, 0, 0, 0, 2, '0), VC_ADAPT, PORT_XP, VC_ESC2, 5, 1);
+    escape_case(PORT_XM, make_header(2, 1, 1, 0, 0, 0, 0, 0, 2, '0), VC_ADAPT, PORT_XP, VC_ESC2, 7, 1);
     // Swap at this node moves the packet to phase 2
     escape_case(PORT_XM, make_header(2, 1, 1, 1, 1, 1, 1, 0, 4, '0), VC_ESC1, PORT_XP, VC_ESC2, 7, 1);
     // Phase 1 towards an intermediate node on a tie keeps its ring
     escape_case(PORT_XM, make_header(1, 1, 1, 3, 1, 1, 1, 0, 4, '0), VC_ESC1, PORT_XP, VC_ESC1, 4, 0);
     // Dimension order first takes x
-    escape_case(PORT_MU0, make_header(2, 2, 2, 0, 0, 0, 0, 0, 1, '0), -1, PORT_XP, VC_ESC2, 5, 0);
-    escape_case(PORT_ZP, make_header(1, 0, 0, 0, 0, 0, 0, 0, 3, '0), VC_ESC2, PORT_YM, VC_ESC2, 6, 1);
+    escape_case(PORT_MU0, make_header(2, 2, 2, 0, 0, 0, 0, 0, 1, '0), -1, PORT_XP, VC_ESC2, 8, 0);
+    escape_case(PORT_ZP, make_header(1, 0, 0, 0, 0, 0, 0, 0, 3, '0), VC_ESC2, PORT_YM, VC_ESC2, 7, 1);
     // Destination here but the intermediate node still ahead
-    escape_case(PORT_MU0, make_header(1, 1, 1, 2, 1, 1, 1, 0, 1, '0), -1, PORT_XP, VC_ESC1, 5, 0);
+    escape_case(PORT_MU0, make_header(1, 1, 1, 2, 1, 1, 1, 0, 1, '0), -1, PORT_XP, VC_ESC1, 8, 0);
+
+    escape_charge();
+    starve_case();
 
     // Adaptive on a tie may take either direction
     set_partner_defaults();
@@ -1678,9 +1976,9 @@ module torus_router_tb;
       for (int p = 0; p < NUM_PORTS; p++) begin
         vc = (p < NUM_LINKS) ? VC_ESC1 : 0;
         if (tx_queue[p].size() == 0) begin
-          if (tx_credit[p][vc] > 0) begin
+          if (tx_credit[p][vc] >= ((p < NUM_LINKS) ? ESCAPE_CHARGE : 1)) begin
             void'(queue_packet(p, make_header(2, 1, 1, 2, 1, 1, 1, 0, 1, '0), VC_ESC1, 1'b0));
-          end else if (left[p] > 0) begin
+          end else if (left[p] > 0 && tx_credit[p][vc] == 0) begin
             void'(queue_packet(p, make_header(2, 2, 1, 0, 0, 0, 0, 0, 1, '0), VC_ESC1, 1'b1));
             left[p]--;
           end
@@ -1754,15 +2052,17 @@ module torus_router_tb;
     rx_delay_min = 1;
     rx_delay_max = 4;
 
-    // Fill one VC of every input towards a blocked output, then overrun it
+    // Fill one VC of every input towards a blocked output, then overrun it.
+    // Escape VCs take two packets of any length, so ym fills VC 0 instead
+    // and keeps two credits of it.
     set_partner_defaults();
     for (int v = 0; v < 3; v++) rx_grant[PORT_XP][v] = 0;
     core_reset(6, 0, NO_PORT);
     wait_ready(300);
     /*verilator unroll_disable*/
     for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int k = 0; k < ((p < NUM_LINKS) ? ((p == PORT_YM) ? 6 : 8) : 4); k++) begin
-        void'(queue_packet(p, make_header(2, 1, 1, 2, 1, 1, 1, 0, 1, '0), VC_ESC1, 1'b0));
+      for (int k = 0; k < ((p < NUM_LINKS) ? 2 : 4); k++) begin
+        void'(queue_packet(p, make_header(2, 1, 1, 2, 1, 1, 1, 0, 1, '0), (p == PORT_YM) ? VC_ADAPT : VC_ESC1, 1'b0));
       end
       tx_enable[p] = 1'b1;
     end
@@ -1770,12 +2070,13 @@ module torus_router_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (tx_queue[p].size() != 0) fail($sformatf("%s sender still holds packets", PORT_NAME[p]));
       void'(queue_packet(p, make_header(2, 2, 1, 0, 0, 0, 0, 0, (p == PORT_YP || p >= PORT_YM) ? 4 : 1, '0),
-                         VC_ESC1, 1'b1));
+                         (p == PORT_YM) ? VC_ADAPT : VC_ESC1, 1'b1));
     end
     wait_clk(60);
 
     // A 4-chunk packet counts at least its first chunk without credit. The
-    // one on ym leaves with two credits, which must come back.
+    // one on ym finds two credits, and the two chunks that they pay for must
+    // be refunded.
     /*verilator unroll_disable*/
     for (int p = PORT_YP; p < NUM_PORTS; p++) begin
       logic [31:0] count;
@@ -1877,6 +2178,16 @@ module torus_router_tb;
     traffic_with_stalls(64, 1);
     drain(3000);
     check_counters();
+
+    // Router released 16 cycles after every partner. The partners return
+    // their reservations while its ports are still closed, and the router
+    // must be able to spend every one of them.
+    core_reset(12, -16, NO_PORT);
+    wait_ready(400);
+    check_status();
+    use_every_credit(400);
+    drain(3000);
+    check_counters();
   endtask
 
   // presetn alone in mid-traffic, and a write in its first cycle
@@ -1957,12 +2268,16 @@ module torus_router_tb;
     #1;
     presetn = 1'b0;
     reg_model = config_default();
-    core_reset(6, 0, NO_PORT);
+    core_reset(6, 16, NO_PORT);
     repeat (20) @(posedge pclk);
     #1;
     presetn = 1'b1;
     wait_ready(1200);
     check_status();
+
+    // The partners' credits came in long before the ports opened
+    use_every_credit(400);
+    drain(3000);
     start_random_traffic(30);
     traffic_with_stalls(64, 1);
     drain(3000);
@@ -2163,6 +2478,7 @@ module torus_router_tb;
     count_swap      = 0;
     count_tie       = 0;
     count_eject     = '{0, 0};
+    gen_period      = 1;
     watchdog_cycles = 50000;
     stall_limit     = 4000;
     last_delivery   = 0;
@@ -2184,12 +2500,16 @@ module torus_router_tb;
       gen_out[p]            = 0;
       gen_len[p]            = 0;
       gen_left[p]           = 0;
+      gen_step[p]           = 0;
+      gen_table[p]          = 0;
       exp_err_hdr[p]        = 0;
       exp_err_credit[p]     = 0;
       for (int v = 0; v < 3; v++) begin
-        tx_credit[p][v]  = 0;
-        rx_balance[p][v] = 0;
-        rx_owed[p][v]    = 0;
+        tx_credit[p][v]   = 0;
+        tx_returned[p][v] = 0;
+        rx_balance[p][v]  = 0;
+        rx_owed[p][v]     = 0;
+        rx_release[p][v]  = 0;
       end
     end
     set_partner_defaults();
@@ -2203,8 +2523,11 @@ module torus_router_tb;
       "errors":     run_errors();
       "core_reset": run_core_reset();
       "apb_reset":  run_apb_reset();
-      "config":     run_config();
-      "registers":  run_registers();
+      "config": begin
+        run_registers();
+        run_config();
+      end
+      "shuffle":    run_shuffle();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(4);
