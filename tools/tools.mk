@@ -161,10 +161,14 @@ SIM_DIR           ?= build/sim
 SIM_PERIOD        ?= +period_ns=1.25
 SIM_SEED          ?= 1
 
+# SIM_RUNS names other runs of the same bench, one plusargs word each
+SIM_RUNS          ?=
+
 .PHONY: sim
 sim:
 	mkdir -p $(SIM_DIR)
-	@python3 -c 'import json; [print(r) for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' \
+	@{ if [ -n "$(SIM_RUNS)" ]; then printf '%s\n' $(SIM_RUNS); else \
+	   python3 -c 'import json; [print(r) for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]'; fi; } \
 	| { failed=0; \
 	    while read -r args; do \
 	      log=$(SIM_DIR)/$$(echo "$$args" | tr -d '+' | tr ' /' ',_').log; \
