@@ -24,14 +24,16 @@ all: finish
 # ----------------------------------------------------------------------------
 # A stage reruns only when the content of one of its inputs changes. Each
 # stage keeps an md5 list of its inputs, rewritten only when it differs.
+# Every stage reads the constraints, which no database carries, so each
+# list holds them.
 STAGE_ENV = VARIANT=$(VARIANT) RESULTS_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) \
             SDC=$(FLOW_SDC) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # stage name, inputs
 define flow_stage
-$(FLOW_DIR)/$(1).md5: $(2) $(FLOW_COMMON) flow/$(1).tcl FORCE
+$(FLOW_DIR)/$(1).md5: $(2) $(FLOW_SDC) $(FLOW_COMMON) flow/$(1).tcl FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) $(FLOW_COMMON) flow/$(1).tcl > $$@.new
+	@md5sum $(2) $(FLOW_SDC) $(FLOW_COMMON) flow/$(1).tcl > $$@.new
 	@echo "VARIANT=$(VARIANT) SDC=$(FLOW_SDC)" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -56,7 +58,7 @@ $(FLOW_DIR)/flow.sdc: constraints/func.sdc flow/scan_ports.sdc
 	@cat flow/scan_ports.sdc >> $@.new
 	@mv $@.new $@
 
-$(eval $(call flow_stage,2_floorplan,$(SYNTH_NETLIST) $(FLOW_SDC)))
+$(eval $(call flow_stage,2_floorplan,$(SYNTH_NETLIST)))
 $(eval $(call flow_stage,3_1_global_place,$(FLOW_DIR)/2_floorplan.odb flow/scan.tcl))
 $(eval $(call flow_stage,3_2_detail_place,$(FLOW_DIR)/3_1_global_place.odb))
 $(eval $(call flow_stage,4_cts,$(FLOW_DIR)/3_2_detail_place.odb))
@@ -161,7 +163,8 @@ picture:
 ci-flow: synth $(FLOW_DIR)/3_1_global_place.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/3_1_global_place.def
 
-# Function checks of sign-off, the flow through global placement, the
+# Function checks of sign-off with coverage (from the RTL freeze on), the
+# known misses, the flow through global placement, the
 # equivalence of the placed netlist with the RTL, and the early sign-off
 # checks on the placed DEF. The first step that fails stops the run.
 CI_JOBS          ?= $(THREADS)
@@ -170,8 +173,9 @@ PLACED           =  $(FLOW_DIR)/3_1_global_place
 
 .PHONY: ci
 ci:
-	signoff run signoff/torus_router.toml -D variant=$(VARIANT) --only lock,design,bench,mutants \
+	signoff run signoff/torus_router.toml -D variant=$(VARIANT) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_SIGNOFF)/ci-function -j $(CI_JOBS)
+	@$(MAKE) --no-print-directory known-misses
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory $(PLACED).v
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED).v
@@ -186,6 +190,28 @@ $(PLACED).v: $(PLACED).odb scripts/write_netlist.tcl
 	@DEF=$(PLACED).def NETLIST_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
 	  NETLIST= SDC= $(OPENROAD) -no_init -no_splash -exit scripts/write_netlist.tcl \
 	  > $(FLOW_DIR)/write_netlist.log 2>&1 || { tail -n 20 $(FLOW_DIR)/write_netlist.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Known misses
+# ----------------------------------------------------------------------------
+# A run that fails on the design as built has a row in signoff/pending and
+# stays out of the sign-off bench, whose mutant check needs every run to pass.
+# The target passes while the run fails with its own message. It fails when
+# the run passes, so that its row is taken out, or fails for another reason.
+KNOWN_MISS_DIR   = build/known-misses
+SHUFFLE_LOG      = $(KNOWN_MISS_DIR)/test=shuffle.log
+SHUFFLE_MISS     = a loaded output carries less than one flit per cycle
+
+.PHONY: known-misses
+known-misses:
+	@mkdir -p $(KNOWN_MISS_DIR)
+	@if $(MAKE) --no-print-directory sim SIM_RUNS=+test=shuffle SIM_DIR=$(KNOWN_MISS_DIR) >/dev/null 2>&1; then \
+	  echo "known miss shuffle: passes now, take its row out of signoff/pending"; exit 1; \
+	elif grep -q "$(SHUFFLE_MISS)" $(SHUFFLE_LOG); then \
+	  echo "known miss shuffle: fails as listed"; grep -E '^shuffle .*(out per cycle|carries)' $(SHUFFLE_LOG); \
+	else \
+	  echo "known miss shuffle: fails for another reason"; tail -n 20 $(SHUFFLE_LOG); exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Own checks

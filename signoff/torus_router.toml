@@ -64,8 +64,9 @@ reason = "no register of the APB map has a field above bit 23, so these write da
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_sync.request", "u_config_sync.acknowledge", "u_config_sync.cause",
+          "u_config_sync.status", "u_config_sync.awake",
           "u_counter_sync.request", "u_counter_sync.acknowledge"]
-reason = "request and acknowledge of the configuration and counter handshakes, and the registered fault causes of STATUS, each into a two-stage rtr_sync"
+reason = "request and acknowledge of the configuration and counter handshakes, and the registered STATUS bits (fault causes, state and core awake), each into a two-stage rtr_sync"
 
 [[crossing]]
 scheme = "reset"
