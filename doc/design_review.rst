@@ -262,7 +262,9 @@ The findings are listed below.
        length. Entering a ring needs eight and continuing needs four, and
        the receiver returns the unused credits with the packet's last chunk,
        so free space comes in whole packet slots.
-     - ``make model`` (ring model, old rule seen to deadlock), ``escape``
+     - ``make model``: the ring model passes the new rule from an empty
+       ring and finds the deadlock of the first rule from this case, which it
+       has not shown to be reachable from empty. ``escape``
    * - DR-25
      - Inputs 0 and 1 receive 1-chunk packets at full rate and alternate
        between outputs A and B, so each output is offered one flit per

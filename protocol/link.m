@@ -40,9 +40,10 @@ type
   end;
 
   Queue : record
-    count : 0..QUEUE_DEPTH;
-    used  : Chunks;
-    slot  : array [Slot] of Packet;
+    count   : 0..QUEUE_DEPTH;
+    used    : Chunks;
+    charged : Chunks;
+    slot    : array [Slot] of Packet;
   end;
 
   Messaging : record
@@ -107,13 +108,23 @@ begin
   return i != INJECT | queue[n][i].slot[0].arrived = queue[n][i].slot[0].length;
 end;
 
--- Entering a new escape ring needs one largest packet of room behind it
+-- An escape VC charges every packet one largest packet, so that its free
+-- space comes in whole packet slots
+function charge(vc: Input; length: Length): Chunks;
+begin
+  if vc = 1 | vc = 2 then
+    return MAX_LENGTH;
+  end;
+  return length;
+end;
+
+-- Entering a new escape ring needs one slot of room behind the packet
 function escape_need(n: Node; i: Input): Chunks;
 begin
   if i = head_phase(n, i) then
-    return queue[n][i].slot[0].length;
+    return MAX_LENGTH;
   end;
-  return queue[n][i].slot[0].length + MAX_LENGTH;
+  return 2 * MAX_LENGTH;
 end;
 
 function can_eject(n: Node; i: Input): boolean;
@@ -135,7 +146,7 @@ begin
 end;
 
 -- Swap to the destination on arrival at the intermediate node
-procedure push(var q: Queue; p: Packet; here: Node; chunks: Length);
+procedure push(var q: Queue; p: Packet; here: Node; chunks: Length; credits: Length);
 begin
   assert q.count < QUEUE_DEPTH "queue model too shallow";
   q.slot[q.count] := p;
@@ -147,19 +158,23 @@ begin
   end;
   q.count := q.count + 1;
   q.used := q.used + chunks;
+  q.charged := q.charged + credits;
 end;
 
--- Free the head packet and return its chunks as credits
+-- Free the head packet and return its charge as credits
 procedure pop(n: Node; i: Input);
 var
   length: Length;
+  credits: Chunks;
 begin
   length := queue[n][i].slot[0].length;
+  credits := charge(i, length);
   for s: 0..QUEUE_DEPTH-2 do
     queue[n][i].slot[s] := queue[n][i].slot[s + 1];
   end;
   queue[n][i].count := queue[n][i].count - 1;
   queue[n][i].used := queue[n][i].used - length;
+  queue[n][i].charged := queue[n][i].charged - credits;
   undefine queue[n][i].slot[QUEUE_DEPTH - 1];
 
   if i = INJECT then
@@ -167,7 +182,7 @@ begin
     unit[n].credit := unit[n].credit + length;
   else
     assert port[upstream(n)] != IN_RESET "credit to a sender in reset";
-    credit[upstream(n)][i] := credit[upstream(n)][i] + length;
+    credit[upstream(n)][i] := credit[upstream(n)][i] + credits;
   end;
 end;
 
@@ -180,11 +195,11 @@ begin
   undefine p.arrived;
   there := (n + 1) % NODES;
   assert port[there] = OPEN "packet sent to a closed port";
-  assert credit[n][vc] >= p.length "packet sent without credit";
-  credit[n][vc] := credit[n][vc] - p.length;
+  assert credit[n][vc] >= charge(vc, p.length) "packet sent without credit";
+  credit[n][vc] := credit[n][vc] - charge(vc, p.length);
   pop(n, i);
-  push(queue[there][vc], p, there, p.length);
-  assert queue[there][vc].used <= reservation(vc) "credit overrun";
+  push(queue[there][vc], p, there, p.length, charge(vc, p.length));
+  assert queue[there][vc].charged <= reservation(vc) "credit overrun";
 end;
 
 -- ============================================================================
@@ -197,6 +212,7 @@ begin
       undefine queue[n][i];
       queue[n][i].count := 0;
       queue[n][i].used := 0;
+      queue[n][i].charged := 0;
     end;
     for vc: Vc do
       credit[n][vc] := 0;
@@ -301,11 +317,12 @@ ruleset n: Node do
     unit[n].credit := unit[n].credit - 1;
     if unit[n].sent = 0 then
       unit[n].packet.arrived := 1;
-      push(queue[n][INJECT], unit[n].packet, n, 1);
+      push(queue[n][INJECT], unit[n].packet, n, 1, 1);
     else
       last := queue[n][INJECT].count - 1;
       queue[n][INJECT].slot[last].arrived := queue[n][INJECT].slot[last].arrived + 1;
       queue[n][INJECT].used := queue[n][INJECT].used + 1;
+      queue[n][INJECT].charged := queue[n][INJECT].charged + 1;
     end;
     assert queue[n][INJECT].used <= RESV_INJECT "injection credit overrun";
 
@@ -351,7 +368,7 @@ end;
 -- ============================================================================
 invariant "link credits balance"
   releasing | forall n: Node do forall vc: Vc do
-    credit[n][vc] + queue[(n + 1) % NODES][vc].used = reservation(vc)
+    credit[n][vc] + queue[(n + 1) % NODES][vc].charged = reservation(vc)
   end end;
 
 invariant "injection credits balance"

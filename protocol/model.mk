@@ -5,16 +5,26 @@
 MODEL_DIR     ?= build/model
 MODEL_THREADS ?= 2
 MODEL_LIMIT   ?= 300
-MODELS        := link alloc
+MODELS        := link alloc ring
 
-.PHONY: model $(addprefix model-,$(MODELS))
-.SECONDARY: $(addprefix $(MODEL_DIR)/,$(MODELS:=.c))
+.PHONY: model $(addprefix model-,$(MODELS)) model-ring-old
+.SECONDARY: $(addprefix $(MODEL_DIR)/,$(MODELS:=.c) ring-old.m ring-old.c)
 
-model: $(addprefix model-,$(MODELS))
+model: $(addprefix model-,$(MODELS)) model-ring-old
 
 # Rumur fixes its thread count when it writes the C, so it is given here
 $(MODEL_DIR)/%.c: protocol/%.m
 	mkdir -p $(MODEL_DIR)
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+# The first bubble rule on the review's ring of eight, derived from ring.m
+$(MODEL_DIR)/ring-old.m: protocol/ring.m
+	mkdir -p $(MODEL_DIR)
+	sed -e 's/^\(  SLOT_RULE *:\) 1;/\1 0;/' -e 's/^\(  NODES *:\) 4;/\1 8;/' $< > $@
+	grep -q '^  SLOT_RULE *: 0;' $@
+	grep -q '^  NODES *: 8;' $@
+
+$(MODEL_DIR)/ring-old.c: $(MODEL_DIR)/ring-old.m
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
@@ -27,3 +37,15 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_DIR)/%
 	grep -q "No error found" $(MODEL_DIR)/$*.log
 	grep -A 2 "State Space Explored" $(MODEL_DIR)/$*.log | tail -n 1
 	echo "model $*: PASS"
+
+# Passes only when the verifier finds the deadlock that the first rule allows
+model-ring-old: $(MODEL_DIR)/ring-old
+	timeout $(MODEL_LIMIT) ./$< > $(MODEL_DIR)/ring-old.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 124 ] || ! grep -q 'invariant "some packet can move" failed' $(MODEL_DIR)/ring-old.log; then \
+	    tail -n 40 $(MODEL_DIR)/ring-old.log; echo "model ring-old: FAIL, deadlock not found"; exit 1; \
+	  fi
+	sed -n '/^Rule/,/^End of the error trace/p' $(MODEL_DIR)/ring-old.log \
+	  | grep -E '^Rule|^credit|^buffer\[[0-9]\]\.count'
+	grep -A 2 "State Space Explored" $(MODEL_DIR)/ring-old.log | tail -n 1
+	echo "model ring-old: PASS, deadlock found as expected"
