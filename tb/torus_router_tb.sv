@@ -1892,6 +1892,102 @@ module torus_router_tb;
     drain(3000);
   endtask
 
+  // Two long packets starved on one output take its hold in turn. The
+  // partner grants no escape credit and releases VC 0 credit in steps, so
+  // the long packets are offered nothing until a short packet of a third
+  // input takes the one credit given. Round robin by input must then hand
+  // the hold to the other long packet in the second round, and the packet
+  // that was not held takes VC 0 once the hold has ended.
+  task automatic hold_turn_case(int out_port);
+    int out_class;
+    int first_input;
+    int second_input;
+    int short_input;
+    int short_id;
+    int long_id [2];
+    int leader  [2];
+    out_class    = (out_port >= NUM_LINKS) ? EJECT : out_port;
+    first_input  = (out_port + 1) % NUM_PORTS;
+    second_input = (out_port + 3) % NUM_PORTS;
+    short_input  = (out_port + 5) % NUM_PORTS;
+    set_partner_defaults();
+    for (int v = 0; v < NUM_VCS; v++) rx_grant[out_port][v] = 0;
+    if (out_port >= NUM_LINKS) rx_grant[out_port ^ 1][0] = 0;
+    core_reset(6, 0, NO_PORT);
+    wait_ready(300);
+    rx_hold[out_port][VC_ADAPT] = 1'b1;
+    give_credit(out_port, VC_ADAPT, MAX_PKT_CHUNKS);
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      long_id[0] = queue_packet(first_input, header_to(out_class, MAX_PKT_CHUNKS), -1, 1'b0);
+      long_id[1] = queue_packet(second_input, header_to(out_class, MAX_PKT_CHUNKS), -1, 1'b0);
+      wait_clk(16);
+      short_id = queue_packet(short_input, header_to(out_class, 1), -1, 1'b0);
+      rx_release[out_port][VC_ADAPT] += 1;
+      wait_done(short_id, 100);
+      expect_route(short_id, out_port, VC_ADAPT);
+
+      // Held packet on the next four credits, the other on the four after
+      rx_release[out_port][VC_ADAPT] += MAX_PKT_CHUNKS;
+      leader[round] = -1;
+      for (int t = 0; t < 100 && leader[round] < 0; t++) begin
+        wait_clk(1);
+        if (pkt_seen[long_id[0]]) leader[round] = 0;
+        else if (pkt_seen[long_id[1]]) leader[round] = 1;
+      end
+      if (leader[round] < 0) begin
+        fail($sformatf("hold on %s: no long packet left on four credits", PORT_NAME[out_port]));
+        leader[round] = round;
+      end
+      wait_done(long_id[leader[round]], 100);
+      rx_release[out_port][VC_ADAPT] += MAX_PKT_CHUNKS;
+      wait_done(long_id[1 - leader[round]], 100);
+      for (int k = 0; k < 2; k++) expect_route(long_id[k], out_port, VC_ADAPT);
+    end
+    if (leader[0] == leader[1]) begin
+      fail($sformatf("hold on %s went to %s in both rounds, round robin by input expected", PORT_NAME[out_port],
+                     PORT_NAME[pkt_port[long_id[leader[1]]]]));
+    end
+    rx_hold[out_port][VC_ADAPT]    = 1'b0;
+    rx_release[out_port][VC_ADAPT] = 0;
+    drain(500);
+  endtask
+
+  // Two escape packets that keep their ring queue behind a long packet on
+  // VC 0 of the same output, round after round, on each escape VC. The
+  // partner returns VC 0 credit only between rounds, so the short packets
+  // have escape credit and no other choice.
+  task automatic escape_queue_case(int out_port);
+    int long_id;
+    int short_id [2];
+    set_partner_defaults();
+    core_reset(6, 0, NO_PORT);
+    wait_ready(300);
+    rx_hold[out_port][VC_ADAPT] = 1'b1;
+
+    /*verilator unroll_disable*/
+    for (int vc = VC_ESC1; vc <= VC_ESC2; vc++) begin
+      /*verilator unroll_disable*/
+      for (int round = 0; round < 6; round++) begin
+        long_id = queue_packet((out_port + 2) % NUM_LINKS, header_to(out_port, MAX_PKT_CHUNKS), VC_ADAPT, 1'b0);
+        for (int t = 0; t < 100 && !pkt_seen[long_id]; t++) wait_clk(1);
+        for (int k = 0; k < 2; k++) begin
+          short_id[k] = queue_packet(out_port ^ 1, header_phase(out_port, 1, vc), vc, 1'b0);
+        end
+        wait_done(long_id, 200);
+        for (int k = 0; k < 2; k++) wait_done(short_id[k], 200);
+        expect_route(long_id, out_port, VC_ADAPT);
+        for (int k = 0; k < 2; k++) expect_route(short_id[k], out_port, vc);
+        rx_release[out_port][VC_ADAPT] += MAX_PKT_CHUNKS;
+        wait_clk(16);
+      end
+    end
+    rx_hold[out_port][VC_ADAPT]    = 1'b0;
+    rx_release[out_port][VC_ADAPT] = 0;
+    drain(500);
+  endtask
+
   task automatic run_escape();
     int id;
     start_up(config_at(1, 1, 1, 4, 4, 4));
@@ -1922,6 +2018,12 @@ module torus_router_tb;
 
     escape_charge();
     starve_case();
+
+    // Hold turns on every output, escape queues behind VC 0 on every link
+    /*verilator unroll_disable*/
+    for (int o = 0; o < NUM_PORTS; o++) hold_turn_case(o);
+    /*verilator unroll_disable*/
+    for (int o = 0; o < NUM_LINKS; o++) escape_queue_case(o);
 
     // Adaptive on a tie may take either direction
     set_partner_defaults();
