@@ -263,13 +263,19 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch [dict get $pdn_cut_pi
 add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch [dict get $pdn_cut_pitch M8]
 
-# The bank supply pins are M4 bars across the macro: M5 straps over each
-# bank reach every bar and meet the core M6 straps.
-lassign $pdn_bank_strap layer width pitch offset
+# The bank supply pins are M4 bars across the macro. M5 straps over each
+# bank reach every bar. With only the core M6 and M7 straps above them, the
+# banks dropped 30 mV, most of it along M6 to the nearest M7 strap, which
+# missed some banks by 4 um. Each bank therefore carries its own M6 straps
+# and one M7 pair that lands on the M8 mesh.
 define_pdn_grid -name bank_grid -macro -cells $bank_master -grid_over_boundary
-add_pdn_stripe -grid bank_grid -layer $layer -width $width -pitch $pitch -offset $offset
+foreach {layer width pitch offset} $pdn_bank_grid {
+  add_pdn_stripe -grid bank_grid -layer $layer -width $width -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid bank_grid -layers {M4 M5}
 add_pdn_connect -grid bank_grid -layers {M5 M6}
+add_pdn_connect -grid bank_grid -layers {M6 M7} -cut_pitch [dict get $pdn_cut_pitch M6]
+add_pdn_connect -grid bank_grid -layers {M7 M8}
 
 pdngen
 

@@ -18,8 +18,10 @@ set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
 puts [format "eco: setup %.1f ps, hold %.1f ps before" $setup_slack $hold_slack]
 
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "eco: nothing fails, design unchanged"
+# Hold is held to the margin of the earlier repairs, not to zero, because
+# extraction at sign-off can read a few ps less than the flow does.
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin} {
+  puts "eco: setup and hold within their margins, design unchanged"
   save_stage 7_eco
   file copy -force $results_dir/6_finish.spef $results_dir/7_eco.spef
   exit

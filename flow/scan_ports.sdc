@@ -36,3 +36,11 @@ set_input_delay  {*}$apb_edge -min 0    $apb_scan_input
 set_output_delay {*}$apb_edge -max 4000 $apb_scan_output
 set_output_delay {*}$apb_edge -min 0    $apb_scan_output
 
+# ----------------------------------------------------------------------------
+# Scan-out gates
+# ----------------------------------------------------------------------------
+# test_mode is set before the clocks start and held in both modes, and its
+# only path to scan_out[8] is the test_mode gate of that pin. Timed against
+# clk it would fall under the clk to pclk crossing bound, which this static
+# pin does not need.
+set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[8]}]

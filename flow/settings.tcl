@@ -74,11 +74,12 @@ set pin_corner_keep    6.0
 set tap_master     TAPCELL_ASAP7_75t_R
 set tap_distance   25.0
 
-# Power grid: layer, width, pitch, offset
+# Power grid: layer, width, pitch, offset. M8 carries no signal, so its
+# straps stand at half the M9 pitch and shorten the M7 runs to the mesh.
 set pdn_rails      {M1 0.018 M2 0.018}
 set pdn_straps     {M5 0.12 10.8 2.7  M6 0.288 12.0 3.0  M7 0.544 16.0 12.0
-                    M8 1.6 16.0 4.0  M9 1.6 16.0 4.0}
-set pdn_bank_strap {M5 0.12 2.0 0.6}
+                    M8 1.6 8.0 2.0  M9 1.6 16.0 4.0}
+set pdn_bank_grid  {M5 0.12 2.0 0.6  M6 0.288 6.0 1.5  M7 0.544 8.0 2.0}
 set pdn_pin_layer  M9
 set pdn_cut_pitch  {M6 {0.08 0.08} M8 {0.114 0.114}}
 
@@ -108,7 +109,10 @@ set hold_margin       15
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
-set signal_layers  M1-M7
+# M1 stays inside the cells. Router wires on M1 across the V0 stub of an
+# input pin (OR2x2 B, XNOR2x2) break the kit's V0.M1.AUX.3, which the
+# router does not know.
+set signal_layers  M2-M7
 set clock_layers   M4-M7
 set layer_res      {M8 8.4e-3 M9 8.9e-3}
 set fill_cells     {}
