@@ -33,7 +33,8 @@ it an output and a VC with enough downstream credit, and then joins that
 output's departure queue. The output unit reads the chunks back in the input's
 read slot, rewrites the header VC and drives the flits from a register at the
 pin. Each chunk is freed right after its last read and returns one credit to
-the sender that filled it.
+the sender that filled it, and the last chunk of an escape packet also returns
+the rest of the four credits that the packet was charged.
 
 Coordinates, ring sizes, reservations and error counters are held behind an
 APB slave in its own clock domain. The design is one level, ``torus_router``,
@@ -63,6 +64,11 @@ Module                                      Count Function
 
 Where the RTL departs from the first cut of the architecture plan, Section 10
 gives the change and its reason.
+
+The RTL is frozen at commit 103427e, the last change that a test, a report or
+a review called for. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, recorded in a run record or in the
+Penwortham-RTR Design Review, and CI measures coverage at every landing.
 
 2 Ports
 =======
@@ -836,7 +842,10 @@ Run              What it drives and checks
                  held at four and seven credits, four credits back for each escape
                  packet of one to four chunks. The VC 0 hold: a 4-chunk packet
                  behind two streams of 1-chunk packets to ``xp_out`` leaves within
-                 171 cycles, the bound of its credit loop
+                 171 cycles, the bound of its credit loop, the hold passes by turns
+                 between two waiting 4-chunk packets on each of the eight outputs,
+                 and two escape packets pass a VC 0 packet whose credit is withheld,
+                 on every torus output and escape VC
 ``errors``       every kind of bad header among good traffic, a packet sent without
                  credit on every input once one VC of each is full (4-chunk packets on
                  six inputs), credit return after a discard, the counters
@@ -872,9 +881,9 @@ after warm-up. A sustained design gives exactly 8.0. The ``latency`` run prints
 ``FIGURE head_latency_cycles N``, the largest head latency that it measured.
 The goals are at least 8.0, at least 8.0 and at most 8.
 
-The last runs on the RTL as described here are listed below. They were made in
-the two-state simulator of sign-off's bench check, with random initial values
-from one seed, and ``shuffle`` in the four-state simulator.
+The last runs on the frozen RTL are listed below. They were made in the
+two-state simulator of sign-off's bench check in run R07, with random initial
+values from one seed, and ``shuffle`` in the four-state simulator.
 
 ====================== ======== ======= ===============================================
 Run                    Packets  Result  Figures
@@ -885,7 +894,7 @@ Run                    Packets  Result  Figures
 ``routing``, seed 2    1,280    pass    568 adaptive, 244 escape, 220 swaps, 414 ties
 ``routing``, seed 3    1,280    pass    730 adaptive, 369 escape, 195 swaps, 12 ties
 ``lockstep``           2,336    pass
-``escape``             1,999    pass    held 4-chunk packet left after 87 cycles
+``escape``             2,263    pass    held 4-chunk packet left after 87 cycles
 ``errors``             17,797   pass    7,964 bad headers, 7,964 chunks without credit
 ``core_reset``         833      pass
 ``apb_reset``          1,456    pass

@@ -37,11 +37,25 @@ outputs and unread inputs, and a removal miss of 82 ps at SS in shift mode on
 the core reset synchronizer. The port buffers, two ``[[allow]]`` entries and
 the reset bound in the shift constraints answer those three.
 
-The clocks, sdc, constrained, exceptions, goals and record checks had not
-reported when this record was written: their timing audit of the routed
-layout was still running after an hour at the slow corner of both modes. The
-early run of the same constraints on the placed layout passed sdc (23 of 23),
-constrained (19 of 19) and exceptions (3 of 3).
+The clocks, sdc, constrained, exceptions, goals and record checks reported
+after this record was first written, at the end of a run of 64 minutes, most
+of it the timing audit of the routed layout (about 52 minutes at the slow
+corner of each mode, on one thread):
+
+.. code-block:: text
+
+   PASS  clocks       port skew 18.1 ps at SS (at most 62.5), clock slew
+                      30.2 ps at TT (at most 60), 12,974 clock pins
+   PASS  sdc, exceptions, goals (8.0 and 8.0 flits per cycle, head latency 7)
+   FAIL  constrained  fail port_hold: 2 ports are timed against a clock for
+                      setup, with hold cut: presetn, rst_n
+   ERROR record       runs/signoff.csv has no row for torus_router-base
+
+The port_hold miss comes from the scan shift constraints as they stood at the
+time of the run, which gave both reset pins the port budget of their clock.
+Commit f69ab3f, made while the run was going on, takes them out of the budget
+lists and bounds them as in functional mode. The record check needs a run
+with ``--record``.
 
 Diagnosis of the open misses.
 
