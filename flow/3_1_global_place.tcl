@@ -35,6 +35,15 @@ buffer_tree $scan_enable $scan_buffer $scan_fanout
 # pins do not depend on that logic.
 buffer_ports -inputs -outputs
 
+# The nets at the ports are kept as they are now. Timing repair otherwise
+# takes a port buffer out again where the logic behind it is fast enough, and
+# the narrow layout lost the one at rst_n that way.
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $clock_ports [$bterm getName]] < 0} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Placement with the chains
 # ----------------------------------------------------------------------------

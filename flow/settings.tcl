@@ -88,6 +88,7 @@ set pdn_cut_pitch  {M6 {0.08 0.08} M8 {0.114 0.114}}
 # ----------------------------------------------------------------------------
 set place_density  0.62
 set scan_chains    {clk 8 pclk 1}
+set clock_ports    {clk pclk}
 set scan_gate_cell AND2x2_ASAP7_75t_R
 set scan_buffer    BUFx4_ASAP7_75t_R
 set scan_fanout    24
