@@ -35,11 +35,12 @@ buffer_tree $scan_enable $scan_buffer $scan_fanout
 # pins do not depend on that logic.
 buffer_ports -inputs -outputs
 
-# The nets at the ports are kept as they are now. Timing repair otherwise
-# takes a port buffer out again where the logic behind it is fast enough, and
-# the narrow layout lost the one at rst_n that way.
+# The signal nets at the ports are kept as they are now. Timing repair
+# otherwise takes a port buffer out again where the logic behind it is fast
+# enough, and the narrow layout lost the one at rst_n that way. Supply nets
+# stay free, or global_connect skips the cells added later.
 foreach bterm [$block getBTerms] {
-  if {[lsearch -exact $clock_ports [$bterm getName]] < 0} {
+  if {[$bterm getSigType] eq "SIGNAL" && [lsearch -exact $clock_ports [$bterm getName]] < 0} {
     [$bterm getNet] setDoNotTouch 1
   }
 }
