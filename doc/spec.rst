@@ -40,7 +40,10 @@ Coordinates, ring sizes, reservations and error counters are held behind an
 APB slave in its own clock domain. The design is one level, ``torus_router``,
 in ASAP7. Two revisions are built from one frozen, scan-inserted netlist:
 ``base`` at 44% utilization and ``narrow`` with a strip taken off the east
-edge at 48%.
+edge at 48%. The floorplan stage of each replaces the flops of the frozen
+synthesis netlist with scan flops by one fixed rule, and utilization is
+counted on that netlist. The chains are stitched by location after global
+placement, as is usual, so their order differs between the revisions.
 
 The units are listed below in the order in which they were built.
 

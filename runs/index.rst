@@ -21,9 +21,20 @@ R03    012f5a5   placement    -33.6           -236.6       n/a       n/a        
 R04    012f5a5   GDS          +154.5          -3,055       +15.46    0          0      13,063
 R05    5607b74   route        +48.9 (cts)     n/a          +15.0     0          3      12,760
 R06    cd8a5ce   GDS          +134.3          -3,075       +15.86    0          0      13,206
+R07    95e10a1   GDS          +32.8           0            +15.66    0          0      13,146
+R08    95e10a1   GDS          +27.3           0            +15.60    0          0      13,160
+R09    786a105   GDS          +34.5           0            +15.04    0          0      13,172
+R10    786a105   GDS          +37.2           0            +15.47    0          0      13,146
 =====  ========  ===========  ==============  ===========  ========  =========  =====  ==========
 
 R01 ran on the RTL before its first commit. R02's setup figure is the whole
 design's, dominated by the crossing of R01. R03's placement figures are those
-of the functional constraints alone. R06 is the run that sign-off judged
-(record r06_signoff.rst).
+of the functional constraints alone. R06 is the first run that sign-off judged
+(record r06_signoff.rst). R07 to R10 build the frozen RTL of commit 103427e,
+R08 and R10 in the ``narrow`` outline (record r07_frozen_signoff.rst). From
+R07 on the layout's constraints cut the static ``test_mode`` path, so TNS is
+that of the real paths.
+
+``signoff.csv`` in this folder holds the main figures of the last full
+sign-off run of each revision (R09 and R10). The sign-off command writes it
+when it runs with ``--record``, and compares later runs with it.

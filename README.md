@@ -13,69 +13,94 @@ two revisions from one frozen netlist: `base` (44% utilization) and `narrow`
 
 ![Routed base layout](doc/layout.png)
 
-The picture shows the routed `base` layout of run R06 (commit cd8a5ce); `make doc/layout.png` makes it.
+The picture shows the routed `base` layout of run R09 (flow of commit
+786a105, frozen RTL of commit 103427e); `make doc/layout.png` makes it.
 
 ## Targets and results
 
-The figures below come from run R06 (commit cd8a5ce for the layout, with the
-sign-off command's full run on the routed `base` layout) unless the row says
-otherwise. The testbench figures come from the sign-off run's bench check.
+The figures below come from runs R09 (`base`) and R10 (`narrow`), each a full
+run of the sign-off command on the routed layout (record
+[runs/r07_frozen_signoff.rst](runs/r07_frozen_signoff.rst)), unless the row
+says otherwise. The testbench figures come from the sign-off runs' bench check.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | slack >= 0 in both modes at every corner | sign-off slack, R06 | met |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | slack >= 0 in both modes at every corner | sign-off slack, R06 | met |
-| APB clock | 100 MHz, asynchronous | crossings bounded by 1.25 ns | constraints | met |
-| Modes | functional, scan shift 100 MHz | both timed | sign-off slack, R06 | met |
-| Port budgets X/Y, Z, east, APB | 625, 680, 812 ps, 4 ns | in the constraints, timed | sign-off sdc and slack, R06 | met |
-| Throughput, flits in and out per cycle | 8.0 and 8.0 | 8.0 and 8.0 | testbench workload run | met |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | +52.4 ps (`base`), +46.9 ps (`narrow`) | sign-off slack | met |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +14.4 ps (`base`), +14.3 ps (`narrow`), worst at FF | sign-off slack | met |
+| APB clock | 100 MHz, asynchronous | crossings bounded by 1.25 ns, all listed and synchronizer-clean | sign-off sdc and crossings | met |
+| Modes | functional, scan shift 100 MHz | both timed; shift setup +457.4 ps at SS | sign-off slack | met |
+| Port budgets X/Y, Z, east, APB | 625, 680, 812 ps, 4 ns | in the constraints, timed | sign-off sdc and slack | met |
+| Port register skew, clock slew | within 62.5 ps of the mean, at most 60 ps at TT | 20.2 ps, 38.4 ps (`base`); 14.6 ps, 32.2 ps (`narrow`) | sign-off clocks | met |
+| Throughput under a permutation, flits in and out per cycle | 8.0 and 8.0 | 8.0 and 8.0 | testbench workload run | met |
+| Throughput when destinations change with every packet | 8.0 out per cycle | 5.04 (0.56 to 0.67 an output) | `shuffle` run, `make known-misses` | open (DR-25) |
 | Head latency | at most 8 cycles | 7 cycles | testbench latency run | met |
-| Cells | about 50,000 (bound 150,000) | 53,050 after synthesis | synthesis, R06 | met |
-| SLVT share | at most 35% of cells | 14.3% of the routed cells | own check, R06 | met |
-| Outline | 1.5:1 at 44% | 195.75 x 130.68 um core, 1.498:1, 44.00% | own check, R06 | met |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | as required | sign-off routing, R06 | met |
-| Static IR drop | 3% per rail, 5 mW per bank | 4.28% VDD, 4.16% VSS | sign-off ir, R06 | open |
-| Full scan, 9 chains | every flop but the reset synchronizers | 12,962 flops on 9 chains, shifted | own check on the routed netlist, R06 | met |
-| Clock-domain crossings | listed schemes only | 2 structures not synchronizer-clean | sign-off crossings, R06 | open |
-| DRC | no marker beyond a stock block's | 4 V0.M1.AUX.3 markers | sign-off drc, R06 | open |
-| `narrow` revision at 48% | every target above | not built in this run | | open |
-
+| Cells | about 50,000 (bound 150,000) | 53,741 after synthesis | sign-off size | met |
+| SLVT share | at most 35% of cells | 3.0% (`base`), 3.4% (`narrow`) of the routed cells | own check | met |
+| Outline | 1.5:1 at 44%, `narrow` 48% | core 196.83 x 131.22 um at 44.00%, die 205.47 x 139.86 um; `narrow` core 180.41 x 131.22 um at 48.00% | own check | met |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | signals on M2 to M7, supplies on M8 and M9 | sign-off routing | met |
+| Static IR drop | 3% per rail, 5 mW per bank | 2.14% VDD, 1.90% VSS (`base`); 2.89%, 1.69% (`narrow`) | sign-off ir | met |
+| Full scan, 9 chains | every flop but the reset synchronizers | 13,069 flops on 9 chains, shifted in both revisions | own check on the routed netlists | met |
+| Clock-domain crossings | listed schemes only | none unlisted | sign-off crossings | met |
+| DRC, LVS | no marker beyond a stock block's | 0 markers, LVS clean, in both revisions | sign-off drc and lvs | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 16 of 20 | sign-off coverage and mutants | met |
 
 ## What is closed and what is open
 
-The trial netlist is complete: the full design is synthesized at 53,050 cells,
-placed at 1.25 ns with a worst setup slack of -33.6 ps at global placement
-(within 5% of the period, R03), and routed to GDS (R06). The testbench passes
-all twelve runs, lines and branches are covered at 100%, and the bench catches
-28 of 30 drawn mutants and 18 of 20 in control logic. The two protocol models
-pass (`make model`, outside CI).
+The RTL is frozen at commit 103427e. It carries the last changes that the
+runs and the design review called for: escape packets charged four credits
+(DR-24), a VC 0 hold for credit-starved packets (DR-26), output credit
+counters that count from the core reset release (DR-27, already built, now
+specified), a reset synchronizer bypass that case analysis cuts, and STATUS
+bits registered ahead of their synchronizer. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, recorded in `runs/`
+or in the design review, and CI measures coverage at every landing.
 
-The design is not signed off. The sign-off command's full run on the routed
-base layout (R06) failed in three checks (crossings, drc and ir) and passed
-slack in both modes at every corner, electrical, gate simulation, equivalence,
-routing and LVS. Its clocks, sdc, constrained, exceptions, goals and record
-checks had not reported when this was written (their timing audit was still
-running after an hour); the early run of the same constraints on the placed
-layout passed sdc, constrained and exceptions. The misses are listed in
-`signoff/pending`, each with its figure and cause. The ones that need an RTL
-change are the crossings: the reset synchronizers' test-mode bypass lets the
-raw reset pins reach logic in functional mode, and the STATUS bits are decoded
-from the configuration state before their synchronizer. The RTL is therefore
-not frozen yet. The `narrow` revision has been taken through the flow only
-with an earlier netlist, and has not been run through sign-off.
+The frozen netlist gives a `base` core of 196.83 x 131.22 um at 44.00% and a
+die of 205.47 x 139.86 um. The `narrow` revision keeps the height and takes
+16.4 um off the east edge: core 180.41 x 131.22 um at 48.00%, die
+189.05 x 139.86 um. Both are built from the same synthesis netlist with the
+same scan flop rule; the chains are stitched by location in each layout.
 
-The layout flow's own timing report shows one failing path, from `test_mode`
-to `scan_out[8]` (about -3.1 ns). The layout leaves `test_mode` free so that
-the scan chains get hold repair, and this static pin then falls under the
-crossing bound. Sign-off holds `test_mode` by case analysis and does not see
-the path. Cutting it with a false path changed the repair enough that the
-router left three shorts at the pin edge of bank column 2 (R05), so it is
-left in the layout's report for now.
+Both revisions are signed off by the sign-off command: R09 (`base`) and R10
+(`narrow`) each end in SIGNOFF PASS, with 28 checks passed and the rest not
+applicable (no antenna rules in the kit, no frozen layout, rebuilt views,
+hardened levels or project faults, and `record`, which these runs wrote to
+`runs/signoff.csv`). They ran on the frozen RTL and the flow of commit
+786a105. The full run took 71 minutes for `base` at six jobs, most of it the
+timing audit. The margins are thin in two places: setup at SS is
++52.4 ps (`base`) and +46.9 ps (`narrow`), and `narrow`'s VDD drop is
+2.89% against 3%, at the clock buffer of the bank block (its cause has not
+been looked into). The
+project's own checks ran on both routed netlists and passed (scan shift,
+four-state reset, utilization, SLVT share, and the `narrow` pin comparison).
+`signoff/pending` holds one own row, for the `shuffle` run.
 
-There is one level, so flat timing across a hierarchy does not apply. Skew and
-insertion delay at the port registers are sign-off's own figures (clocks
-check) and are not measured again by the project.
+One requirement is open. The buffer sustains eight flits in and out every
+cycle under permutations (the `workload` run gives 8.0 and 8.0), but not when
+destinations change from packet to packet: the `shuffle` run measures 5.04 of
+8.0 flits out per cycle, 0.56 to 0.67 an output, because each read must use
+the writing input's read slot (DR-25). The fix, which lays every chunk out
+alike, stages the inputs and bypasses the banks for an idle output, is
+described in the specification, Section 4.1, and is not built. The run fails
+as listed under `make known-misses`, which CI runs, and has an own row in
+`signoff/pending`. It stays out of the sign-off bench because the mutant
+check needs every bench run to pass.
 
+Other known weaknesses:
+
+* The ring model shows the first bubble rule's deadlock only from the
+  review's constructed case; it did not reach that case from an empty ring.
+* Four mutants of control logic survive (a counter's saturation, an output's
+  VC order that the specification leaves free, one link-table bit and one
+  hold register that the bench argues changes nothing visible), and three of
+  the general draw.
+* The sign-off DRC check judges a sample of windows of each die, not every
+  one. The supply drop is computed with the supplies at the M9 pins.
+* The tightest global-route spot is over bank column 2, at 123 to 124% of
+  capacity, though every routed layout since R06 has 0 markers.
+* There is one level, so flat timing across a hierarchy does not apply. Skew
+  and insertion delay at the port registers are sign-off's own figures
+  (clocks check) and are not measured again by the project.
 
 ## Building and testing
 
@@ -83,9 +108,9 @@ The test command of the project is
 
     make ci
 
-which takes about 15 minutes at six threads and runs, in order: the sign-off
-command's lock, design, testbench and
-mutant checks; synthesis, floorplan and global placement with the flow's
+which took 28 minutes at three threads in a clean clone and runs, in order:
+the sign-off command's lock, design, testbench, coverage and mutant checks;
+the known misses; synthesis, floorplan and global placement with the flow's
 constraint, macro and supply checks and the floorplan check; the equivalence
 check of the placed netlist against the RTL; and the sign-off command's early
 checks on the placed layout. `.ci/run` installs what it needs and calls it.
@@ -100,7 +125,8 @@ Other targets:
 | `make VARIANT=narrow ...` | the same for the narrow revision |
 | `make signoff` | both revisions from a clean checkout to GDS, sign-off of each, and the own checks |
 | `make own-checks` | scan shift through every chain, no unknown control output after reset, utilization by the plan's definition, SLVT share |
-| `make model` | the two protocol models (outside CI; needs the Debian package `rumur`) |
+| `make model` | the three protocol models and the first bubble rule's deadlock (outside CI; needs the Debian package `rumur`) |
+| `make known-misses` | the runs that fail on the design as built, each passing only while it fails as listed |
 | `make sim` | the testbench in the four-state simulator |
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform
