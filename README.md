@@ -108,7 +108,8 @@ The test command of the project is
 
     make ci
 
-which took 28 minutes at three threads in a clean clone and runs, in order:
+which took 10 minutes at eight threads in a clean clone (28 at three) and
+runs, in order:
 the sign-off command's lock, design, testbench, coverage and mutant checks;
 the known misses; synthesis, floorplan and global placement with the flow's
 constraint, macro and supply checks and the floorplan check; the equivalence
