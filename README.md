@@ -19,7 +19,8 @@ The picture shows the routed `base` layout of run R09 (flow of commit
 ## Targets and results
 
 The figures below come from runs R09 (`base`) and R10 (`narrow`), each a full
-run of the sign-off command on the routed layout (record
+run of the sign-off command on the routed layout of the frozen RTL (commit
+103427e) built with the flow of commit 786a105 (record
 [runs/r07_frozen_signoff.rst](runs/r07_frozen_signoff.rst)), unless the row
 says otherwise. The testbench figures come from the sign-off runs' bench check.
 
