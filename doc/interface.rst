@@ -115,12 +115,13 @@ of a link. A partner must never return a credit on VC 3, and the router ignores
 such a pulse.
 
 After reset the router returns, for every input and VC, exactly its
-reservation as credit pulses, and afterwards one pulse for every chunk freed.
-On the escape VCs (1 and 2) a packet is charged four credits whatever its
-length, so with the free of a packet's last chunk the router also returns four
-minus its length. The number of pulses on an input and VC therefore equals its
-reservation plus the chunks freed since reset, plus, on an escape VC, four
-minus the length of every packet whose last chunk was freed.
+reservation as credit pulses, and afterwards one pulse for every chunk freed
+after its last read or passed on the bypass. On the escape VCs (1 and 2) a
+packet is charged four credits whatever its length, so with the last chunk of
+a packet, freed or passed, the router also returns four minus its length. The
+number of pulses on an input and VC therefore equals its reservation plus the
+chunks freed or passed since reset, plus, on an escape VC, four minus the
+length of every packet whose last chunk was freed or passed.
 
 The router counts the pulses on ``P_out_credit`` from the synchronized release
 of ``rst_n`` on, whether its ports are open or not, so credits that a partner
@@ -155,6 +156,15 @@ must return each chunk's credit within 24 cycles of that chunk's last flit. It
 must always drain ejection, whatever the state of its injection side, because
 ejection is the sink of every route.
 
+On injection the messaging unit must send each chunk's flit 0 within its
+reaction time of the credit that pays for it, for full rate. A credit pays
+for the chunk four places after the chunk that returned it. The reaction time
+is 18 cycles when the router passes the packet on the bypass, and 19 - L
+cycles when it banks it, where L is 1 to 15 and the worst case leaves 4
+cycles (Penwortham-RTR Torus Router Specification, Section 5.3). A slower
+messaging unit loses rate but never correctness. A stream of packets from one
+injection port to an otherwise idle output stays on the bypass.
+
 On injection the messaging unit must follow the per-chunk rule inside a packet
 as well. A body chunk sent without credit is a protocol violation and lies
 outside this specification. The router counts and discards that chunk and the
@@ -178,8 +188,9 @@ all other bits      unchanged, the intermediate fields included
 =================== ===================================================================
 
 The head latency from input pins to output pins is at most eight cycles with no
-contention, also when the other seven outputs carry other inputs' traffic. The
-design as built takes seven.
+contention, also when the other seven outputs carry other inputs' traffic,
+and for every packet of a back-to-back stream to an otherwise idle output. The
+design as built takes five on the bypass.
 
 5 Errors
 ========
@@ -207,9 +218,9 @@ Torus input         The head must find a balance of at least the packet's length
                     and of at least four on VC 1 and 2, where a kept packet takes four.
                     If it does not, the first chunks up to the balance are paid and
                     refunded, and every later chunk counts once. A packet whose head
-                    finds a balance of zero therefore counts once per chunk, and one on
-                    VC 1 or 2 whose balance covers its length but not four is
-                    discarded and counts nothing.
+                    finds a balance of zero therefore counts once per chunk. A packet
+                    on VC 1 or 2 whose balance covers its length but not four is
+                    discarded, its chunks are refunded, and it counts once.
 Injection           Each chunk needs a balance of one. A chunk without it counts once,
                     and the rest of its packet is discarded, paid chunks refunded and
                     unpaid chunks counted. If the head was accepted, the case of
@@ -381,8 +392,11 @@ packet                              free. Ejection uses either port with whole-p
                                     credit, and the order between them is free.
 Packets of one source to one        The order is free, because they may take different
 destination                         outputs, VCs and ejection ports.
-Two outputs want chunks of one      One reads the chunk, round robin, and the other
-input in one cycle                  waits eight cycles for that input's next read turn.
+Two outputs want chunks of one      Both read, each in its own read turn. Reads never
+input in one cycle                  meet on a bank.
+A packet is granted to an idle      It takes the bypass only in the first cycle in which
+output while another input's        it can be granted. Otherwise it is banked and
+packet is banked for it             leaves after the banked packets queued before it.
 Several inputs start chunks in one  One link is written per cycle, round robin. The
 cycle                               others wait, and a late link delays the read of its
                                     chunk by eight or sixteen cycles.
@@ -410,10 +424,10 @@ Bad header without credit           Counted once in ERR_HDR, and once in ERR_CRE
 Counter at 0xFFFF and a new event   Stays at 0xFFFF.
 =================================== ===================================================
 
-A bank word is never read and written in one cycle, which follows from the
-lane rotation. In cycle t, bank b is written only by input i with
-b = (t + i) mod 8 and read only for a chunk of input j with
-b = (t + j - 2) mod 8, so j = i + 2 mod 8. The word written belongs to a chunk
-that input i holds, and the word read to a chunk that input j holds. A chunk
-has one owner from its allocation until it is freed, and it is freed only
-after its last read has been issued, so the two addresses always differ.
+A bank word is never read and written in one cycle. In cycle t, bank b is
+written only by input i with b = (t + i) mod 8 and read only by output j with
+b = (t + j) mod 8. A chunk is read only after the write of its flit 0 and is
+freed only after its last read has been issued, and an input writes only the
+chunks that it holds, so a word being read is never one that an input writes
+in the same cycle. The only exception is a bypassed head, whose first flits
+may be written into a spare that its input keeps, and which no output reads.

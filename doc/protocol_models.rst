@@ -182,7 +182,7 @@ testbench deadlocked on it (DR-20). The model could not show this, because its
 outputs never lack credit and a packet never waits for an output while its
 input's credits are spent. The RTL therefore frees every chunk after its last
 read and sends a chunk freed before its link back to its owner as a marked
-spare (Section 4.4). The model has not been brought up to this rule, so the
+spare (Section 4.5). The model has not been brought up to this rule, so the
 marked free is covered by the testbench alone.
 
 The decisions taken in writing the models are listed below.
@@ -222,7 +222,7 @@ Chunk freed before link (``alloc``)   next chunk unlinked at free         87,212
 The ``ring`` rows were run on the rule in force. The row of the link model's
 bubble rule was run again on the charge of four and gave the same count.
 The last row is the fault of Section 12.5, put back into the final model. In
-the RTL the same case takes the marked free of Section 4.4. The ``routing`` run
+the RTL the same case takes the marked free of Section 4.5. The ``routing`` run
 reaches it, because its senders leave gaps between chunks and its messaging
 units wait for credit inside packets while outputs are stalled. The ``escape``
 run checks that the bubble rule holds a packet back, which the model with the

@@ -25,25 +25,28 @@ Chapter 4, Section 4.1.
 The data flow of one packet is as follows. The input unit registers each flit
 at the pin, computes the productive directions from the header, swaps in the
 final destination at the intermediate node and checks the header and the
-sender's credit. It writes the flits into the central buffer, one flit per
-cycle on a rotating bank lane, into chunks that it holds as spares. When a
-chunk after the head starts, its link is written behind the previous chunk.
-The head waits in the input's arrival queue until the switch allocator gives
-it an output and a VC with enough downstream credit, and then joins that
-output's departure queue. The output unit reads the chunks back in the input's
-read slot, rewrites the header VC and drives the flits from a register at the
-pin. Each chunk is freed right after its last read and returns one credit to
-the sender that filled it, and the last chunk of an escape packet also returns
-the rest of the four credits that the packet was charged.
+sender's credit. The head waits in the input's arrival queue until the
+switch allocator gives it an output and a VC with enough downstream credit. A
+packet whose output is idle when its head arrives takes the bypass: the output
+takes its flits from the input's bus in the central block and never stores
+them. Any other packet is banked. The input's staging line then delays each
+flit until its lane's write turn, so that flit k of every chunk lies in bank k
+of a chunk that the input holds as a spare. When a chunk after the head
+starts, its link is written behind the previous chunk, and the head joins its
+output's departure queue. The output unit reads each chunk from bank 0 to
+bank 7 in its own read turn, rewrites the header VC and drives the flits from
+a register at the pin. Each chunk returns one credit to the sender when it is
+freed after its last read, or when it passes on the bypass, and the last chunk
+of an escape packet also returns the rest of the four credits that the packet
+was charged.
 
 Coordinates, ring sizes, reservations and error counters are held behind an
 APB slave in its own clock domain. The design is one level, ``torus_router``,
 in ASAP7. Two revisions are built from one frozen, scan-inserted netlist:
 ``base`` at 44% utilization and ``narrow`` with a strip taken off the east
-edge at 48%. The floorplan stage of each replaces the flops of the frozen
-synthesis netlist with scan flops by one fixed rule, and utilization is
-counted on that netlist. The chains are stitched by location after global
-placement, as is usual, so their order differs between the revisions.
+edge at 48%. Scan flops are swapped in and the chains stitched once, on the
+synthesis netlist, before either floorplan. Both layouts take that netlist and
+may only size, buffer and swap like pins, and utilization is counted on it.
 
 The units are listed below in the order in which they were built.
 
@@ -52,9 +55,10 @@ Module                                      Count Function
 =========================================== ===== =============================================
 ``rtr_buffer_ctrl``                         1     free map, spares, chunk links, packet queues
 ``rtr_switch_alloc``                        1     output and VC choice, credit, bubble rule
-``rtr_read_sched``                          1     read slots, one per input, bank addresses
-``rtr_input_unit``                          8     input register, checks, swap, write staging,
-                                                  sender credit
+``rtr_read_sched``                          1     read turns, one per output, bank addresses
+``rtr_input_unit``                          8     input register, checks, swap, bus to the
+                                                  staging line, sender credit
+``rtr_stage_line``                          8     seven-flit staging line, write turn, bypass tap
 ``rtr_route``                               8     productive directions across the wraparound
 ``rtr_output_unit``                         8     packet streaming, VC rewrite, output credit
 ``rtr_write_xbar``, ``rtr_read_xbar``       1     8 x 8 crossbars of 64 bits
@@ -199,7 +203,7 @@ discarded whole (Section 5.5), so every torus packet that is accepted is paid
 for in full. Injection relaxes the rule (Section 5.3), and a partly injected
 packet holds its output while the messaging unit waits for a credit. The
 packet's own chunks provide that credit. The output frees each chunk right
-after its last read (Section 4.4), the credit goes back to the messaging unit,
+after its last read (Section 4.5), the credit goes back to the messaging unit,
 and the messaging unit spends it on the next chunk of the same packet, because
 packets are not interleaved on a link. The output is therefore held only for
 bounded time. This resolves DR-10 of the Penwortham-RTR Design Review.
@@ -216,43 +220,86 @@ limitation of the design.
 4.1 Banks and lanes
 -------------------
 
-Chunk c occupies address c in all eight banks, one flit per bank. Writes
-rotate, so in cycle t input i writes only bank (t + i) mod 8, and no two
-inputs ever write the same bank. Each flit of a chunk lies in the bank after
-the one that took the flit before it.
+Chunk c occupies address c in all eight banks, and flit k of every chunk lies
+in bank k. Bank k is therefore the lane of flit k, and a chunk's layout does
+not depend on the input that wrote it or on the time of the write.
 
-Each input has one read slot, and the reads rotate with the writes. In cycle t
-the slot of input i presents its address to bank (t + i - 2) mod 8. The slot
-is chosen one cycle earlier and the address is held in a register, which keeps
-the choice and the wires to the bank block in separate cycles. A read chosen
-one cycle after its flit was written therefore reaches the bank that holds the
-flit, and so does a read chosen 8m cycles later. The lag of a read, counted
-from the write to the choice, is 1, 9, 17 and so on. Reads of different inputs
-never meet on a bank port, and a reader never overtakes the writer. A slot is
-held for the eight flits of one chunk. Outputs that want chunks of one input
-take turns by chunk, round robin, which is the only contention on a read.
+Writes and reads take fixed turns. In cycle t input i writes only bank
+(t + i) mod 8, and output j presents its address only to bank (t + j) mod 8,
+where t counts the cycles in which the address is at the bank. No two inputs
+meet on a bank's write port and no two outputs on its read port, so the
+buffer needs no arbitration for its banks.
 
-An uncontended head is read at lag 1, whatever the other outputs are doing. A
-body chunk is read at lag 1 when its link is known in time (Section 4.3). A
-link that waited for the shared write port, or one that the output takes from
-the shared table read, can delay the read by one or two rotations (lag 9 or 17).
-An output whose next packet comes from another input waits for that
-input's slot, which can idle it for up to seven cycles at the packet boundary.
-Under a permutation every output serves one input, so neither delay costs
-throughput there.
+Each input has a staging line of seven flits in the central block, behind the
+input's 64-bit bus and beside the write crossbar. The bus carries the input's
+flits in arrival order, and the staging line delays each flit until the cycle
+in which its lane is the input's write turn. The delay is 0 to 7 cycles, is
+the same for all flits of a chunk, and is set by the cycle in which flit 0
+arrives. A chunk that follows its predecessor without a gap has the same
+delay, so an input that streams chunks back to back waits for its turn once,
+at the first chunk. After a gap of g cycles the delay shrinks by g modulo 8,
+so a later chunk never leaves the line before an earlier one. Every staged
+flit carries its flit index and chunk, and the write crossbar takes from each
+input the one staged flit whose index equals the lane of the input's turn.
 
-Under traffic whose destinations change from packet to packet, both delays cost
-throughput, and the read slots fall short of the requirement of eight flits
-out every cycle. An output that alternates between two inputs whose slots lie
-four cycles apart idles four cycles at each switch, and two outputs that want
-chunks of one input share its one slot. The ``shuffle`` run measures this case
-and fails (Section 11, DR-25). The fix, which is not built, lays every chunk
-out alike, flit k in bank k. Each input then stages up to seven flits so that
-flit 0 of a chunk meets bank 0 in its write turn, each output reads in a
-rotation of its own, and a head whose output is idle passes the banks so that
-the staging does not add to the head latency.
+An output streams a chunk by reading its eight lanes in eight consecutive
+cycles, starting with bank 0 in the output's own turn, which comes every
+eight cycles. Chunks of any inputs can therefore follow each other on an
+output without a gap. The only condition is that flit 0 of the chunk was
+written before its read. The lag from the write of flit 0 to the choice of
+its read is fixed for each input and output pair::
 
-4.2 Allocation loop
+    lag(i, j) = ((i - j - 2) mod 8) + 1,   1 to 8 cycles
+
+4.2 Bypass
+----------
+
+A packet that waits for a staging turn and then for a read turn can reach the
+output pins 21 cycles after its head reached the input pins, against the head
+latency of at most eight cycles. A packet whose output is idle therefore takes
+the bypass, which passes the banks. The switch allocator decides the bypass in
+the cycle of the grant. A granted packet takes the bypass when all of the
+following hold:
+
+* its head flit is on its input's bus in the cycle of the grant, that is, the
+  packet is granted in the first cycle in which it can be,
+* the output's departure queues are empty and no bypass was granted to the
+  output in the cycle before,
+* the output is idle, or it streams a bypassed packet of the same input.
+
+In the last case the packet on the output precedes the new one on the same
+bus, so it always ends before the new head reaches the output. A stream of
+packets from one input to one otherwise idle output therefore stays on the
+bypass, injection streams included (DR-28 of the Penwortham-RTR Design
+Review).
+
+The output takes a bypassed packet's flits from the second register of the
+input's staging line, two cycles after the bus, in arrival order. A staged
+packet of the same input never delays them, because the staging line sits
+behind the bus (DR-29). Each output's read multiplexer has the eight banks and
+the eight inputs' bypass taps as its sources.
+
+A bypassed packet is not written to the banks and holds no chunk. Its head
+chunk is taken from the input's spares two cycles after the head, only when
+the packet was not bypassed, so a bypassed head leaves its spare in place. Up
+to two flits of the head may already be in the staging line when the bypass
+is known. They are written into that spare, which its input keeps and
+overwrites on its next use, and the bypassed head never sets a started bit, so
+no output can read them. The rest of the packet is not stored, takes no
+spare and writes no link.
+
+The output returns a bypassed packet's credits to its sender as the chunks
+pass, one for each chunk with the chunk's last flit, and the last chunk of a
+bypassed escape packet also returns the rest of its four-credit charge
+(DR-30). The sender's credits are therefore counted by chunks passed or freed.
+
+After a bypassed packet an output whose departure queue has filled reads the
+queue from the banks in its own turn, which can idle it for up to seven
+cycles once. Under a load of one flit per cycle on every output that queue
+does not empty again, so the loss is bounded and the steady rate stays at one
+flit per cycle on every output.
+
+4.3 Allocation loop
 -------------------
 
 Flit 0 of a chunk is written into a chunk that the input already holds as a
@@ -262,18 +309,18 @@ in the cycle before and appends it to that input's spares. The grant, the pop
 and the spare write form one loop that cannot be pipelined. The free list is a
 128-bit map whose lowest free chunk is found by groups of eight and registered
 one cycle ahead, so the loop holds an arbiter, one decode and the spare write.
-The link to a chunk is written only when the chunk starts (Section 4.3), which
+The link to a chunk is written only when the chunk starts (Section 4.4), which
 keeps the link table out of this loop.
 
 Each input keeps up to two spares. The refill deadline follows from the worst
-case, in which all eight inputs start a chunk in the same cycle t. Their
-requests are registered in cycle t + 1 and granted one per cycle in cycles
-t + 1 to t + 8, so the last refill is usable in cycle t + 9. The next chunk of
-each input can start in cycle t + 8. With one spare the last input would be one
-cycle late. With two, the chunk of cycle t + 8 takes the second spare, and the
-refill is needed only by cycle t + 16. In steady state the eight inputs together
-need at most one chunk per cycle, so the backlog of requests never exceeds
-eight and each refill meets the sixteen-cycle deadline.
+case, in which all eight inputs start a chunk in the same cycle t. A head
+takes its spare two cycles after it starts (Section 4.2) and a body chunk when
+it starts, so the requests are registered in cycles t + 1 to t + 3 and granted
+one per cycle, the last in cycle t + 11 at the latest. The next chunk of each
+input can start in cycle t + 8 and takes the second spare, so a refill is
+needed only by cycle t + 16. In steady state the eight inputs together need at
+most one chunk per cycle, so the backlog of requests never exceeds eight and
+each refill meets the sixteen-cycle deadline.
 
 An input never holds more chunks, spares included, than the sum of its
 reservations (20 on a torus input and 4 on an injection port). The
@@ -281,15 +328,17 @@ reservations add up to the whole buffer, so a spare never takes a chunk that
 another input's credits have promised. The spares of every input are allocated
 before the reset credits leave.
 
-4.3 Queues and links
+4.4 Queues and links
 --------------------
 
 A packet's head entry waits in its input's arrival queue, one per input and
-VC, until ``rtr_switch_alloc`` grants it an output and a VC. The entry then
-joins that output's departure queue for the granted VC. Each queue is a small
-FIFO of packet entries, which hold the head chunk, its read turn and the
-length, and in a departure queue also the input and its VC. The head entry of
-each queue sits in a register of its own.
+VC, until ``rtr_switch_alloc`` grants it an output and a VC. A banked entry
+then joins that output's departure queue for the granted VC, and a bypassed
+one goes to the output unit directly. Each queue is a small FIFO of packet
+entries, which hold the head chunk and the length, and in a departure queue
+also the input and its VC. The head entry of each queue sits in a register of
+its own, and an arrival queue also registers whether its head arrived in the
+cycle before, which is the first condition of the bypass.
 
 The queue depths, in packets, are listed below.
 
@@ -304,35 +353,39 @@ Departure, VC 1 and 2  8 each       none
 
 An arrival queue cannot overflow, because every packet in it holds at least
 one chunk of its input's reservation on that VC. A departure slot is claimed at
-the grant, and the allocator grants only into a queue with room.
+the grant of a banked packet, and the allocator grants only into a queue with
+room.
 
 For each chunk the flop arrays hold a started bit, set with the bank write of
-flit 0, a linked bit and the link, which names the next chunk of the packet and
-its read turn. A link is written when the next chunk starts, not at
-allocation. The inputs share one link write port. Links that wait for it are
-served round robin, with at most one waiting link per input, which is enough
-because an input starts a chunk at most every eight cycles and the round robin
-serves it within eight. Each link write is broadcast to the outputs, and the
-output streaming the previous chunk takes its next chunk from the broadcast.
-An output that reached the previous chunk only after the broadcast reads the
-table instead. The table has one read port, which the outputs take in turn by
-bank phase (output p in the cycles where the phase equals p).
+flit 0, a linked bit and the link, which names the next chunk of the packet.
+A link is written when the next chunk starts, that is with the bank write of
+its flit 0 after staging, not at allocation. The inputs share one link write
+port. Links that wait for it are served round robin, with at most one waiting
+link per input, which is enough because an input starts a chunk at most every
+eight cycles and the round robin serves it within eight. Each link write is
+broadcast to the outputs, and the output streaming the previous chunk takes
+its next chunk from the broadcast. An output that reached the previous chunk
+only after the broadcast reads the table instead. The table has one read port,
+which the outputs take in turn by bank phase (output p in the cycles where the
+phase equals p).
 
 An output starts a head only once its started bit is set, so a wire stage added
 on the write path delays the read rather than returning the old word. For a
 body chunk the link is the proof, because it is written in the cycle of the
-bank write of that chunk's flit 0. A writer never stalls inside a chunk, so a
-reader that starts behind it never overtakes it.
+bank write of that chunk's flit 0. A writer never stalls inside a chunk, and
+all flits of a chunk have the same staging delay, so a reader that starts
+behind it never overtakes it.
 
-4.4 Freeing chunks
+4.5 Freeing chunks
 ------------------
 
-An output frees each chunk right after its last read, and every freed chunk
-returns one credit to the input and VC that filled it. Up to eight chunks are
-freed in a cycle. A chunk whose link is known, or that ends its packet,
-becomes its owner's spare if the owner holds fewer than two, and otherwise sets
-its bit in the free map. At most one chunk per input and cycle becomes a spare
-this way.
+An output frees each banked chunk right after its last read, and every freed
+chunk returns one credit to the input and VC that filled it. Up to eight
+chunks are freed in a cycle. A chunk whose link is known, or that ends its
+packet, becomes its owner's spare if the owner holds fewer than two, and
+otherwise sets its bit in the free map. At most one chunk per input and cycle
+becomes a spare this way. A bypassed chunk returns its credit in the same way
+but frees nothing (Section 4.2).
 
 A chunk can reach its last read before its successor has arrived, when the
 sender waits for credit inside a packet. The output then waits for its turn on
@@ -386,17 +439,28 @@ add up to 128.
 5.2 Full rate on a torus link
 -----------------------------
 
-A 4-chunk packet occupies a link for 32 cycles. Without contention the
-downstream router returns the credit of chunk j at its pins 8j + 14 cycles
-after the head reached its input pins (Section 6), so the last credit of a
-packet is back at cycle 38. From a credit at the output's pins to a head that
-it allows takes 7 cycles when the head's read slot lines up, and up to 14 when
-the head waits for its slot. One VC of four chunks would therefore give one
-packet in at least 45 cycles.
+A 4-chunk packet occupies a link for 32 cycles. The downstream router frees
+chunk k of a banked packet after its last read, and the credit is at its pins
+ten cycles after the choice of the chunk's first read. Counted from the head at
+its input pins, flit 0 of chunk k is written after 3 + 8k + s cycles, where s
+is the staging wait of 0 to 7, and its first read is chosen a lag of 1 to 8
+cycles later (Section 4.1). The credit of chunk k is therefore back within
+8k + 28 cycles, and the last credit of a 4-chunk packet within 52. A bypassed
+packet returns the credit of chunk k after 8k + 14 cycles, the last at 38.
+
+On the sending side, a credit at the output's pins counts two cycles later, the
+grant is made in that cycle, the departure entry is seen two cycles after it,
+and the head is read in the output's next turn and is at the pins three cycles
+after that, 7 to 14 cycles after the credit. One VC of four chunks alone would
+therefore give one packet in at least 45 cycles.
 
 A sender that alternates VC 0 and an escape VC gives each VC one packet in 64
-cycles. Both credit loops close within 38 + 14 = 52 cycles, so each VC is free
-again when its turn comes and the link stays full. An escape VC of eight chunks
+cycles. Its output starts every chunk in its own turn, so the head two packets
+on is read 64 cycles after the current head's read, in cycle 61 counted from
+the current head at the pins, and it needs its credits at the pins by cycle
+57. The last
+credit is back by cycle 52, so each VC is free again when its turn comes and
+the link stays full, with five cycles to spare. An escape VC of eight chunks
 then also meets the bubble rule of a packet that enters a new ring.
 
 5.3 Injection
@@ -409,11 +473,19 @@ would hold the messaging unit to one 4-chunk packet in at least 38 cycles,
 which is 0.84 flits per cycle and at most 7.68 for the router. A fifth chunk
 does not fit, because the torus minimums already take 120 of the 128.
 
-Under the per-chunk rule the credit of a chunk is at the injection port's pins
-14 cycles after the chunk's flit 0 when the link to the next chunk is known at
-its last read, and up to eight cycles later when it is not (Section 4.4). A
-pool of four chunks covers 32 cycles of chunks, which leaves 18 cycles for the
-messaging unit's own reaction. The header VC field is ignored on injection.
+Under the per-chunk rule a pool of four chunks covers 32 cycles of chunks, and
+the credit of a chunk must pay for the chunk four places later. Counted from
+the chunk's flit 0 at the injection pins, the credit is back at the pins after
+14 cycles when the packet is bypassed, and after 13 + L cycles when it is
+banked, where L is the staging wait plus the read lag, 1 to 15 cycles, when
+the link to the next chunk is known at the chunk's last read. A link that is
+not known there adds up to eight cycles (Section 4.5). The messaging unit's
+own reaction, from a credit at its pins to the flit 0 that the credit pays
+for, must therefore be at most 18 cycles for a bypassed packet and 19 - L for
+a banked one, which is 4 cycles in the worst alignment. The DR-28 rule keeps
+a stream from one injection port to an idle output on the bypass, so the
+banked loop applies only when the output is shared (DR-31). The header VC
+field is ignored on injection.
 
 5.4 Ejection
 ------------
@@ -447,36 +519,50 @@ The counts are given in the Penwortham-RTR Interface Specification, Section 5.
 Head latency runs from the cycle in which the head flit is at the input pins to
 the cycle in which it is at the output pins. The limit is eight cycles with no
 contention, also when the other seven outputs are busy with other inputs'
-traffic.
+traffic, and for every packet of a back-to-back stream to an otherwise idle
+output.
 
-The head flit's pipeline as built is shown below.
+A head whose output is idle takes the bypass. Its pipeline is shown below.
 
 ===== ===================================================================
 Cycle Stage
 ===== ===================================================================
 0     flit at the input pins, taken into the input register
 1     header decode, route computation, intermediate swap, checks, spare
-      taken, arrival queue entry
-2     write staging into the write crossbar, switch allocation
-3     bank input register drives the bank, flit 0 written at the end of the
-      cycle, started bit set, grant joins the departure queue
-4     head ready in its read turn, read slot chosen
-5     registered read address at the bank
-6     bank data through the read crossbar, header VC rewrite
-7     output register drives the pins
+      chosen, arrival queue entry
+2     flit on the input's bus, switch allocation, bypass decision
+3     grant registered, output takes the bypass, spare kept by the input
+4     flit in the second staging register, through the read crossbar,
+      header VC rewrite
+5     output register drives the pins
 ===== ===================================================================
 
-The plan's first cut used six cycles. The seventh registers the bank read
-address, which separates the read choice from the wires to the bank block, so
-one cycle is left for a wire stage that placement may ask for. Because each
-input has its own read slot, the choice of cycle 4 never waits for another
-input's traffic. The same pipeline sets the credit loop of a chunk. Its last
-read is chosen in cycle 11, it is freed in cycle 12, and its credit is at the
-input's pins in cycle 14.
+A banked head follows the same first three cycles. In the cycle in which its
+input's write turn reaches bank 0, 3 to 10 cycles after the head reached the
+input pins, flit 0 is written and the started bit set. The output chooses the
+read in its first turn after that, 1 to 8 cycles later (Section 4.1). The
+registered address is at the bank in the next cycle, the data cross the read
+crossbar and the header VC is rewritten in the cycle after, and the output
+register drives the pins in the third cycle after the choice. A banked head
+therefore reaches the pins 7 to 21 cycles after it reached the input pins. It
+is banked only when its output is busy or its queue holds packets, or when the
+head waited in its arrival queue, so the wait adds to a delay that contention
+has already caused.
+
+The bank read address is registered before it reaches the bank block, which
+separates the read choice from the wires to the bank block. The same pipeline
+sets the credit loops of Section 5. A banked chunk whose first read is chosen
+in cycle c is freed in cycle c + 8, and its credit is at the input's pins in
+cycle c + 10. A bypassed chunk returns its credit 14 cycles after its flit 0
+was at the input pins.
 
 The sustained throughput is eight flits in and eight out every cycle under a
 permutation that loads all eight outputs, with 4-chunk packets on all inputs
-and prompt credit return downstream.
+and prompt credit return downstream, and also when every input's destination
+changes with every packet while each output is offered one flit per cycle.
+Under a permutation every stream stays on the bypass. Under changing
+destinations most packets are banked, and every output streams its departure
+queue from the banks in its own turn without a gap.
 
 7 Clocks, resets and modes
 ==========================
@@ -613,13 +699,15 @@ input register clocked after the mean, or an output register clocked before
 it, needs hold repair at the port (see DR-15 of the Penwortham-RTR Design
 Review).
 
-The bank is read at the end of cycle 5, and its data cross the read crossbar
-into the output register in cycle 6. The bank's clock-to-data delay is 218 ps
-in the typical model, and 240 ps with the derate, which leaves about 970 ps for
-the read crossbar and the VC rewrite. This figure is an estimate, because it
-rests on the typical-only bank model. The tightest paths of the RTL are in
-switch allocation (credit, offer, output choice and reservation) and in the
-read choice of cycle 4. Their slack is tracked in the run records.
+The bank is read at the end of the cycle in which its address arrives, and
+its data cross the read crossbar into the output register in the next cycle.
+The bank's clock-to-data delay is 218 ps in the typical model, and 240 ps with
+the derate, which leaves about 970 ps for the read crossbar and the VC
+rewrite. This figure is an estimate, because it rests on the typical-only bank
+model. The bypass taps enter the same read multiplexer from flops in the
+central block. The tightest paths of the RTL are in switch allocation (credit,
+offer, output choice, bypass decision and reservation) and in the read choice.
+Their slack is tracked in the run records.
 
 9 Physical plan
 ===============
@@ -773,33 +861,42 @@ scan is inserted after synthesis. Shift runs at 100 MHz.
 10 Changes from the plan
 ========================
 
-The RTL departs from the first cut of the architecture plan (Penwortham-RTR
-Architecture, Sections 4 and 5) in the points below. Each row names the section
+The RTL departs from the architecture plan (Penwortham-RTR Architecture,
+Sections 4, 5 and 9) in the points below. Each row names the section
 of this specification that describes the design as built.
 
 ========================== ================================= ======================================== =======
 Plan                       As built                          Reason                                   Section
 ========================== ================================= ======================================== =======
-Arrival and departure      Small FIFOs of packet entries per Much cheaper in cells                    4.3
+Arrival and departure      Small FIFOs of packet entries per Much cheaper in cells                    4.4
 queues as next-packet      input or output and VC
 links in the chunk table
-Link written at            Link written when the next chunk  Fewer cells and a shorter allocation     4.3
+Link written at            Link written when the next chunk  Fewer cells and a shorter allocation     4.4
 allocation, inside the     starts, one shared write port,    loop. A body chunk may be read one or
 one-cycle loop             broadcast to the outputs, one     two rotations late (lag 9 or 17).
                            shared table read port
-Chunk kept until the next  Chunk freed after its last read,  The testbench found a credit deadlock    4.4
+Chunk kept until the next  Chunk freed after its last read,  The testbench found a credit deadlock    4.5
 chunk starts (allocation   a chunk freed before its link     with per-chunk injection
 model)                     returned as a marked spare
-Spares limited by the      Chunks held per input limited to  One counter per input, and the           4.2
+Spares limited by the      Chunks held per input limited to  One counter per input, and the           4.3
 reserved chunks that the   the sum of its reservations       reservations fill the buffer exactly
 sender may still use
 Reservations from APB set  Loaded and checked, the defaults  The minimums add up to 128, so only the  5.1
 the credits                used as constants                 defaults pass the check
 Any qualifying output      An output that is free for the    Two ejecting streams collided and the    3.2
                            input is preferred                ``workload`` run lost throughput
-Head latency of 6 cycles,  7 cycles, read address            Timing of the read choice                6
-read one cycle behind the  registered before the bank
-write
+Head latency of 6 cycles,  Read address registered before    Timing of the read choice. The bypass    6
+read one cycle behind the  the bank, 5 cycles on the bypass  meets the latency since the lane change
+write                      and 7 to 21 banked
+Lane change: a bypassed    The first two flits of a bypassed The bypass is decided in the cycle in    4.2
+packet is never written    head may be written into a spare  which the head is on the bus, too late
+and holds no chunk         that its input keeps, and the     to stop the writes already staged. The
+                           head's spare is taken two cycles  spare is never read, since a bypassed
+                           after the head                    head sets no started bit
+Lane change: bypass taken  Taken from the second register of A registered select for the output's     4.2
+from the input's bus       each staging line                 read multiplexer, and no long wire
+Lane change: read turn     Output j presents its address to  Any fixed offset serves, and this one    4.1
+offset r is free           bank (t + j) mod 8                has the write turn's form
 ========================== ================================= ======================================== =======
 
 These changes alter the architecture, and DR-20 to DR-23 of the
