@@ -20,20 +20,24 @@ module rtr_buffer_ctrl
   input  logic [NUM_PORTS-1:0]                            write_link,
   input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]               write_chunk,
   input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]               write_prev,
-  input  logic [NUM_PORTS-1:0][BANK_W-1:0]                write_turn,
+  input  logic [NUM_PORTS-1:0]                            bypass_kill,
 
   // Arrival queues
   input  logic [NUM_PORTS-1:0]                            arrive_valid,
   input  logic [NUM_PORTS-1:0][VC_W-1:0]                  arrive_vc,
   input  logic [NUM_PORTS-1:0][ARRIVE_W-1:0]              arrive_entry,
   output logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_valid,
+  output logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_fresh,
+  output logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_late,
   output logic [NUM_PORTS-1:0][NUM_VCS-1:0][ARRIVE_W-1:0] arrival_entry,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_pop,
 
   // Departure queues
   input  logic [NUM_PORTS-1:0]                            reserve_valid,
+  input  logic [NUM_PORTS-1:0]                            reserve_bypass,
   input  logic [NUM_PORTS-1:0][VC_W-1:0]                  reserve_vc,
   input  logic [NUM_PORTS-1:0]                            depart_valid,
+  input  logic [NUM_PORTS-1:0]                            bypass_valid,
   input  logic [NUM_PORTS-1:0][VC_W-1:0]                  depart_vc,
   input  logic [NUM_PORTS-1:0][DEPART_W-1:0]              depart_entry,
   output logic [NUM_PORTS-1:0][NUM_VCS-1:0]               depart_room,
@@ -47,15 +51,14 @@ module rtr_buffer_ctrl
   input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]               stream_chunk,
   output logic                                            scan_linked,
   output logic [CHUNK_W-1:0]                              scan_next,
-  output logic [BANK_W-1:0]                               scan_turn,
   output logic                                            link_write,
   output logic [PORT_W-1:0]                               link_source,
   output logic [CHUNK_W-1:0]                              link_prev,
   output logic [CHUNK_W-1:0]                              link_next,
-  output logic [BANK_W-1:0]                               link_turn,
 
   // Chunks freed by the outputs
   input  logic [NUM_PORTS-1:0]                            free_valid,
+  input  logic [NUM_PORTS-1:0]                            free_pass,
   input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]               free_chunk,
   input  logic [NUM_PORTS-1:0][PORT_W-1:0]                free_input,
   input  logic [NUM_PORTS-1:0]                            free_await
@@ -152,6 +155,11 @@ module rtr_buffer_ctrl
   logic [NUM_PORTS-1:0][3:0]                 released;
   logic [NUM_CHUNKS-1:0]                     free_mask;
 
+  // A bypassed chunk returns its credit with a pass, which frees nothing
+  logic [NUM_PORTS-1:0] chunk_free;
+
+  assign chunk_free = free_valid & ~free_pass;
+
   // Owner match of every free, all in parallel
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] owns;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] plain;
@@ -160,7 +168,7 @@ module rtr_buffer_ctrl
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int out = 0; out < NUM_PORTS; out++) begin
-        owns[port][out]  = free_valid[out] && (free_input[out] == PORT_W'(port));
+        owns[port][out]  = chunk_free[out] && (free_input[out] == PORT_W'(port));
         plain[port][out] = owns[port][out] && !free_await[out];
       end
     end
@@ -200,10 +208,10 @@ module rtr_buffer_ctrl
     free_mask = '0;
     map_set   = '0;
     for (int out = 0; out < NUM_PORTS; out++) begin
-      if (free_valid[out]) begin
+      if (chunk_free[out]) begin
         free_mask[free_chunk[out]] = 1'b1;
       end
-      if (free_valid[out] && !free_await[out] && !to_spare[out]) begin
+      if (chunk_free[out] && !free_await[out] && !to_spare[out]) begin
         map_set[free_chunk[out]] = 1'b1;
       end
     end
@@ -306,10 +314,11 @@ module rtr_buffer_ctrl
   logic [NUM_CHUNKS-1:0]               linked;
   logic [NUM_CHUNKS-1:0]               started_set;
   logic [NUM_CHUNKS-1:0]               linked_set;
-  logic [CHUNK_W+BANK_W-1:0]           link_data;
-  logic [NUM_CHUNKS-1:0][CHUNK_W+BANK_W-1:0] link;
+  logic [CHUNK_W-1:0]                  link_data;
+  logic [NUM_CHUNKS-1:0][CHUNK_W-1:0]  link;
 
-  // Starts take effect with the bank write, one cycle after staging
+  // Starts take effect with the bank write, one cycle after the staging
+  // line hands flit 0 to the crossbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       begun_start <= '0;
@@ -322,81 +331,68 @@ module rtr_buffer_ctrl
     begun_chunk <= write_chunk;
   end
 
+  // A bypassed head sets no started bit, so no output reads its spare. A
+  // head written at once is masked in the cycle of the bypass grant's
+  // arrival, and the bit of one granted a cycle late is cleared then.
+  logic [NUM_CHUNKS-1:0] bypass_clear;
+
+  always_comb begin
+    bypass_clear = '0;
+    for (int out = 0; out < NUM_PORTS; out++) begin
+      if (bypass_valid[out]) begin
+        bypass_clear[depart_entry[out][ENTRY_CHUNK_LSB +: CHUNK_W]] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     started_set = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      if (begun_start[port]) begin
+      if (begun_start[port] && !bypass_kill[port]) begin
         started_set[begun_chunk[port]] = 1'b1;
       end
     end
   end
 
-  // Links share one write port. An input starts a chunk at most every eight
-  // cycles and the round robin serves it within eight, so one waiting link
-  // per input is enough. A late link only delays the read by a rotation.
-  // The choice is made from the write staging and registered, so the link
-  // is written and broadcast with the bank write of its chunk.
-  logic [NUM_PORTS-1:0]              staged_link;
-  logic [NUM_PORTS-1:0]              link_pending;
-  logic [NUM_PORTS-1:0][CHUNK_W-1:0] pending_prev;
-  logic [NUM_PORTS-1:0][CHUNK_W-1:0] pending_chunk;
-  logic [NUM_PORTS-1:0][BANK_W-1:0]  pending_turn;
-  logic [NUM_PORTS-1:0]              link_request;
-  logic [PORT_W-1:0]                 link_pointer;
-  logic [PORT_W:0]                   link_pick;
-  logic [CHUNK_W-1:0]                chosen_prev;
-  logic [CHUNK_W+BANK_W-1:0]         chosen_data;
+  // Links share one write port. Input i writes flit 0 only when the phase
+  // stands at 7 - i in its staging line, so no two inputs start a chunk in
+  // one cycle and the port is never contended. The start is registered, so
+  // the link is written and broadcast with the bank write of flit 0.
+  logic [NUM_PORTS-1:0] staged_link;
+  logic [PORT_W-1:0]    staged_source;
+  logic [CHUNK_W-1:0]   staged_prev;
+  logic [CHUNK_W-1:0]   staged_next;
 
-  assign staged_link  = write_start & write_link;
-  assign link_request = link_pending | staged_link;
-  assign link_pick    = pick(link_request, link_pointer);
+  assign staged_link = write_start & write_link;
 
   always_comb begin
-    chosen_prev = '0;
-    chosen_data = '0;
+    staged_source = '0;
+    staged_prev   = '0;
+    staged_next   = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      if (link_pick[PORT_W-1:0] == PORT_W'(port)) begin
-        chosen_prev = chosen_prev | (staged_link[port] ? write_prev[port] : pending_prev[port]);
-        chosen_data = chosen_data | (staged_link[port] ? {write_turn[port], write_chunk[port]}
-                                                       : {pending_turn[port], pending_chunk[port]});
+      if (staged_link[port]) begin
+        staged_source = staged_source | PORT_W'(port);
+        staged_prev   = staged_prev | write_prev[port];
+        staged_next   = staged_next | write_chunk[port];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_write   <= 1'b0;
-      link_pending <= '0;
-      link_pointer <= '0;
+      link_write <= 1'b0;
     end else begin
-      link_write <= link_pick[PORT_W];
-      for (int port = 0; port < NUM_PORTS; port++) begin
-        link_pending[port] <= link_request[port] && !(link_pick[PORT_W] && (link_pick[PORT_W-1:0] == PORT_W'(port)));
-      end
-      if (link_pick[PORT_W]) begin
-        link_pointer <= link_pick[PORT_W-1:0] + PORT_W'(1);
-      end
+      link_write <= |staged_link;
     end
   end
 
   always_ff @(posedge clk) begin
-    link_source <= link_pick[PORT_W-1:0];
-    link_prev   <= chosen_prev;
-    link_data   <= chosen_data;
+    link_source <= staged_source;
+    link_prev   <= staged_prev;
+    link_data   <= staged_next;
   end
 
-  assign link_next = link_data[CHUNK_W-1:0];
-  assign link_turn = link_data[CHUNK_W +: BANK_W];
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      if (staged_link[port]) begin
-        pending_prev[port]  <= write_prev[port];
-        pending_chunk[port] <= write_chunk[port];
-        pending_turn[port]  <= write_turn[port];
-      end
-    end
-  end
+  assign link_next = link_data;
 
   // A chunk that follows itself was freed and taken again before its link
   // was written. Only the broadcast carries that link, because the entry
@@ -413,14 +409,14 @@ module rtr_buffer_ctrl
       started <= '0;
       linked  <= '0;
     end else begin
-      started <= (started & ~free_mask) | started_set;
+      started <= (started & ~free_mask & ~bypass_clear) | started_set;
       linked  <= (linked & ~free_mask & ~started_set) | linked_set;
     end
   end
 
   for (genvar chunk = 0; chunk < NUM_CHUNKS; chunk++) begin : g_link
-    logic                      link_clk;
-    logic [CHUNK_W+BANK_W-1:0] value;
+    logic               link_clk;
+    logic [CHUNK_W-1:0] value;
 
     rtr_clock_gate u_gate (
       .clk         (clk),
@@ -452,12 +448,10 @@ module rtr_buffer_ctrl
   always_comb begin
     scan_linked = 1'b0;
     scan_next   = '0;
-    scan_turn   = '0;
     for (int chunk = 0; chunk < NUM_CHUNKS; chunk++) begin
       if (scan_chunk == CHUNK_W'(chunk)) begin
         scan_linked = scan_linked | linked[chunk];
-        scan_next   = scan_next | link[chunk][CHUNK_W-1:0];
-        scan_turn   = scan_turn | link[chunk][CHUNK_W +: BANK_W];
+        scan_next   = scan_next | link[chunk];
       end
     end
   end
@@ -515,6 +509,25 @@ module rtr_buffer_ctrl
 
         assign arrival_valid[port][vc] = (count != '0);
 
+        // A head pushed in the cycle before is on its input's bus now, and
+        // one cycle later in the first staging register. Either may still
+        // take the bypass.
+        logic fresh;
+        logic late;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            fresh <= 1'b0;
+            late  <= 1'b0;
+          end else begin
+            fresh <= pop ? (push && (count == (PTR_W+1)'(1))) : (push && (count == '0));
+            late  <= fresh && !pop;
+          end
+        end
+
+        assign arrival_fresh[port][vc] = fresh;
+        assign arrival_late[port][vc]  = late;
+
         // The head is kept in a register of its own, so the allocation
         // that reads it sees no multiplexer in front of it.
         logic [ARRIVE_W-1:0] following;
@@ -541,6 +554,8 @@ module rtr_buffer_ctrl
         assign arrival_entry[port][vc] = head;
       end else begin : g_none
         assign arrival_valid[port][vc] = 1'b0;
+        assign arrival_fresh[port][vc] = 1'b0;
+        assign arrival_late[port][vc]  = 1'b0;
         assign arrival_entry[port][vc] = '0;
       end
     end
@@ -573,10 +588,10 @@ module rtr_buffer_ctrl
         logic                           pop;
 
         assign push  = depart_valid[port] && (depart_vc[port] == VC_W'(vc));
-        assign claim = reserve_valid[port] && (reserve_vc[port] == VC_W'(vc));
+        assign claim = reserve_valid[port] && !reserve_bypass[port] && (reserve_vc[port] == VC_W'(vc));
         assign pop   = departure_pop[port][vc];
 
-        // A slot is claimed at the grant, a cycle before the entry is
+        // A banked grant claims a slot, a cycle before the entry is
         // written. Room and emptiness are kept as flags of their own, set
         // from the claim count that the late claim and pop select.
         logic [PTR_W:0] claimed_up;

@@ -11,7 +11,7 @@ module rtr_input_unit
   input  logic                             scan_en,
   input  logic                             ports_open,
   input  logic                             credit_start,
-  input  logic [BANK_W-1:0]                phase,
+  input  logic                             bypass_kill,
   input  logic [3*COORD_W-1:0]             node,
   input  logic [3*RING_W-1:0]              ring,
 
@@ -27,13 +27,14 @@ module rtr_input_unit
   output logic [VC_W-1:0]                  arrive_vc,
   output logic [ARRIVE_W-1:0]              arrive_entry,
 
-  output logic                             write_valid,
-  output logic [CHUNK_W-1:0]               write_chunk,
-  output logic [FLIT_W-1:0]                write_flit,
-  output logic                             write_start,
-  output logic                             write_link,
-  output logic [CHUNK_W-1:0]               write_prev,
-  output logic [BANK_W-1:0]                write_turn,
+  output logic                             bus_valid,
+  output logic                             bus_store,
+  output logic [2:0]                       bus_index,
+  output logic [CHUNK_W-1:0]               bus_chunk,
+  output logic [FLIT_W-1:0]                bus_flit,
+  output logic                             bus_start,
+  output logic                             bus_link,
+  output logic [CHUNK_W-1:0]               bus_prev,
 
   input  logic [NUM_PORTS-1:0]             free_valid,
   input  logic [NUM_PORTS-1:0][PORT_W-1:0] free_input,
@@ -135,7 +136,10 @@ module rtr_input_unit
   logic               keep_chunk;
   logic               consume;
   logic               missing_credit;
-  logic [BANK_W-1:0]  read_turn;
+  logic               short_escape;
+  logic               packet_bypass;
+  logic               bypassed;
+  logic [2:0]         head_age;
 
   assign accept      = flit_valid && ports_open;
   assign header      = !in_packet;
@@ -168,13 +172,32 @@ module rtr_input_unit
   assign consume        = chunk_start && paid_chunk;
   assign missing_credit = chunk_start && !paid_chunk && !illegal_chunk;
 
-  assign spare_take = keep_chunk;
+  // An escape packet whose balance covers its length but not the four that
+  // it is charged is discarded, refunded and counted once
+  assign short_escape = chunk_start && header && escape_chunk && !illegal_chunk
+                     && (chunk_balance > 4'(header_last)) && !whole_ok;
 
-  // Flit 0 reaches bank (phase + PORT + 2) two cycles on and is read one
-  // cycle after that, when the bank phase stands at phase + 3. Entries and
-  // links carry this read turn, so an output compares it with the phase
-  // alone.
-  assign read_turn = phase + BANK_W'(3);
+  // A bypass is known two or three cycles after the head was decoded. A
+  // bypassed head leaves the front spare in place, and the later chunks of
+  // its packet take none.
+  assign bypassed = !header && (packet_bypass || bypass_kill);
+
+  assign spare_take = (keep_chunk && !header && !packet_bypass)
+                   || (head_age[2] && !packet_bypass && !bypass_kill);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_age      <= '0;
+      packet_bypass <= 1'b0;
+    end else begin
+      head_age <= {head_age[1:0], keep_chunk && header};
+      if (chunk_start && header) begin
+        packet_bypass <= 1'b0;
+      end else if (bypass_kill) begin
+        packet_bypass <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,7 +251,6 @@ module rtr_input_unit
   always_comb begin
     arrive_entry                                  = '0;
     arrive_entry[ENTRY_CHUNK_LSB +: CHUNK_W]      = spare_chunk;
-    arrive_entry[ENTRY_TURN_LSB +: BANK_W]        = read_turn;
     arrive_entry[ENTRY_LAST_LSB +: LEN_W]         = header_last;
     arrive_entry[ARRIVE_PHASE2]                   = !toward_intermediate;
     arrive_entry[ARRIVE_PROD_LSB +: 6]            = productive;
@@ -236,35 +258,37 @@ module rtr_input_unit
   end
 
   // ==========================================================================
-  // Write staging
+  // Bus to the staging line
   // ==========================================================================
-  logic stage_clk;
+  logic bus_clk;
 
-  rtr_clock_gate u_stage_gate (
+  rtr_clock_gate u_bus_gate (
     .clk         (clk),
     .enable      (flit_valid),
     .test_enable (scan_en),
-    .gclk        (stage_clk)
+    .gclk        (bus_clk)
   );
 
   // The forwarded header loses its intermediate-valid bit at the swap
-  always_ff @(posedge stage_clk) begin
-    write_flit             <= flit;
-    write_flit[HDR_IVALID] <= flit[HDR_IVALID] && !(header && swap);
-    write_chunk            <= chunk_start ? spare_chunk : current_chunk;
-    write_prev             <= current_chunk;
-    write_turn             <= read_turn;
+  always_ff @(posedge bus_clk) begin
+    bus_flit             <= flit;
+    bus_flit[HDR_IVALID] <= flit[HDR_IVALID] && !(header && swap);
+    bus_chunk            <= chunk_start ? spare_chunk : current_chunk;
+    bus_prev             <= current_chunk;
+    bus_index            <= flit_index;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_start <= 1'b0;
-      write_link  <= 1'b0;
+      bus_valid <= 1'b0;
+      bus_store <= 1'b0;
+      bus_start <= 1'b0;
+      bus_link  <= 1'b0;
     end else begin
-      write_valid <= chunk_start ? keep_chunk : (accept && chunk_keep);
-      write_start <= keep_chunk;
-      write_link  <= keep_chunk && !header;
+      bus_valid <= chunk_start ? keep_chunk : (accept && chunk_keep);
+      bus_store <= (chunk_start ? keep_chunk : (accept && chunk_keep)) && !bypassed;
+      bus_start <= keep_chunk && !bypassed;
+      bus_link  <= keep_chunk && !header && !bypassed;
     end
   end
 
@@ -351,7 +375,7 @@ module rtr_input_unit
   logic credit_error;
 
   assign header_error = chunk_start && header && bad_header;
-  assign credit_error = missing_credit || (flit_valid && !ports_open);
+  assign credit_error = missing_credit || short_escape || (flit_valid && !ports_open);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -10,6 +10,12 @@ module rtr_output_unit
   input  logic                              rst_n,
   input  logic                              scan_en,
 
+  input  logic                              bypass_valid,
+  input  logic                              bypass_late,
+  input  logic [VC_W-1:0]                   bypass_vc,
+  input  logic [DEPART_W-1:0]               bypass_entry,
+  input  logic [NUM_PORTS-1:0]              tap_valid,
+
   input  logic [NUM_VCS-1:0]                departure_valid,
   input  logic [NUM_VCS-1:0]                departure_started,
   input  logic [NUM_VCS-1:0][DEPART_W-1:0]  departure_entry,
@@ -17,21 +23,19 @@ module rtr_output_unit
 
   input  logic                              scan_linked,
   input  logic [CHUNK_W-1:0]                scan_next,
-  input  logic [BANK_W-1:0]                 scan_turn,
   input  logic                              link_write,
   input  logic [PORT_W-1:0]                 link_source,
   input  logic [CHUNK_W-1:0]                link_prev,
   input  logic [CHUNK_W-1:0]                link_next,
-  input  logic [BANK_W-1:0]                 link_turn,
 
   output logic                              request_valid,
-  output logic [PORT_W-1:0]                 request_input,
   output logic [CHUNK_W-1:0]                request_chunk,
-  input  logic                              request_grant,
-  output logic [BANK_W-1:0]                 read_bank,
+  output logic [NUM_BANKS-1:0]              bank_select,
+  output logic [NUM_PORTS-1:0]              tap_select,
   input  logic [FLIT_W-1:0]                 read_data,
 
   output logic                              free_valid,
+  output logic                              free_pass,
   output logic [CHUNK_W-1:0]                free_chunk,
   output logic [PORT_W-1:0]                 free_input,
   output logic [VC_W-1:0]                   free_vc,
@@ -43,6 +47,8 @@ module rtr_output_unit
   input  logic [LEN_W-1:0]                  reserve_last,
   output logic [NUM_VCS-1:0][CREDIT_W-1:0]  credit,
   output logic                              stream_active,
+  output logic                              stream_bypass,
+  output logic                              stream_ending,
   output logic [PORT_W-1:0]                 stream_input,
   output logic [CHUNK_W-1:0]                stream_chunk,
 
@@ -56,11 +62,16 @@ module rtr_output_unit
   localparam int VCS     = IS_LINK ? NUM_VCS : 1;
 
   // ==========================================================================
-  // Bank phase
+  // Bank phase and read turn
   // ==========================================================================
   // Each output counts the phase itself. The copy is equal to the buffer
   // controller's, and keeps the read choice off one register of high fanout.
+  // A choice reads bank (phase + 1 + PORT) in the next cycle, so a chunk
+  // starts in bank 0 when the phase stands at 7 - PORT.
+  localparam logic [BANK_W-1:0] TURN = BANK_W'(NUM_BANKS - 1 - PORT);
+
   logic [BANK_W-1:0] phase;
+  logic              turn;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,10 +81,13 @@ module rtr_output_unit
     end
   end
 
+  assign turn = (phase == TURN);
+
   // ==========================================================================
   // Packet in progress
   // ==========================================================================
   logic               active;
+  logic               bypass;
   logic [CHUNK_W-1:0] current_chunk;
   logic [PORT_W-1:0]  current_input;
   logic [VC_W-1:0]    current_vc;
@@ -81,18 +95,40 @@ module rtr_output_unit
   logic [LEN_W-1:0]   chunks_left;
   logic [LEN_W-1:0]   escape_extra;
   logic [2:0]         reads_left;
+  logic [2:0]         pass_index;
+  logic               pass_first;
   logic               next_valid;
   logic [CHUNK_W-1:0] next_chunk;
-  logic [BANK_W-1:0]  next_turn;
 
-  assign stream_active = active;
-  assign stream_input  = current_input;
+  // A bypass granted on time waits here one cycle, so that every bypassed
+  // packet starts three cycles after its head was on the bus
+  logic                pending;
+  logic [VC_W-1:0]     pending_vc;
+  logic [DEPART_W-1:0] pending_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= bypass_valid && !bypass_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_vc    <= bypass_vc;
+    pending_entry <= bypass_entry;
+  end
+
+  assign stream_active = active || pending;
+  assign stream_bypass = pending || (active && bypass);
+  assign stream_ending = !pending && (chunks_left == '0) && (pass_index[2:1] == 2'b11);
+  assign stream_input  = pending ? pending_entry[DEPART_INPUT_LSB +: PORT_W] : current_input;
   assign stream_chunk  = current_chunk;
 
   // ==========================================================================
-  // Next packet
+  // Next banked packet
   // ==========================================================================
-  // A head is ready in its read turn once its flit 0 is written
+  // A head is ready in this output's turn once its flit 0 is written
   logic [VCS-1:0]      head_ready;
   logic [VCS-1:0]      head_pick;
   logic [1:0]          vc_pointer;
@@ -101,8 +137,7 @@ module rtr_output_unit
   logic [DEPART_W-1:0] head;
 
   for (genvar vc = 0; vc < VCS; vc++) begin : g_ready
-    assign head_ready[vc] = departure_valid[vc] && departure_started[vc]
-                         && (departure_entry[vc][ENTRY_TURN_LSB +: BANK_W] == phase);
+    assign head_ready[vc] = departure_valid[vc] && departure_started[vc] && turn;
   end
 
   // Round robin over the VCs
@@ -133,24 +168,39 @@ module rtr_output_unit
   end
 
   // ==========================================================================
+  // Bypass
+  // ==========================================================================
+  // A bypassed packet streams from its input's tap as its flits arrive. The
+  // allocator grants a bypass only when the packet on this output passes its
+  // last flit at the latest in the cycle in which the new one starts. The
+  // tap select is one-hot only while a bypassed packet streams.
+  logic start_bypass;
+  logic passing;
+  logic pass_chunk_end;
+  logic pass_end;
+
+  assign passing        = |(tap_valid & tap_select);
+  assign pass_chunk_end = passing && (pass_index == 3'd7);
+  assign pass_end       = pass_chunk_end && (chunks_left == '0);
+
+  // ==========================================================================
   // Read requests
   // ==========================================================================
-  // A later chunk is read in its turn once the previous chunk links to it
+  // A later chunk is read in the next turn once the previous chunk links to
+  // it. Each output owns its turn, so every request is served.
   logic want_head;
   logic want_next;
 
   assign want_head = !active && head_any;
-  assign want_next = active && (reads_left == 3'd0) && next_valid && (next_turn == phase);
+  assign want_next = active && !bypass && (reads_left == 3'd0) && next_valid && turn;
 
   assign request_valid = want_head || want_next;
-  assign request_input = active ? current_input : head[DEPART_INPUT_LSB +: PORT_W];
   assign request_chunk = active ? next_chunk : head[ENTRY_CHUNK_LSB +: CHUNK_W];
 
   // Next chunk from the link broadcast, or from the shared link read in this
   // output's turn when the broadcast came before the chunk was current
   logic heard;
   logic scanned;
-
   logic capture;
 
   assign heard   = link_write && (link_source == current_input) && (link_prev == current_chunk);
@@ -160,7 +210,7 @@ module rtr_output_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
-    end else if (request_grant) begin
+    end else if (request_valid) begin
       next_valid <= 1'b0;
     end else if (capture) begin
       next_valid <= 1'b1;
@@ -170,15 +220,31 @@ module rtr_output_unit
   always_ff @(posedge clk) begin
     if (!next_valid) begin
       next_chunk <= heard ? link_next : scan_next;
-      next_turn  <= heard ? link_turn : scan_turn;
     end
   end
 
-  assign departure_pop = (!active && request_grant) ? NUM_VCS'(head_pick) : '0;
+  assign departure_pop = want_head ? NUM_VCS'(head_pick) : '0;
+
+  // ==========================================================================
+  // Output state
+  // ==========================================================================
+  logic [DEPART_W-1:0] start_entry;
+  logic [VC_W-1:0]     start_vc;
+  logic [PORT_W-1:0]   bypass_input;
+  logic [LEN_W-1:0]    bypass_last;
+  logic [VC_W-1:0]     bypass_from;
+
+  assign start_bypass = pending || (bypass_valid && bypass_late);
+  assign start_entry  = pending ? pending_entry : bypass_entry;
+  assign start_vc     = pending ? pending_vc : bypass_vc;
+  assign bypass_input = start_entry[DEPART_INPUT_LSB +: PORT_W];
+  assign bypass_last  = start_entry[ENTRY_LAST_LSB +: LEN_W];
+  assign bypass_from  = start_entry[DEPART_VC_LSB +: VC_W];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active        <= 1'b0;
+      bypass        <= 1'b0;
       current_chunk <= '0;
       current_input <= '0;
       current_vc    <= '0;
@@ -186,8 +252,32 @@ module rtr_output_unit
       chunks_left   <= '0;
       escape_extra  <= '0;
       reads_left    <= '0;
+      pass_index    <= '0;
+      pass_first    <= 1'b0;
+      tap_select    <= '0;
       vc_pointer    <= '0;
-    end else if (request_grant) begin
+    end else if (start_bypass) begin
+      active        <= 1'b1;
+      bypass        <= 1'b1;
+      current_input <= bypass_input;
+      current_vc    <= bypass_from;
+      out_vc        <= start_vc;
+      chunks_left   <= bypass_last;
+      escape_extra  <= (bypass_from == VC_W'(VC_ADAPT)) ? '0 : LEN_W'(MAX_PKT_CHUNKS - 1) - bypass_last;
+      pass_index    <= '0;
+      pass_first    <= 1'b1;
+      tap_select    <= NUM_PORTS'(1) << bypass_input;
+    end else if (passing) begin
+      pass_index <= pass_index + 3'd1;
+      pass_first <= 1'b0;
+      if (pass_end) begin
+        active     <= 1'b0;
+        bypass     <= 1'b0;
+        tap_select <= '0;
+      end else if (pass_chunk_end) begin
+        chunks_left <= chunks_left - LEN_W'(1);
+      end
+    end else if (request_valid) begin
       reads_left    <= 3'd7;
       current_chunk <= request_chunk;
       if (active) begin
@@ -210,19 +300,23 @@ module rtr_output_unit
     end
   end
 
+  // ==========================================================================
+  // Frees and passes
+  // ==========================================================================
   // A chunk is freed after its last read, so injection credits keep
   // flowing while the rest of a packet is still on its way. If its link is
   // not known then, the free waits for this output's turn on the shared link
   // read. A link missing there can only come later, over the broadcast, so
-  // the chunk is marked and goes back to its owner as a spare.
+  // the chunk is marked and goes back to its owner as a spare. A bypassed
+  // chunk returns its credit with its last flit and frees nothing.
   logic current_freed;
   logic known;
   logic free_now;
   logic free_late;
 
   assign known     = next_valid || capture;
-  assign free_now  = active && (reads_left == 3'd1) && ((chunks_left == '0) || known);
-  assign free_late = active && (reads_left == 3'd0) && !current_freed
+  assign free_now  = (reads_left == 3'd1) && ((chunks_left == '0) || known);
+  assign free_late = active && !bypass && (reads_left == 3'd0) && !current_freed
                   && (known || (phase == BANK_W'(PORT)));
 
   always_ff @(posedge clk) begin
@@ -231,9 +325,9 @@ module rtr_output_unit
       free_await    <= 1'b0;
       current_freed <= 1'b0;
     end else begin
-      free_valid <= free_now || free_late;
+      free_valid <= free_now || free_late || pass_chunk_end;
       free_await <= free_late && !known;
-      if (request_grant) begin
+      if (request_valid) begin
         current_freed <= 1'b0;
       end else if (free_now || free_late) begin
         current_freed <= 1'b1;
@@ -241,9 +335,10 @@ module rtr_output_unit
     end
   end
 
-  // A packet that arrived on an escape VC was charged four chunks, and the
-  // free of its last chunk returns the difference to its length
+  // A packet that arrived on an escape VC was charged four chunks, and its
+  // last chunk returns the difference to its length
   always_ff @(posedge clk) begin
+    free_pass  <= pass_chunk_end;
     free_chunk <= current_chunk;
     free_input <= current_input;
     free_vc    <= current_vc;
@@ -254,13 +349,15 @@ module rtr_output_unit
   // Read data and output register
   // ==========================================================================
   // The read scheduler registers the bank address, so the data of a read
-  // granted in cycle t leaves the bank in cycle t + 2.
-  logic              read_valid;
-  logic              read_header;
-  logic [BANK_W-1:0] read_lane;
-  logic              data_valid;
-  logic              data_header;
-  logic              flit_clk;
+  // chosen in cycle t leave the bank in cycle t + 2, from the bank that the
+  // turn addressed in cycle t + 1.
+  logic read_valid;
+  logic read_header;
+  logic data_valid;
+  logic data_header;
+  logic take;
+  logic take_header;
+  logic flit_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -268,30 +365,30 @@ module rtr_output_unit
       read_header <= 1'b0;
       data_valid  <= 1'b0;
       data_header <= 1'b0;
+      bank_select <= '0;
     end else begin
-      read_valid  <= request_grant || (reads_left != 3'd0);
-      read_header <= request_grant && !active;
+      read_valid  <= request_valid || (reads_left != 3'd0);
+      read_header <= request_valid && !active;
       data_valid  <= read_valid;
       data_header <= read_header;
+      bank_select <= read_valid ? (NUM_BANKS'(1) << (phase + BANK_W'(PORT))) : '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_lane <= phase + BANK_W'(request_input) - BANK_W'(1);
-    read_bank <= read_lane;
-  end
+  assign take        = data_valid || passing;
+  assign take_header = data_header || (passing && pass_first);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= data_valid;
+      out_valid <= take;
     end
   end
 
   rtr_clock_gate u_flit_gate (
     .clk         (clk),
-    .enable      (data_valid),
+    .enable      (take),
     .test_enable (scan_en),
     .gclk        (flit_clk)
   );
@@ -299,7 +396,7 @@ module rtr_output_unit
   // The header leaves with the VC of the next link, 0 on ejection
   always_ff @(posedge flit_clk) begin
     out_flit <= read_data;
-    if (data_header) begin
+    if (take_header) begin
       out_flit[HDR_VC_LSB +: VC_W] <= IS_LINK ? out_vc : VC_W'(VC_ADAPT);
     end
   end

@@ -68,17 +68,20 @@ package rtr_pkg;
 
   // Arrival queue entry
   localparam int ENTRY_CHUNK_LSB  = 0;
-  localparam int ENTRY_TURN_LSB   = 7;
-  localparam int ENTRY_LAST_LSB   = 10;
-  localparam int ARRIVE_PHASE2    = 12;
-  localparam int ARRIVE_PROD_LSB  = 13;
-  localparam int ARRIVE_ESC_LSB   = 19;
-  localparam int ARRIVE_W         = 22;
+  localparam int ENTRY_LAST_LSB   = 7;
+  localparam int ARRIVE_PHASE2    = 9;
+  localparam int ARRIVE_PROD_LSB  = 10;
+  localparam int ARRIVE_ESC_LSB   = 16;
+  localparam int ARRIVE_W         = 19;
 
   // Departure queue entry
-  localparam int DEPART_INPUT_LSB = 12;
-  localparam int DEPART_VC_LSB    = 15;
-  localparam int DEPART_W         = 17;
+  localparam int DEPART_INPUT_LSB = 9;
+  localparam int DEPART_VC_LSB    = 12;
+  localparam int DEPART_W         = 14;
+
+  // Staging line behind each input's bus, and the stage that the bypass taps
+  localparam int STAGE_DEPTH      = 7;
+  localparam int BYPASS_STAGE     = 3;
 
   // Round robin from the pointer
   function automatic logic [PORT_W:0] pick(input logic [NUM_PORTS-1:0] request,

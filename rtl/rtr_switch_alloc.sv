@@ -8,6 +8,8 @@ module rtr_switch_alloc
   input  logic                                            rst_n,
 
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_valid,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_fresh,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_late,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][ARRIVE_W-1:0] arrival_entry,
   output logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_pop,
 
@@ -15,15 +17,21 @@ module rtr_switch_alloc
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               depart_room,
   input  logic [NUM_PORTS-1:0]                            depart_empty,
   input  logic [NUM_PORTS-1:0]                            stream_active,
+  input  logic [NUM_PORTS-1:0]                            stream_bypass,
+  input  logic [NUM_PORTS-1:0]                            stream_ending,
   input  logic [NUM_PORTS-1:0][PORT_W-1:0]                stream_input,
 
   output logic [NUM_PORTS-1:0]                            reserve_valid,
+  output logic [NUM_PORTS-1:0]                            reserve_bypass,
   output logic [NUM_PORTS-1:0][VC_W-1:0]                  reserve_vc,
   output logic [NUM_PORTS-1:0][LEN_W-1:0]                 reserve_last,
 
   output logic [NUM_PORTS-1:0]                            depart_valid,
+  output logic [NUM_PORTS-1:0]                            bypass_valid,
+  output logic [NUM_PORTS-1:0]                            bypass_late,
   output logic [NUM_PORTS-1:0][VC_W-1:0]                  depart_vc,
-  output logic [NUM_PORTS-1:0][DEPART_W-1:0]              depart_entry
+  output logic [NUM_PORTS-1:0][DEPART_W-1:0]              depart_entry,
+  output logic [NUM_PORTS-1:0]                            bypass_kill
 );
 
   // ==========================================================================
@@ -31,12 +39,13 @@ module rtr_switch_alloc
   // ==========================================================================
   // An output is free for an input when nothing waits for it and it streams
   // nothing or that input's previous packet. Preferring free outputs keeps
-  // two streams from queueing on one port while another idles.
+  // two streams from queueing on one port while another idles. A bypass
+  // granted in the cycle before does not show in the output yet.
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]             free_for;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_free
     for (genvar out = 0; out < NUM_PORTS; out++) begin : g_out
-      assign free_for[port][out] = depart_empty[out]
+      assign free_for[port][out] = depart_empty[out] && !bypass_valid[out]
                                 && (!stream_active[out] || (stream_input[out] == PORT_W'(port)));
     end
   end
@@ -164,6 +173,8 @@ module rtr_switch_alloc
   logic [NUM_PORTS-1:0][PORT_W-1:0]     ask_port;
   logic [NUM_PORTS-1:0][VC_W-1:0]       ask_vc;
   logic [NUM_PORTS-1:0][ARRIVE_W-1:0]   ask_entry;
+  logic [NUM_PORTS-1:0]                 ask_fresh;
+  logic [NUM_PORTS-1:0]                 ask_late;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_ask
     logic [PORT_W:0] choice;
@@ -176,11 +187,15 @@ module rtr_switch_alloc
       ask_port[port]  = '0;
       ask_vc[port]    = '0;
       ask_entry[port] = '0;
+      ask_fresh[port] = 1'b0;
+      ask_late[port]  = 1'b0;
       for (int vc = 0; vc < NUM_VCS; vc++) begin
         if (ask_queue[port] == VC_W'(vc)) begin
           ask_port[port]  = ask_port[port] | offer_port[port][vc];
           ask_vc[port]    = ask_vc[port] | offer_vc[port][vc];
           ask_entry[port] = ask_entry[port] | arrival_entry[port][vc];
+          ask_fresh[port] = ask_fresh[port] | arrival_fresh[port][vc];
+          ask_late[port]  = ask_late[port] | arrival_late[port][vc];
         end
       end
     end
@@ -193,8 +208,28 @@ module rtr_switch_alloc
   logic [NUM_PORTS-1:0][PORT_W:0]   winner;
   logic [NUM_PORTS-1:0]             granted;
   logic [NUM_PORTS-1:0][CHUNK_W-1:0] won_chunk;
-  logic [NUM_PORTS-1:0][BANK_W-1:0]  won_turn;
   logic [NUM_PORTS-1:0][VC_W-1:0]    won_queue;
+  logic [NUM_PORTS-1:0]              won_bypass;
+  logic [NUM_PORTS-1:0]              won_late;
+
+  // A packet whose head is on its bus or in the first staging register may
+  // take the bypass of an output with nothing queued whose current packet
+  // ends before the new head reaches the output, two cycles after the grant
+  // at the earliest. That holds for an idle output, for a bypassed
+  // packet of the same input, whose flits precede the new head on that
+  // input's bus, and for a bypassed packet whose last chunk has at most two
+  // flits left, since a chunk's flits never leave a gap. An output granted a
+  // bypass in the cycle before does not show it yet.
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] bypass_ready;
+
+  for (genvar out = 0; out < NUM_PORTS; out++) begin : g_ready
+    for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
+      assign bypass_ready[out][port] = depart_empty[out] && !bypass_valid[out]
+                                    && (!stream_active[out]
+                                        || (stream_bypass[out] && (stream_ending[out]
+                                                                   || (stream_input[out] == PORT_W'(port)))));
+    end
+  end
 
   for (genvar out = 0; out < NUM_PORTS; out++) begin : g_output
     logic [NUM_PORTS-1:0] asking;
@@ -210,18 +245,22 @@ module rtr_switch_alloc
       reserve_vc[out]   = '0;
       reserve_last[out] = '0;
       won_chunk[out]    = '0;
-      won_turn[out]     = '0;
       won_queue[out]    = '0;
+      won_bypass[out]   = 1'b0;
+      won_late[out]     = 1'b0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (winner[out][PORT_W-1:0] == PORT_W'(port)) begin
           reserve_vc[out]   = reserve_vc[out] | ask_vc[port];
           reserve_last[out] = reserve_last[out] | ask_entry[port][ENTRY_LAST_LSB +: LEN_W];
           won_chunk[out]    = won_chunk[out] | ask_entry[port][ENTRY_CHUNK_LSB +: CHUNK_W];
-          won_turn[out]     = won_turn[out] | ask_entry[port][ENTRY_TURN_LSB +: BANK_W];
           won_queue[out]    = won_queue[out] | ask_queue[port];
+          won_bypass[out]   = won_bypass[out] | ((ask_fresh[port] || ask_late[port]) && bypass_ready[out][port]);
+          won_late[out]     = won_late[out] | ask_late[port];
         end
       end
     end
+
+    assign reserve_bypass[out] = winner[out][PORT_W] && won_bypass[out];
   end
 
   always_comb begin
@@ -346,19 +385,36 @@ module rtr_switch_alloc
   // ==========================================================================
   // Grants to the departure queues
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      depart_valid <= '0;
-    end else begin
-      depart_valid <= reserve_valid;
+  // A bypassed grant goes to its output directly and tells its input, which
+  // keeps its head's spare and stores nothing more of the packet
+  logic [NUM_PORTS-1:0] kill;
+
+  always_comb begin
+    kill = '0;
+    for (int out = 0; out < NUM_PORTS; out++) begin
+      if (reserve_bypass[out]) begin
+        kill[winner[out][PORT_W-1:0]] = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      depart_valid  <= '0;
+      bypass_valid  <= '0;
+      bypass_kill   <= '0;
+    end else begin
+      depart_valid  <= reserve_valid & ~reserve_bypass;
+      bypass_valid  <= reserve_bypass;
+      bypass_kill   <= kill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bypass_late <= won_late;
     for (int out = 0; out < NUM_PORTS; out++) begin
       depart_vc[out]                                <= reserve_vc[out];
       depart_entry[out][ENTRY_CHUNK_LSB +: CHUNK_W] <= won_chunk[out];
-      depart_entry[out][ENTRY_TURN_LSB +: BANK_W]   <= won_turn[out];
       depart_entry[out][ENTRY_LAST_LSB +: LEN_W]    <= reserve_last[out];
       depart_entry[out][DEPART_INPUT_LSB +: PORT_W] <= winner[out][PORT_W-1:0];
       depart_entry[out][DEPART_VC_LSB +: VC_W]      <= won_queue[out];

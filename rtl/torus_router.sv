@@ -266,14 +266,17 @@ module torus_router (
   logic [NUM_PORTS-1:0]              arrive_valid;
   logic [NUM_PORTS-1:0][VC_W-1:0]    arrive_vc;
   logic [NUM_PORTS-1:0][ARRIVE_W-1:0] arrive_entry;
-  logic [NUM_PORTS-1:0]              write_valid;
-  logic [NUM_PORTS-1:0][CHUNK_W-1:0] write_chunk;
-  logic [NUM_PORTS-1:0][FLIT_W-1:0]  write_flit;
-  logic [NUM_PORTS-1:0]              write_start;
-  logic [NUM_PORTS-1:0]              write_link;
-  logic [NUM_PORTS-1:0][CHUNK_W-1:0] write_prev;
-  logic [NUM_PORTS-1:0][BANK_W-1:0]  write_turn;
+  logic [NUM_PORTS-1:0]              bus_valid;
+  logic [NUM_PORTS-1:0]              bus_store;
+  logic [NUM_PORTS-1:0][2:0]         bus_index;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0] bus_chunk;
+  logic [NUM_PORTS-1:0][FLIT_W-1:0]  bus_flit;
+  logic [NUM_PORTS-1:0]              bus_start;
+  logic [NUM_PORTS-1:0]              bus_link;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0] bus_prev;
+  logic [NUM_PORTS-1:0]              bypass_kill;
   logic [NUM_PORTS-1:0]              free_valid;
+  logic [NUM_PORTS-1:0]              free_pass;
   logic [NUM_PORTS-1:0][CHUNK_W-1:0] free_chunk;
   logic [NUM_PORTS-1:0][PORT_W-1:0]  free_input;
   logic [NUM_PORTS-1:0][VC_W-1:0]    free_vc;
@@ -289,7 +292,7 @@ module torus_router (
       .scan_en       (scan_en),
       .ports_open    (ports_open),
       .credit_start  (credit_start),
-      .phase         (phase),
+      .bypass_kill   (bypass_kill[port]),
       .node          (node),
       .ring          (ring),
       .in_valid      (in_valid[port]),
@@ -301,13 +304,14 @@ module torus_router (
       .arrive_valid  (arrive_valid[port]),
       .arrive_vc     (arrive_vc[port]),
       .arrive_entry  (arrive_entry[port]),
-      .write_valid   (write_valid[port]),
-      .write_chunk   (write_chunk[port]),
-      .write_flit    (write_flit[port]),
-      .write_start   (write_start[port]),
-      .write_link    (write_link[port]),
-      .write_prev    (write_prev[port]),
-      .write_turn    (write_turn[port]),
+      .bus_valid     (bus_valid[port]),
+      .bus_store     (bus_store[port]),
+      .bus_index     (bus_index[port]),
+      .bus_chunk     (bus_chunk[port]),
+      .bus_flit      (bus_flit[port]),
+      .bus_start     (bus_start[port]),
+      .bus_link      (bus_link[port]),
+      .bus_prev      (bus_prev[port]),
       .free_valid    (free_valid),
       .free_input    (free_input),
       .free_vc       (free_vc),
@@ -318,12 +322,56 @@ module torus_router (
   end
 
   // ==========================================================================
+  // Staging lines
+  // ==========================================================================
+  logic [NUM_PORTS-1:0]              write_valid;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0] write_chunk;
+  logic [NUM_PORTS-1:0][FLIT_W-1:0]  write_flit;
+  logic [NUM_PORTS-1:0]              write_start;
+  logic [NUM_PORTS-1:0]              write_link;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0] write_prev;
+  logic [NUM_PORTS-1:0]              tap_valid;
+  logic [NUM_PORTS-1:0][FLIT_W-1:0]  tap_flit;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_stage
+    rtr_stage_line #(
+      .PORT (port)
+    ) u_stage (
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .bypass_kill (bypass_kill[port]),
+      .bus_valid   (bus_valid[port]),
+      .bus_store   (bus_store[port]),
+      .bus_index   (bus_index[port]),
+      .bus_chunk   (bus_chunk[port]),
+      .bus_flit    (bus_flit[port]),
+      .bus_start   (bus_start[port]),
+      .bus_link    (bus_link[port]),
+      .bus_prev    (bus_prev[port]),
+      .write_valid (write_valid[port]),
+      .write_chunk (write_chunk[port]),
+      .write_flit  (write_flit[port]),
+      .write_start (write_start[port]),
+      .write_link  (write_link[port]),
+      .write_prev  (write_prev[port]),
+      .tap_valid   (tap_valid[port]),
+      .tap_flit    (tap_flit[port])
+    );
+  end
+
+  // ==========================================================================
   // Buffer control and allocation
   // ==========================================================================
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_valid;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_fresh;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_late;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][ARRIVE_W-1:0] arrival_entry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]               arrival_pop;
   logic [NUM_PORTS-1:0]                            reserve_valid;
+  logic [NUM_PORTS-1:0]                            reserve_bypass;
+  logic [NUM_PORTS-1:0]                            bypass_valid;
+  logic [NUM_PORTS-1:0]                            bypass_late;
   logic [NUM_PORTS-1:0][VC_W-1:0]                  reserve_vc;
   logic [NUM_PORTS-1:0][LEN_W-1:0]                 reserve_last;
   logic [NUM_PORTS-1:0]                            depart_valid;
@@ -332,6 +380,8 @@ module torus_router (
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]               depart_room;
   logic [NUM_PORTS-1:0]                            depart_empty;
   logic [NUM_PORTS-1:0]                            stream_active;
+  logic [NUM_PORTS-1:0]                            stream_bypass;
+  logic [NUM_PORTS-1:0]                            stream_ending;
   logic [NUM_PORTS-1:0][PORT_W-1:0]                stream_input;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_valid;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][DEPART_W-1:0] departure_entry;
@@ -340,12 +390,10 @@ module torus_router (
   logic [NUM_PORTS-1:0][CHUNK_W-1:0]               stream_chunk;
   logic                                            scan_linked;
   logic [CHUNK_W-1:0]                              scan_next;
-  logic [BANK_W-1:0]                               scan_turn;
   logic                                            link_write;
   logic [PORT_W-1:0]                               link_source;
   logic [CHUNK_W-1:0]                              link_prev;
   logic [CHUNK_W-1:0]                              link_next;
-  logic [BANK_W-1:0]                               link_turn;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][CREDIT_W-1:0] credit;
 
   rtr_buffer_ctrl u_buffer_ctrl (
@@ -361,16 +409,20 @@ module torus_router (
     .write_link        (write_link),
     .write_chunk       (write_chunk),
     .write_prev        (write_prev),
-    .write_turn        (write_turn),
+    .bypass_kill       (bypass_kill),
     .arrive_valid      (arrive_valid),
     .arrive_vc         (arrive_vc),
     .arrive_entry      (arrive_entry),
     .arrival_valid     (arrival_valid),
+    .arrival_fresh     (arrival_fresh),
+    .arrival_late      (arrival_late),
     .arrival_entry     (arrival_entry),
     .arrival_pop       (arrival_pop),
     .reserve_valid     (reserve_valid),
+    .reserve_bypass    (reserve_bypass),
     .reserve_vc        (reserve_vc),
     .depart_valid      (depart_valid),
+    .bypass_valid      (bypass_valid),
     .depart_vc         (depart_vc),
     .depart_entry      (depart_entry),
     .depart_room       (depart_room),
@@ -382,13 +434,12 @@ module torus_router (
     .stream_chunk      (stream_chunk),
     .scan_linked       (scan_linked),
     .scan_next         (scan_next),
-    .scan_turn         (scan_turn),
     .link_write        (link_write),
     .link_source       (link_source),
     .link_prev         (link_prev),
     .link_next         (link_next),
-    .link_turn         (link_turn),
     .free_valid        (free_valid),
+    .free_pass         (free_pass),
     .free_chunk        (free_chunk),
     .free_input        (free_input),
     .free_await        (free_await)
@@ -397,20 +448,28 @@ module torus_router (
   rtr_switch_alloc u_switch_alloc (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .arrival_valid (arrival_valid),
-    .arrival_entry (arrival_entry),
-    .arrival_pop   (arrival_pop),
-    .credit        (credit),
-    .depart_room   (depart_room),
-    .depart_empty  (depart_empty),
-    .stream_active (stream_active),
-    .stream_input  (stream_input),
-    .reserve_valid (reserve_valid),
-    .reserve_vc    (reserve_vc),
-    .reserve_last  (reserve_last),
-    .depart_valid  (depart_valid),
-    .depart_vc     (depart_vc),
-    .depart_entry  (depart_entry)
+    .arrival_valid  (arrival_valid),
+    .arrival_fresh  (arrival_fresh),
+    .arrival_late   (arrival_late),
+    .arrival_entry  (arrival_entry),
+    .arrival_pop    (arrival_pop),
+    .credit         (credit),
+    .depart_room    (depart_room),
+    .depart_empty   (depart_empty),
+    .stream_active  (stream_active),
+    .stream_bypass  (stream_bypass),
+    .stream_ending  (stream_ending),
+    .stream_input   (stream_input),
+    .reserve_valid  (reserve_valid),
+    .reserve_bypass (reserve_bypass),
+    .reserve_vc     (reserve_vc),
+    .reserve_last   (reserve_last),
+    .depart_valid   (depart_valid),
+    .bypass_valid   (bypass_valid),
+    .bypass_late    (bypass_late),
+    .depart_vc      (depart_vc),
+    .depart_entry   (depart_entry),
+    .bypass_kill    (bypass_kill)
   );
 
   // ==========================================================================
@@ -448,28 +507,27 @@ module torus_router (
     );
   end
 
-  logic [NUM_PORTS-1:0]              request_valid;
-  logic [NUM_PORTS-1:0][PORT_W-1:0]  request_input;
-  logic [NUM_PORTS-1:0][CHUNK_W-1:0] request_chunk;
-  logic [NUM_PORTS-1:0]              request_grant;
-  logic [NUM_PORTS-1:0][BANK_W-1:0]  read_bank;
-  logic [NUM_PORTS-1:0][FLIT_W-1:0]  read_data;
+  logic [NUM_PORTS-1:0]                 request_valid;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0]    request_chunk;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]  bank_select;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  tap_select;
+  logic [NUM_PORTS-1:0][FLIT_W-1:0]     read_data;
 
   rtr_read_sched u_read_sched (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .request_valid (request_valid),
-    .request_input (request_input),
     .request_chunk (request_chunk),
-    .request_grant (request_grant),
     .bank_read     (bank_read),
     .bank_addr     (bank_read_addr)
   );
 
   rtr_read_xbar u_read_xbar (
-    .bank_data (bank_read_data),
-    .read_bank (read_bank),
-    .read_data (read_data)
+    .bank_data   (bank_read_data),
+    .tap_flit    (tap_flit),
+    .bank_select (bank_select),
+    .tap_select  (tap_select),
+    .read_data   (read_data)
   );
 
   // ==========================================================================
@@ -482,25 +540,28 @@ module torus_router (
       .clk               (clk),
       .rst_n             (core_rst_n),
       .scan_en           (scan_en),
+      .bypass_valid      (bypass_valid[port]),
+      .bypass_late       (bypass_late[port]),
+      .bypass_vc         (depart_vc[port]),
+      .bypass_entry      (depart_entry[port]),
+      .tap_valid         (tap_valid),
       .departure_valid   (departure_valid[port]),
       .departure_started (departure_started[port]),
       .departure_entry   (departure_entry[port]),
       .departure_pop     (departure_pop[port]),
       .scan_linked       (scan_linked),
       .scan_next         (scan_next),
-      .scan_turn         (scan_turn),
       .link_write        (link_write),
       .link_source       (link_source),
       .link_prev         (link_prev),
       .link_next         (link_next),
-      .link_turn         (link_turn),
       .request_valid     (request_valid[port]),
-      .request_input     (request_input[port]),
       .request_chunk     (request_chunk[port]),
-      .request_grant     (request_grant[port]),
-      .read_bank         (read_bank[port]),
+      .bank_select       (bank_select[port]),
+      .tap_select        (tap_select[port]),
       .read_data         (read_data[port]),
       .free_valid        (free_valid[port]),
+      .free_pass         (free_pass[port]),
       .free_chunk        (free_chunk[port]),
       .free_input        (free_input[port]),
       .free_vc           (free_vc[port]),
@@ -511,6 +572,8 @@ module torus_router (
       .reserve_last      (reserve_last[port]),
       .credit            (credit[port]),
       .stream_active     (stream_active[port]),
+      .stream_bypass     (stream_bypass[port]),
+      .stream_ending     (stream_ending[port]),
       .stream_input      (stream_input[port]),
       .stream_chunk      (stream_chunk[port]),
       .out_valid         (out_valid[port]),
