@@ -17,7 +17,12 @@ the plan. DR-10 to DR-19 were found while the specification was written.
 DR-20 to DR-23 are hazards that the testbench and the allocation model found in
 the RTL where it departs from the plan. DR-24 to DR-27 were found in a second
 reading of the plan against the requirements, after the first layout. They are recorded here with their
-fixes, but those departures have not had a review of their own. The covering
+fixes, but those departures have not had a review of their own. DR-25 led to
+the lane change of the buffer (flit k in bank k, staging lines, read turns and
+the bypass). DR-28 to DR-31 were found in a review of the change's plan, and
+DR-32 to DR-40 in a review of the changed specification by a reviewer who had
+no part in it and read only the requirements, the specification and the
+interface, working concrete cases cycle by cycle. The covering
 tests are the testbench runs, the protocol models run by ``make model`` and
 the flow runs. The last runs of the testbench and of the models passed, and
 their results are given in the Penwortham-RTR Torus Router Specification,
@@ -273,12 +278,12 @@ The findings are listed below.
        chunks of one input share its slot. Throughput falls to about 67%,
        while the permutation run still gives 8.0.
      - high
-     - Not built. Every chunk laid out alike (flit k in bank k), input
-       staging of up to seven flits, one read rotation for each output and a
-       bank bypass for a head whose output is idle. The requirement of eight
-       flits out every cycle stays open for such traffic.
-     - ``shuffle``, which fails on the design as built and runs as a known
-       miss (``make known-misses``)
+     - Every chunk laid out alike (flit k in bank k), a staging line of
+       seven flits for each input, a read turn for each output and a bypass
+       for a packet whose output is idle (the lane change). The review of
+       the change gave DR-28 to DR-40.
+     - ``shuffle`` and its second phase with the inputs out of step, both
+       in the sign-off bench
    * - DR-26
      - Two inputs send continuous 1-chunk packets to +X at twice the link's
        rate. A 4-chunk packet from a third input that can only leave on +X
@@ -304,3 +309,121 @@ The findings are listed below.
        so, and the specification now says it.
      - ``core_reset`` (router released 16 cycles late) and ``apb_reset``
        (late ``presetn``), each of which spends every credit afterwards
+   * - DR-28
+     - Input i sends 1-chunk packets back to back to an otherwise idle
+       output j. The first packet is bypassed, but the second is granted
+       while j still streams the first, so it is banked. With a staging wait
+       of 7 and a read lag of 8 it reaches the pins after 21 cycles, and j
+       idles 17 cycles. Every later packet keeps the 21.
+     - high
+     - A packet takes the bypass whenever the output's queues are empty and
+       the packet on the output ends before the new head arrives, which
+       always holds for a bypassed packet of the same input.
+     - ``latency`` (every packet of a back-to-back stream to an idle
+       output), ``shuffle``
+   * - DR-29
+     - With the staging in the input unit, a packet for a busy output with a
+       staging wait of 7 holds the input's bus for eight cycles, and the next
+       packet, granted to an idle output on the bypass, cannot take the bus
+       until they end. Its head latency is 10.
+     - high
+     - The staging line sits behind the bus in the central block, beside the
+       write crossbar, and the bypass taps it in arrival order.
+     - ``latency`` (a packet for an idle output right behind a banked packet
+       with the largest staging wait)
+   * - DR-30
+     - A sender holds 8 credits on VC 2. A 1-chunk packet enters the ring,
+       is charged four and is bypassed downstream, which returns one credit.
+       The balance stays at 5, so no packet can enter that ring again.
+     - high
+     - A bypassed escape packet returns four minus its length with its last
+       chunk, and the interface counts credits by chunks freed or passed.
+     - ``escape`` (bypassed 1-chunk escape packets entering and continuing
+       a ring), ``make model`` (ring model with the bypass)
+   * - DR-31
+     - ``mu0`` injects 4-chunk packets to an output at a read lag of 8. If
+       later packets are banked, a chunk's credit is at the pins 18 cycles
+       after its write, and the chunk that it pays for must be at the pins 11
+       cycles later, not the 18 that the specification gave the messaging
+       unit. With 18 cycles the port carries 0.8 flits per cycle.
+     - medium
+     - The bypass keeps an injection stream to an idle output off the banks,
+       and the banked loop of 19 - L cycles is stated in the interface.
+     - ``workload`` (injection at the stated reaction, banked and bypassed)
+   * - DR-32
+     - Two heads for this node arrive in the same cycle with both ejection
+       ports idle, and both choose ``mu0``. The loser is banked on ``mu1``,
+       and its back-to-back stream stays banked at 11 or 19 cycles of head
+       latency although ``mu1`` carries nothing else.
+     - medium
+     - A head may still take the bypass one cycle after it arrived, tapped
+       from the third staging register, and an output granted a bypass in
+       the cycle before counts as not free. The loser takes the other port on
+       the bypass at 6 cycles.
+     - ``latency`` (two ejecting streams starting in one cycle)
+   * - DR-33
+     - The specification gave no time at which a body chunk takes its spare.
+       Read as the bank write after staging, a banked 2-chunk packet's body
+       chunk takes its spare after the next head has chosen the same one, so
+       the two packets overwrite each other.
+     - high
+     - None needed in the RTL, which takes every spare when the chunk's
+       flit 0 enters the input register, in arrival order, and tags the
+       staged flits with it. The specification now says so.
+     - ``routing``, ``lockstep`` (every payload checked), and the case of a
+       multi-chunk banked packet followed by a banked and a bypassed packet
+       at staging waits of 6 and 7
+   * - DR-34
+     - The interface said that a packet granted to an idle output while
+       another input's packet is banked for it may take the bypass, which
+       the bypass rules forbid, so a testbench would check the wrong order.
+     - medium
+     - The row now says that such a packet is banked behind the queued ones.
+     - Text only
+   * - DR-35
+     - Input i writes flit 0 only in its own turn on bank 0, so two inputs
+       never write a link in one cycle, yet the design kept a round-robin
+       link write port and the documents described its delays.
+     - low
+     - The arbiter and its waiting links are removed, and the documents say
+       that the port is never contended.
+     - ``routing``, ``lockstep`` (links of every input, every payload
+       checked)
+   * - DR-36
+     - An injection stream to an otherwise idle output waits once for
+       downstream credit, is banked, and stays banked because each head
+       arrives while the output streams the previous packet. A messaging unit
+       that reacts in 18 cycles then carries 0.8 flits per cycle.
+     - medium
+     - The interface now gives a reaction of 4 cycles for full rate in every
+       case and 17 only while the stream stays on the bypass. A slower
+       messaging unit loses rate but not correctness.
+     - ``workload`` (banked injection at the stated reaction)
+   * - DR-37
+     - The interface's count of credit pulses left out the refunds of
+       discarded packets.
+     - low
+     - The count now includes them.
+     - ``errors`` (credit return after discards)
+   * - DR-38
+     - The specification's data flow said that the head joins its departure
+       queue when a later chunk starts.
+     - low
+     - Reworded: the head entry joins at the grant.
+     - Text only
+   * - DR-39
+     - After an injection body chunk sent without credit, a later link of the
+       same input reaches the output that still waits, so chunks are read and
+       freed twice and can be given to two inputs.
+     - medium
+     - No fix, because the case lies outside the interface. The documents now
+       say that the buffer is undefined until the next core reset.
+     - Not covered
+   * - DR-40
+     - A stream whose first packet met contention stays banked, and no design
+       can give its later packets the eight-cycle latency, since each
+       follows the one before on the same link.
+     - low
+     - The latency limit now applies to streams whose first packet met no
+       contention and waited for no credit.
+     - Text only

@@ -118,10 +118,12 @@ After reset the router returns, for every input and VC, exactly its
 reservation as credit pulses, and afterwards one pulse for every chunk freed
 after its last read or passed on the bypass. On the escape VCs (1 and 2) a
 packet is charged four credits whatever its length, so with the last chunk of
-a packet, freed or passed, the router also returns four minus its length. The
-number of pulses on an input and VC therefore equals its reservation plus the
-chunks freed or passed since reset, plus, on an escape VC, four minus the
-length of every packet whose last chunk was freed or passed.
+a packet, freed or passed, the router also returns four minus its length. A
+discarded packet's paid chunks are refunded (Section 5). The number of pulses
+on an input and VC therefore equals its reservation plus the chunks freed,
+passed or refunded since reset, plus, on an escape VC, four minus the length
+of every packet whose last chunk was freed or passed, and the rest of the
+four refunded for a discarded escape packet whose head found four.
 
 The router counts the pulses on ``P_out_credit`` from the synchronized release
 of ``rst_n`` on, whether its ports are open or not, so credits that a partner
@@ -156,20 +158,23 @@ must return each chunk's credit within 24 cycles of that chunk's last flit. It
 must always drain ejection, whatever the state of its injection side, because
 ejection is the sink of every route.
 
-On injection the messaging unit must send each chunk's flit 0 within its
-reaction time of the credit that pays for it, for full rate. A credit pays
-for the chunk four places after the chunk that returned it. The reaction time
-is 18 cycles when the router passes the packet on the bypass, and 19 - L
-cycles when it banks it, where L is 1 to 15 and the worst case leaves 4
-cycles (Penwortham-RTR Torus Router Specification, Section 5.3). A slower
-messaging unit loses rate but never correctness. A stream of packets from one
-injection port to an otherwise idle output stays on the bypass.
+For full rate on injection the messaging unit must send each chunk's flit 0
+within its reaction time of the credit that pays for it. A credit pays for
+the chunk four places after the chunk that returned it. The reaction time is
+4 cycles in every case. A stream of packets from one injection port to an
+otherwise idle output takes the bypass, and while it stays there 17 cycles
+are enough. A head that waits for downstream credit, or a first packet that
+meets contention, moves the stream to the banks for as long as its output
+stays busy, and there the reaction time is 19 - L cycles, where L is 1 to 15
+(Penwortham-RTR Torus Router Specification, Section 5.3). A slower messaging
+unit loses rate but never correctness.
 
 On injection the messaging unit must follow the per-chunk rule inside a packet
 as well. A body chunk sent without credit is a protocol violation and lies
 outside this specification. The router counts and discards that chunk and the
 rest of its packet, but the head may already be on its output, which then
-waits for the missing chunk until the next core reset.
+waits for the missing chunk. The router's buffer is undefined from then on,
+and other ports' packets may be corrupted, until the next core reset.
 
 4 Forwarding
 ============
@@ -189,8 +194,9 @@ all other bits      unchanged, the intermediate fields included
 
 The head latency from input pins to output pins is at most eight cycles with no
 contention, also when the other seven outputs carry other inputs' traffic,
-and for every packet of a back-to-back stream to an otherwise idle output. The
-design as built takes five on the bypass.
+and for every packet of a back-to-back stream to an otherwise idle output
+whose first packet met no contention and waited for no credit. The design as
+built takes six on the bypass.
 
 5 Errors
 ========
@@ -394,12 +400,14 @@ Packets of one source to one        The order is free, because they may take dif
 destination                         outputs, VCs and ejection ports.
 Two outputs want chunks of one      Both read, each in its own read turn. Reads never
 input in one cycle                  meet on a bank.
-A packet is granted to an idle      It takes the bypass only in the first cycle in which
-output while another input's        it can be granted. Otherwise it is banked and
-packet is banked for it             leaves after the banked packets queued before it.
-Several inputs start chunks in one  One link is written per cycle, round robin. The
-cycle                               others wait, and a late link delays the read of its
-                                    chunk by eight or sixteen cycles.
+A packet is granted to an output    It is banked and leaves after the packets queued
+for which another input's packet    before it. A packet takes the bypass only when the
+is queued or streaming from the     output's queues are empty and the output is idle or
+banks                               passes a bypassed packet that ends before the new
+                                    head arrives.
+Several inputs start chunks in one  Each input writes its flit 0 in its own write turn
+cycle                               on bank 0, so their links are written in different
+                                    cycles and none waits.
 Chunk allocation and frees in one   The allocation takes the free chunk chosen in the
 cycle                               cycle before. Chunks freed in this cycle become
                                     their owner's spare or enter the free map at its

@@ -29,11 +29,11 @@ sender's credit. The head waits in the input's arrival queue until the
 switch allocator gives it an output and a VC with enough downstream credit. A
 packet whose output is idle when its head arrives takes the bypass: the output
 takes its flits from the input's bus in the central block and never stores
-them. Any other packet is banked. The input's staging line then delays each
-flit until its lane's write turn, so that flit k of every chunk lies in bank k
-of a chunk that the input holds as a spare. When a chunk after the head
-starts, its link is written behind the previous chunk, and the head joins its
-output's departure queue. The output unit reads each chunk from bank 0 to
+them. Any other packet is banked, and its head entry joins its output's
+departure queue at the grant. The input's staging line delays each flit until
+its lane's write turn, so that flit k of every chunk lies in bank k of a chunk
+that the input holds as a spare, and the link to each chunk after the head is
+written behind the previous chunk. The output unit reads each chunk from bank 0 to
 bank 7 in its own read turn, rewrites the header VC and drives the flits from
 a register at the pin. Each chunk returns one credit to the sender when it is
 freed after its last read, or when it passes on the bypass, and the last chunk
@@ -210,9 +210,11 @@ bounded time. This resolves DR-10 of the Penwortham-RTR Design Review.
 
 A messaging unit that sends a body chunk without credit breaks the per-chunk
 rule. That chunk and the rest of its packet are counted and discarded, but the
-head may already be on its output, which then waits for the missing chunk
-until the next core reset. This case lies outside the interface and is a known
-limitation of the design.
+head may already be on its output, which then waits for the missing chunk.
+A later link of the same input can then reach that output, so chunks can be
+read and freed twice and other inputs' packets corrupted. The buffer's state
+is undefined from such a violation until the next core reset (DR-39). This
+case lies outside the interface and is a known limitation of the design.
 
 4 Central buffer
 ================
@@ -261,32 +263,47 @@ the bypass, which passes the banks. The switch allocator decides the bypass in
 the cycle of the grant. A granted packet takes the bypass when all of the
 following hold:
 
-* its head flit is on its input's bus in the cycle of the grant, that is, the
-  packet is granted in the first cycle in which it can be,
+* its head flit is on its input's bus or in the first register of its staging
+  line, that is, the packet is granted in the first or second cycle in which
+  it can be,
 * the output's departure queues are empty and no bypass was granted to the
   output in the cycle before,
-* the output is idle, or it streams a bypassed packet of the same input.
+* the output is idle, or it streams a bypassed packet of the same input, or
+  it streams a bypassed packet whose last chunk has at most two flits left.
 
-In the last case the packet on the output precedes the new one on the same
-bus, so it always ends before the new head reaches the output. A stream of
-packets from one input to one otherwise idle output therefore stays on the
-bypass, injection streams included (DR-28 of the Penwortham-RTR Design
-Review).
+In the second case the packet on the output precedes the new one on the same
+bus, and in the third it passes its last flit before the new head arrives, so
+the output never holds two bypassed packets at once. A stream of packets from
+one input to one otherwise idle output therefore stays on the bypass,
+injection streams included (DR-28 of the Penwortham-RTR Design Review). So
+does a stream of packets from changing inputs that follow each other on an
+output without overlap.
 
-The output takes a bypassed packet's flits from the second register of the
-input's staging line, two cycles after the bus, in arrival order. A staged
-packet of the same input never delays them, because the staging line sits
-behind the bus (DR-29). Each output's read multiplexer has the eight banks and
-the eight inputs' bypass taps as its sources.
+The second cycle of eligibility serves a head that loses its output in the
+cycle in which it arrives. Two heads for this node that arrive in the same
+cycle can both choose the same ejection port, and two heads with the same
+productive outputs can both choose the lowest one. The loser asks again one
+cycle later, when the winner's bypass shows, takes the other free output and
+still takes the bypass.
 
-A bypassed packet is not written to the banks and holds no chunk. Its head
-chunk is taken from the input's spares two cycles after the head, only when
-the packet was not bypassed, so a bypassed head leaves its spare in place. Up
-to two flits of the head may already be in the staging line when the bypass
-is known. They are written into that spare, which its input keeps and
-overwrites on its next use, and the bypassed head never sets a started bit, so
-no output can read them. The rest of the packet is not stored, takes no
-spare and writes no link.
+The output takes a bypassed packet's flits from the third register of the
+input's staging line, three cycles after the bus, in arrival order. A grant in
+the first cycle waits one cycle in the output, so every bypassed packet starts
+three cycles after its head was on the bus. A staged packet of the same input
+never delays the flits, because the staging line sits behind the bus (DR-29).
+Each output's read multiplexer has the eight banks and the eight inputs'
+bypass taps as its sources.
+
+A bypassed packet is not written to the banks and holds no chunk. A head
+takes its spare from the input's spares three cycles after it starts, and
+only when the packet was not bypassed, so a bypassed head leaves its spare in
+place. Up to three flits of the head may already be in the staging line when
+the bypass is known. They are written into that spare, which its input keeps
+and overwrites on its next use, through the same staging line and therefore
+later. A bypassed head sets no started bit: the grant masks the start of a
+head whose flit 0 is written in that cycle, and clears the bit of one written
+a cycle earlier. No output can therefore read the spare. The rest of the
+packet is not stored, takes no spare and writes no link.
 
 The output returns a bypassed packet's credits to its sender as the chunks
 pass, one for each chunk with the chunk's last flit, and the last chunk of a
@@ -297,7 +314,10 @@ After a bypassed packet an output whose departure queue has filled reads the
 queue from the banks in its own turn, which can idle it for up to seven
 cycles once. Under a load of one flit per cycle on every output that queue
 does not empty again, so the loss is bounded and the steady rate stays at one
-flit per cycle on every output.
+flit per cycle on every output. A stream that is banked once stays banked
+while its output stays busy, because each of its heads arrives while the
+output still streams the previous packet. This happens when the stream's
+first packet meets contention or waits for downstream credit (Section 5.3).
 
 4.3 Allocation loop
 -------------------
@@ -313,10 +333,13 @@ The link to a chunk is written only when the chunk starts (Section 4.4), which
 keeps the link table out of this loop.
 
 Each input keeps up to two spares. The refill deadline follows from the worst
-case, in which all eight inputs start a chunk in the same cycle t. A head
-takes its spare two cycles after it starts (Section 4.2) and a body chunk when
-it starts, so the requests are registered in cycles t + 1 to t + 3 and granted
-one per cycle, the last in cycle t + 11 at the latest. The next chunk of each
+case, in which all eight inputs start a chunk in the same cycle t. A chunk
+starts when its flit 0 enters the input register. A body chunk takes its spare
+then, in arrival order, and a head three cycles later (Section 4.2), so the
+requests are registered in cycles t + 1 to t + 4 and granted one per cycle,
+the last in cycle t + 11 at the latest. The spare is chosen at the start in
+every case, and the staged flits carry its number, so a later write after
+staging never takes a spare of its own. The next chunk of each
 input can start in cycle t + 8 and takes the second spare, so a refill is
 needed only by cycle t + 16. In steady state the eight inputs together need at
 most one chunk per cycle, so the backlog of requests never exceeds eight and
@@ -358,11 +381,10 @@ room.
 
 For each chunk the flop arrays hold a started bit, set with the bank write of
 flit 0, a linked bit and the link, which names the next chunk of the packet.
-A link is written when the next chunk starts, that is with the bank write of
-its flit 0 after staging, not at allocation. The inputs share one link write
-port. Links that wait for it are served round robin, with at most one waiting
-link per input, which is enough because an input starts a chunk at most every
-eight cycles and the round robin serves it within eight. Each link write is
+A link is written with the bank write of the next chunk's flit 0 after
+staging, not at allocation. The inputs share one link write port. Input i
+writes flit 0 only in the cycles of its turn on bank 0, so no two inputs write
+a link in one cycle and the port is never contended. Each link write is
 broadcast to the outputs, and the output streaming the previous chunk takes
 its next chunk from the broadcast. An output that reached the previous chunk
 only after the broadcast reads the table instead. The table has one read port,
@@ -446,7 +468,7 @@ its input pins, flit 0 of chunk k is written after 3 + 8k + s cycles, where s
 is the staging wait of 0 to 7, and its first read is chosen a lag of 1 to 8
 cycles later (Section 4.1). The credit of chunk k is therefore back within
 8k + 28 cycles, and the last credit of a 4-chunk packet within 52. A bypassed
-packet returns the credit of chunk k after 8k + 14 cycles, the last at 38.
+packet returns the credit of chunk k after 8k + 15 cycles, the last at 39.
 
 On the sending side, a credit at the output's pins counts two cycles later, the
 grant is made in that cycle, the departure entry is seen two cycles after it,
@@ -476,15 +498,19 @@ does not fit, because the torus minimums already take 120 of the 128.
 Under the per-chunk rule a pool of four chunks covers 32 cycles of chunks, and
 the credit of a chunk must pay for the chunk four places later. Counted from
 the chunk's flit 0 at the injection pins, the credit is back at the pins after
-14 cycles when the packet is bypassed, and after 13 + L cycles when it is
+15 cycles when the packet is bypassed, and after 13 + L cycles when it is
 banked, where L is the staging wait plus the read lag, 1 to 15 cycles, when
 the link to the next chunk is known at the chunk's last read. A link that is
 not known there adds up to eight cycles (Section 4.5). The messaging unit's
 own reaction, from a credit at its pins to the flit 0 that the credit pays
-for, must therefore be at most 18 cycles for a bypassed packet and 19 - L for
+for, must therefore be at most 17 cycles for a bypassed packet and 19 - L for
 a banked one, which is 4 cycles in the worst alignment. The DR-28 rule keeps
-a stream from one injection port to an idle output on the bypass, so the
-banked loop applies only when the output is shared (DR-31). The header VC
+a stream from one injection port to an idle output on the bypass, but only
+while the stream stays there: a head that waits for downstream credit, or a
+first packet that meets contention, banks the stream for as long as its
+output stays busy (Section 4.2). A messaging unit that reacts within 4 cycles
+keeps full rate in every case, and one that reacts within 17 keeps it on the
+bypass. A slower one loses rate but never correctness (DR-31). The header VC
 field is ignored on injection.
 
 5.4 Ejection
@@ -520,7 +546,9 @@ Head latency runs from the cycle in which the head flit is at the input pins to
 the cycle in which it is at the output pins. The limit is eight cycles with no
 contention, also when the other seven outputs are busy with other inputs'
 traffic, and for every packet of a back-to-back stream to an otherwise idle
-output.
+output whose first packet met no contention and waited for no credit. A
+stream whose first packet was delayed keeps that delay, because each of its
+packets follows the one before on the same link.
 
 A head whose output is idle takes the bypass. Its pipeline is shown below.
 
@@ -531,10 +559,12 @@ Cycle Stage
 1     header decode, route computation, intermediate swap, checks, spare
       chosen, arrival queue entry
 2     flit on the input's bus, switch allocation, bypass decision
-3     grant registered, output takes the bypass, spare kept by the input
-4     flit in the second staging register, through the read crossbar,
+3     grant registered and held in the output, or a head that lost its
+      output in cycle 2 granted on another one
+4     output starts the bypassed packet, input keeps its spare
+5     flit in the third staging register, through the read crossbar,
       header VC rewrite
-5     output register drives the pins
+6     output register drives the pins
 ===== ===================================================================
 
 A banked head follows the same first three cycles. In the cycle in which its
@@ -553,7 +583,7 @@ The bank read address is registered before it reaches the bank block, which
 separates the read choice from the wires to the bank block. The same pipeline
 sets the credit loops of Section 5. A banked chunk whose first read is chosen
 in cycle c is freed in cycle c + 8, and its credit is at the input's pins in
-cycle c + 10. A bypassed chunk returns its credit 14 cycles after its flit 0
+cycle c + 10. A bypassed chunk returns its credit 15 cycles after its flit 0
 was at the input pins.
 
 The sustained throughput is eight flits in and eight out every cycle under a
@@ -561,8 +591,10 @@ permutation that loads all eight outputs, with 4-chunk packets on all inputs
 and prompt credit return downstream, and also when every input's destination
 changes with every packet while each output is offered one flit per cycle.
 Under a permutation every stream stays on the bypass. Under changing
-destinations most packets are banked, and every output streams its departure
-queue from the banks in its own turn without a gap.
+destinations the packets stay on the bypass while they reach each output one
+after another, as in the ``shuffle`` run with the inputs in step. When packets
+for one output overlap, the later ones are banked, and the output then
+streams its departure queue from the banks in its own turn without a gap.
 
 7 Clocks, resets and modes
 ==========================
@@ -871,10 +903,10 @@ Plan                       As built                          Reason             
 Arrival and departure      Small FIFOs of packet entries per Much cheaper in cells                    4.4
 queues as next-packet      input or output and VC
 links in the chunk table
-Link written at            Link written when the next chunk  Fewer cells and a shorter allocation     4.4
-allocation, inside the     starts, one shared write port,    loop. A body chunk may be read one or
-one-cycle loop             broadcast to the outputs, one     two rotations late (lag 9 or 17).
-                           shared table read port
+Link written at            Link written with the next        Fewer cells and a shorter allocation     4.4
+allocation, inside the     chunk's flit 0, one shared write  loop. Since the lane change the write
+one-cycle loop             port, broadcast to the outputs,   port is never contended.
+                           one shared table read port
 Chunk kept until the next  Chunk freed after its last read,  The testbench found a credit deadlock    4.5
 chunk starts (allocation   a chunk freed before its link     with per-chunk injection
 model)                     returned as a marked spare
@@ -888,13 +920,17 @@ Any qualifying output      An output that is free for the    Two ejecting stream
 Head latency of 6 cycles,  Read address registered before    Timing of the read choice. The bypass    6
 read one cycle behind the  the bank, 5 cycles on the bypass  meets the latency since the lane change
 write                      and 7 to 21 banked
-Lane change: a bypassed    The first two flits of a bypassed The bypass is decided in the cycle in    4.2
-packet is never written    head may be written into a spare  which the head is on the bus, too late
-and holds no chunk         that its input keeps, and the     to stop the writes already staged. The
-                           head's spare is taken two cycles  spare is never read, since a bypassed
-                           after the head                    head sets no started bit
-Lane change: bypass taken  Taken from the second register of A registered select for the output's     4.2
-from the input's bus       each staging line                 read multiplexer, and no long wire
+Lane change: a bypassed    Up to three flits of a bypassed   The bypass is decided in the cycle in    4.2
+packet is never written    head may be written into a spare  which the head is on the bus or one
+and holds no chunk         that its input keeps, and a       cycle later, too late to stop the writes
+                           head's spare is taken three       already staged. The spare is never read,
+                           cycles after it starts            since a bypassed head sets no started
+                                                             bit
+Lane change: bypass taken  Taken from the third register of  A registered select for the output's     4.2
+from the input's bus,      each staging line, and a head may read multiplexer and no long wire. The
+bypass decided in the      still take the bypass one cycle   second cycle lets a head that lost its
+cycle of the grant         after it arrived                  output to another head take another free
+                                                             output (DR-32)
 Lane change: read turn     Output j presents its address to  Any fixed offset serves, and this one    4.1
 offset r is free           bank (t + j) mod 8                has the write turn's form
 ========================== ================================= ======================================== =======
