@@ -147,9 +147,12 @@ credit-starved on an output when that output is one of its VC 0 candidates (a
 productive torus output, or an ejection port), it is offered no output at all,
 and another input's packet is granted VC 0 of that output in the same cycle.
 Each output then holds one starved packet, chosen round robin by input when
-several qualify. While an output holds a packet, its VC 0 is granted to that
-packet only, so the credits that return collect until the packet fits. The
-hold ends when the packet is granted, on any output and VC. Escape credits are
+several qualify, in the cycle after the starvation. While an output holds a
+packet, its VC 0 is granted to that packet only, so the credits that return
+collect until the packet fits, and no new starvation is recorded. The hold
+ends when the packet is granted, on any output and VC, or when its queue is
+found empty. The one-cycle delay keeps the round robin out of the allocation
+cycle. Escape credits are
 never held, because the rings must keep draining (DR-26).
 
 3.3 Bubble rule

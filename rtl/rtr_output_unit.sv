@@ -46,10 +46,9 @@ module rtr_output_unit
   input  logic [VC_W-1:0]                   reserve_vc,
   input  logic [LEN_W-1:0]                  reserve_last,
   output logic [NUM_VCS-1:0][CREDIT_W-1:0]  credit,
-  output logic                              stream_active,
-  output logic                              stream_bypass,
-  output logic                              stream_ending,
-  output logic [PORT_W-1:0]                 stream_input,
+  output logic                              stream_idle,
+  output logic [NUM_PORTS-1:0]              stream_free,
+  output logic [NUM_PORTS-1:0]              stream_pass,
   output logic [CHUNK_W-1:0]                stream_chunk,
 
   output logic                              out_valid,
@@ -119,10 +118,6 @@ module rtr_output_unit
     pending_entry <= bypass_entry;
   end
 
-  assign stream_active = active || pending;
-  assign stream_bypass = pending || (active && bypass);
-  assign stream_ending = !pending && (chunks_left == '0) && (pass_index[2:1] == 2'b11);
-  assign stream_input  = pending ? pending_entry[DEPART_INPUT_LSB +: PORT_W] : current_input;
   assign stream_chunk  = current_chunk;
 
   // ==========================================================================
@@ -241,61 +236,128 @@ module rtr_output_unit
   assign bypass_last  = start_entry[ENTRY_LAST_LSB +: LEN_W];
   assign bypass_from  = start_entry[DEPART_VC_LSB +: VC_W];
 
+  // Packet, input, length and pass count of the next cycle, which the
+  // allocator also sees registered
+  logic              next_active;
+  logic              next_bypass;
+  logic [PORT_W-1:0] next_input;
+  logic [LEN_W-1:0]  next_left;
+  logic [2:0]        next_pass;
+
+  always_comb begin
+    next_active = active;
+    next_bypass = bypass;
+    next_input  = current_input;
+    next_left   = chunks_left;
+    next_pass   = pass_index;
+    if (start_bypass) begin
+      next_active = 1'b1;
+      next_bypass = 1'b1;
+      next_input  = bypass_input;
+      next_left   = bypass_last;
+      next_pass   = '0;
+    end else if (passing) begin
+      next_pass = pass_index + 3'd1;
+      if (pass_end) begin
+        next_active = 1'b0;
+        next_bypass = 1'b0;
+      end else if (pass_chunk_end) begin
+        next_left = chunks_left - LEN_W'(1);
+      end
+    end else if (request_valid) begin
+      if (active) begin
+        next_left = chunks_left - LEN_W'(1);
+      end else begin
+        next_active = 1'b1;
+        next_input  = head[DEPART_INPUT_LSB +: PORT_W];
+        next_left   = head[ENTRY_LAST_LSB +: LEN_W];
+      end
+    end else if ((reads_left == 3'd1) && (chunks_left == '0)) begin
+      next_active = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active        <= 1'b0;
       bypass        <= 1'b0;
-      current_chunk <= '0;
       current_input <= '0;
+      chunks_left   <= '0;
+      pass_index    <= '0;
+    end else begin
+      active        <= next_active;
+      bypass        <= next_bypass;
+      current_input <= next_input;
+      chunks_left   <= next_left;
+      pass_index    <= next_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_chunk <= '0;
       current_vc    <= '0;
       out_vc        <= '0;
-      chunks_left   <= '0;
       escape_extra  <= '0;
       reads_left    <= '0;
-      pass_index    <= '0;
       pass_first    <= 1'b0;
       tap_select    <= '0;
       vc_pointer    <= '0;
     end else if (start_bypass) begin
-      active        <= 1'b1;
-      bypass        <= 1'b1;
-      current_input <= bypass_input;
       current_vc    <= bypass_from;
       out_vc        <= start_vc;
-      chunks_left   <= bypass_last;
       escape_extra  <= (bypass_from == VC_W'(VC_ADAPT)) ? '0 : LEN_W'(MAX_PKT_CHUNKS - 1) - bypass_last;
-      pass_index    <= '0;
       pass_first    <= 1'b1;
       tap_select    <= NUM_PORTS'(1) << bypass_input;
     end else if (passing) begin
-      pass_index <= pass_index + 3'd1;
       pass_first <= 1'b0;
       if (pass_end) begin
-        active     <= 1'b0;
-        bypass     <= 1'b0;
         tap_select <= '0;
-      end else if (pass_chunk_end) begin
-        chunks_left <= chunks_left - LEN_W'(1);
       end
     end else if (request_valid) begin
       reads_left    <= 3'd7;
       current_chunk <= request_chunk;
-      if (active) begin
-        chunks_left <= chunks_left - LEN_W'(1);
-      end else begin
-        active        <= 1'b1;
-        current_input <= head[DEPART_INPUT_LSB +: PORT_W];
+      if (!active) begin
         current_vc    <= head[DEPART_VC_LSB +: VC_W];
         out_vc        <= head_vc;
-        chunks_left   <= head[ENTRY_LAST_LSB +: LEN_W];
         escape_extra  <= (head[DEPART_VC_LSB +: VC_W] == VC_W'(VC_ADAPT)) ? '0
                        : LEN_W'(MAX_PKT_CHUNKS - 1) - head[ENTRY_LAST_LSB +: LEN_W];
         vc_pointer    <= (32'(head_vc) + 1 == VCS) ? 2'd0 : 2'(head_vc) + 2'd1;
       end
     end else if (reads_left != 3'd0) begin
       reads_left <= reads_left - 3'd1;
-      if ((reads_left == 3'd1) && (chunks_left == '0)) begin
-        active <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // State seen by the allocator
+  // ==========================================================================
+  // Registered from the next state, so that the allocation sees flops. The
+  // output is free for an input when it is idle or streams that input, and
+  // open to a bypass of an input when its bypassed packet comes from that
+  // input or ends before a new head can arrive.
+  logic              next_pending;
+  logic              next_idle;
+  logic [PORT_W-1:0] next_owner;
+  logic              next_passing;
+  logic              next_ending;
+
+  assign next_pending = bypass_valid && !bypass_late;
+  assign next_idle    = !next_active && !next_pending;
+  assign next_owner   = next_pending ? bypass_entry[DEPART_INPUT_LSB +: PORT_W] : next_input;
+  assign next_passing = next_pending || (next_active && next_bypass);
+  assign next_ending  = !next_pending && (next_left == '0) && (next_pass[2:1] == 2'b11);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_idle <= 1'b1;
+      stream_free <= '1;
+      stream_pass <= '0;
+    end else begin
+      stream_idle <= next_idle;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        stream_free[port] <= next_idle || (next_owner == PORT_W'(port));
+        stream_pass[port] <= next_passing && (next_ending || (next_owner == PORT_W'(port)));
       end
     end
   end

@@ -16,10 +16,9 @@ module rtr_switch_alloc
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][CREDIT_W-1:0] credit,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]               depart_room,
   input  logic [NUM_PORTS-1:0]                            depart_empty,
-  input  logic [NUM_PORTS-1:0]                            stream_active,
-  input  logic [NUM_PORTS-1:0]                            stream_bypass,
-  input  logic [NUM_PORTS-1:0]                            stream_ending,
-  input  logic [NUM_PORTS-1:0][PORT_W-1:0]                stream_input,
+  input  logic [NUM_PORTS-1:0]                            stream_idle,
+  input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]             stream_free,
+  input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]             stream_pass,
 
   output logic [NUM_PORTS-1:0]                            reserve_valid,
   output logic [NUM_PORTS-1:0]                            reserve_bypass,
@@ -45,8 +44,7 @@ module rtr_switch_alloc
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_free
     for (genvar out = 0; out < NUM_PORTS; out++) begin : g_out
-      assign free_for[port][out] = depart_empty[out] && !bypass_valid[out]
-                                && (!stream_active[out] || (stream_input[out] == PORT_W'(port)));
+      assign free_for[port][out] = depart_empty[out] && !bypass_valid[out] && stream_free[out][port];
     end
   end
 
@@ -225,9 +223,7 @@ module rtr_switch_alloc
   for (genvar out = 0; out < NUM_PORTS; out++) begin : g_ready
     for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
       assign bypass_ready[out][port] = depart_empty[out] && !bypass_valid[out]
-                                    && (!stream_active[out]
-                                        || (stream_bypass[out] && (stream_ending[out]
-                                                                   || (stream_input[out] == PORT_W'(port)))));
+                                    && (stream_idle[out] || stream_pass[out][port]);
     end
   end
 
@@ -299,21 +295,57 @@ module rtr_switch_alloc
     end
   end
 
+  // Starved inputs of each output, and the queues offered nothing
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]   waiting;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] starved;
+
+  always_comb begin
+    starved = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int vc = 0; vc < NUM_VCS; vc++) begin
+        waiting[port][vc] = arrival_valid[port][vc] && !offer_ok[port][vc];
+        for (int out = 0; out < NUM_PORTS; out++) begin
+          if (waiting[port][vc] && candidate[port][vc][out]) begin
+            starved[out][port] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // The hold is chosen one cycle after the starvation, from registered
+  // requests, which keeps the round robin out of the allocation's path. A
+  // starved queue is not granted in that cycle, so its head is unchanged
+  // when the hold is chosen. As before, an output that holds a packet
+  // records no new starvation.
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]   waiting_seen;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] hold_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_request <= '0;
+    end else begin
+      for (int out = 0; out < NUM_PORTS; out++) begin
+        hold_request[out] <= (!held[out] && winner[out][PORT_W] && (reserve_vc[out] == VC_W'(VC_ADAPT)))
+                           ? (starved[out] & ~(NUM_PORTS'(1) << winner[out][PORT_W-1:0])) : '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_seen <= waiting;
+  end
+
   // Lowest starved queue of each input
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]           starved;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0][VC_W-1:0] starved_queue;
 
   always_comb begin
-    starved       = '0;
     starved_queue = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int vc = NUM_VCS - 1; vc >= 0; vc--) begin
-        if (arrival_valid[port][vc] && !offer_ok[port][vc]) begin
-          for (int out = 0; out < NUM_PORTS; out++) begin
-            if (candidate[port][vc][out]) begin
-              starved[out][port]       = 1'b1;
-              starved_queue[out][port] = VC_W'(vc);
-            end
+        for (int out = 0; out < NUM_PORTS; out++) begin
+          if (waiting_seen[port][vc] && candidate[port][vc][out]) begin
+            starved_queue[out][port] = VC_W'(vc);
           end
         end
       end
@@ -324,15 +356,12 @@ module rtr_switch_alloc
   logic [NUM_PORTS-1:0][PORT_W:0]   hold_choice;
 
   for (genvar out = 0; out < NUM_PORTS; out++) begin : g_hold
-    logic                 adapt_granted;
-    logic [NUM_PORTS-1:0] hold_request;
-
-    assign adapt_granted    = winner[out][PORT_W] && (reserve_vc[out] == VC_W'(VC_ADAPT));
-    assign hold_request     = adapt_granted ? (starved[out] & ~(NUM_PORTS'(1) << winner[out][PORT_W-1:0])) : '0;
-    assign hold_choice[out] = pick(hold_request, hold_pointer[out]);
+    assign hold_choice[out] = pick(hold_request[out], hold_pointer[out]);
   end
 
-  // The hold ends when the held queue is granted, on any output and VC
+  // The hold ends when the held queue is granted, on any output and VC, or
+  // found empty, since a queue granted in the cycle of the choice may hold
+  // no further packet
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held         <= '0;
@@ -342,7 +371,7 @@ module rtr_switch_alloc
     end else begin
       for (int out = 0; out < NUM_PORTS; out++) begin
         if (held[out]) begin
-          if (arrival_pop[held_input[out]][held_queue[out]]) begin
+          if (arrival_pop[held_input[out]][held_queue[out]] || !arrival_valid[held_input[out]][held_queue[out]]) begin
             held[out] <= 1'b0;
           end
         end else if (hold_choice[out][PORT_W]) begin

@@ -379,10 +379,9 @@ module torus_router (
   logic [NUM_PORTS-1:0][DEPART_W-1:0]              depart_entry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]               depart_room;
   logic [NUM_PORTS-1:0]                            depart_empty;
-  logic [NUM_PORTS-1:0]                            stream_active;
-  logic [NUM_PORTS-1:0]                            stream_bypass;
-  logic [NUM_PORTS-1:0]                            stream_ending;
-  logic [NUM_PORTS-1:0][PORT_W-1:0]                stream_input;
+  logic [NUM_PORTS-1:0]                            stream_idle;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]             stream_free;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]             stream_pass;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_valid;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][DEPART_W-1:0] departure_entry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_pop;
@@ -456,10 +455,9 @@ module torus_router (
     .credit         (credit),
     .depart_room    (depart_room),
     .depart_empty   (depart_empty),
-    .stream_active  (stream_active),
-    .stream_bypass  (stream_bypass),
-    .stream_ending  (stream_ending),
-    .stream_input   (stream_input),
+    .stream_idle    (stream_idle),
+    .stream_free    (stream_free),
+    .stream_pass    (stream_pass),
     .reserve_valid  (reserve_valid),
     .reserve_bypass (reserve_bypass),
     .reserve_vc     (reserve_vc),
@@ -571,10 +569,9 @@ module torus_router (
       .reserve_vc        (reserve_vc[port]),
       .reserve_last      (reserve_last[port]),
       .credit            (credit[port]),
-      .stream_active     (stream_active[port]),
-      .stream_bypass     (stream_bypass[port]),
-      .stream_ending     (stream_ending[port]),
-      .stream_input      (stream_input[port]),
+      .stream_idle       (stream_idle[port]),
+      .stream_free       (stream_free[port]),
+      .stream_pass       (stream_pass[port]),
       .stream_chunk      (stream_chunk[port]),
       .out_valid         (out_valid[port]),
       .out_flit          (out_flit[port]),
