@@ -135,12 +135,15 @@ round, and plus on a tie. The output unit writes the VC that was granted into
 header bits [38:37]. On ejection it writes 0.
 
 Among the outputs that qualify, the allocator prefers one that is free for the
-packet's input. An output is free when no packet waits in its departure queues
-and it is idle or streaming a packet of the same input. Among free outputs, or
-among all qualifying ones if none is free, the lowest port index wins. Ejection
-takes the free port if only one is free, and otherwise alternates between the
-two ports for each input. Without this preference two ejecting streams queued
-on one port while the other idled, and the ``workload`` run lost throughput.
+packet's input. An output is free when no packet waits in its departure queues,
+no bypass was granted to it in the cycle before, and it is idle or streaming a
+packet of the same input. Among free outputs, or among all qualifying ones if
+none is free, the lowest port index wins. Ejection takes the free port if only
+one is free. When neither is free it takes the port with nothing queued, and
+of two such ports the one whose current packet has fewer flits left.
+Otherwise it alternates between the two ports for each input. Without this
+preference two ejecting streams queued on one port while the other idled, and
+the ``workload`` and ``shuffle`` runs lost throughput.
 
 Short packets must not starve a long one of VC 0 credit. A queued packet is
 credit-starved on an output when that output is one of its VC 0 candidates (a
@@ -272,7 +275,8 @@ following hold:
 * the output's departure queues are empty and no bypass was granted to the
   output in the cycle before,
 * the output is idle, or it streams a bypassed packet of the same input, or
-  it streams a bypassed packet whose last chunk has at most two flits left.
+  it streams a bypassed packet whose last chunk has at most three flits left
+  (two when the head is already in the first staging register).
 
 In the second case the packet on the output precedes the new one on the same
 bus, and in the third it passes its last flit before the new head arrives, so

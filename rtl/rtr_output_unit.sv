@@ -49,6 +49,8 @@ module rtr_output_unit
   output logic                              stream_idle,
   output logic [NUM_PORTS-1:0]              stream_free,
   output logic [NUM_PORTS-1:0]              stream_pass,
+  output logic [NUM_PORTS-1:0]              stream_pass_late,
+  output logic [4:0]                        stream_left,
   output logic [CHUNK_W-1:0]                stream_chunk,
 
   output logic                              out_valid,
@@ -335,29 +337,48 @@ module rtr_output_unit
   // Registered from the next state, so that the allocation sees flops. The
   // output is free for an input when it is idle or streams that input, and
   // open to a bypass of an input when its bypassed packet comes from that
-  // input or ends before a new head can arrive.
+  // input or passes its last flit before a new head arrives: within three
+  // cycles for a head on its bus, two for one a cycle later.
   logic              next_pending;
   logic              next_idle;
   logic [PORT_W-1:0] next_owner;
   logic              next_passing;
   logic              next_ending;
+  logic              next_ending_late;
+  logic [2:0]        next_reads;
+  logic [2:0]        next_rest;
 
   assign next_pending = bypass_valid && !bypass_late;
   assign next_idle    = !next_active && !next_pending;
   assign next_owner   = next_pending ? bypass_entry[DEPART_INPUT_LSB +: PORT_W] : next_input;
   assign next_passing = next_pending || (next_active && next_bypass);
-  assign next_ending  = !next_pending && (next_left == '0) && (next_pass[2:1] == 2'b11);
+  assign next_ending  = !next_pending && (next_left == '0) && (next_pass >= 3'd5);
+  assign next_ending_late = !next_pending && (next_left == '0) && (next_pass[2:1] == 2'b11);
+
+  // Flits left in the packet, for the choice of ejection port
+  assign next_reads = request_valid ? 3'd7 : ((reads_left != 3'd0) ? reads_left - 3'd1 : 3'd0);
+  assign next_rest  = next_bypass ? ~next_pass : next_reads;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_idle <= 1'b1;
       stream_free <= '1;
-      stream_pass <= '0;
+      stream_pass      <= '0;
+      stream_pass_late <= '0;
+      stream_left      <= '0;
     end else begin
       stream_idle <= next_idle;
+      if (next_pending) begin
+        stream_left <= {bypass_entry[ENTRY_LAST_LSB +: LEN_W], 3'd7};
+      end else if (next_active) begin
+        stream_left <= {next_left, next_rest};
+      end else begin
+        stream_left <= '0;
+      end
       for (int port = 0; port < NUM_PORTS; port++) begin
         stream_free[port] <= next_idle || (next_owner == PORT_W'(port));
-        stream_pass[port] <= next_passing && (next_ending || (next_owner == PORT_W'(port)));
+        stream_pass[port]      <= next_passing && (next_ending || (next_owner == PORT_W'(port)));
+        stream_pass_late[port] <= next_passing && (next_ending_late || (next_owner == PORT_W'(port)));
       end
     end
   end

@@ -19,6 +19,8 @@ module rtr_switch_alloc
   input  logic [NUM_PORTS-1:0]                            stream_idle,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]             stream_free,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]             stream_pass,
+  input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]             stream_pass_late,
+  input  logic [NUM_PORTS-1:0][4:0]                       stream_left,
 
   output logic [NUM_PORTS-1:0]                            reserve_valid,
   output logic [NUM_PORTS-1:0]                            reserve_bypass,
@@ -69,6 +71,9 @@ module rtr_switch_alloc
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][PORT_W-1:0]   offer_port;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][VC_W-1:0]     offer_vc;
   logic [NUM_PORTS-1:0]                            eject_second;
+  logic                                            eject_sooner;
+
+  assign eject_sooner = (stream_left[PORT_MU1] < stream_left[PORT_MU0]);
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_input
     for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_vc
@@ -83,6 +88,7 @@ module rtr_switch_alloc
       logic [NUM_PORTS-1:0] adapt_enough;
       logic [1:0]           eject_ok;
       logic [1:0]           eject_free;
+      logic [1:0]           eject_open;
       logic                 eject_second_pick;
       logic [5:0]           adapt_ok;
       logic [5:0]           adapt_free;
@@ -124,11 +130,19 @@ module rtr_switch_alloc
 
       assign eject_free[0] = eject_ok[0] && free_for[port][PORT_MU0];
       assign eject_free[1] = eject_ok[1] && free_for[port][PORT_MU1];
+      assign eject_open[0] = eject_ok[0] && depart_empty[PORT_MU0];
+      assign eject_open[1] = eject_ok[1] && depart_empty[PORT_MU1];
 
-      // A free port first, else alternate
+      // A free port first. When neither is free, the port with nothing
+      // queued, and of two such ports the one whose packet ends first.
+      // Otherwise alternate.
       always_comb begin
         if (eject_free[0] != eject_free[1]) begin
           eject_second_pick = eject_free[1];
+        end else if (!eject_free[0] && (eject_open[0] != eject_open[1])) begin
+          eject_second_pick = eject_open[1];
+        end else if (!eject_free[0] && eject_open[0] && (stream_left[PORT_MU0] != stream_left[PORT_MU1])) begin
+          eject_second_pick = eject_sooner;
         end else begin
           eject_second_pick = eject_ok[1] && (eject_second[port] || !eject_ok[0]);
         end
@@ -220,10 +234,14 @@ module rtr_switch_alloc
   // bypass in the cycle before does not show it yet.
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] bypass_ready;
 
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] bypass_ready_late;
+
   for (genvar out = 0; out < NUM_PORTS; out++) begin : g_ready
     for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
-      assign bypass_ready[out][port] = depart_empty[out] && !bypass_valid[out]
-                                    && (stream_idle[out] || stream_pass[out][port]);
+      assign bypass_ready[out][port]      = depart_empty[out] && !bypass_valid[out]
+                                         && (stream_idle[out] || stream_pass[out][port]);
+      assign bypass_ready_late[out][port] = depart_empty[out] && !bypass_valid[out]
+                                         && (stream_idle[out] || stream_pass_late[out][port]);
     end
   end
 
@@ -250,7 +268,8 @@ module rtr_switch_alloc
           reserve_last[out] = reserve_last[out] | ask_entry[port][ENTRY_LAST_LSB +: LEN_W];
           won_chunk[out]    = won_chunk[out] | ask_entry[port][ENTRY_CHUNK_LSB +: CHUNK_W];
           won_queue[out]    = won_queue[out] | ask_queue[port];
-          won_bypass[out]   = won_bypass[out] | ((ask_fresh[port] || ask_late[port]) && bypass_ready[out][port]);
+          won_bypass[out]   = won_bypass[out] | (ask_fresh[port] && bypass_ready[out][port])
+                                              | (ask_late[port] && bypass_ready_late[out][port]);
           won_late[out]     = won_late[out] | ask_late[port];
         end
       end
@@ -359,9 +378,8 @@ module rtr_switch_alloc
     assign hold_choice[out] = pick(hold_request[out], hold_pointer[out]);
   end
 
-  // The hold ends when the held queue is granted, on any output and VC, or
-  // found empty, since a queue granted in the cycle of the choice may hold
-  // no further packet
+  // A packet granted in the cycle of the choice is not held. The hold ends
+  // when the held queue is granted, on any output and VC, or found empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held         <= '0;
@@ -374,7 +392,8 @@ module rtr_switch_alloc
           if (arrival_pop[held_input[out]][held_queue[out]] || !arrival_valid[held_input[out]][held_queue[out]]) begin
             held[out] <= 1'b0;
           end
-        end else if (hold_choice[out][PORT_W]) begin
+        end else if (hold_choice[out][PORT_W]
+                     && !arrival_pop[hold_choice[out][PORT_W-1:0]][starved_queue[out][hold_choice[out][PORT_W-1:0]]]) begin
           held[out]         <= 1'b1;
           held_input[out]   <= hold_choice[out][PORT_W-1:0];
           held_queue[out]   <= starved_queue[out][hold_choice[out][PORT_W-1:0]];

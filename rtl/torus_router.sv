@@ -382,6 +382,8 @@ module torus_router (
   logic [NUM_PORTS-1:0]                            stream_idle;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]             stream_free;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]             stream_pass;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]             stream_pass_late;
+  logic [NUM_PORTS-1:0][4:0]                       stream_left;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_valid;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][DEPART_W-1:0] departure_entry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]               departure_pop;
@@ -445,29 +447,31 @@ module torus_router (
   );
 
   rtr_switch_alloc u_switch_alloc (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .arrival_valid  (arrival_valid),
-    .arrival_fresh  (arrival_fresh),
-    .arrival_late   (arrival_late),
-    .arrival_entry  (arrival_entry),
-    .arrival_pop    (arrival_pop),
-    .credit         (credit),
-    .depart_room    (depart_room),
-    .depart_empty   (depart_empty),
-    .stream_idle    (stream_idle),
-    .stream_free    (stream_free),
-    .stream_pass    (stream_pass),
-    .reserve_valid  (reserve_valid),
-    .reserve_bypass (reserve_bypass),
-    .reserve_vc     (reserve_vc),
-    .reserve_last   (reserve_last),
-    .depart_valid   (depart_valid),
-    .bypass_valid   (bypass_valid),
-    .bypass_late    (bypass_late),
-    .depart_vc      (depart_vc),
-    .depart_entry   (depart_entry),
-    .bypass_kill    (bypass_kill)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .arrival_valid    (arrival_valid),
+    .arrival_fresh    (arrival_fresh),
+    .arrival_late     (arrival_late),
+    .arrival_entry    (arrival_entry),
+    .arrival_pop      (arrival_pop),
+    .credit           (credit),
+    .depart_room      (depart_room),
+    .depart_empty     (depart_empty),
+    .stream_idle      (stream_idle),
+    .stream_free      (stream_free),
+    .stream_pass      (stream_pass),
+    .stream_pass_late (stream_pass_late),
+    .stream_left      (stream_left),
+    .reserve_valid    (reserve_valid),
+    .reserve_bypass   (reserve_bypass),
+    .reserve_vc       (reserve_vc),
+    .reserve_last     (reserve_last),
+    .depart_valid     (depart_valid),
+    .bypass_valid     (bypass_valid),
+    .bypass_late      (bypass_late),
+    .depart_vc        (depart_vc),
+    .depart_entry     (depart_entry),
+    .bypass_kill      (bypass_kill)
   );
 
   // ==========================================================================
@@ -572,6 +576,8 @@ module torus_router (
       .stream_idle       (stream_idle[port]),
       .stream_free       (stream_free[port]),
       .stream_pass       (stream_pass[port]),
+      .stream_pass_late  (stream_pass_late[port]),
+      .stream_left       (stream_left[port]),
       .stream_chunk      (stream_chunk[port]),
       .out_valid         (out_valid[port]),
       .out_flit          (out_flit[port]),
