@@ -16,8 +16,25 @@ ifeq ($(filter $(VARIANT),base narrow),)
 $(error VARIANT must be base or narrow, not '$(VARIANT)')
 endif
 
-.PHONY: all floorplan place cts route eco finish views ci-flow check-floorplan picture signoff model clean-flow FORCE
+.PHONY: all scan floorplan place cts route eco finish views ci-flow check-floorplan picture signoff model clean-flow FORCE
 all: finish
+
+# ----------------------------------------------------------------------------
+# Scan insertion
+# ----------------------------------------------------------------------------
+# Scan flops are swapped in and the chains stitched once, on the synthesized
+# netlist, so that both revisions are laid out from the same scan-inserted
+# netlist. The layout may size and buffer it, but never stitch it again.
+SCAN_INSERTED    =  $(SYNTH_DIR)/torus_router_scan.v
+
+scan: $(SCAN_INSERTED)
+
+$(SCAN_INSERTED): $(SYNTH_NETLIST) flow/1_scan.tcl flow/scan.tcl $(FLOW_COMMON)
+	@echo "scan insertion: $@"
+	@RESULTS_DIR=$(SYNTH_DIR) NETLIST=$(SYNTH_NETLIST) SDC= SCAN_OUT=$@ THREADS=$(PNR_THREADS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) flow/1_scan.tcl > $(SYNTH_DIR)/scan.log 2>&1 \
+	  || { grep -E 'FLOW FAIL|ERROR|Error' $(SYNTH_DIR)/scan.log | tail -n 20; rm -f $@; exit 1; }
+	@grep -E '^scan (swap|chain)' $(SYNTH_DIR)/scan.log
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -26,7 +43,7 @@ all: finish
 # stage keeps an md5 list of its inputs, rewritten only when it differs.
 # Every stage reads the constraints, which no database carries, so each
 # list holds them.
-STAGE_ENV = VARIANT=$(VARIANT) RESULTS_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) \
+STAGE_ENV = VARIANT=$(VARIANT) RESULTS_DIR=$(FLOW_DIR) NETLIST=$(SCAN_INSERTED) \
             SDC=$(FLOW_SDC) THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # stage name, inputs
@@ -42,7 +59,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).md5
 	@$(STAGE_ENV) $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { grep -E 'FLOW FAIL|ERROR|Error' $(FLOW_DIR)/$(1).log | tail -n 20; \
 	       rm -f $$@; exit 1; }
-	@grep -E '^(outline|floorplan|scan chain|constraints|worst slack|tns|Design area)' \
+	@grep -E '^(outline|bank block|floorplan|constraints|worst slack|tns|Design area)' \
 	  $(FLOW_DIR)/$(1).log || true
 endef
 
@@ -58,7 +75,7 @@ $(FLOW_DIR)/flow.sdc: constraints/func.sdc flow/scan_ports.sdc
 	@cat flow/scan_ports.sdc >> $@.new
 	@mv $@.new $@
 
-$(eval $(call flow_stage,2_floorplan,$(SYNTH_NETLIST)))
+$(eval $(call flow_stage,2_floorplan,$(SCAN_INSERTED)))
 $(eval $(call flow_stage,3_1_global_place,$(FLOW_DIR)/2_floorplan.odb flow/scan.tcl))
 $(eval $(call flow_stage,3_2_detail_place,$(FLOW_DIR)/3_1_global_place.odb))
 $(eval $(call flow_stage,4_cts,$(FLOW_DIR)/3_2_detail_place.odb))
@@ -91,6 +108,14 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 # The README's picture is the routed base layout, reduced to 640 pixels and
 # 32 colours so that it stays small in the repository.
 doc/layout.png: build/base/layout.png
+	convert $< -resize 640x -colors 32 PNG8:$@
+
+# The placed base layout without wires, registers coloured by unit, so
+# that the floorplan can be read
+$(FLOW_DIR)/layout_placed.png: $(FLOW_DIR)/3_2_detail_place.def flow/picture.tcl flow/settings.tcl
+	@$(MAKE) --no-print-directory picture CHECK_DEF=$< PNG=$@ PICTURE_PLACED=1
+
+doc/layout_placed.png: build/base/layout_placed.png
 	convert $< -resize 640x -colors 32 PNG8:$@
 
 # ----------------------------------------------------------------------------
@@ -149,11 +174,49 @@ check-floorplan:
 	  RESULTS_DIR=$(FLOW_DIR) NETLIST= SDC= \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+PICTURE_PLACED ?= 0
+
 picture:
-	@QT_QPA_PLATFORM=offscreen DEF=$(CHECK_DEF) PNG=$(abspath $(PNG)) \
+	@QT_QPA_PLATFORM=offscreen DEF=$(CHECK_DEF) PNG=$(abspath $(PNG)) PLACED=$(PICTURE_PLACED) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) NETLIST= SDC= \
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "picture: $(PNG)"
+
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+# A trial global route of a placed stage, with the router's crowded places
+# and a heat map of track usage by layer, to judge a floorplan before
+# detailed routing.
+CONGESTION_STAGE ?= 4_cts
+CONGESTION_MAP   =  $(FLOW_DIR)/$(CONGESTION_STAGE)_congestion.png
+
+.PHONY: congestion
+congestion: $(FLOW_DIR)/$(CONGESTION_STAGE).odb flow/congestion.tcl scripts/congestion_map.py
+	@echo "layout $(VARIANT): trial global route of $(CONGESTION_STAGE)"
+	@$(STAGE_ENV) STAGE=$(CONGESTION_STAGE) $(PNR) flow/congestion.tcl \
+	  > $(FLOW_DIR)/$(CONGESTION_STAGE)_congestion.log 2>&1 \
+	  || { grep -E 'FLOW FAIL|ERROR|Error' $(FLOW_DIR)/$(CONGESTION_STAGE)_congestion.log | tail -n 20; exit 1; }
+	@grep -E 'GRT-(9011|9012|9041)' $(FLOW_DIR)/$(CONGESTION_STAGE)_congestion.log
+	python3 scripts/congestion_map.py --def $(FLOW_DIR)/$(CONGESTION_STAGE).def \
+	  --guide $(FLOW_DIR)/$(CONGESTION_STAGE).guide --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	  --png $(CONGESTION_MAP)
+
+# ----------------------------------------------------------------------------
+# Supply drop
+# ----------------------------------------------------------------------------
+# Static drop of a stage at an even activity, with each bank at its fixed
+# power, to compare layouts. Sign-off's ir check gives the figure.
+IR_STAGE ?= 7_eco
+
+.PHONY: ir-drop
+ir-drop: $(FLOW_DIR)/$(IR_STAGE).odb flow/ir_drop.tcl scripts/ir_report.py
+	@echo "layout $(VARIANT): supply drop of $(IR_STAGE)"
+	@$(STAGE_ENV) STAGE=$(IR_STAGE) $(PNR) flow/ir_drop.tcl > $(FLOW_DIR)/$(IR_STAGE)_ir.log 2>&1 \
+	  || { grep -E 'FLOW FAIL|ERROR|Error' $(FLOW_DIR)/$(IR_STAGE)_ir.log | tail -n 20; exit 1; }
+	@grep -E '^drop:' $(FLOW_DIR)/$(IR_STAGE)_ir.log
+	@echo "drop map: $(FLOW_DIR)/$(IR_STAGE)_ir.log"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -230,7 +293,9 @@ LEF_FILES        =  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                     $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
                     $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-SCAN_NETLIST     ?= $(PLACED).v
+SCAN_NETLIST     ?= $(SCAN_INSERTED)
+SCAN_CHECK_DIR   =  $(CHECK_DIR)/scan/$(notdir $(basename $(SCAN_NETLIST)))
+SCAN_ORDER       =  build/checks/scan_order.txt
 RESET_NETLIST    ?= $(SYNTH_NETLIST)
 UTIL_DEF         ?= $(PLACED).def
 UTIL_FROZEN      ?= $(FLOW_DIR)/2_floorplan.def
@@ -255,13 +320,20 @@ own-checks:
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $@ $(CELL_LIBS)
 
-check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
-	@mkdir -p $(CHECK_DIR)
-	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(CHECK_DIR)/scan_chains_pkg.sv
-	@$(call SIM_CHECK,scan_shift_tb,$(CELL_MODELS) $(BANK_MODEL) $(CHECK_DIR)/scan_chains_pkg.sv \
-	  $(SCAN_NETLIST) scripts/scan_shift_tb.sv,$(CHECK_DIR)/scan_shift.log) \
-	  || { grep -E 'scan|rror' $(CHECK_DIR)/scan_shift.log | tail -n 20; exit 1; }
-	@tail -n 1 $(CHECK_DIR)/scan_shift.log
+# The chains of the scan-inserted netlist give the order that every layout
+# netlist must keep.
+$(SCAN_ORDER): $(SCAN_INSERTED) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py $(SCAN_INSERTED) $(@D)/scan_order_pkg.sv --order $@
+
+check-scan: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_ORDER)
+	@mkdir -p $(SCAN_CHECK_DIR)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_CHECK_DIR)/scan_chains_pkg.sv \
+	  --reference $(SCAN_ORDER)
+	@$(call SIM_CHECK,scan_shift_tb,$(CELL_MODELS) $(BANK_MODEL) $(SCAN_CHECK_DIR)/scan_chains_pkg.sv \
+	  $(SCAN_NETLIST) scripts/scan_shift_tb.sv,$(SCAN_CHECK_DIR)/scan_shift.log) \
+	  || { grep -E 'scan|rror' $(SCAN_CHECK_DIR)/scan_shift.log | tail -n 20; exit 1; }
+	@tail -n 1 $(SCAN_CHECK_DIR)/scan_shift.log
 
 check-reset-x: $(CELL_MODELS) $(RESET_NETLIST)
 	@mkdir -p $(CHECK_DIR)
@@ -278,7 +350,7 @@ check-vt: $(VT_INPUT)
 	python3 scripts/check_vt.py $(VT_INPUT)
 
 # Damaged inputs
-$(CHECK_DIR)/scan_cut_enable.v: $(PLACED).v
+$(CHECK_DIR)/scan_cut_enable.v: $(SCAN_INSERTED)
 	@mkdir -p $(@D)
 	sed "0,/\.SE(/s/\.SE([^)]*)/.SE(1'b0)/" $< > $@
 
@@ -289,13 +361,15 @@ $(CHECK_DIR)/reset_cut_clear.v: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 # Sign-off and protocol models
 # ----------------------------------------------------------------------------
-# Both revisions from a clean checkout to GDS and views, sign-off of each,
-# then the own checks on each routed netlist. Every step runs, and the target
-# fails if any of them failed.
+# The scan shift of the scan-inserted netlist, then both revisions from a
+# clean checkout to GDS and views, sign-off of each, and the own checks on
+# each routed netlist. Every step runs, and the target fails if any of them
+# failed.
 SIGNOFF_VARIANTS ?= base narrow
 
 signoff:
 	@failed=; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_INSERTED) || failed=" scan-inserted:check-scan"; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	  $(MAKE) --no-print-directory VARIANT=$$variant finish views || failed="$$failed $$variant:build"; \
 	  signoff run signoff/torus_router.toml -D variant=$$variant \

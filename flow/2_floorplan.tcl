@@ -1,5 +1,5 @@
 # ============================================================================
-# 2_floorplan.tcl : outline, scan flops, banks, pins, taps, power grid
+# 2_floorplan.tcl : outline, banks, pins, taps, power grid
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -17,42 +17,6 @@ link_design $design
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# Scan flop swap
-# ----------------------------------------------------------------------------
-# Each plain flop is rebuilt under its own name as the matching scan flop.
-# SI is looped to the flop's own QN until the chains are stitched after
-# placement, so the placer sees no shared tie net and the function stays.
-set scan_net [[$block findBTerm $scan_enable] getNet]
-set plain_flops {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
-    lappend plain_flops $inst $size $vt
-  }
-}
-
-foreach {inst size vt} $plain_flops {
-  set name   [$inst getName]
-  set master [$db findMaster [dict get $scan_swap $size]_ASAP7_75t_$vt]
-  set pins   {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  set flop [odb::dbInst_create $block $master $name]
-  foreach {pin net} $pins {
-    [$flop findITerm $pin] connect $net
-  }
-  if {![dict exists $pins QN]} {
-    [$flop findITerm QN] connect [odb::dbNet_create $block ${name}_qn]
-  }
-  [$flop findITerm SE] connect $scan_net
-  [$flop findITerm SI] connect [[$flop findITerm QN] getNet]
-}
-puts "scan swap: [expr {[llength $plain_flops] / 3}] flops"
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -76,16 +40,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Both variants derive from the base core. The narrow one keeps the height
-# and loses a strip on the east.
-set core_target [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
-set core_h      [snap [expr {sqrt($core_target / $aspect)}] $row_height]
-set base_w      [snap [expr {$core_target / $core_h}] $site_width]
-set narrow_w    [snap [expr {$base_w * (1.0 - $narrow_cut)}] $site_width]
-set core_w      [expr {$variant eq "narrow" ? $narrow_w : $base_w}]
-set die_w       [expr {$core_w + 2 * $core_margin}]
-set die_h       [expr {$core_h + 2 * $core_margin}]
+# The base die is r = 1.5 wide to 1 high, and its core, a margin m inside,
+# holds the netlist at the base utilization. With H the die height,
+# (r H - 2 m)(H - 2 m) = A_core, so
+#   H = (m (r + 1) + sqrt(m^2 (r - 1)^2 + r A_core)) / r.
+# H is rounded so that the core holds an even number of rows, and the core
+# width r H - 2 m is then a whole number of sites. The narrow variant keeps
+# the height and cuts the east side down to its own utilization.
+set design_area  [expr {$cell_area + $macro_area}]
+set base_core    [expr {$design_area / ([dict get $utilization base] / 100.0)}]
+set die_h_exact  [expr {($core_margin * ($die_aspect + 1) +
+                         sqrt(($core_margin * ($die_aspect - 1)) ** 2 + $die_aspect * $base_core)) /
+                        $die_aspect}]
+set core_h       [snap [expr {$die_h_exact - 2 * $core_margin}] [expr {2 * $row_height}]]
+set die_h        [expr {$core_h + 2 * $core_margin}]
+set base_die_w   [expr {$die_aspect * $die_h}]
+set base_w       [snap [expr {$base_die_w - 2 * $core_margin}] $site_width]
+set narrow_w     [snap [expr {$design_area / ([dict get $utilization narrow] / 100.0) / $core_h}] \
+                       $site_width]
+set core_w       [expr {$variant eq "narrow" ? $narrow_w : $base_w}]
+set die_w        [expr {$core_w + 2 * $core_margin}]
 set narrow_die_w [expr {$narrow_w + 2 * $core_margin}]
+if {abs($base_w + 2 * $core_margin - $base_die_w) > 1e-6} {
+  stage_fail [format "outline: base core %.3f um is off the site grid" $base_w]
+}
 
 initialize_floorplan \
   -site      $site_name \
@@ -94,9 +72,9 @@ initialize_floorplan \
                    [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]]
 source $tracks_script
 
-puts [format "outline: %s, cells %.1f um2, banks %.1f um2, core %.2f x %.2f um, %.2f%%" \
+puts [format "outline: %s, cells %.1f um2, banks %.1f um2, core %.2f x %.2f um, %.2f%%, die %.2f x %.2f um (%.4f:1)" \
         $variant $cell_area $macro_area $core_w $core_h \
-        [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
+        [expr {100.0 * $design_area / ($core_w * $core_h)}] $die_w $die_h [expr {$die_w / $die_h}]]
 
 # ----------------------------------------------------------------------------
 # Banks
@@ -116,10 +94,55 @@ if {[llength $bank_names] != 8} {
 
 set bank_w  [microns [[$db findMaster $bank_master] getWidth]]
 set bank_h  [microns [[$db findMaster $bank_master] getHeight]]
-set block_w [expr {4 * $bank_w + 2 * $bank_channel + $bank_spine}]
-set block_h [expr {2 * $bank_h + $bank_row_gap}]
-set block_x [expr {$core_margin + ($core_w - $block_w) / 2.0}]
-set block_y [expr {$core_margin + ($core_h - $block_h) / 2.0}]
+
+# Register area of each unit, and the logic that the netlist carries per
+# register area
+set register_area 0.0
+set unit_area [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set register_area [expr {$register_area + $area}]
+  set unit [lindex [split [string map {\\ ""} [$inst getName]] .] 0]
+  if {![dict exists $unit_area $unit]} {
+    dict set unit_area $unit 0.0
+  }
+  dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
+}
+set logic_per_register [expr {$cell_area / $register_area}]
+
+# The corridor between the rows offers on M4 alone the tracks that global
+# routing holds back on M6 over both rows of a column, because its own M6
+# carries the traffic that crossed there before.
+lassign $bank_route_reserve reserve_layer reserve_share
+set tech         [$db getTech]
+set m4_pitch     [microns [[$tech findLayer M4] getPitch]]
+set m6_pitch     [microns [[$tech findLayer $reserve_layer] getPitch]]
+set held_tracks  [expr {$reserve_share * 2 * $bank_h / $m6_pitch}]
+set bank_row_gap [expr {ceil($held_tracks * $m4_pitch / $macro_grid_y) * $macro_grid_y}]
+set block_h      [expr {2 * $bank_h + $bank_row_gap}]
+
+proc region_width {units count minimum height} {
+  global unit_area logic_per_register place_density macro_grid_x
+  set area 0.0
+  foreach unit $units {
+    if {[dict exists $unit_area $unit]} {
+      set area [expr {$area + [dict get $unit_area $unit]}]
+    }
+  }
+  set width [expr {$area * $logic_per_register / ($count * $height * $place_density)}]
+  return [expr {max($minimum, ceil($width / $macro_grid_x) * $macro_grid_x)}]
+}
+set bank_channel [region_width $channel_units 2 $bank_channel_min $block_h]
+set bank_spine   [region_width $spine_units 1 $bank_spine_min $block_h]
+set block_w      [expr {4 * $bank_w + 2 * $bank_channel + $bank_spine}]
+set block_x      [expr {$core_margin + ($core_w - $block_w) / 2.0}]
+set block_y      [expr {$core_margin + ($core_h - $block_h) / 2.0}]
+puts [format "bank block: %.2f x %.2f um, channels %.2f um, spine %.2f um, corridor %.2f um" \
+        $block_w $block_h $bank_channel $bank_spine $bank_row_gap]
 
 # Columns 0 and 1 face the west channel, 2 and 3 the east one. The pins sit
 # on the west edge of the master, so MY turns them east.

@@ -1,5 +1,5 @@
 # ============================================================================
-# 3_1_global_place.tcl : global placement and scan stitching
+# 3_1_global_place.tcl : global placement, scan enable tree, port buffers
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -22,9 +22,10 @@ foreach tie $tie_cells {
 global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Scan enable tree
 # ----------------------------------------------------------------------------
-stitch_scan_chains $scan_chains $scan_gate_cell $test_mode
+# The chains come stitched in the netlist. Only scan_en is buffered here,
+# by location.
 buffer_tree $scan_enable $scan_buffer $scan_fanout
 
 # ----------------------------------------------------------------------------
@@ -46,7 +47,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
-# Placement with the chains
+# Placement with the new buffers
 # ----------------------------------------------------------------------------
 global_placement -incremental -density $place_density
 

@@ -10,7 +10,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Global route and repair
 # ----------------------------------------------------------------------------
-global_route -verbose -congestion_report_file $results_dir/5_congestion.rpt
+reserve_bank_tracks
+global_route -verbose -congestion_report_file $results_dir/5_congestion.rpt \
+  -guide_file $results_dir/5_route.guide
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

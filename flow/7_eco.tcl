@@ -59,6 +59,7 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+reserve_bank_tracks
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -69,6 +69,22 @@ proc stage_fail {message} {
 # ----------------------------------------------------------------------------
 # Routing and extraction
 # ----------------------------------------------------------------------------
+# Over a bank only M6 runs east to west. Global routing holds back part of
+# it there, which sends the crossbar traffic across the bank columns
+# through the corridor between the bank rows.
+proc reserve_bank_tracks {} {
+  global bank_master bank_route_reserve
+  lassign $bank_route_reserve layer share
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+      set box [$inst getBBox]
+      set_global_routing_region_adjustment \
+        [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] \
+        -layer $layer -adjustment $share
+    }
+  }
+}
+
 proc drc_markers {report} {
   if {![file exists $report]} {
     stage_fail "no DRC report $report"

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.tcl : scan chain stitching and scan enable tree
+# scan.tcl : scan flop swap, chain stitching, scan enable tree
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -102,34 +102,100 @@ proc remove_dangling {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Flop swap
+# ----------------------------------------------------------------------------
+# Each plain flop is rebuilt under its own name as the matching scan flop.
+# Flops with an asynchronous set or reset have no scan twin and stay off
+# the chains.
+proc swap_scan_flops {swap enable_port} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set plain {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
+      lappend plain $inst $size $vt
+    }
+  }
+
+  foreach {inst size vt} $plain {
+    set name   [$inst getName]
+    set master [$db findMaster [dict get $swap $size]_ASAP7_75t_$vt]
+    set pins   {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $master $name]
+    foreach {pin net} $pins {
+      [$flop findITerm $pin] connect $net
+    }
+    if {![dict exists $pins QN]} {
+      [$flop findITerm QN] connect [new_net ${name}_qn]
+    }
+    [$flop findITerm SE] connect $enable_net
+  }
+  return [expr {[llength $plain] / 3}]
+}
+
+# ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
-# A stripe is walked north along its west half and back south along its
-# east half, in bands that alternate direction, so a chain starts and ends
-# near the south edge where its scan pins are.
-proc serpentine {flops band} {
-  set keyed {}
+# Chains follow the units, not the placement, so that both outlines share
+# one stitched netlist. Chain k takes the registers of port k (input unit,
+# arrival queues, departure queues and output unit) and is filled up to the
+# common length from the other registers in name order, so each chain runs
+# through few units.
+proc port_of_flop {name units} {
+  set rank 0
+  foreach unit $units {
+    set prefix "$unit\["
+    if {[string equal -length [string length $prefix] $prefix $name]} {
+      scan [string range $name [string length $prefix] end] %d port
+      return [list $port $rank]
+    }
+    incr rank
+  }
+  return [list "" 0]
+}
+
+proc chain_order {flops count units} {
+  set ports   {}
+  set central {}
   foreach flop $flops {
-    lassign [inst_center $flop] x y
-    lappend keyed [list $flop $x $y]
-  }
-  set keyed  [lsort -integer -index 1 $keyed]
-  set middle [expr {[llength $keyed] / 2}]
-  set order  {}
-  foreach half [list [lrange $keyed 0 [expr {$middle - 1}]] [lrange $keyed $middle end]] \
-          direction {1 -1} {
-    set rows {}
-    foreach item $half {
-      lassign $item flop x y
-      set row [expr {$direction * ($y / $band)}]
-      set along [expr {($row % 2 == 0) ? $x : -$x}]
-      lappend rows [list $flop $row $along]
-    }
-    foreach item [lsort -integer -index 1 [lsort -integer -index 2 $rows]] {
-      lappend order [lindex $item 0]
+    set name [string map {\\ ""} [$flop getName]]
+    lassign [port_of_flop $name $units] port rank
+    if {$port ne "" && $port < $count} {
+      dict lappend ports $port [list $flop $rank $name]
+    } else {
+      lappend central [list $flop 0 $name]
     }
   }
-  return $order
+  set central [lsort -dictionary -index 2 $central]
+
+  set total  [llength $flops]
+  set chains {}
+  set taken  0
+  for {set k 0} {$k < $count} {incr k} {
+    set own {}
+    if {[dict exists $ports $k]} {
+      set own [lsort -integer -index 1 [lsort -dictionary -index 2 [dict get $ports $k]]]
+    }
+    set length [expr {($total * ($k + 1)) / $count - ($total * $k) / $count}]
+    set share  [expr {$length - [llength $own]}]
+    if {$share < 0} {
+      stage_fail "scan: port $k has [llength $own] flops, more than a chain of $length"
+    }
+    set chain [lmap item $own {lindex $item 0}]
+    foreach item [lrange $central $taken [expr {$taken + $share - 1}]] {
+      lappend chain [lindex $item 0]
+    }
+    incr taken $share
+    lappend chains $chain
+  }
+  return $chains
 }
 
 # A flop whose D comes straight from a register of another clock domain is
@@ -150,10 +216,9 @@ proc sync_first_stage {flop domain} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-proc stitch_scan_chains {chains gate_cell test_port} {
+proc stitch_scan_chains {chains units gate_cell test_port report} {
   set block [ord::get_db_block]
   set test_net [[$block findBTerm $test_port] getNet]
-  set band [dbu 5.0]
 
   # Flops by clock domain
   array set domain_flops {}
@@ -168,19 +233,10 @@ proc stitch_scan_chains {chains gate_cell test_port} {
     }
   }
 
+  set stream [open $report w]
   set index 0
   foreach {domain count} $chains {
-    set flops {}
-    foreach flop $domain_flops($domain) {
-      lappend flops [list $flop {*}[inst_center $flop]]
-    }
-    set flops [lsort -integer -index 1 $flops]
-    set size  [expr {double([llength $flops]) / $count}]
-    for {set stripe 0} {$stripe < $count} {incr stripe} {
-      set first [expr {round($stripe * $size)}]
-      set last  [expr {round(($stripe + 1) * $size) - 1}]
-      set chain [serpentine [lmap item [lrange $flops $first $last] {lindex $item 0}] $band]
-
+    foreach chain [chain_order $domain_flops($domain) $count $units] {
       for {set tail [expr {[llength $chain] - 1}]} {$tail > 0} {incr tail -1} {
         if {![sync_first_stage [lindex $chain $tail] $domain]} {
           break
@@ -190,8 +246,7 @@ proc stitch_scan_chains {chains gate_cell test_port} {
 
       # Scan input, gated by test_mode
       set scan_in [$block findBTerm "scan_in\[$index\]"]
-      set head    [lindex $chain 0]
-      set gate    [new_cell $gate_cell scan_in_gate_$index [inst_center $head]]
+      set gate    [odb::dbInst_create $block [[ord::get_db] findMaster $gate_cell] scan_in_gate_$index]
       [$gate findITerm A] connect [$scan_in getNet]
       [$gate findITerm B] connect $test_net
       set net [new_net scan_chain_${index}_0]
@@ -203,12 +258,13 @@ proc stitch_scan_chains {chains gate_cell test_port} {
         $si disconnect
         $si connect $net
         set net [[$flop findITerm QN] getNet]
+        puts $stream "$index [$flop getName]"
       }
 
       # Scan output, gated by test_mode
       set scan_out [$block findBTerm "scan_out\[$index\]"]
       set old_net  [$scan_out getNet]
-      set gate     [new_cell $gate_cell scan_out_gate_$index [inst_center [lindex $chain end]]]
+      set gate     [odb::dbInst_create $block [[ord::get_db] findMaster $gate_cell] scan_out_gate_$index]
       [$gate findITerm A] connect $net
       [$gate findITerm B] connect $test_net
       set out_net [new_net scan_out_net_$index]
@@ -217,10 +273,12 @@ proc stitch_scan_chains {chains gate_cell test_port} {
       [$gate findITerm Y] connect $out_net
       remove_dangling $old_net
 
-      puts [format "scan chain %d: clock %s, %d flops" $index $domain [llength $chain]]
+      puts [format "scan chain %d: clock %s, %d flops, %s to %s" $index $domain [llength $chain] \
+              [[lindex $chain 0] getName] [[lindex $chain end] getName]]
       incr index
     }
   }
+  close $stream
 }
 
 # ----------------------------------------------------------------------------

@@ -38,7 +38,7 @@ proc verdict {name ok detail} {
 set util_below 0.5
 set util_above 2.5
 
-set target      [expr {$variant eq "narrow" ? $utilization / (1.0 - $narrow_cut) : $utilization}]
+set target      [dict get $utilization $variant]
 set cell_area   0.0
 set macro_area  0.0
 set macros      {}
@@ -56,15 +56,32 @@ foreach inst [$block getInsts] {
 }
 set core_w [um [expr {[$core xMax] - [$core xMin]}]]
 set core_h [um [expr {[$core yMax] - [$core yMin]}]]
+set die_w  [um [expr {[$die xMax] - [$die xMin]}]]
+set die_h  [um [expr {[$die yMax] - [$die yMin]}]]
 set util   [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
 verdict utilization \
   [expr {$util >= $target - $util_below && $util <= $target + $util_above}] \
   [format "%.2f%% (target %.1f%%, -%.1f/+%.1f)" $util $target $util_below $util_above]
 
-set shape  [expr {$core_w / $core_h}]
-set aspect_target [expr {$variant eq "narrow" ? $aspect * (1.0 - $narrow_cut) : $aspect}]
-verdict outline [expr {abs($shape / $aspect_target - 1.0) < 0.01}] \
-  [format "core %.2f x %.2f um, width/height %.3f (target %.3f)" $core_w $core_h $shape $aspect_target]
+# The base die has the outline's aspect exactly, to the database unit. The
+# narrow die keeps the base height, so it is judged against a base layout.
+set die_dbu_w [expr {[$die xMax] - [$die xMin]}]
+set die_dbu_h [expr {[$die yMax] - [$die yMin]}]
+set outline [format "die %.3f x %.3f um, core %.2f x %.2f um" $die_w $die_h $core_w $core_h]
+if {$variant eq "base"} {
+  verdict outline [expr {abs($die_dbu_w - $die_aspect * $die_dbu_h) < 1}] \
+    [format "%s, width/height %.4f (target %.4f)" $outline [expr {$die_w / $die_h}] $die_aspect]
+} elseif {![info exists ::env(BASE_DEF)] || $::env(BASE_DEF) eq ""} {
+  verdict outline 0 "$outline, no base layout of the same stage to compare the height with"
+} else {
+  set stream [open $::env(BASE_DEF)]
+  regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} [read $stream] -> x0 y0 x1 y1
+  close $stream
+  set base_dbu_w [expr {$x1 - $x0}]
+  set base_dbu_h [expr {$y1 - $y0}]
+  verdict outline [expr {$base_dbu_h == $die_dbu_h && $die_dbu_w < $base_dbu_w}] \
+    [format "%s, base die %.3f x %.3f um" $outline [um $base_dbu_w] [um $base_dbu_h]]
+}
 
 # ----------------------------------------------------------------------------
 # Banks: orientation, channels and halos
@@ -105,8 +122,9 @@ foreach bank $banks {
     set other_edge [expr {[$other getOrient] eq "R0" ? [$other_box xMin] : [$other_box xMax]}]
     set gap [expr {$toward * ($other_edge - $edge)}]
     if {$other ne $bank && [$other_box yMin] == [$box yMin] && $gap > 0 &&
-        abs([um $gap] - $bank_channel) < 1.0} {
+        [um $gap] >= $bank_channel_min - 0.01 && [um $gap] < 2 * $bank_channel_min} {
       set facing 1
+      set channel_width [um $gap]
     }
   }
   if {!$facing} {
@@ -115,7 +133,8 @@ foreach bank $banks {
 }
 verdict "bank channels" [expr {[llength $closed] == 0}] \
   [expr {[llength $closed] ? "no facing bank: [join $closed {, }]" \
-                           : [format "pin edges face across %.2f um" $bank_channel]}]
+                           : [format "pin edges face across %.2f um (at least %.2f)" \
+                                $channel_width $bank_channel_min]}]
 
 # The keep-out is made by cutting the rows, so no row may come within the
 # halo of a bank. Cells are held to it too once they are legalized, since
@@ -225,7 +244,9 @@ proc def_pins {file} {
   return [list $width $pins]
 }
 
-if {$variant eq "narrow" && [info exists ::env(BASE_DEF)] && $::env(BASE_DEF) ne ""} {
+if {$variant eq "narrow" && (![info exists ::env(BASE_DEF)] || $::env(BASE_DEF) eq "")} {
+  verdict "pins against base" 0 "no base layout of the same stage to compare with"
+} elseif {$variant eq "narrow"} {
   lassign [def_pins $::env(BASE_DEF)] base_width base_pins
   lassign [def_pins $::env(DEF)] own_width own_pins
   set shift [expr {$base_width - $own_width}]
@@ -278,7 +299,9 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Loads of a net, looking through buffers (port, hold and repair buffers)
+# Loads of a net, looking through buffers and inverters (port, hold and
+# repair cells, which may put inverter pairs on a chain). The scan shift
+# simulation checks the polarity.
 proc loads_through_buffers {net} {
   set loads {}
   set nets [list $net]
@@ -290,7 +313,7 @@ proc loads_through_buffers {net} {
       }
       set inst [$iterm getInst]
       set out  [$inst findITerm Y]
-      if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
           lappend nets [$out getNet]
         }
@@ -302,7 +325,7 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
-# Ports reached from a net through buffers
+# Ports reached from a net through buffers and inverters
 proc ports_through_buffers {net} {
   set ports {}
   set nets [list $net]
@@ -314,7 +337,7 @@ proc ports_through_buffers {net} {
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       set out  [$inst findITerm Y]
-      if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]] &&
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] &&
           $out ne "NULL" && [$out getNet] ne "NULL"} {
         lappend nets [$out getNet]
       }
@@ -324,7 +347,8 @@ proc ports_through_buffers {net} {
 }
 
 # scan_in[k] reaches the first SI through one gate, and the chain runs QN to
-# SI until a gate drives scan_out[k]. Buffers on the way are looked through.
+# SI until a gate drives scan_out[k]. Buffers and inverters on the way are
+# looked through.
 proc trace_chain {index} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]

@@ -3,6 +3,7 @@
 # scan_chains.py : trace scan chains through a netlist
 # ============================================================================
 
+import argparse
 import re
 import sys
 from collections import defaultdict
@@ -52,7 +53,7 @@ def passes_through(master, pin, pins):
     """Cells that the chain may cross, and whether they invert."""
     if re.match(r"(BUF|HB)", master) and pin == "A":
         return False
-    if master.startswith("INV") and pin == "A":
+    if re.match(r"(CK)?INV", master) and pin == "A":
         return True
     if master.startswith("AND2") and "test_mode_pin" in pins and pin != pins["test_mode_pin"]:
         return False
@@ -110,14 +111,20 @@ def trace(index, cells, loads, alias):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: scan_chains.py NETLIST PACKAGE_OUT")
-    cells, loads, alias = read_netlist(sys.argv[1])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("package")
+    parser.add_argument("--order", help="write each chain's flops, one a line")
+    parser.add_argument("--reference", help="chain order that this netlist must keep")
+    options = parser.parse_args()
+
+    cells, loads, alias = read_netlist(options.netlist)
     scan_flops = {name for name, (master, pins) in cells.items() if "SI" in pins}
 
     lengths = []
     inversions = []
     chained = set()
+    order = []
     errors = []
     for index in range(CHAINS):
         result, error = trace(index, cells, loads, alias)
@@ -128,6 +135,7 @@ def main():
             continue
         flops, inverted = result
         chained.update(flops)
+        order.extend(f"{index} {name}" for name in flops)
         lengths.append(len(flops))
         inversions.append(int(inverted))
         print(f"scan chain {index}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}")
@@ -136,7 +144,20 @@ def main():
     if missing:
         errors.append(f"{missing} of {len(scan_flops)} scan flops on no chain")
 
-    package = Path(sys.argv[2])
+    # Layout may size and buffer, but never stitch or order the chains again
+    if options.reference:
+        reference = Path(options.reference).read_text().split("\n")[:-1]
+        if reference != order:
+            moved = next((k for k, (a, b) in enumerate(zip(reference, order)) if a != b),
+                         min(len(reference), len(order)))
+            errors.append(f"chain order differs from {options.reference} at flop {moved} "
+                          f"({len(order)} against {len(reference)} flops)")
+        else:
+            print(f"scan: order of {len(order)} flops as in {options.reference}")
+    if options.order:
+        Path(options.order).write_text("".join(line + "\n" for line in order))
+
+    package = Path(options.package)
     package.parent.mkdir(parents=True, exist_ok=True)
     package.write_text(
         "package scan_chains_pkg;\n"

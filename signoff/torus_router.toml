@@ -12,7 +12,7 @@ variant = "base"
 # Built views
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/synth/torus_router.v"
+synth = "build/synth/torus_router_scan.v"
 def   = "build/$variant/6_final.def"
 gds   = "build/$variant/6_final.gds"
 
@@ -40,8 +40,8 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are swapped in after the floorplan and stitched by location after the first global placement"
+stage  = "synthesis"
+reason = "scan flops are swapped in and the nine chains stitched on the synthesized netlist, before the floorplan, so files.synth holds the chains and both revisions keep them as stitched"
 
 # ----------------------------------------------------------------------------
 # Structure
