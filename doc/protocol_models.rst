@@ -3,9 +3,11 @@
 .. ============================================================================
 
 Three Murphi models in ``protocol/`` check the link protocol, one escape ring
-and the allocation pipeline. ``make model`` runs them with Rumur outside CI,
-and a model that runs past five minutes counts as failed. It also runs the
-escape ring under the first bubble rule, which must end in deadlock.
+and the central buffer cycle by cycle. ``make model`` runs them with Rumur
+outside CI, and a model that runs past five minutes counts as failed. Three
+variants are written from the same sources with ``sed``. One checks that the
+buffer drains, and two show the faults of DR-24 and DR-30, which must end in
+an error.
 
 12.1 Link model
 ---------------
@@ -69,6 +71,14 @@ then freed one at a time, and each returns one credit to the node before. The
 last chunk also returns the rest of the charge, four minus the length. A node
 sends one packet at a time on the ring. The model starts from an empty ring.
 
+A packet that is alone in its buffer may also pass the node on the bypass
+(Section 4.2). This stands for a packet granted in its first cycle to an idle
+output, and it allows more than the hardware does, because the model does not
+track that first cycle. A passed chunk returns one credit as it passes, and
+the last one returns the rest of the charge, as a freed chunk does. The
+credits of a passed packet are therefore those of a stored one, and the model
+merges the two cases.
+
 A constant selects the rule. The rule in force charges every packet four
 credits and needs eight to enter and four to continue. The first rule charged
 a packet its own length and needed its length plus four to enter. ``make
@@ -78,6 +88,11 @@ just entered node 3 and left four chunks free, node 2 holds packets of 1, 4
 and 3 chunks, node 1 and every other node are full, and every packet goes on
 in +X. The target ``model-ring-old`` passes only when Rumur reports that no
 packet can move.
+
+A second constant drops the rest of the charge from the last passed chunk,
+the fault of DR-30. ``make model`` writes this variant as well, and the target
+``model-ring-dr30`` passes only when Rumur reports that the escape credits no
+longer balance.
 
 It checks that the credits of every node balance with the charge of the
 packets and departing chunks in the next buffer, that no buffer holds more
@@ -118,83 +133,188 @@ in five minutes without an error.
 12.3 Allocation model
 ---------------------
 
-``alloc.m`` runs the buffer controller one clock cycle per step for two
-inputs, two outputs and five chunks. Input 0 reserves 3 chunks and input 1
-reserves 2. Its tables are the free map with the next free index registered one
-cycle ahead, up to two spares per input, the chunk links and owners, the
-started bits, the departure queues and the credit queues. Each cycle makes one
-round-robin grant from the registered requests, returns at most one credit per
-input, and lets each output read one flit. A chunk lasts as many cycles as
-there are inputs (two), so one grant per cycle is exactly enough, as with eight
-inputs and eight flits. Packets are 1 or 2 chunks long, and a sender takes one
-credit per chunk.
+``alloc.m`` runs the central buffer one clock cycle per step for two inputs,
+two outputs and four chunks. Input 0 reserves three chunks and input 1 one. A
+chunk has three flits, the buffer three banks, and the bank phase counts
+modulo three. Three is the fewest at which a head takes its spare, one cycle
+after its bus cycle, before the next chunk of its input is decoded. The turns
+follow Section 4.1 with eight replaced by three. Input i hands the write
+crossbar the staged flit of lane (phase + 1 + i) mod 3, output j chooses the
+read of flit 0 when the phase is (2 - j) mod 3, and it reads the link table
+when the phase is j.
 
-It checks that every chunk is in exactly one place (the map, a spare list or
-the data of its owner), that spares stay within the reservation that the sender
-may still use, that credits balance, that links never cross inputs, that no
-flit is read before it is written, that chunks and packets of one input reach
-an output in order, and that the buffer can always drain.
+The model holds the following, cycle by cycle:
 
-Its outputs keep a chunk until they start the next chunk of the packet, which
-is the rule of the first cut (Section 12.5). It leaves out the VCs, the bank
-lanes and the read slots. Two outputs that want
-chunks of one input take turns for whole chunks, and the lower output wins.
-Outputs never lack downstream credit, and the switch allocator grants as flit 0
-arrives. Input 1 sends to output 0 only, which keeps the run under five minutes.
-Chunk numbers form a symmetric type, so any free chunk can stand in for the
-lowest one.
+* the decode stage, which pushes the head entry with the front spare and takes
+  a spare for a body chunk, the input's bus and its staging line up to the
+  bypass tap at stage 2, the write crossbar register and the bank write,
+* the started bit, the link and the link broadcast, all written with the bank
+  write of flit 0, and the linked bit, which that write clears,
+* switch allocation with the bypass rule of Section 4.2, the bypass pulse one
+  cycle later, which clears the start record, masks the started bit of that
+  input and leaves the head's spare in place, and the departure queue, which
+  the output sees two cycles after the grant,
+* the output's read turn, its registered bank address, the read crossbar with
+  the banked word and the bypass tap, the stream of a bypassed packet and the
+  pass credit one cycle after each chunk's last flit,
+* the free after the last read, the marked free at the output's table turn,
+  the third spare, the free map with its registered next chunk, one grant per
+  cycle by round robin and the count of chunks that each input holds,
+* the credit queue, which returns one credit per cycle to each sender.
+
+A sender takes one credit for each chunk and pauses inside a packet only
+while it has no credit. Between packets it may wait any number of cycles.
+Input 0 sends packets of one or two chunks to either output. Input 1 sends
+1-chunk packets to output 0 and 2-chunk packets to output 1, and with its
+single credit every 2-chunk packet waits for the credit of its own first
+chunk. When both inputs want one output in one cycle the winner is free,
+since the order between inputs is.
+
+It checks the following:
+
+* every chunk is in exactly one place (the free map, the next free register,
+  a spare list or the data of its input), and no chunk is given out twice,
+* no input holds more chunks, spares included, than its reservation,
+* the credits of every input balance. The reservation equals the sender's
+  balance, plus the credits in the queue, the chunks held as data, the heads
+  whose spare is still to be taken and the passed chunks whose credit has not
+  left the output,
+* no lane of a chunk is read before it is written, and every read finds the
+  chunk and packet that the output expects,
+* every write and read keeps to its own turn, no bank word is read and written
+  in one cycle, and no two link writes fall in one cycle,
+* no chunk starts a new life while the link from its last life is still
+  expected, unless it is that link's own successor, and no such chunk goes
+  back to the free map,
+* the link of a started chunk names the next chunk of the same packet,
+* every flit of a bypassed packet is taken from the tap exactly once and in
+  order, no other flit is taken, and no bypassed flit meets a banked word on
+  the read crossbar,
+* the flits that a bypassed head leaves in the staging line are written only
+  into the spare that its input keeps, which has not started,
+* packets of one input to one output leave in order.
+
+Eight cover points must each be reached, or the run fails: a bypassed
+packet, a masked started bit, a bypassed head written into a kept spare, a
+packet banked after it lost its first cycle, a link read from the table, a
+marked free, a late link heard after a marked free and a chunk linked to
+itself.
+
+The variant ``alloc-drain`` sends every packet of both inputs to output 0, with
+either length, and checks that the buffer can always drain, that is, every
+sender gets its reservation back. Rumur's liveness check did not finish on the
+crossing traffic within five minutes. It was still proving states after
+exploring them all.
+
+The model leaves out the following:
+
+* the VCs and the escape charge, which the ring model covers,
+* downstream credit, so a head waits in its arrival queue only when it loses
+  to the other input, and it is then granted in the next cycle,
+* departure queue room, because the queues are as deep as the buffer,
+* adaptive routing, since every packet names its output,
+* header checks, discards and resets,
+* staging stages 3 to 7, because with three lanes the delay is at most two,
+* the second cycle in which a head may still take the bypass (DR-32). The
+  model grants the bypass only in the head's first cycle and taps stage 2, as
+  the lane change did before DR-32, while the RTL taps stage 3 and holds a
+  grant of the first cycle one cycle in the output, so that both start alike.
+  The RTL's rule is covered by the testbench alone,
+* the output register and the header VC rewrite, which follow the read
+  crossbar without a choice,
+* crossing traffic from input 1 other than the two flows above, which kept
+  the run within five minutes.
+
+Chunk numbers form a symmetric type. A free chunk carries no state, so the
+lowest free chunk can stand for any of them.
 
 12.4 Results
 ------------
 
-The table below gives the last run of ``make model`` with two threads.
+The table below gives the last run of ``make model``, with four threads and
+Rumur's ``--pack-state off``. The whole run took 5 minutes 13 seconds. With
+several threads the states explored until the first error vary from run to
+run.
 
-============  ===========  ===========  =======  ===================================
-Model         States       Rules fired  Seconds  Result
-============  ===========  ===========  =======  ===================================
-``link``      376,030      1,264,234    35       no error
-``alloc``     196,332      488,316      36       no error
-``ring``      1,794,001    8,048,184    143      no error
-``ring-old``  2            2            0        no packet can move, as expected
-============  ===========  ===========  =======  ===================================
+===============  ===========  ===========  =======  ===================================
+Model            States       Rules fired  Seconds  Result
+===============  ===========  ===========  =======  ===================================
+``link``         376,030      1,264,234    23       no error
+``alloc``        2,910,235    5,682,851    97       no error, every cover point reached
+``alloc-drain``  110,911      186,701      21       no error, the buffer drains
+``ring``         1,794,001    8,153,676    86       no error
+``ring-old``     2            2            0        no packet can move, as expected
+``ring-dr30``    796          1,427        0        credits lost, as expected
+===============  ===========  ===========  =======  ===================================
+
+The cover points of ``alloc`` were reached as listed below.
+
+=============================================  ==========
+Cover point                                    Times
+=============================================  ==========
+Packet passed on the bypass                    443,187
+Started bit of a bypassed head masked          115,592
+Bypassed head written into a kept spare        886,102
+Banked after losing the first cycle            64,848
+Link read from the table                       15,741
+Chunk freed before its link                    46,941
+Late link heard after a marked free            86,103
+Chunk linked to itself                         76,653
+=============================================  ==========
 
 The trace of ``ring-old`` has two steps. Node 2 sends its 1-chunk packet to
 node 3, which leaves node 3 with three free chunks, and the freed chunk gives
 node 2 one. The next heads at nodes 2 and 1 each need four, and every other
 node sees none free.
 
+The trace of ``ring-dr30`` has four steps. Node 0 lets a 1-chunk packet enter
+the ring, which does not matter here. Node 1 lets a 1-chunk packet with two
+hops to go enter node 2 (credit 8 to 4), node 2 passes it on the bypass, and
+the passed chunk returns one credit to node 1 (4 to 5). The other three are
+lost, so node 1 can never again let a packet enter the ring, which needs
+eight.
+
 12.5 Findings and decisions
 ---------------------------
 
 The link model found no fault. The escape ring model shows the deadlock of
-DR-24 under the first rule and finds none under the rule in force. The
-allocation model found one in the pipeline
-as first written. An output freed each chunk as it read the last flit and then
-followed the chunk's link. When a sender waited for credit after the head of a
-2-chunk packet, the head was still its input's last chunk and had no link yet,
-so freeing it lost the rest of the packet. The model's fix is that an output
-keeps a chunk until it starts the next chunk of the packet, or until the packet
-ends.
+DR-24 under the first rule and the lost credits of DR-30 without the rest of
+the charge, and finds neither under the rules in force. The allocation model
+finds no fault in the lane design. In writing it, the following were found.
 
-The RTL later left that fix. With per-chunk injection a held chunk can be the
-one whose credit the messaging unit needs to send the next chunk, and the
-testbench deadlocked on it (DR-20). The model could not show this, because its
-outputs never lack credit and a packet never waits for an output while its
-input's credits are spent. The RTL therefore frees every chunk after its last
-read and sends a chunk freed before its link back to its owner as a marked
-spare (Section 4.5). The model has not been brought up to this rule, so the
-marked free is covered by the testbench alone.
+* No bypass is ever held behind a stream in the model. The bus carries a
+  packet's last flit at least one cycle before the next head, the tap is two
+  cycles behind the bus and the pulse one cycle behind the grant, so the
+  stream of the same input takes its last flit by the cycle of the pulse at
+  the latest. The model asserts this. The RTL's register that holds a
+  first-cycle grant for one cycle exists for DR-32, which the model leaves
+  out.
+* No two link writes fall in one cycle. Flit 0 of input i is written only in
+  the cycles where (t + i) mod 8 = 0, which differ between inputs, so the
+  link write port never has to choose and no link waits for it.
+* A marked spare can keep a late link until it is used again. When its
+  successor went to another spare, the late link still sets the marked
+  chunk's linked bit. If the chunk then becomes a head, the bit is stale
+  until the bank write of its flit 0, which clears it. No output reads it in
+  that time, because the chunk has not started. The first invariant on links
+  failed on this case and was narrowed to started chunks. The RTL must clear
+  the linked bit with every started bit.
+
+Earlier versions of the allocation model found the fault of the first cut,
+in which an output freed each chunk at its last flit and then followed a link
+that was not yet written. The marked free of Section 4.5 resolves it, and the
+model now checks that rule.
 
 The decisions taken in writing the models are listed below.
 
 * The ring has four routers, because on a ring of three every minimal route is
   one hop and no escape packet ever continues around the ring.
 * Release steps are 16 cycles, so the skew is one step and the hold two.
-* The allocation model puts one wire stage between the grant and the bank
-  write, so that only the started bit keeps the head read behind its write.
-* In the allocation model a freed chunk kept as a spare is linked behind its
-  input's last chunk in the cycle that frees it. The RTL writes no link at a
-  free, because its links are written when a chunk starts.
+* The allocation model keeps the flits that a bypassed head leaves in the
+  staging line. They are written into the kept spare and leave its lanes
+  unknown, so a later read of them would fail.
+* Order tags are reset when a flow has nothing in flight, so that states
+  differ only in what is in flight.
 * The order of packets within one flow, from one source to one destination, is
   free. Under adaptive routing they may take different outputs and VCs, and
   either ejection port. The models check order only within one input and one
@@ -204,26 +324,66 @@ The decisions taken in writing the models are listed below.
 ------------------
 
 Each model was run with faults put in on purpose, and the faults were then
-taken out. The table below gives the message, the states explored until it,
-and the testbench run that covers the same case.
+taken out. The table below gives the message and the states explored until
+it. The first four rows come from the models before the lane change and were
+not run again.
 
-====================================  ==================================  =======  ====================
-Fault                                 Message                             States   Testbench run
-====================================  ==================================  =======  ====================
-Credit hold of 16 cycles (``link``)   reset credits to a sender in reset  76       ``core_reset``
-Bubble rule dropped (``link``)        none found                          383,006  ``escape``
-Bubble rule dropped (``ring``)        some packet can move                918,963  ``escape``
-Charge rest not returned (``ring``)   escape credits balance              627      ``escape``
-Head read before started (``alloc``)  flit read before it was written     45       ``latency``
-One spare per input (``alloc``)       flit 0 arrived with no spare chunk  107      ``lockstep``
-Chunk freed before link (``alloc``)   next chunk unlinked at free         87,212   ``routing``
-====================================  ==================================  =======  ====================
+============================================  =================================================  =======
+Fault                                         Message                                            States
+============================================  =================================================  =======
+Credit hold of 16 cycles (``link``)           reset credits to a sender in reset                 76
+Bubble rule dropped (``link``)                none found                                         383,006
+Bubble rule dropped (``ring``)                some packet can move                               918,963
+Charge rest not returned (``ring``)           escape credits balance                             627
+Rest not returned after a pass (``ring``)     escape credits balance                             627
+Head read before started (``alloc``)          flit read before it was written                    597
+Started bit not masked by the pulse           bypassed head written into a chunk in use          56
+Bypass granted two cycles running             bypass held pending behind a stream                59
+Output idle with a banked packet              bypass granted to an output with a banked packet   945
+Spare of a bypassed head taken                credits balance                                    41
+Marked free into the free map                 chunk awaiting a link returned to the free map     18,531
+Link to itself written into the table         links stay within one packet                       43,683
+No pass credit (``alloc-drain``)              buffer drains                                      69,664
+============================================  =================================================  =======
 
-The ``ring`` rows were run on the rule in force. The row of the link model's
-bubble rule was run again on the charge of four and gave the same count.
-The last row is the fault of Section 12.5, put back into the final model. In
-the RTL the same case takes the marked free of Section 4.5. The ``routing`` run
-reaches it, because its senders leave gaps between chunks and its messaging
-units wait for credit inside packets while outputs are stalled. The ``escape``
-run checks that the bubble rule holds a packet back, which the model with the
-rule dropped could not show.
+The rows without a model name were run on ``alloc``. The bubble rule dropped
+from the link model was run again on the charge of four and gave the same
+count. The ``escape`` run checks that the bubble rule holds a packet back,
+which the model with the rule dropped could not show.
+
+12.7 Testbench cases
+--------------------
+
+Each counterexample and each seeded fault of the lane change gives a
+testbench case. They are listed below with their ports, packets and timing.
+Every case checks the data, the order within each input and output, and the
+credits returned on each input and VC.
+
+=========================  ===============================================================
+Case                       Ports, packets and timing
+=========================  ===============================================================
+Rest after a pass          Packets of 1, 2, 3 and 4 chunks arrive on ``xm_in`` VC 2 with
+                           two hops to go in +X, each while ``xp_out`` is idle, so that
+                           each takes the bypass. ``xm_in_credit`` must return one credit
+                           with each chunk and four minus the length with the last, and
+                           the partner's balance must be back at eight before the next.
+Masked started bit         A head reaches the bus of input i in each of the eight phases
+                           for an idle output and takes the bypass. The next packet of
+                           that input follows back to back to a busy output, is banked
+                           into the kept spare and must leave intact.
+Two heads, one output      Heads on two inputs for one idle output, in one cycle and one
+                           and two cycles apart. The first is bypassed, the other banked,
+                           and it must leave after the first without overlap.
+Bypass after banked        An output streams a banked packet of input A. A head of input
+                           B for it arrives from four cycles before to four cycles after
+                           the banked packet's last flit at the output.
+Marked free                The messaging unit on ``mu0_in`` holds back chunk 1 of a
+                           2-chunk packet until the credit of chunk 0 is back, to an
+                           output busy with another input, once with its pool spent so
+                           that the successor is written into the marked chunk itself,
+                           and once with a spare left, followed by a head that reuses
+                           the marked chunk for another output.
+Frees from two outputs     One input sends 1-chunk packets to two outputs so that both
+                           last reads end in one cycle. Both credits must arrive, and
+                           the whole reservation must be usable afterwards.
+=========================  ===============================================================

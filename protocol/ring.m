@@ -16,6 +16,11 @@ const
   -- review's failing case, which must deadlock.
   SLOT_RULE  : 1;
 
+  -- 1 returns the rest of the charge with the last chunk of a packet that
+  -- passed a node on the bypass. 0 returns only one credit per passed chunk,
+  -- which loses the rest (DR-30).
+  PASS_REST  : 1;
+
 type
   Node    : 0..NODES-1;
   Length  : 1..MAX_LENGTH;
@@ -33,10 +38,12 @@ type
     slot  : array [Slot] of Packet;
   end;
 
-  -- Chunks of the packet that a node is streaming out on its ring output
+  -- Chunks of the packet that a node is streaming out on its ring output,
+  -- from its buffer or passed on the bypass
   Departure : record
     length : Length;
     freed  : 0..MAX_LENGTH-1;
+    passed : boolean;
   end;
 
 -- ============================================================================
@@ -225,17 +232,25 @@ end;
 -- ============================================================================
 -- Transfer along the ring and ejection
 -- ============================================================================
-ruleset n: Node do
+-- A packet alone in its buffer may pass the node on the bypass instead, which
+-- stands for a packet granted in its first cycle to an idle output. With the
+-- rest returned a passed packet gives back what a stored one does, so the
+-- flag is kept only when the rest is lost, to keep the states of the two
+-- cases merged.
+ruleset n: Node; passed: boolean do
   rule "continue"
-    can_continue(n)
+    can_continue(n) & (!passed | buffer[n].count = 1)
   ==>
   begin
     departure[n].length := buffer[n].slot[0].length;
     departure[n].freed := 0;
+    departure[n].passed := passed & PASS_REST = 0;
     send(n, buffer[n].slot[0]);
     pop(n);
   end;
+end;
 
+ruleset n: Node do
   -- Each chunk's credit goes back as its last flit leaves, the unused part of
   -- the charge with the last chunk
   rule "free departed chunk"
@@ -246,7 +261,9 @@ ruleset n: Node do
   begin
     c := credit[upstream(n)] + 1;
     if departure[n].freed + 1 = departure[n].length then
-      c := c + charge(departure[n].length) - departure[n].length;
+      if !departure[n].passed | PASS_REST = 1 then
+        c := c + charge(departure[n].length) - departure[n].length;
+      end;
       undefine departure[n];
     else
       departure[n].freed := departure[n].freed + 1;
