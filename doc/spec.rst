@@ -755,18 +755,32 @@ Their slack is tracked in the run records.
 -----------
 
 Utilization is the area of the cells and macros of the frozen, scan-inserted
-netlist over the core area. The core is a rectangle 1.5 wide to 1 high, so for a
-utilization U the core follows from these relations::
+netlist over the core area. The outline handed to integration is the die,
+which is a rectangle 1.5 wide to 1 high around the core, with a margin m of
+4.32 um on every side. For a utilization U and an aspect r of 1.5 the die
+follows from these relations::
 
     A_core = (A_cells + A_macros) / U
-    H      = sqrt(A_core / 1.5)
-    W      = A_core / H
+    H_die  = (m (r + 1) + sqrt(m^2 (r - 1)^2 + r A_core)) / r
+    W_die  = r H_die
 
-``narrow`` keeps the height H and removes 4/48 of the width from the east, so
-its core area is 44/48 of ``base`` and its utilization 48%. Its aspect of 1.375
-is a consequence of the strip and not a target. The floorplan script applies
-these relations to the scan-inserted netlist, snapped to the rows and sites,
-and prints the outline. The banks take 8 x 8.36 um x 33.6 um = 2,247 um2.
+The core height is then rounded so that the core holds an even number of
+rows, and the core width to whole sites, which moves U by less than a fifth
+of a point. ``narrow`` keeps the height and the north, south and west edges,
+and its east edge is moved in until the core holds the same netlist at 48%.
+Its aspect is a consequence of the strip and not a target. The floorplan
+script applies these relations to the scan-inserted netlist and prints the
+outline. The banks take 8 x 8.36 um x 33.6 um = 2,247 um2.
+
+The outline of the scan-inserted netlist of the lane change is given below
+(cells 11,277.8 um2, banks 2,247.2 um2).
+
+=============  ========================  ========================  ==============
+Revision       Core (um)                 Die (um)                  Utilization
+=============  ========================  ========================  ==============
+``base``       216.54 x 141.48           225.18 x 150.12 (1.5:1)   44.15%
+``narrow``     199.15 x 141.48           207.79 x 150.12           48.00%
+=============  ========================  ========================  ==============
 
 The cell counts of synthesis so far are listed below.
 
@@ -794,16 +808,27 @@ repair, so it will read higher than U (see DR-13).
 9.2 Floorplan
 -------------
 
-The floorplan is a first cut, to be judged at placement and global route. The
-eight banks form a central block of two rows and four columns, 67.2 um high.
-Each bank has its pins on one edge, on M4. Columns 0 and 1 face each other
-across the west crossbar channel, and columns 2 and 3 across the east one, so
-column 0 and column 2 stand in MY and columns 1 and 3 in R0. Each channel holds
-its four banks' write multiplexers, the first stage of the read crossbar and
-the hold buffers of the bank inputs. ``rtr_buffer_ctrl``, ``rtr_switch_alloc``
-and ``rtr_read_sched`` sit in the spine between the two pairs, against the
-banks' backs. The input and output units of each port sit at their edge beside
-their pins. M5 to M7 cross the banks, whose obstructions stop at M4.
+The eight banks form a central block of two rows and four columns. Each bank
+has its pins on one edge, on M4. Columns 0 and 1 face each other across the
+west crossbar channel, and columns 2 and 3 across the east one, so column 0
+and column 2 stand in MY and columns 1 and 3 in R0. Each channel holds its
+four banks' write multiplexers, the staging lines, the first stage of the
+read crossbar and the hold buffers of the bank inputs. ``rtr_buffer_ctrl``,
+``rtr_switch_alloc`` and ``rtr_read_sched`` sit in the spine between the two
+pairs, against the banks' backs. The input and output units of each port sit
+at their edge beside their pins. M5 to M7 cross the banks, whose obstructions
+stop at M4.
+
+Over a bank only M6 runs east to west, and the traffic between the two
+halves of the block (bank read data, write data and crossbar logic, about 630
+nets over each inner column) crowded it to 124% of the global route's
+capacity. Global routing therefore holds back a quarter of M6 over each
+bank, and the two bank rows stand apart by a corridor that offers the same
+tracks on M4 (12.96 um). The channels and the spine are at least 21.6 um and
+17.28 um wide and grow with the register area of the units that they hold,
+counted with the netlist's logic per register area at the placement density.
+For the lane change the channels are 34.13 um wide and the block is
+118.98 um x 80.16 um.
 
 The sketch below shows the plan, north at the top.
 
@@ -862,8 +887,12 @@ The grid has follow-pin rails on M1 and M2, straps on M5 and M6, and a mesh on
 M8 and M9 that carries the supply. The block's supply pins are its M9 straps.
 Signals stay on M1 to M7. The banks' supply pins are horizontal M4 stripes
 across the whole bank, so each bank must be crossed by at least two M5 straps
-of each net (see DR-17). Elsewhere the M5 and M6 straps are sparse, to leave
-room for the crossbar wires.
+of each net (see DR-17). The M5 straps stand every 5.4 um, so that every row
+of a channel, whose rails end at the bank halos on both sides, is fed by at
+least three straps. With every 10.8 um one strap of the ``narrow`` west
+channel fell inside a bank halo, and the bank clock buffers at the rail ends
+dropped 2.89% of VDD. Each bank carries its own M6 straps and an M7 pair down
+to the M8 mesh.
 
 Static IR drop is at most 3% of the supply on each rail, with 5 mW taken for
 each bank (40 mW for all eight) and the cells' power from the workload run.
@@ -890,8 +919,16 @@ an estimate, because it rests on the typical-only bank model.
 
 All flops except the synchronizers are scan flops (ASAP7 ``SDFH``). There are
 nine chains, eight in ``clk`` of about equal length and one in ``pclk``, so no
-chain crosses a clock domain. They are stitched by location after the first
-global placement, and no chain ends on a synchronizer's first stage. Every
+chain crosses a clock domain. Scan flops are swapped in and the chains
+stitched once, on the synthesis netlist, before either floorplan, so both
+revisions have the same chains. Chain k holds the registers of port k (input
+unit, queues and output unit) in name order and is filled up to the common
+length from the central registers in name order, which keeps most of a chain
+near its port without a placement. No chain ends on a synchronizer's first
+stage. The layout may size and buffer the chains but never restitches them,
+and the scan check holds every layout netlist to the chain order of the
+scan-inserted netlist. For the lane change the ``clk`` chains hold 2,017 or
+2,018 flops and the ``pclk`` chain 282. Every
 clock gate is an ``rtr_clock_gate`` whose test enable is ``scan_en``.
 ``scan_in`` and ``scan_out`` are gated by ``test_mode``, so both are constant
 in ``func``. The RTL ignores ``scan_in`` and drives ``scan_out`` to 0, because
