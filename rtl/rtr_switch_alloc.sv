@@ -130,8 +130,8 @@ module rtr_switch_alloc
 
       assign eject_free[0] = eject_ok[0] && free_for[port][PORT_MU0];
       assign eject_free[1] = eject_ok[1] && free_for[port][PORT_MU1];
-      assign eject_open[0] = eject_ok[0] && depart_empty[PORT_MU0];
-      assign eject_open[1] = eject_ok[1] && depart_empty[PORT_MU1];
+      assign eject_open[0] = eject_ok[0] && depart_empty[PORT_MU0] && !bypass_valid[PORT_MU0];
+      assign eject_open[1] = eject_ok[1] && depart_empty[PORT_MU1] && !bypass_valid[PORT_MU1];
 
       // A free port first. When neither is free, the port with nothing
       // queued, and of two such ports the one whose packet ends first.
