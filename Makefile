@@ -234,15 +234,20 @@ CI_JOBS          ?= $(THREADS)
 CI_SIGNOFF       ?= build/signoff
 PLACED           =  $(FLOW_DIR)/3_1_global_place
 
+# Each revision has a sign-off configuration of its own
+SIGNOFF_CONFIG_base   = signoff/torus_router.toml
+SIGNOFF_CONFIG_narrow = signoff/torus_router_narrow.toml
+SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(VARIANT))
+
 .PHONY: ci
 ci:
-	signoff run signoff/torus_router.toml -D variant=$(VARIANT) --only lock,design,bench,coverage,mutants \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_SIGNOFF)/ci-function -j $(CI_JOBS)
 	@$(MAKE) --no-print-directory known-misses
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory $(PLACED).v
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED).v
-	signoff run signoff/torus_router.toml -D variant=$(VARIANT) --early $(PLACED).def \
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def \
 	  --out $(CI_SIGNOFF)/ci-early
 
 # A stage writes its DEF with its database. The placed netlist is written
@@ -262,18 +267,18 @@ $(PLACED).v: $(PLACED).odb scripts/write_netlist.tcl
 # The target passes while the run fails with its own message. It fails when
 # the run passes, so that its row is taken out, or fails for another reason.
 KNOWN_MISS_DIR   = build/known-misses
-SHUFFLE_LOG      = $(KNOWN_MISS_DIR)/test=shuffle.log
-SHUFFLE_MISS     = a loaded output carries less than one flit per cycle
+OFFSET_LOG       = $(KNOWN_MISS_DIR)/test=shuffle_offset.log
+OFFSET_MISS      = shuffle phase 3: an input takes less than one flit per cycle
 
 .PHONY: known-misses
 known-misses:
 	@mkdir -p $(KNOWN_MISS_DIR)
-	@if $(MAKE) --no-print-directory sim SIM_RUNS=+test=shuffle SIM_DIR=$(KNOWN_MISS_DIR) >/dev/null 2>&1; then \
-	  echo "known miss shuffle: passes now, take its row out of signoff/pending"; exit 1; \
-	elif grep -q "$(SHUFFLE_MISS)" $(SHUFFLE_LOG); then \
-	  echo "known miss shuffle: fails as listed"; grep -E '^shuffle .*(out per cycle|carries)' $(SHUFFLE_LOG); \
+	@if $(MAKE) --no-print-directory sim SIM_RUNS=+test=shuffle_offset SIM_DIR=$(KNOWN_MISS_DIR) >/dev/null 2>&1; then \
+	  echo "known miss shuffle_offset: passes now, take its row out of signoff/pending"; exit 1; \
+	elif grep -q "$(OFFSET_MISS)" $(OFFSET_LOG); then \
+	  echo "known miss shuffle_offset: fails as listed"; grep -E '^shuffle phase 3: .*(takes|flits in and)' $(OFFSET_LOG); \
 	else \
-	  echo "known miss shuffle: fails for another reason"; tail -n 20 $(SHUFFLE_LOG); exit 1; \
+	  echo "known miss shuffle_offset: fails for another reason"; tail -n 20 $(OFFSET_LOG); exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -372,12 +377,16 @@ signoff:
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_INSERTED) || failed=" scan-inserted:check-scan"; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	  $(MAKE) --no-print-directory VARIANT=$$variant finish views || failed="$$failed $$variant:build"; \
-	  signoff run signoff/torus_router.toml -D variant=$$variant \
+	  signoff run $$($(MAKE) --no-print-directory -s VARIANT=$$variant signoff-config) \
 	    --out build/signoff/torus_router-$$variant || failed="$$failed $$variant:signoff"; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant own-checks \
 	    SCAN_NETLIST=build/$$variant/views/torus_router.v || failed="$$failed $$variant:own-checks"; \
 	done; \
 	[ -z "$$failed" ] || { echo "signoff failed:$$failed"; exit 1; }
+
+.PHONY: signoff-config
+signoff-config:
+	@echo $(SIGNOFF_CONFIG)
 
 ifneq ($(wildcard protocol/model.mk),)
 include protocol/model.mk

@@ -66,7 +66,8 @@
       "+test=errors",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=config"
+      "+test=config",
+      "+test=shuffle"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,6 +24,7 @@ set block [ord::get_db_block]
 read_checked_sdc
 source $rc_script
 set_dont_use $dont_use
+keep_frozen_logic
 
 # ----------------------------------------------------------------------------
 # Outline

@@ -53,6 +53,14 @@ proc load_stage {stage {corners slow} {tree_built 0}} {
   read_checked_sdc
   source $rc_script
   set_dont_use $dont_use
+  keep_frozen_logic
+}
+
+# Both revisions come from one frozen, scan-inserted netlist, so the layout
+# may only size, buffer and place it: no pin swaps, rebuilt cones or copied
+# registers.
+proc keep_frozen_logic {} {
+  set_opt_config -keep_logic 1 -copy_registers off -placement_remap 0
 }
 
 proc save_stage {stage} {

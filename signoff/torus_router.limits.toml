@@ -88,3 +88,17 @@ min = 8.0
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 8
+
+# Destinations that change with every packet, every output offered one flit a cycle
+[[goal]]
+figure = "bench_shuffle_flits_in_per_cycle"
+min = 8.0
+
+[[goal]]
+figure = "bench_shuffle_flits_out_per_cycle"
+min = 8.0
+
+# Outline: die 1.5:1 east-west around a core at 44% of the frozen, scan-inserted netlist
+[[goal]]
+figure = "die_area_um2"
+max = 29341

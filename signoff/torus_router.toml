@@ -1,7 +1,7 @@
 # ============================================================================
-# torus_router.toml : sign-off configuration of the router
+# torus_router.toml : sign-off configuration of the base revision
 # ============================================================================
-include = "signoff/torus_router.limits.toml"
+include = ["signoff/torus_router.limits.toml", "signoff/torus_router_shared.toml"]
 design  = "design.json"
 name    = "torus_router-$variant"
 
@@ -9,87 +9,10 @@ name    = "torus_router-$variant"
 variant = "base"
 
 # ----------------------------------------------------------------------------
-# Built views
+# Frozen netlist
 # ----------------------------------------------------------------------------
-[files]
-synth = "build/synth/torus_router_scan.v"
-def   = "build/$variant/6_final.def"
-gds   = "build/$variant/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Buffer banks
-# ----------------------------------------------------------------------------
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.sv"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "synthesis"
-reason = "scan flops are swapped in and the nine chains stitched on the synthesized netlist, before the floorplan, so files.synth holds the chains and both revisions keep them as stitched"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]",
-          "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
-reason = "no register of the APB map has a field above bit 23, so these read data bits are always 0"
-
-[[allow]]
-what   = "unread_input"
-names  = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
-          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register of the APB map has a field above bit 23, so these write data bits are ignored"
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_config_sync.request", "u_config_sync.acknowledge", "u_config_sync.cause",
-          "u_config_sync.status", "u_config_sync.awake",
-          "u_counter_sync.request", "u_counter_sync.acknowledge"]
-reason = "request and acknowledge of the configuration and counter handshakes, and the registered STATUS bits (fault causes, state and core awake), each into a two-stage rtr_sync"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core_reset.stage"]
-modes  = ["func"]
-reason = "core reset pin into its reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["presetn"]
-to     = ["u_apb_reset.stage"]
-modes  = ["func"]
-reason = "APB reset pin into its reset synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_counter_sync.snapshot"]
-to     = ["u_counter_sync.value"]
-reason = "counter snapshot held in clk flops while the synchronized acknowledge loads it into pclk flops"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_config_sync.transfer"]
-to     = ["u_config_sync.cause", "u_config_sync.node", "u_config_sync.ring", "u_config_sync.state"]
-reason = "configuration held in pclk flops while the synchronized acknowledge loads it into the core's shadow registers"
+# The layout only sizes, buffers and places the one scan-inserted netlist.
+[frozen]
+start  = "build/synth/torus_router_scan.v"
+keep   = ["logic"]
+reason = "both revisions are laid out from the one frozen, scan-inserted netlist, which the layout may size and buffer only"

@@ -6,6 +6,7 @@ rtl/rtr_bank.sv
 rtl/rtr_route.sv
 rtl/rtr_input_unit.sv
 rtl/rtr_output_unit.sv
+rtl/rtr_stage_line.sv
 rtl/rtr_write_xbar.sv
 rtl/rtr_read_xbar.sv
 rtl/rtr_read_sched.sv

@@ -322,6 +322,19 @@ package rtr_ref_pkg;
     return (vc == VC_ADAPT) ? len : ESCAPE_CHARGE;
   endfunction
 
+  // ERR_CREDIT count of a packet whose head finds the given balance, 0 when
+  // it is accepted. The paid chunks are refunded and every later chunk
+  // counts once, except that an escape packet whose balance covers its
+  // length but not the four-credit charge counts once. On injection each
+  // chunk is checked alone, so this holds for a sender that gets no credit
+  // back during the packet.
+  function automatic int credit_fault_count(int in_port, int vc, int len, int balance);
+    if (in_port >= NUM_LINKS) return (balance >= 1) ? 0 : len;
+    if (vc == VC_ADAPT) return (balance >= len) ? 0 : len - balance;
+    if (balance >= ESCAPE_CHARGE) return 0;
+    return (balance >= len) ? 1 : len - balance;
+  endfunction
+
   // Header as it must leave on out_port with out_vc
   function automatic logic [63:0] header_out(ref_route_t routed, int out_port, int out_vc);
     return set_header_vc(routed.header, (out_port >= NUM_LINKS) ? 0 : out_vc);
