@@ -72,10 +72,13 @@ Module                                      Count Function
 Where the RTL departs from the first cut of the architecture plan, Section 10
 gives the change and its reason.
 
-The RTL is frozen at commit 103427e, the last change that a test, a report or
-a review called for. From the freeze on, an RTL change needs a reason from a
-report, a review or a failing test, recorded in a run record or in the
-Penwortham-RTR Design Review, and CI measures coverage at every landing.
+The RTL was first frozen at commit 103427e. The failing ``shuffle`` run
+(DR-25) reopened it for the lane change of Section 4, and the review of the
+change (DR-28 to DR-40), the bench and the first layouts gave its later
+changes. It is frozen again at commit f50cebb. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, recorded in
+a run record or in the Penwortham-RTR Design Review, and CI measures coverage
+at every landing.
 
 2 Ports
 =======
@@ -999,93 +1002,178 @@ each payload, each forwarded header and the credits returned.
 
 The testbench runs are listed below.
 
-================ ==========================================================================
-Run              What it drives and checks
-================ ==========================================================================
-``workload``     a permutation that loads all eight outputs with 4-chunk packets on every
-                 input, both injection ports included, prompt credit return, throughput
-                 over a steady window and the activity for power
-``latency``      head latency from each input to each output class, idle and with the
-                 other outputs loaded by 4-chunk streams from the other inputs
-``routing``      random legal traffic with random output stalls, gaps and credit delays,
-                 with seeds 1, 2 and 3 on rings of 4 x 4 x 4, 5 x 2 x 1 and 64 x 63 x 7.
-                 It covers adaptive choice, the escape order, the S/2 tie, the
-                 intermediate swap and bit 36, and ejection on both ports, and fails
-                 unless adaptive, escape, both ejection ports and a swap each occur.
-``lockstep``     all inputs starting chunks in the same cycle, repeatedly, with mixed
-                 lengths and intermediate nodes
-``escape``       directed cases of the escape choice and the bubble rule: injection,
-                 same ring and direction, another ring, a turn back, an adaptive
-                 arrival, the swap to phase 2, a phase 1 tie, dimension order, and the
-                 choice of ejection port by credit. The escape charge: with credits
-                 withheld, two 1-chunk packets on eight credits, an entering packet
-                 held at four and seven credits, four credits back for each escape
-                 packet of one to four chunks. The VC 0 hold: a 4-chunk packet
-                 behind two streams of 1-chunk packets to ``xp_out`` leaves within
-                 171 cycles, the bound of its credit loop, the hold passes by turns
-                 between two waiting 4-chunk packets on each of the eight outputs,
-                 and two escape packets pass a VC 0 packet whose credit is withheld,
-                 on every torus output and escape VC
-``errors``       every kind of bad header among good traffic, a packet sent without
-                 credit on every input once one VC of each is full (4-chunk packets on
-                 six inputs), credit return after a discard, the counters
-``core_reset``   ``rst_n`` in mid-traffic with the link models reset with it and released
-                 up to 16 cycles apart, a stray flit in the first cycle after release,
-                 the credit hold and order, a counter read and a STATUS read inside a
-                 long reset, and the router released 16 cycles after every partner,
-                 whose reservations arrive while its ports are closed and must all be
-                 spent afterwards
-``apb_reset``    ``presetn`` alone in mid-traffic, register writes that a running core
-                 ignores, a write whose setup phase is the first ``pclk`` cycle after
-                 release, read back, then a core reset that loads the new values, and
-                 a core reset under a late ``presetn`` release, after which every
-                 partner credit must be spent
-``config``       reset values with the core in reset, field masks, read-only and
-                 unmapped offsets, a counter read in core reset, writes while running,
-                 then thirteen illegal configurations, their STATUS bits and closed
-                 ports (one flit counted, no credit), then a legal set
-``shuffle``      1-chunk packets whose destinations change with every packet while each
-                 output is offered one flit per cycle, first from two inputs to two
-                 outputs, then from all eight inputs to all eight outputs. It fails
-                 unless every loaded output carries one flit per cycle.
-================ ==========================================================================
+=================== ==========================================================================
+Run                 What it drives and checks
+=================== ==========================================================================
+``workload``        a permutation that loads all eight outputs with 4-chunk packets on every
+                    input, both injection ports included, prompt credit return, throughput
+                    over a steady window. Then injection at full rate with the messaging
+                    unit's reaction at its limit: 17 cycles on the bypass, and 19 - L
+                    behind a packet of another input, which banks the stream, at the largest
+                    L that each injection port meets in its eight arrival phases. Last, a
+                    stream that waits for downstream credit, is banked and must keep full
+                    rate with a reaction of 4 cycles.
+``latency``         head latency from each input to each output class, idle and with the
+                    other outputs loaded by 4-chunk streams from the other inputs, for every
+                    packet of back-to-back streams of one to four chunks. A packet for an
+                    idle output right behind a banked multi-chunk packet of the same input,
+                    in each of the eight arrival phases, so that the staging waits of 6 and
+                    7 occur, with a further banked packet before or after it. Two inputs
+                    that start streams in one cycle for this node or for the same two torus
+                    outputs.
+``routing``         random legal traffic with random output stalls, gaps and credit delays,
+                    with seeds 1, 2 and 3 on rings of 4 x 4 x 4, 5 x 2 x 1 and 64 x 63 x 7.
+                    It covers adaptive choice, the escape order, the S/2 tie, the
+                    intermediate swap and bit 36, and ejection on both ports, and fails
+                    unless adaptive, escape, both ejection ports and a swap each occur.
+``lockstep``        all inputs starting chunks in the same cycle, repeatedly, with mixed
+                    lengths and intermediate nodes, then the whole buffer filled behind
+                    closed outputs and drained through every output VC: 1-chunk packets,
+                    1-chunk and 2-chunk packets in the upper chunks while 4-chunk packets
+                    for another output hold the lower ones, and 2-, 3- and 4-chunk packets,
+                    whose links are read from the table
+``escape``          directed cases of the escape choice and the bubble rule: injection,
+                    same ring and direction, another ring, a turn back, an adaptive
+                    arrival, the swap to phase 2, a phase 1 tie, dimension order, and the
+                    choice of ejection port by credit. The escape charge: with credits
+                    withheld, two 1-chunk packets on eight credits, an entering packet
+                    held at four and seven credits, four credits back for each escape
+                    packet of one to four chunks, and for every packet of two streams of
+                    1-chunk escape packets into ``xp_out``, one that keeps its ring and one
+                    that enters it, each with bypassed and banked packets. An escape packet
+                    that arrives with a balance of one, two or three credits, for each
+                    length, and its exact count. The VC 0 hold: a 4-chunk packet
+                    behind two streams of 1-chunk packets to ``xp_out`` leaves within
+                    171 cycles, the bound of its credit loop, the hold passes by turns
+                    between two waiting 4-chunk packets on each of the eight outputs,
+                    the hold ends when its packet is granted elsewhere around the
+                    starvation (five cycles on ``xp_out``, two on the other torus
+                    outputs), with and without a packet queued behind it, a packet
+                    offered an output in the cycle of the starvation takes no hold, from
+                    every input and arrival VC, and two escape packets pass a VC 0
+                    packet whose credit is
+                    withheld, on every torus output and escape VC. The free output:
+                    from every input, for a tie in every dimension, the free direction
+                    when the other is busy, the lower one when both are busy with other
+                    inputs or both idle, and the direction that streams the input's own
+                    packet
+``errors``          every kind of bad header among good traffic, a packet sent without
+                    credit on every input once one VC of each is full (4-chunk packets on
+                    six inputs, counted exactly), credit return after a discard, the
+                    counters
+``core_reset``      ``rst_n`` in mid-traffic, in a cycle in which a bypassed packet and two
+                    banked packets are arriving, with the link models reset with it and
+                    released up to 16 cycles apart, a stray flit in the first cycle after
+                    release, which must not be counted, the credit hold and order, a
+                    counter read and a STATUS read inside a long reset, and the router
+                    released 16 cycles after every partner, whose reservations arrive while
+                    its ports are closed and must all be spent afterwards
+``apb_reset``       ``presetn`` alone in mid-traffic, in a cycle in which a bypassed packet
+                    and two banked packets are arriving, register writes that a running
+                    core ignores, a write whose setup phase is the first ``pclk`` cycle
+                    after release, read back, then a core reset that loads the new values,
+                    and a core reset under a late ``presetn`` release, after which every
+                    partner credit must be spent
+``config``          reset values with the core in reset, field masks, read-only and
+                    unmapped offsets, a counter read in core reset, writes while running,
+                    then thirteen illegal configurations, their STATUS bits and closed
+                    ports (one flit counted, no credit), then a legal set
+``shuffle``         packets whose destinations change with every packet while each output
+                    is offered one flit per cycle, with the inputs in step. Phase 1 sends
+                    1-chunk packets from two inputs to two outputs, phase 2 from all eight
+                    inputs to all eight outputs. Each phase checks that each input takes one
+                    flit per cycle and each loaded output carries one over its window, and
+                    that no output trails the flits offered to it by more than the bound
+                    below.
+``shuffle_offset``  the same traffic with the eight inputs started at different offsets in
+                    the 8-cycle period and the packets of each frame of one length of one
+                    to four chunks, with the same checks on the inputs and on the bound.
+                    Its packets overlap on the outputs and are mostly banked, so its window
+                    gives the activity for power.
+=================== ==========================================================================
 
-The ``shuffle`` run fails on the design as built (Section 4.1). It is kept out
-of the sign-off bench, whose mutant check needs every run to pass, and
-``make known-misses`` runs it, in CI too, and passes only while it fails with
-its own message.
+Packet k of input i goes to entry (i + k) mod 8 of the list ``xp``, ``xm``,
+``yp``, this node, ``ym``, ``zp``, ``zm``, this node. Each frame of packets is
+therefore a permutation of the outputs, with two inputs on ejection, and no
+input sends two packets in a row to the same node. In phase 3 the chunk
+offsets are 3, 0, 5, 1, 4, 2, 6 and 7 for ``xp`` to ``mu1``, so the messaging
+units start last.
+
+The bound of the ``shuffle`` and ``shuffle_offset`` runs follows from two properties. An output reads
+its departure queue from the banks in its own turns without a gap, and a
+banked chunk is at the output pins at most 21 cycles after it was at the input
+pins (Section 6). A bypassed packet takes 6 cycles, and the idle time of at
+most seven cycles after it ends within 21 cycles of the next packet's arrival,
+because the next packet cannot arrive more than seven cycles before the
+bypassed one's last flit. Each flit therefore leaves at the latest 21 cycles
+after it arrived, or one cycle after the flit before it on the same output,
+which makes the output a server of one flit per cycle with a latency of 21
+cycles. In any stretch of time an output is offered at most one flit per cycle
+plus s, the largest difference between two inputs' chunk offsets, because the
+offer moves from one input to the next at each frame and the overlaps of
+successive frames add up to no more than s. The flits offered to an output and
+not yet out are therefore at most 21 + s. With the inputs in step s is 0, and
+with the offsets above it is 7, which gives 21 and 28 flits. The two ejection
+ports share the offer of two inputs, so ejection as a whole gets twice the
+bound, 42 and 56 flits, provided that the two ports take one input's frame
+each, which the choice of ejection port in Section 3.2 gives when no packet
+waits (ejection trailed by at most 12 flits in phase 2). The bound holds only while every head is granted in its first cycle,
+which the link models' credit return of one cycle provides, and while no
+messaging unit waits for credit inside a packet. A messaging unit that starts
+chunks 6 or 7 cycles after the earliest input waits at most 28 - 6 = 22 cycles
+for its chunk's head to leave, and its credit is back 7 cycles after that,
+within the 32 cycles of its four chunks.
+
+The ``shuffle_offset`` run fails on the design as built. Its inputs take
+7.82 flits per cycle and its outputs carry 7.77, and the messaging-unit inputs
+take 0.93 and 0.95. An injection port has four chunks of credit, and its
+chunks, banked behind other inputs' packets on shared outputs, return their
+credits later than the 32 cycles that four chunks cover, so the port misses
+chunk slots and the outputs then trail the offer by up to 49 flits against
+the bound of 28. The run is kept out of the sign-off bench, whose mutant check
+needs every run to pass, and ``make known-misses`` runs it, in CI too, and
+passes only while it fails with its own message.
 
 The ``workload`` run prints ``FIGURE flits_in_per_cycle N`` and
-``FIGURE flits_out_per_cycle N``, counted over a steady window of 1,024 cycles
-after warm-up. A sustained design gives exactly 8.0. The ``latency`` run prints
+``FIGURE flits_out_per_cycle N`` over a steady window of 1,024 cycles after
+warm-up, and the ``shuffle`` run prints ``FIGURE shuffle_flits_in_per_cycle N``
+and ``FIGURE shuffle_flits_out_per_cycle N`` over its second phase, a steady
+window of 1,024 cycles in which all eight outputs are loaded. A sustained
+design gives exactly 8.0 for each. The ``latency`` run prints
 ``FIGURE head_latency_cycles N``, the largest head latency that it measured.
-The goals are at least 8.0, at least 8.0 and at most 8.
+The goals are at least 8.0 for the four rates and at most 8 for the latency.
+The ``shuffle_offset`` run prints the start and end of its window in
+nanoseconds, which sign-off takes as the window of the power workload.
 
-The last runs on the frozen RTL are listed below. They were made in the
-two-state simulator of sign-off's bench check in run R07, with random initial
-values from one seed, and ``shuffle`` in the four-state simulator.
+The runs on the RTL of the lane change are listed below, in the four-state
+simulator with seed 1.
 
 ====================== ======== ======= ===============================================
 Run                    Packets  Result  Figures
 ====================== ======== ======= ===============================================
-``workload``           408      pass    8.0000 flits in, 8.0000 flits out per cycle
-``latency``            2,381    pass    7 cycles idle, 7 with the other outputs busy
-``routing``, seed 1    1,280    pass    692 adaptive, 331 escape, 195 swaps, 526 ties
-``routing``, seed 2    1,280    pass    568 adaptive, 244 escape, 220 swaps, 414 ties
-``routing``, seed 3    1,280    pass    730 adaptive, 369 escape, 195 swaps, 12 ties
-``lockstep``           2,336    pass
-``escape``             2,263    pass    held 4-chunk packet left after 87 cycles
+``workload``           621      pass    8.0000 flits in and out per cycle, injection at
+                                        one flit per cycle bypassed (reaction 17) and
+                                        banked (reaction 4 and 7)
+``latency``            3,435    pass    6 cycles idle, with the other outputs busy,
+                                        behind a banked packet and in paired streams
+``routing``, seed 1    1,280    pass    749 adaptive, 253 escape, 196 swaps, 536 ties
+``routing``, seed 2    1,280    pass    600 adaptive, 254 escape, 207 swaps, 449 ties
+``routing``, seed 3    1,280    pass    760 adaptive, 330 escape, 195 swaps, 13 ties
+``lockstep``           4,352    pass
+``escape``             4,122    pass    escape streams 21 of 40 and 3 of 56 bypassed,
+                                        4 credits back for each; held packet left after
+                                        62 cycles
 ``errors``             17,797   pass    7,964 bad headers, 7,964 chunks without credit
-``core_reset``         833      pass
-``apb_reset``          1,456    pass
+``core_reset``         742      pass
+``apb_reset``          1,455    pass
 ``config``             640      pass
-``shuffle``            1,222    fail    2.0 of 2.0 flits out per cycle from two inputs,
-                                        5.04 of 8.0 from eight (0.56 to 0.67 an output)
+``shuffle``            1,620    pass    8.0000 flits in and out per cycle (phase 2),
+                                        every output 1.0, trail 6 (ejection 12)
+``shuffle_offset``     517      fail    7.8213 flits in, 7.7656 out per cycle
 ====================== ======== ======= ===============================================
 
-The four-state simulator gave the same results for every run on this RTL. The
-runs on the netlists belong to sign-off
-and are kept in the run records.
+The sign-off command's bench check runs the twelve runs of ``design.json``
+in its two-state simulator, and its figures are those of the run records.
 
 The cases below are not covered by any run:
 
@@ -1094,11 +1182,8 @@ The cases below are not covered by any run:
 * a STATUS read in the ``pclk`` cycle in which the core opens its ports,
 * the 24-cycle bound on ejection credit return, because the link models return
   credits within six cycles,
-* the exact number of counts for a torus packet that arrives with part of its
-  credit, because the ``errors`` run accepts one to four,
-* an escape packet that arrives with a balance of one to three credits,
-* the two-input ``shuffle`` case with inputs whose slots lie four cycles apart,
-  because both inputs start their chunks in step there.
+* injection when the link to the next chunk is not known at a chunk's last
+  read, which adds up to eight cycles to the credit loop (Section 5.3).
 
 11.2 Sign-off
 -------------
