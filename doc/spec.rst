@@ -775,14 +775,14 @@ Its aspect is a consequence of the strip and not a target. The floorplan
 script applies these relations to the scan-inserted netlist and prints the
 outline. The banks take 8 x 8.36 um x 33.6 um = 2,247 um2.
 
-The outline of the scan-inserted netlist of the lane change is given below
-(cells 11,277.8 um2, banks 2,247.2 um2).
+The outline of the scan-inserted netlist of the frozen RTL (commit f50cebb)
+is given below (cells 11,289.7 um2, banks 2,247.2 um2).
 
 =============  ========================  ========================  ==============
 Revision       Core (um)                 Die (um)                  Utilization
 =============  ========================  ========================  ==============
-``base``       216.54 x 141.48           225.18 x 150.12 (1.5:1)   44.15%
-``narrow``     199.15 x 141.48           207.79 x 150.12           48.00%
+``base``       217.35 x 142.02           225.99 x 150.66 (1.5:1)   43.85%
+``narrow``     198.56 x 142.02           207.20 x 150.66           48.00%
 =============  ========================  ========================  ==============
 
 The cell counts of synthesis so far are listed below.
