@@ -60,7 +60,7 @@ def passes_through(master, pin, pins):
     return None
 
 
-def next_stage(net, port, cells, loads, alias, depth=8):
+def next_stage(net, port, cells, loads, alias, depth=32):
     """The scan flop or scan port that a net reaches, with the inversion."""
     frontier = [(net, False)]
     found = []
