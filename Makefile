@@ -122,11 +122,15 @@ doc/layout_placed.png: build/base/layout_placed.png
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The timing models are written one corner a session, from the functional
-# constraints without set_driving_cell, whose delay the model would
-# otherwise count into every arc.
+# constraints with the specification's driver on every input but the clocks,
+# whose driving cell the model would otherwise count into every arc. The
+# kit's extraction rules hold one corner, so one SPEF serves every timing
+# corner, as in sign-off. The SDC views are the constraints of both modes.
 VIEWS_DIR    = $(FLOW_DIR)/views
 VIEW_CORNERS = slow fast
+VIEW_MODES   = func shift
 VIEWS        = $(addprefix $(VIEWS_DIR)/torus_router,.gds .lef .v .spef .sdc) \
+               $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/torus_router_$(mode).sdc) \
                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/torus_router_$(corner).lib)
 VIEW_ENV     = $(STAGE_ENV) VIEWS_DIR=$(VIEWS_DIR)
 
@@ -147,10 +151,18 @@ $(VIEWS_DIR)/torus_router.lef $(VIEWS_DIR)/torus_router.v $(VIEWS_DIR)/torus_rou
 	@$(VIEW_ENV) SDC=constraints/func.sdc $(PNR) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
 	  || { grep -E 'FLOW FAIL|ERROR|Error' $(VIEWS_DIR)/views.log | tail -n 20; exit 1; }
 
+$(VIEWS_DIR)/torus_router_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(FLOW_DIR)/model.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
-	@grep -v '^set_driving_cell' $< > $@.new
+	@sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@.new
+	@test $$(grep -c 'all_inputs -no_clocks' $@.new) -eq 1 \
+	  || { echo "model.sdc: driving cell line not found"; rm $@.new; exit 1; }
 	@mv $@.new $@
+
+$(VIEWS_DIR)/torus_router_%.arrival: $(VIEWS_DIR)/torus_router_%.lib ;
 
 $(VIEWS_DIR)/torus_router_%.lib: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/model.sdc flow/timing_model.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
@@ -324,6 +336,47 @@ own-checks:
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $@ $(CELL_LIBS)
+
+# The pin comparison of the narrow revision must fail once on a bad input: a
+# copy of its placed layout with one north pin moved by one M5 track.
+PIN_FAULT_DEF    =  build/checks/narrow_pin_moved.def
+PIN_FAULT_PIN    =  yp_in_flit[0]
+
+.PHONY: check-pins-fault
+check-pins-fault: build/narrow/3_2_detail_place.def build/base/3_2_detail_place.def
+	@mkdir -p $(dir $(PIN_FAULT_DEF))
+	@python3 -c 'import re, sys; s = open(sys.argv[1]).read(); \
+	  head = "- " + sys.argv[2] + " + NET"; i = s.index(head); j = s.index(" ;", i); \
+	  moved = re.sub(r"FIXED \( (-?\d+) ", lambda m: "FIXED ( %d " % (int(m.group(1)) + 48), s[i:j], count=1); \
+	  sys.stdout.write(s[:i] + moved + s[j:])' build/narrow/3_2_detail_place.def '$(PIN_FAULT_PIN)' > $(PIN_FAULT_DEF)
+	@if $(MAKE) --no-print-directory VARIANT=narrow check-floorplan CHECK_DEF=$(PIN_FAULT_DEF) \
+	     BASE_DEF=build/base/3_2_detail_place.def > $(dir $(PIN_FAULT_DEF))pin_fault.log 2>&1; then \
+	  echo "pin comparison: passed a moved pin"; exit 1; \
+	elif grep '^FAIL  pins against base  *1 of ' $(dir $(PIN_FAULT_DEF))pin_fault.log \
+	     | grep -qF ': $(PIN_FAULT_PIN)'; then \
+	  echo "pin comparison: fails on the moved pin, as it must"; \
+	  grep '^FAIL  pins against base' $(dir $(PIN_FAULT_DEF))pin_fault.log; \
+	else \
+	  echo "pin comparison: failed for another reason"; tail -n 20 $(dir $(PIN_FAULT_DEF))pin_fault.log; exit 1; \
+	fi
+
+# Each timing model's port times against the port budgets, counted from the
+# mean clock arrival at the registers. The check must fail when the arrival
+# is left out, since the model then counts the clock tree into every output.
+.PHONY: model-ports model-ports-fault
+model-ports: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/torus_router_$(corner).lib)
+	@for corner in $(VIEW_CORNERS); do \
+	  set -- $$(cat $(VIEWS_DIR)/torus_router_$$corner.arrival); \
+	  python3 scripts/model_ports.py $(VIEWS_DIR)/torus_router_$$corner.lib \
+	    --insertion-ps $$2 --apb-insertion-ps $$4 || exit 1; \
+	done
+
+model-ports-fault: $(VIEWS_DIR)/torus_router_slow.lib
+	@if python3 scripts/model_ports.py $< --insertion-ps 0 --apb-insertion-ps 0 > $(VIEWS_DIR)/model_ports_fault.log; then \
+	  echo "model ports: passed a model read without the clock arrival"; exit 1; \
+	else \
+	  echo "model ports: fails without the clock arrival, as it must"; tail -n 1 $(VIEWS_DIR)/model_ports_fault.log; \
+	fi
 
 # The chains of the scan-inserted netlist give the order that every layout
 # netlist must keep.
