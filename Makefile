@@ -420,8 +420,9 @@ $(CHECK_DIR)/reset_cut_clear.v: $(SYNTH_NETLIST)
 # Sign-off and protocol models
 # ----------------------------------------------------------------------------
 # The scan shift of the scan-inserted netlist, then both revisions from a
-# clean checkout to GDS and views, sign-off of each, and the own checks on
-# each routed netlist. Every step runs, and the target fails if any of them
+# clean checkout to GDS and views, sign-off of each, the own checks on each
+# routed netlist and the timing models against the port budgets, and last
+# the narrow pin comparison on a moved pin. Every step runs, and the target fails if any of them
 # failed.
 SIGNOFF_VARIANTS ?= base narrow
 
@@ -434,7 +435,9 @@ signoff:
 	    --out build/signoff/torus_router-$$variant || failed="$$failed $$variant:signoff"; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant own-checks \
 	    SCAN_NETLIST=build/$$variant/views/torus_router.v || failed="$$failed $$variant:own-checks"; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant model-ports || failed="$$failed $$variant:model-ports"; \
 	done; \
+	$(MAKE) --no-print-directory check-pins-fault || failed="$$failed narrow:check-pins-fault"; \
 	[ -z "$$failed" ] || { echo "signoff failed:$$failed"; exit 1; }
 
 .PHONY: signoff-config
