@@ -427,3 +427,58 @@ The findings are listed below.
      - The latency limit now applies to streams whose first packet met no
        contention and waited for no credit.
      - Text only
+
+2 Surviving mutants
+===================
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic, and the bench catches 28 and 17 of them on the frozen
+RTL (runs R17 and R18). The survivors of that draw, and what is known of
+each, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 40 12
+
+   * - Mutant
+     - Change
+     - Finding
+     - State
+   * - 23
+     - ``!offer_ok`` stuck at 1 in the starvation test of
+       ``rtr_switch_alloc``
+     - A queue that has an offer is then also taken as starved. The bench
+       holds a packet that had an offer in the starvation cycle from every
+       input and VC, with a packet behind it, and sees no difference, so the
+       mutant can only change which of an input's queues is held. A case
+       with a VC 0 packet that has an offer and an escape packet of the same
+       input starved on the same output was not written.
+     - survives, a better test is open
+   * - 28
+     - one bit of the OR that gathers the streaming chunk for the link
+       table's read port, in ``rtr_buffer_ctrl``
+     - The phase selects exactly one output, so the other operand of this
+       OR is zero whenever its result is used. The mutant changes no output,
+       by this reasoning. It was not proved by a tool.
+     - equivalent by reasoning
+   * - 94
+     - ``linked[91]`` inverted in output 0's table read
+     - The table read is exercised on every output with 2- to 4-chunk
+       packets, but output 0 never read chunk 91 that way. The chunk that an
+       output reads depends on the allocation order, which the specification
+       leaves free.
+     - survives, a better test is open
+   * - 106
+     - ERR_HDR saturation test of input 4 stuck at 1
+     - The counter needs 65,535 bad headers, about 524,000 cycles, beyond the
+       bench's time budget. A long counter, which the bars allow for.
+     - survives
+   * - 111
+     - ``reads_left == 0`` stuck at 1 in an output's request for its next
+       chunk
+     - An output starts each chunk in its own read turn and reads eight
+       flits in eight cycles, so its next turn comes exactly when
+       ``reads_left`` returns to 0, and the term is implied by the turn. The
+       mutant changes no output, by this reasoning. The term is redundant in
+       the RTL and was left, because the RTL is frozen.
+     - equivalent by reasoning

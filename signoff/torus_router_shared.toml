@@ -98,6 +98,6 @@ reason = "configuration held in pclk flops while the synchronized acknowledge lo
 # misses its own throughput check (signoff/pending), which does not change
 # the activity of its window.
 [power]
-workload = "test=shuffle_offset"
+workload = "+test=shuffle_offset"
 from_ns  = "shuffle_window_start_ns"
 to_ns    = "shuffle_window_end_ns"

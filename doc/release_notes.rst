@@ -1,0 +1,81 @@
+.. ============================================================================
+.. release_notes.rst : changes since the first signed-off layout
+.. ============================================================================
+
+==========================================
+Penwortham-RTR Release Notes
+==========================================
+
+1 Release 1.0
+=============
+
+Release 1.0 is the block of the second RTL freeze (commit f50cebb) in both
+revisions, with its views, integration notes and run records. Its sign-off
+verdicts, the runs behind every figure and the items that are open are given
+in the README. This note lists what changed since the first layouts that
+sign-off passed, R09 (``base``) and R10 (``narrow``) on the RTL of commit
+103427e.
+
+2 Design
+========
+
+The changes below are in the RTL and the specification.
+
+===================================  ============================================================
+Change                               Reason and effect
+===================================  ============================================================
+Flit k of every chunk in bank k,     Reads were tied to the writing input's slot, and the
+a seven-flit staging line per        ``shuffle`` run carried 5.04 of 8.0 flits out per cycle
+input, a read turn per output        (DR-25). It now carries 8.0.
+Bypass of the banks for a packet     Keeps the head latency at 6 cycles for an idle output,
+whose output is idle                 streams included (DR-28, DR-29, DR-32).
+Credits of passed chunks, and the    DR-30: a bypassed escape packet returns its whole charge.
+rest of the escape charge
+Head spare taken three cycles        A bypassed head keeps its spare, and sets no started bit
+after the head                       (Section 4.2 of the specification).
+Link write port without arbiter      No two inputs write flit 0 in one cycle (DR-35).
+Ejection port chosen by load         Two ejecting streams no longer meet on one port while the
+                                     other idles.
+VC 0 hold chosen a cycle later       Takes the round robin out of the allocation cycle; a packet
+                                     granted at the choice is not held.
+Outputs' state registered for the    Placed setup from -84 ps to within 5% of the period.
+allocator
+Escape packet whose balance covers   Counted once in ERR_CREDIT, no longer dropped silently.
+its length but not four
+===================================  ============================================================
+
+3 Layout
+========
+
+The changes below are in the flow and the floorplan.
+
+* Scan flops are swapped in and the chains stitched once, before either
+  floorplan, so both revisions have the same chains, and every layout stage
+  keeps the netlist's logic (sign-off's frozen check).
+* The die, not the core, is 1.5 wide to 1 high.
+* The bank rows stand apart by a corridor, and global routing holds back a
+  quarter of M6 over the banks, which took the tightest global-route spot
+  from 124% to 114%.
+* The core M5 straps stand every 5.4 um, which took the ``narrow`` VDD drop
+  from 2.89% to 1.66% on the earlier RTL.
+* The channels grow with the staging lines.
+
+4 Views and checks
+==================
+
+* Each revision has its own sign-off configuration with a frozen table.
+* The timing models carry the specification's driver on every input but the
+  clocks, are marked as estimates, and are compared with the port budgets
+  (``make model-ports``). The SDC views hold both modes.
+* The integration notes are new.
+* The bench adds the ``shuffle`` run to sign-off and the cases of DR-28 to
+  DR-40, and ``shuffle_offset`` runs as a known miss.
+
+5 Known limitations
+===================
+
+The out-of-step ``shuffle_offset`` run misses eight flits per cycle (7.82 in,
+7.77 out), because an injection port's four chunks of credit do not cover its
+banked chunks' credit loop when they wait behind other inputs' packets. Both
+dies are larger than the locked die-area limit, which was set for the netlist
+before the lane change. The README lists these and the other open items.
