@@ -178,9 +178,10 @@ and the block meets hold at its ports by itself.
 =======
 
 The power at the workload is given in the README with the run that measured
-it: the ``shuffle_offset`` run's window, in which every output is loaded, the
-destinations change with every packet and most packets go through the banks,
-at the typical corner, with 5 mW taken for each bank. The static IR drop of
+it: the ``lockstep`` run, in which all inputs start chunks in the same cycle
+with destinations that change from packet to packet, so that most packets go
+through the banks, and which then fills and drains the buffer, at the typical
+corner, with 5 mW taken for each bank. The static IR drop of
 the block is measured with ideal supplies at its M9 straps and stands in the
 README against the 3% limit of each rail. That limit is shared between the
 block and the chip, because their drops add, so the chip's grid may take no

@@ -1088,8 +1088,7 @@ Run                 What it drives and checks
 ``shuffle_offset``  the same traffic with the eight inputs started at different offsets in
                     the 8-cycle period and the packets of each frame of one length of one
                     to four chunks, with the same checks on the inputs and on the bound.
-                    Its packets overlap on the outputs and are mostly banked, so its window
-                    gives the activity for power.
+                    Its packets overlap on the outputs and are mostly banked.
 =================== ==========================================================================
 
 Packet k of input i goes to entry (i + k) mod 8 of the list ``xp``, ``xm``,
@@ -1142,8 +1141,12 @@ window of 1,024 cycles in which all eight outputs are loaded. A sustained
 design gives exactly 8.0 for each. The ``latency`` run prints
 ``FIGURE head_latency_cycles N``, the largest head latency that it measured.
 The goals are at least 8.0 for the four rates and at most 8 for the latency.
-The ``shuffle_offset`` run prints the start and end of its window in
-nanoseconds, which sign-off takes as the window of the power workload.
+The activity for power comes from the ``lockstep`` run, in which all eight
+inputs start chunks in the same cycle with mixed lengths and destinations that
+change from packet to packet, so that packets meet on their outputs and go
+through the banks, and which then fills and drains the whole buffer. Sign-off
+takes a workload only from a run that passes on the final netlist, so the
+``shuffle_offset`` run, which loads every output more evenly, cannot serve.
 
 The runs on the RTL of the lane change are listed below, in the four-state
 simulator with seed 1.

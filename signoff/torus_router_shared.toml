@@ -91,13 +91,11 @@ reason = "configuration held in pclk flops while the synchronized acknowledge lo
 # Power workload
 # ----------------------------------------------------------------------------
 # Under the permutation of the workload run every stream stays on the bypass
-# and the banks idle. The shuffle_offset run changes every input's
-# destination with every packet, with the inputs out of step and all eight
-# outputs loaded, so packets for one output overlap and most are written to
-# the banks and read back. Its steady window gives the activity. The run
-# misses its own throughput check (signoff/pending), which does not change
-# the activity of its window.
+# and the banks idle. The lockstep run starts chunks on all eight inputs in
+# the same cycle with mixed lengths and destinations that change from packet
+# to packet, so packets meet on their outputs and go through the banks, and
+# then fills and drains the whole buffer. The shuffle_offset run, which
+# loads every output more evenly, fails its own rate check and so cannot
+# give the activity.
 [power]
-workload = "+test=shuffle_offset"
-from_ns  = "shuffle_window_start_ns"
-to_ns    = "shuffle_window_end_ns"
+workload = "test=lockstep"
