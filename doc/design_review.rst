@@ -432,7 +432,7 @@ The findings are listed below.
 ===================
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
-more in control logic, and the bench catches 28 and 17 of them on the frozen
+more in control logic, and the bench catches 27 and 17 of them on the frozen
 RTL (runs R17 and R18). The survivors of that draw, and what is known of
 each, are listed below.
 
@@ -444,6 +444,12 @@ each, are listed below.
      - Change
      - Finding
      - State
+   * - 4
+     - the empty-queue term of the hold's release stuck at 1
+     - The hold then ends only when its queue is granted. The bench's hold
+       timing cases caught it in an earlier draw, but not in this one, whose
+       two-state runs start from other random states.
+     - survives, a better test is open
    * - 23
      - ``!offer_ok`` stuck at 1 in the starvation test of
        ``rtr_switch_alloc``

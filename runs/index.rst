@@ -25,6 +25,14 @@ R07    95e10a1   GDS          +32.8           0            +15.66    0          
 R08    95e10a1   GDS          +27.3           0            +15.60    0          0      13,160
 R09    786a105   GDS          +34.5           0            +15.04    0          0      13,172
 R10    786a105   GDS          +37.2           0            +15.47    0          0      13,146
+R11    aca898a   placement    -84.2           -393.6       n/a       n/a        n/a    14,032
+R12    (aca898a) placement    -47.6           -244.0       n/a       n/a        n/a    14,064
+R13    (aca898a) placement    -4.2            -6.6         n/a       n/a        n/a    n/a
+R14    0b07e2d   GDS          +36.5           0            +15.01    0          0      15,867
+R15    d3aadfc   GDS          +53.3           0            +15.30    0          0      n/a
+R16    d3aadfc   GDS          +57.3           0            +15.14    0          0      n/a
+R17    88dfd0b   GDS          +33.2           0            +14.98    0          0      15,382
+R18    88dfd0b   GDS          +38.6           0            +15.01    0          0      15,346
 =====  ========  ===========  ==============  ===========  ========  =========  =====  ==========
 
 R01 ran on the RTL before its first commit. R02's setup figure is the whole
@@ -35,6 +43,19 @@ R08 and R10 in the ``narrow`` outline (record r07_frozen_signoff.rst). From
 R07 on the layout's constraints cut the static ``test_mode`` path, so TNS is
 that of the real paths.
 
+R11 to R14 are the first layouts of the lane change (record
+r09_lane_change_first_layout.rst). R12 and R13 ran on versions of the RTL
+between commits aca898a and 0b07e2d that were not committed as such. R15 and
+R16 took the RTL of commit 103427e through the reworked flow: one
+scan-inserted netlist, the 1.5:1 die, the bank corridor and the finer M5
+straps (record r08_floorplan_rework.rst). R17 (``base``) and R18
+(``narrow``) take the second frozen RTL (commit f50cebb) with the flow that
+keeps the netlist's logic, and the sign-off command ran in full on both
+(record r10_lane_change_signoff.rst). Overflow is the global route's count of
+tracks short of real capacity. From R15 on the router also reports tracks
+over the capacity that it holds back over the banks (403 in R17 and 609 in
+R18), which no gcell edge is short of.
+
 ``signoff.csv`` in this folder holds the main figures of the last full
-sign-off run of each revision (R09 and R10). The sign-off command writes it
+sign-off run of each revision (R17 and R18). The sign-off command writes it
 when it runs with ``--record``, and compares later runs with it.

@@ -4,104 +4,123 @@ Penwortham-RTR is the adaptive router of one node chip in a 3D torus. It joins
 the node to its six torus neighbours and to the node's messaging unit over
 eight valid/credit ports of 64 bits each, at 800 MHz. Packets of one to four
 64-byte chunks are switched by virtual cut-through through a shared central
-buffer of 128 chunks in eight 128x64 two-port banks. Routing is minimal and
-adaptive, with a dimension-order escape layer under bubble flow control and an
-optional intermediate node for static fault avoidance. The block is one level,
-`torus_router`, in ASAP7, with full scan and clock gating, and is delivered in
-two revisions from one frozen netlist: `base` (44% utilization) and `narrow`
-(an east strip removed, 48%).
+buffer of 128 chunks in eight 128x64 two-port banks, with flit k of every chunk
+in bank k, a staging line on each input and a bypass of the banks for a packet
+whose output is idle. Routing is minimal and adaptive, with a dimension-order
+escape layer under bubble flow control and an optional intermediate node for
+static fault avoidance. The block is one level, `torus_router`, in ASAP7, with
+full scan and clock gating, and is delivered in two revisions from one frozen,
+scan-inserted netlist: `base` (44% utilization) and `narrow` (an east strip
+removed, 48%).
 
 ![Routed base layout](doc/layout.png)
 
-The picture shows the routed `base` layout of run R09 (flow of commit
-786a105, frozen RTL of commit 103427e); `make doc/layout.png` makes it.
+The picture shows the routed `base` layout of run R17 (RTL of commit f50cebb,
+flow stages of commit 21ae9a0); `make doc/layout.png` makes it.
+[doc/layout_placed.png](doc/layout_placed.png) shows the same layout placed,
+with cells and banks and no wires, registers coloured by unit.
 
 ## Targets and results
 
-The figures below come from runs R09 (`base`) and R10 (`narrow`), each a full
+The figures below come from runs R17 (`base`) and R18 (`narrow`), each a full
 run of the sign-off command on the routed layout of the frozen RTL (commit
-103427e) built with the flow of commit 786a105 (record
-[runs/r07_frozen_signoff.rst](runs/r07_frozen_signoff.rst)), unless the row
-says otherwise. The testbench figures come from the sign-off runs' bench check.
+f50cebb) built with the flow stages of commit 21ae9a0 and signed off at
+commit 88dfd0b (record
+[runs/r10_lane_change_signoff.rst](runs/r10_lane_change_signoff.rst)), unless
+the row says otherwise. The testbench figures come from the sign-off runs'
+bench check.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | +52.4 ps (`base`), +46.9 ps (`narrow`) | sign-off slack | met |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +14.4 ps (`base`), +14.3 ps (`narrow`), worst at FF | sign-off slack | met |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | +48.7 ps (`base`), +53.9 ps (`narrow`) | sign-off slack | met |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +13.7 ps (`base`), +12.9 ps (`narrow`) | sign-off slack | met |
 | APB clock | 100 MHz, asynchronous | crossings bounded by 1.25 ns, all listed and synchronizer-clean | sign-off sdc and crossings | met |
-| Modes | functional, scan shift 100 MHz | both timed; shift setup +457.4 ps at SS | sign-off slack | met |
-| Port budgets X/Y, Z, east, APB | 625, 680, 812 ps, 4 ns | in the constraints, timed | sign-off sdc and slack | met |
-| Port register skew, clock slew | within 62.5 ps of the mean, at most 60 ps at TT | 20.2 ps, 38.4 ps (`base`); 14.6 ps, 32.2 ps (`narrow`) | sign-off clocks | met |
-| Throughput under a permutation, flits in and out per cycle | 8.0 and 8.0 | 8.0 and 8.0 | testbench workload run | met |
-| Throughput when destinations change with every packet | 8.0 out per cycle | 5.04 (0.56 to 0.67 an output) | `shuffle` run, `make known-misses` | open (DR-25) |
-| Head latency | at most 8 cycles | 7 cycles | testbench latency run | met |
-| Cells | about 50,000 (bound 150,000) | 53,741 after synthesis | sign-off size | met |
-| SLVT share | at most 35% of cells | 3.0% (`base`), 3.4% (`narrow`) of the routed cells | own check | met |
-| Outline | 1.5:1 at 44%, `narrow` 48% | core 196.83 x 131.22 um at 44.00%, die 205.47 x 139.86 um; `narrow` core 180.41 x 131.22 um at 48.00% | own check | met |
+| Modes | functional, scan shift 100 MHz | both timed; shift setup +352.4 ps (`base`), +414.1 ps (`narrow`) at SS | sign-off slack | met |
+| Port budgets X/Y, Z, east, APB | 625, 680, 812 ps, 4 ns | in the constraints, timed; timing models within every budget | sign-off sdc and slack, `make model-ports` | met |
+| Port register skew, clock slew | within 62.5 ps of the mean, at most 60 ps at TT | 13.1 ps and 35.2 ps (`base`); 18.1 ps and 53.8 ps (`narrow`), port skew at SS | sign-off clocks | met |
+| Throughput under a permutation, flits in and out per cycle | 8.0 and 8.0 | 8.0 and 8.0 | testbench `workload` run | met |
+| Throughput when destinations change with every packet, inputs in step | 8.0 and 8.0 | 8.0 and 8.0 | testbench `shuffle` run | met |
+| Throughput when destinations change with every packet, inputs out of step | 8.0 and 8.0 | 7.82 in, 7.77 out | `shuffle_offset` run, `make known-misses` (four-state simulator) | open |
+| Head latency | at most 8 cycles | 6 cycles | testbench `latency` run | met |
+| Cells | about 50,000 (bound 150,000) | 67,480 after synthesis | sign-off size | met |
+| SLVT share | at most 35% of cells | 3.8% (`base`), 3.2% (`narrow`) of the routed cells | own check | met |
+| Outline | die 1.5:1 at 44%, `narrow` 48% | die 225.99 x 150.66 um (1.5:1), core at 43.85%; `narrow` die 207.20 x 150.66 um, core at 48.00% | own check | met |
+| Die area | at most 29,341 um2 (locked, for the netlist before the lane change) | 34,048 um2 (`base`), 31,216 um2 (`narrow`) | sign-off goals | open, in `signoff/pending` |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | signals on M2 to M7, supplies on M8 and M9 | sign-off routing | met |
-| Static IR drop | 3% per rail, 5 mW per bank | 2.14% VDD, 1.90% VSS (`base`); 2.89%, 1.69% (`narrow`) | sign-off ir | met |
-| Full scan, 9 chains | every flop but the reset synchronizers | 13,069 flops on 9 chains, shifted in both revisions | own check on the routed netlists | met |
+| Static IR drop | 3% per rail, 5 mW per bank | 1.7229% VDD, 1.4891% VSS (`base`); 1.7011%, 1.4981% (`narrow`) | sign-off ir | met |
+| Power at the workload | (recorded) | 86.39 mW (`base`), 86.09 mW (`narrow`), `lockstep` run, TT | sign-off power | recorded |
+| Full scan, 9 chains | every flop but the reset synchronizers | 16,421 flops on 9 chains, stitched once, the same order in both revisions, shifted on the scan netlist and both routed netlists | own check | met |
+| One netlist for both revisions | only sizing, buffering and swaps of like pins | frozen logic against the scan netlist (`base`) and against the routed `base` with its pin order (`narrow`) | sign-off frozen | met |
 | Clock-domain crossings | listed schemes only | none unlisted | sign-off crossings | met |
-| DRC, LVS | no marker beyond a stock block's | 0 markers, LVS clean, in both revisions | sign-off drc and lvs | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 16 of 20 | sign-off coverage and mutants | met |
+| DRC, LVS | no marker beyond a stock block's | 0 markers (258 rules), LVS clean, in both revisions | sign-off drc and lvs | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100% (941 lines, 421 branches); 27 of 30 and 17 of 20 | sign-off coverage and mutants | met |
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 103427e. It carries the last changes that the
-runs and the design review called for: escape packets charged four credits
-(DR-24), a VC 0 hold for credit-starved packets (DR-26), output credit
-counters that count from the core reset release (DR-27, already built, now
-specified), a reset synchronizer bypass that case analysis cuts, and STATUS
-bits registered ahead of their synchronizer. From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test, recorded in `runs/`
-or in the design review, and CI measures coverage at every landing.
+The RTL was frozen at commit 103427e and reopened for the lane change of the
+central buffer, because the `shuffle` run carried only 5.04 of 8.0 flits out
+per cycle under destinations that change with every packet (DR-25). Every
+chunk now lays flit k in bank k, each input stages its flits for its write
+turn, each output reads in a turn of its own, and a packet whose output is
+idle passes the banks. The change was reviewed once more (DR-28 to DR-40 of
+the design review), modelled (`make model`), built and benched. The RTL is
+frozen again at commit f50cebb.
 
-The frozen netlist gives a `base` core of 196.83 x 131.22 um at 44.00% and a
-die of 205.47 x 139.86 um. The `narrow` revision keeps the height and takes
-16.4 um off the east edge: core 180.41 x 131.22 um at 48.00%, die
-189.05 x 139.86 um. Both are built from the same synthesis netlist with the
-same scan flop rule; the chains are stitched by location in each layout.
+Both revisions are built from one scan-inserted netlist, whose chains are
+stitched once before either floorplan, and the layout keeps its logic. The
+base die is exactly 1.5:1 with the core at 43.85%, rounded to whole row pairs
+from 44%; `narrow` keeps the height and the north, south and west pins and
+takes 18.79 um off the east edge, at 48.00%. The bank rows stand apart by a
+corridor, which took the tightest global-route spot from 124% to 118%, and
+the core M5 straps stand every 5.4 um.
 
-Both revisions are signed off by the sign-off command: R09 (`base`) and R10
-(`narrow`) each end in SIGNOFF PASS, with 28 checks passed and the rest not
-applicable (no antenna rules in the kit, no frozen layout, rebuilt views,
-hardened levels or project faults, and `record`, which these runs wrote to
-`runs/signoff.csv`). They ran on the frozen RTL and the flow of commit
-786a105. The full run took 71 minutes for `base` at six jobs, most of it the
-timing audit. The margins are thin in two places: setup at SS is
-+52.4 ps (`base`) and +46.9 ps (`narrow`), and `narrow`'s VDD drop is
-2.89% against 3%, at the clock buffer of the bank block (its cause has not
-been looked into). The
-project's own checks ran on both routed netlists and passed (scan shift,
-four-state reset, utilization, SLVT share, and the `narrow` pin comparison).
-`signoff/pending` holds one own row, for the `shuffle` run.
+Sign-off: R17 (`base`) and R18 (`narrow`) each end in SIGNOFF OPEN: 28 checks passed, and the one item that failed, the die area against the locked limit, stands in `signoff/pending` (antenna, rebuilt, levels, faults and record not applicable; record wrote `runs/signoff.csv`). The block is therefore not signed off: only SIGNOFF PASS is. The runs took 72 and 68 minutes at seven jobs. The project's own checks passed on both routed netlists and on the scan-inserted netlist: scan shift and chain order, four-state reset, utilization, SLVT share, the `narrow` pin comparison and its fault case, and the timing models against the port budgets.
 
-One requirement is open. The buffer sustains eight flits in and out every
-cycle under permutations (the `workload` run gives 8.0 and 8.0), but not when
-destinations change from packet to packet: the `shuffle` run measures 5.04 of
-8.0 flits out per cycle, 0.56 to 0.67 an output, because each read must use
-the writing input's read slot (DR-25). The fix, which lays every chunk out
-alike, stages the inputs and bypasses the banks for an idle output, is
-described in the specification, Section 4.1, and is not built. The run fails
-as listed under `make known-misses`, which CI runs, and has an own row in
-`signoff/pending`. It stays out of the sign-off bench because the mutant
-check needs every bench run to pass.
+Open items:
+
+* The out-of-step `shuffle_offset` run misses eight flits per cycle: inputs
+  take 7.82 and outputs carry 7.77. An injection port's pool of four chunks
+  does not cover the credit loop of its banked chunks when they wait behind
+  other inputs' packets on shared outputs, so the messaging-unit inputs take
+  0.93 and 0.95 flits per cycle, and the outputs then trail the offer by up
+  to 49 flits against the bound of 28. The run stays out of the sign-off
+  bench, runs under `make known-misses` (in CI too), and has an own row in
+  `signoff/pending`. The reservations already fill the buffer at their
+  minimums, so a larger pool would need a buffer change.
+* Both dies exceed the locked die-area limit of 29,341 um2, which is the
+  figure of the netlist before the lane change, whose staging lines added
+  about 3,350 flops. `signoff/pending` holds both with their figures until the
+  limit is renewed.
 
 Other known weaknesses:
 
-* The ring model shows the first bubble rule's deadlock only from the
-  review's constructed case; it did not reach that case from an empty ring.
-* Four mutants of control logic survive (a counter's saturation, an output's
-  VC order that the specification leaves free, one link-table bit and one
-  hold register that the bench argues changes nothing visible), and three of
-  the general draw.
-* The sign-off DRC check judges a sample of windows of each die, not every
-  one. The supply drop is computed with the supplies at the M9 pins.
-* The tightest global-route spot is over bank column 2, at 123 to 124% of
-  capacity, though every routed layout since R06 has 0 markers.
-* There is one level, so flat timing across a hierarchy does not apply. Skew
-  and insertion delay at the port registers are sign-off's own figures
-  (clocks check) and are not measured again by the project.
+* Three mutants of each draw survive (27 of 30 and 17 of 20 caught). Two are
+  argued equivalent and one is a long counter; a better test for the others
+  is open. The design review lists each, Section 2.
+* The global route reports tracks over the capacity that it holds back over
+  the banks (403 in `base`, 609 in `narrow`), though no gcell edge is short
+  of real tracks and detailed routing ends with 0 markers.
+* The allocation model grants the bypass only in a head's first cycle and
+  taps the second staging register; the RTL's second cycle (DR-32) is covered
+  by the testbench alone.
+* The timing models and every figure that rests on the banks' typical-only
+  view are estimates. The kit's extraction rules hold one corner, which
+  serves both timing corners, as in sign-off.
+* There is one level, so flat timing across a hierarchy does not apply.
+
+## Release 1.0
+
+Release 1.0 is commit the commit that carries this README (tagged `v1.0`). It holds the frozen RTL of commit
+f50cebb, the flow stages of commit 21ae9a0, both revisions' sign-off configurations
+and the hand-off views that `make views` builds for each revision: the merged
+GDS, a LEF abstract, Liberty timing models at the slow and fast corners, the
+netlist, the SPEF and the SDC of both modes. The runs behind every figure are
+R17 and R18 (sign-off), the four-state bench runs of Section 11.1 of the
+specification, and `make own-checks`, `make model-ports` and
+`make check-pins-fault` on both routed layouts. The release is not signed off: both revisions end in SIGNOFF OPEN because of the die-area row, and the `shuffle_offset` run misses eight flits per cycle. `signoff run --release` was not run, since nothing may be open for it and both items are. The
+integration notes are [doc/integration.rst](doc/integration.rst) and the
+changes since the first signed-off layout are in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Building and testing
 
@@ -109,25 +128,27 @@ The test command of the project is
 
     make ci
 
-which took 10 minutes at eight threads in a clean clone (28 at three) and
-runs, in order:
-the sign-off command's lock, design, testbench, coverage and mutant checks;
-the known misses; synthesis, floorplan and global placement with the flow's
-constraint, macro and supply checks and the floorplan check; the equivalence
-check of the placed netlist against the RTL; and the sign-off command's early
-checks on the placed layout. `.ci/run` installs what it needs and calls it.
+which runs, in order: the sign-off command's lock, design, testbench,
+coverage and mutant checks; the known misses; synthesis, scan insertion,
+floorplan and global placement with the flow's constraint, macro and supply
+checks and the floorplan check; the equivalence check of the placed netlist
+against the RTL; and the sign-off command's early checks on the placed
+layout. `.ci/run` installs what it needs and calls it. In a clean clone with an empty HOME it took 19 minutes at eight threads on commit 4ac7571, while other runs shared the machine.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth` | synthesis to `build/synth/torus_router.v` |
+| `make synth`, `make scan` | synthesis to `build/synth/torus_router.v`, and the scan-inserted netlist beside it |
 | `make place`, `cts`, `route`, `finish` | the layout flow by stage, one database per stage |
-| `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/VARIANT/views/` |
+| `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and the SDC of both modes in `build/VARIANT/views/` |
 | `make VARIANT=narrow ...` | the same for the narrow revision |
-| `make signoff` | both revisions from a clean checkout to GDS, sign-off of each, and the own checks |
+| `make signoff` | both revisions from a clean checkout to GDS and views, sign-off of each with its own configuration, and the own checks |
 | `make own-checks` | scan shift through every chain, no unknown control output after reset, utilization by the plan's definition, SLVT share |
-| `make model` | the three protocol models and the first bubble rule's deadlock (outside CI; needs the Debian package `rumur`) |
+| `make model-ports` | the timing models' port times against the port budgets |
+| `make check-pins-fault` | the narrow pin comparison on a layout with one moved pin, which it must fail |
+| `make congestion`, `make ir-drop` | a trial global route with a heat map, and the flow's own drop estimate, to compare layouts |
+| `make model` | the protocol models, the first bubble rule's deadlock and the DR-30 fault (outside CI; needs the Debian package `rumur`) |
 | `make known-misses` | the runs that fail on the design as built, each passing only while it fails as listed |
 | `make sim` | the testbench in the four-state simulator |
 
@@ -148,8 +169,8 @@ committed.
 | `constraints/` | functional and scan-shift constraints |
 | `flow/` | the layout flow, one Tcl script per stage, and its settings |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job, versions |
-| `protocol/` | Murphi models of the link protocol and the allocation pipeline |
+| `protocol/` | Murphi models of the link protocol, the allocation pipeline and an escape ring |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `doc/` | specification, interface, design review and protocol models |
+| `signoff/` | sign-off configurations of both revisions, locked limits and the list of open items |
+| `doc/` | specification, interface, integration notes, design review, protocol models and release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
