@@ -26,8 +26,8 @@ R08    95e10a1   GDS          +27.3           0            +15.60    0          
 R09    786a105   GDS          +34.5           0            +15.04    0          0      13,172
 R10    786a105   GDS          +37.2           0            +15.47    0          0      13,146
 R11    aca898a   placement    -84.2           -393.6       n/a       n/a        n/a    14,032
-R12    (aca898a) placement    -47.6           -244.0       n/a       n/a        n/a    14,064
-R13    (aca898a) placement    -4.2            -6.6         n/a       n/a        n/a    n/a
+R12    aca898a   placement    -47.6           -244.0       n/a       n/a        n/a    14,064
+R13    aca898a   placement    -4.2            -6.6         n/a       n/a        n/a    n/a
 R14    0b07e2d   GDS          +36.5           0            +15.01    0          0      15,867
 R15    d3aadfc   GDS          +53.3           0            +15.30    0          0      n/a
 R16    d3aadfc   GDS          +57.3           0            +15.14    0          0      n/a
