@@ -99,6 +99,12 @@ narrow pin comparison (0 of 1,185 pins moved on the three fixed edges) and its
 fault case (one moved pin, which it fails), and the timing models against the
 port budgets at both corners in both revisions (all within).
 
+Placed setup. R17 and R18 placed at -87.1 ps and -149.8 ps (detail
+placement, flow constraints), beyond 5% of the period, against -4.2 ps in
+R13; the ejection choice by load, the second bypass cycle and the wider
+channels came after R13. The clock tree stage repaired both (+37.7 ps,
++38.9 ps). The cause of the narrow figure was not looked into.
+
 Not checked or open: the die area of both revisions against the locked
 limit of the netlist before the lane change (signoff/pending); the
 ``shuffle_offset`` run, which fails as a known miss; the ``make signoff``

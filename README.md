@@ -92,6 +92,13 @@ Open items:
   about 3,350 flops. `signoff/pending` holds both with their figures until the
   limit is renewed.
 
+* The placed setup of R17 and R18 is -87 ps and -150 ps before the clock
+  tree, beyond the 5% of the period (62.5 ps) that the placed design should
+  keep. R13 placed at -4 ps; the later allocator changes (ejection port by
+  load, second bypass cycle) and the wider channels undid it. The clock tree
+  stage's repair closes it (+38 ps and +39 ps), and sign-off passes, but the
+  allocation path is the first thing to shorten in a next RTL change.
+
 Other known weaknesses:
 
 * Three mutants of each draw survive (27 of 30 and 17 of 20 caught). Two are
