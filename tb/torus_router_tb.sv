@@ -1753,24 +1753,13 @@ module torus_router_tb;
     for (int p = 0; p < NUM_PORTS; p++) chunk_offset[p] = 0;
   endtask
 
-  task automatic run_shuffle();
+  task automatic run_shuffle_phases(int first, int last);
     start_up(config_at(1, 2, 1, 4, 4, 4));
     rx_delay_min = 1;
     rx_delay_max = 1;
     lockstep     = 1'b1;
     /*verilator unroll_disable*/
-    for (int phase = 1; phase <= 2; phase++) shuffle_phase(phase);
-    check_counters();
-  endtask
-
-  // The third phase runs alone, outside the sign-off bench: it fails on the
-  // design as built and is kept as a known miss
-  task automatic run_shuffle_offset();
-    start_up(config_at(1, 2, 1, 4, 4, 4));
-    rx_delay_min = 1;
-    rx_delay_max = 1;
-    lockstep     = 1'b1;
-    shuffle_phase(3);
+    for (int phase = first; phase <= last; phase++) shuffle_phase(phase);
     check_counters();
   endtask
 
@@ -3353,8 +3342,10 @@ module torus_router_tb;
         run_registers();
         run_config();
       end
-      "shuffle":        run_shuffle();
-      "shuffle_offset": run_shuffle_offset();
+      "shuffle":        run_shuffle_phases(1, 2);
+      // The third phase runs alone, outside the sign-off bench: it fails on
+      // the design as built and is kept as a known miss
+      "shuffle_offset": run_shuffle_phases(3, 3);
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(4);
