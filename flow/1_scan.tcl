@@ -8,13 +8,7 @@ source [file join [file dirname [info script]] scan.tcl]
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_libraries slow
-read_verilog $netlist
-link_design $design
+load_netlist
 
 # ----------------------------------------------------------------------------
 # Scan flops and chains

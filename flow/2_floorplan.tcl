@@ -7,13 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_libraries slow
-read_verilog $netlist
-link_design $design
+load_netlist
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

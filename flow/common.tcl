@@ -45,6 +45,18 @@ proc read_libraries {corners} {
 # ----------------------------------------------------------------------------
 # Stages after the clock tree read the SDC with propagated clocks, and the
 # port budgets then count from the mean arrival at the registers.
+# The synthesized netlist, before any database exists
+proc load_netlist {} {
+  global tech_lef cell_lefs netlist design
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_libraries slow
+  read_verilog $netlist
+  link_design $design
+}
+
 proc load_stage {stage {corners slow} {tree_built 0}} {
   global results_dir rc_script dont_use
   set ::clock_tree_built $tree_built
