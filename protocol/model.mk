@@ -52,26 +52,22 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_DIR)/%
 	grep -A 2 "State Space Explored" $(MODEL_DIR)/$*.log | tail -n 1
 	echo "model $*: PASS"
 
-# Passes only when the verifier finds the deadlock that the first rule allows
-model-ring-old: $(MODEL_DIR)/ring-old
-	timeout $(MODEL_LIMIT) ./$< > $(MODEL_DIR)/ring-old.log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 124 ] || ! grep -q 'invariant "some packet can move" failed' $(MODEL_DIR)/ring-old.log; then \
-	    tail -n 40 $(MODEL_DIR)/ring-old.log; echo "model ring-old: FAIL, deadlock not found"; exit 1; \
+# A model variant that passes only when the verifier breaks the invariant
+# that the variant is meant to break. Arguments: variant, invariant, trace
+# lines to print, what was found.
+define expect_failure
+model-$(1): $$(MODEL_DIR)/$(1)
+	timeout $$(MODEL_LIMIT) ./$$< > $$(MODEL_DIR)/$(1).log 2>&1; \
+	  status=$$$$?; \
+	  if [ $$$$status -eq 124 ] || ! grep -q 'invariant "$(2)" failed' $$(MODEL_DIR)/$(1).log; then \
+	    tail -n 40 $$(MODEL_DIR)/$(1).log; echo "model $(1): FAIL, $(4) not found"; exit 1; \
 	  fi
-	sed -n '/^Rule/,/^End of the error trace/p' $(MODEL_DIR)/ring-old.log \
-	  | grep -E '^Rule|^credit|^buffer\[[0-9]\]\.count'
-	grep -A 2 "State Space Explored" $(MODEL_DIR)/ring-old.log | tail -n 1
-	echo "model ring-old: PASS, deadlock found as expected"
+	sed -n '/^Rule/,/^End of the error trace/p' $$(MODEL_DIR)/$(1).log \
+	  | grep -E '$(3)'
+	grep -A 2 "State Space Explored" $$(MODEL_DIR)/$(1).log | tail -n 1
+	echo "model $(1): PASS, $(4) found as expected"
+endef
 
-# Passes only when the verifier finds the credits that DR-30 loses
-model-ring-dr30: $(MODEL_DIR)/ring-dr30
-	timeout $(MODEL_LIMIT) ./$< > $(MODEL_DIR)/ring-dr30.log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 124 ] || ! grep -q 'invariant "escape credits balance" failed' $(MODEL_DIR)/ring-dr30.log; then \
-	    tail -n 40 $(MODEL_DIR)/ring-dr30.log; echo "model ring-dr30: FAIL, lost credit not found"; exit 1; \
-	  fi
-	sed -n '/^Rule/,/^End of the error trace/p' $(MODEL_DIR)/ring-dr30.log \
-	  | grep -E '^Rule|^credit|^departure\[[0-9]\]\.passed:true'
-	grep -A 2 "State Space Explored" $(MODEL_DIR)/ring-dr30.log | tail -n 1
-	echo "model ring-dr30: PASS, lost credit found as expected"
+# The deadlock that the first rule allows, and the credits that DR-30 loses
+$(eval $(call expect_failure,ring-old,some packet can move,^Rule|^credit|^buffer\[[0-9]\]\.count,deadlock))
+$(eval $(call expect_failure,ring-dr30,escape credits balance,^Rule|^credit|^departure\[[0-9]\]\.passed:true,lost credit))
