@@ -420,25 +420,42 @@ $(CHECK_DIR)/reset_cut_clear.v: $(SYNTH_NETLIST)
 # Sign-off and protocol models
 # ----------------------------------------------------------------------------
 # The scan shift of the scan-inserted netlist, then both revisions from a
-# clean checkout to GDS and views, sign-off of each, the own checks on each
-# routed netlist and the timing models against the port budgets, and last
-# the narrow pin comparison on a moved pin. Every step runs, and the target fails if any of them
-# failed.
-SIGNOFF_VARIANTS ?= base narrow
+# clean checkout to GDS and views, side by side, and their sign-off runs
+# side by side. Then the own checks on each routed netlist and the timing
+# models against the port budgets, and last the narrow pin comparison on a
+# moved pin. Every step runs, and the target fails if any of them failed.
+# The thread counts are those of the run records, since a layout repeats
+# exactly only at the same count. SIGNOFF_ARGS takes --record or --release.
+SIGNOFF_VARIANTS    ?= base narrow
+SIGNOFF_PNR_THREADS ?= 6
+SIGNOFF_JOBS        ?= 7
+SIGNOFF_ARGS        ?=
+SIGNOFF_LOGS        =  build/signoff-logs
 
 signoff:
-	@failed=; \
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_INSERTED) || failed=" scan-inserted:check-scan"; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory scan || echo "scan-inserted:build" >> $(SIGNOFF_LOGS)/failed; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_INSERTED) \
+	  || echo "scan-inserted:check-scan" >> $(SIGNOFF_LOGS)/failed; \
 	for variant in $(SIGNOFF_VARIANTS); do \
-	  $(MAKE) --no-print-directory VARIANT=$$variant finish views || failed="$$failed $$variant:build"; \
-	  signoff run $$($(MAKE) --no-print-directory -s VARIANT=$$variant signoff-config) \
-	    --out build/signoff/torus_router-$$variant || failed="$$failed $$variant:signoff"; \
-	  $(MAKE) --no-print-directory VARIANT=$$variant own-checks \
-	    SCAN_NETLIST=build/$$variant/views/torus_router.v || failed="$$failed $$variant:own-checks"; \
-	  $(MAKE) --no-print-directory VARIANT=$$variant model-ports || failed="$$failed $$variant:model-ports"; \
+	  { $(MAKE) --no-print-directory VARIANT=$$variant PNR_THREADS=$(SIGNOFF_PNR_THREADS) finish views \
+	      > $(SIGNOFF_LOGS)/build-$$variant.log 2>&1 \
+	    || echo "$$variant:build" >> $(SIGNOFF_LOGS)/failed; } & \
+	done; wait; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  { signoff run $$($(MAKE) --no-print-directory -s VARIANT=$$variant signoff-config) -j $(SIGNOFF_JOBS) \
+	      $(SIGNOFF_ARGS) --out build/signoff/torus_router-$$variant > $(SIGNOFF_LOGS)/signoff-$$variant.log 2>&1 \
+	    || echo "$$variant:signoff" >> $(SIGNOFF_LOGS)/failed; } & \
+	done; wait; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  echo "== sign-off $$variant"; tail -n 40 $(SIGNOFF_LOGS)/signoff-$$variant.log; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant own-checks SCAN_NETLIST=build/$$variant/views/torus_router.v \
+	    || echo "$$variant:own-checks" >> $(SIGNOFF_LOGS)/failed; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant model-ports \
+	    || echo "$$variant:model-ports" >> $(SIGNOFF_LOGS)/failed; \
 	done; \
-	$(MAKE) --no-print-directory check-pins-fault || failed="$$failed narrow:check-pins-fault"; \
-	[ -z "$$failed" ] || { echo "signoff failed:$$failed"; exit 1; }
+	$(MAKE) --no-print-directory check-pins-fault || echo "narrow:check-pins-fault" >> $(SIGNOFF_LOGS)/failed; \
+	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff failed:" $$(cat $(SIGNOFF_LOGS)/failed); exit 1; fi
 
 .PHONY: signoff-config
 signoff-config:
