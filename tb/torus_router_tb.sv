@@ -38,6 +38,7 @@ module torus_router_tb;
   localparam int LATENCY_LIMIT  = 8;
 
   localparam int FRAME_LENGTHS = 64;
+  localparam int CYCLE_ROUNDS  = 32;
 
   localparam string PORT_NAME [NUM_PORTS] = '{"xp", "xm", "yp", "ym", "zp", "zm", "mu0", "mu1"};
 
@@ -249,6 +250,8 @@ module torus_router_tb;
   int          rx_grant   [NUM_PORTS][3];
   longint      rx_grant_at [NUM_PORTS];
   int          rx_next_vc [NUM_PORTS];
+  bit          rx_split   [NUM_PORTS];
+  int          split_count [NUM_PORTS];
   longint      rx_due_time [NUM_PORTS][$];
   int          rx_due_vc   [NUM_PORTS][$];
   int          rx_delay_min;
@@ -295,6 +298,11 @@ module torus_router_tb;
   int          carried     [EJECT + 1];
   int          trail_bound [EJECT + 1];
   int          trail_max   [EJECT + 1];
+
+  // Chunk slots that an input misses for want of credit
+  int          miss_phase;
+  bit          miss_shown;
+  int          miss_count  [NUM_PORTS];
 
   int          errors;
   int          stall_limit;
@@ -511,6 +519,21 @@ module torus_router_tb;
     end
   endtask
 
+  // The first miss is shown with the trail of every output at that cycle
+  task automatic note_credit_miss(int p, bit head);
+    string trails;
+    if (miss_phase == 0) return;
+    miss_count[p]++;
+    if (miss_shown) return;
+    miss_shown = 1'b1;
+    trails     = "";
+    for (int c = 0; c <= EJECT; c++) begin
+      trails = {trails, $sformatf(" %s %0d", (c == EJECT) ? "ejection" : PORT_NAME[c], offered[c] - carried[c])};
+    end
+    $display("shuffle phase %0d: first chunk slot missed for credit at cycle %0d on %s, %s, flits offered and not yet out:%s",
+             miss_phase, cycle + 1, PORT_NAME[p], head ? "head" : "later chunk", trails);
+  endtask
+
   // A neighbour keeps the bubble rule on its own escape output
   function automatic int sender_need(int id, int vc, int len);
     if (vc == VC_ADAPT) return len;
@@ -524,12 +547,14 @@ module torus_router_tb;
     int          balance;
     int          missing;
     bit          ready;
+    bit          slot;
     bit          bad;
     logic [63:0] header;
     id     = tx_queue[p][0];
     header = pkt_header[id];
     len    = hdr_len(header);
     ready  = chunk_gate(p);
+    slot   = ready;
 
     // VC and credit
     if (p >= NUM_LINKS) begin
@@ -544,7 +569,10 @@ module torus_router_tb;
       vc = header[HDR_IVALID] ? VC_ESC1 : VC_ESC2;
       if (tx_credit[p][vc] < sender_need(id, vc, len)) ready = 1'b0;
     end
-    if (!ready) return;
+    if (!ready) begin
+      if (slot) note_credit_miss(p, 1'b1);
+      return;
+    end
 
     void'(tx_queue[p].pop_front());
     header         = set_header_vc(header, vc);
@@ -603,6 +631,8 @@ module torus_router_tb;
         end else if (tx_credit[p][0] >= 1) begin
           tx_credit[p][0] -= 1;
           send_flit(p);
+        end else begin
+          note_credit_miss(p, 1'b0);
         end
       end
     end else if (tx_enable[p] && tx_queue[p].size() > 0) begin
@@ -711,9 +741,10 @@ module torus_router_tb;
     pkt_out[id]     = o;
     pkt_out_vc[id]  = vc & 3;
     pkt_latency[id] = int'(cycle - pkt_t_in[id]);
-    rx_id[o]   = id;
-    rx_vc[o]   = vc & 3;
-    rx_flit[o] = 0;
+    rx_id[o]    = id;
+    rx_vc[o]    = vc & 3;
+    rx_flit[o]  = 0;
+    rx_split[o] = 1'b0;
   endtask
 
   task automatic complete_packet(int o);
@@ -729,6 +760,7 @@ module torus_router_tb;
     end else begin
       last_order[key] = pkt_order[id];
     end
+    if (rx_split[o]) split_count[o]++;
     pkt_state[id] = PKT_DONE;
     outstanding--;
     rx_id[o] = -1;
@@ -763,6 +795,8 @@ module torus_router_tb;
       if (rx_id[o] >= 0 && rx_flit[o] % FLITS_PER_CHUNK != 0) begin
         fail($sformatf("%s_out: gap inside a chunk of packet %0d", PORT_NAME[o], rx_id[o]));
         rx_id[o] = -2;
+      end else if (rx_id[o] >= 0) begin
+        rx_split[o] = 1'b1;
       end
       if (rx_id[o] == -2) rx_id[o] = -1;
       return;
@@ -1686,7 +1720,10 @@ module torus_router_tb;
       trail_max[c]   = 0;
       trail_bound[c] = ((c == EJECT) ? 2 : 1) * (BANKED_LATENCY + spread);
     end
-    trail_on = 1'b1;
+    trail_on   = 1'b1;
+    miss_phase = (phase == 3) ? phase : 0;
+    miss_shown = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) miss_count[p] = 0;
     wait_clk(4);
     for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
 
@@ -1700,9 +1737,10 @@ module torus_router_tb;
     end
     start_ns = $realtime + 2 * period_ns;
     wait_clk(128 * FLITS_PER_CHUNK + 2);
-    end_ns   = $realtime;
-    trail_on = 1'b0;
-    cycles   = int'(window_end - window_start);
+    end_ns     = $realtime;
+    trail_on   = 1'b0;
+    miss_phase = 0;
+    cycles     = int'(window_end - window_start);
     drain(3000);
     window_start = -1;
     window_end   = -1;
@@ -1731,6 +1769,12 @@ module torus_router_tb;
       if (offered[c] == 0) continue;
       $display("shuffle phase %0d: %s at most %0d flits offered and not yet out, bound %0d", phase,
                (c == EJECT) ? "ejection" : PORT_NAME[c], trail_max[c], trail_bound[c]);
+    end
+    if (phase == 3) begin
+      if (!miss_shown) $display("shuffle phase %0d: no chunk slot missed for credit", phase);
+      $display("shuffle phase %0d: chunk slots missed for credit up to the window end: xp %0d, xm %0d, yp %0d, ym %0d, zp %0d, zm %0d, mu0 %0d, mu1 %0d",
+               phase, miss_count[0], miss_count[1], miss_count[2], miss_count[3], miss_count[4], miss_count[5],
+               miss_count[6], miss_count[7]);
     end
     if (phase == 2) begin
       $display("FIGURE shuffle_flits_in_per_cycle %0.4f", real'(total_in) / real'(cycles));
@@ -2008,6 +2052,7 @@ module torus_router_tb;
     end
     if (busy) fail("senders could not fill the buffer");
     wait_clk(16);
+    split_count[out_port] = 0;
     give_credit(out_port, out_vc, (out_port >= NUM_LINKS) ? 8 : reservation(config_default(), out_port, out_vc));
     if (block_port != NO_PORT) begin
       for (int t = 0; t < 2000 && outstanding > NUM_LINKS * 2; t++) wait_clk(1);
@@ -2016,6 +2061,85 @@ module torus_router_tb;
       for (int v = 0; v < NUM_VCS; v++) give_credit(block_port, v, reservation(config_default(), block_port, v));
     end
     drain(4000);
+
+    // Every chunk was written before its output opened, so no packet may
+    // wait for its next chunk on the way out
+    if (split_count[out_port] != 0) begin
+      fail($sformatf("full buffer: %0d packets on %s paused between their chunks", split_count[out_port],
+                     PORT_NAME[out_port]));
+    end
+  endtask
+
+  // The buffer is filled behind closed outputs and drained, round after
+  // round without a reset, so that every chunk takes several places in
+  // packets for every output. The partners let through exactly the credits
+  // of each round, on VC 2 of the torus outputs and on one ejection port.
+  // No packet keeps its ring, so the escape slot that a torus output keeps
+  // between rounds never lets a packet leave early.
+  task automatic buffer_cycle_case(int rounds);
+    int  allowed   [NUM_PORTS];
+    int  out_class;
+    int  len;
+    int  eject_port;
+    int  step;
+    bit  busy;
+    set_partner_defaults();
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) rx_grant[o][v] = 0;
+    end
+    core_reset(6, 0, NO_PORT);
+    wait_ready(300);
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) rx_hold[o][v] = 1'b1;
+      give_credit(o, (o < NUM_LINKS) ? VC_ESC2 : 0, (o < NUM_LINKS) ? RESV_ESCAPE : 8);
+      if (o < NUM_LINKS) rx_release[o][VC_ESC2] = ESCAPE_CHARGE;
+      tx_enable[o] = 1'b1;
+    end
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < rounds; round++) begin
+      eject_port = (round % 2 == 0) ? PORT_MU0 : PORT_MU1;
+      for (int o = 0; o < NUM_PORTS; o++) allowed[o] = 0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        step = p + round;
+        for (int vc = 0; vc < ((p < NUM_LINKS) ? NUM_VCS : 1); vc++) begin
+          for (int k = 0; k < reservation(core_cfg, p, vc) / MAX_PKT_CHUNKS; k++) begin
+            if (vc == VC_ESC2 && SHUFFLE_TABLE[step % NUM_PORTS] == (p ^ 1)) step++;
+            out_class = SHUFFLE_TABLE[step % NUM_PORTS];
+            len       = (vc == VC_ADAPT) ? MAX_PKT_CHUNKS - (p + round / NUM_PORTS) % MAX_PKT_CHUNKS
+                                         : MAX_PKT_CHUNKS;
+            void'(queue_packet(p, (out_class == EJECT) ? header_to(EJECT, len)
+                                                       : header_phase(out_class, len, VC_ESC2),
+                               (p < NUM_LINKS) ? vc : -1, 1'b0));
+            allowed[(out_class == EJECT) ? eject_port : out_class] += (out_class == EJECT) ? len : ESCAPE_CHARGE;
+            step++;
+          end
+        end
+      end
+      busy = 1'b1;
+      for (int t = 0; t < 600 && busy; t++) begin
+        busy = 1'b0;
+        for (int p = 0; p < NUM_PORTS; p++) if (tx_queue[p].size() != 0 || tx_id[p] >= 0) busy = 1'b1;
+        wait_clk(1);
+      end
+      if (busy) fail("buffer cycle: senders could not fill the buffer");
+      wait_clk(16);
+
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        split_count[o] = 0;
+        rx_release[o][(o < NUM_LINKS) ? VC_ESC2 : 0] += allowed[o];
+      end
+      for (int t = 0; t < 3000 && outstanding > 0; t++) wait_clk(1);
+      if (outstanding > 0) fail($sformatf("buffer cycle: %0d packets left in round %0d", outstanding, round));
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        if (split_count[o] != 0) begin
+          fail($sformatf("buffer cycle: %0d packets on %s paused between their chunks in round %0d",
+                         split_count[o], PORT_NAME[o], round));
+        end
+      end
+      for (int p = 0; p < NUM_PORTS; p += 2) wait_credits_back(p, p + 1, 300);
+    end
+    drain(500);
   endtask
 
   // Every input starting chunks in the same cycle, mixed lengths
@@ -2044,6 +2168,7 @@ module torus_router_tb;
       for (int len = 2; len <= MAX_PKT_CHUNKS; len++) full_buffer_case(o, (o < NUM_LINKS) ? VC_ESC2 : 0, len);
       full_buffer_case(o, 0, 2, (o + 2) % NUM_LINKS);
     end
+    buffer_cycle_case(CYCLE_ROUNDS);
     check_counters();
   endtask
 
@@ -2418,6 +2543,133 @@ module torus_router_tb;
     drain(3000);
   endtask
 
+  // Of the queues of one input, the hold goes to the starved one. xm
+  // queues two 1-chunk packets for xp on VC 0 and then a 4-chunk packet on
+  // VC 2, which finds no escape credit on xp, and yp queues two 1-chunk
+  // packets for xp. The partner lets VC 0 credits through one at a time.
+  // While there is one, the short packets of xm are offered xp and the
+  // long one is not, so the first grant to yp starves the long packet
+  // alone. The next four credits then go to it.
+  task automatic starve_queue_case();
+    int long_id;
+    int short_id [4];
+    int passed;
+    int order;
+    bit starved;
+    set_partner_defaults();
+    for (int v = 0; v < NUM_VCS; v++) rx_grant[PORT_XP][v] = 0;
+    core_reset(6, 0, NO_PORT);
+    wait_ready(300);
+    rx_hold[PORT_XP][VC_ADAPT] = 1'b1;
+    give_credit(PORT_XP, VC_ADAPT, MAX_PKT_CHUNKS);
+    for (int k = 0; k < 2; k++) short_id[k] = queue_packet(PORT_XM, header_to(PORT_XP, 1), VC_ADAPT, 1'b0);
+    long_id = queue_packet(PORT_XM, header_to(PORT_XP, MAX_PKT_CHUNKS), VC_ESC2, 1'b0);
+    for (int k = 2; k < 4; k++) short_id[k] = queue_packet(PORT_YP, header_to(PORT_XP, 1), VC_ADAPT, 1'b0);
+    wait_clk(80);
+
+    // One credit at a time until a short packet of yp has taken one
+    starved = 1'b0;
+    order   = 0;
+    for (int step = 0; step < 4 && !starved; step++) begin
+      rx_release[PORT_XP][VC_ADAPT] += 1;
+      passed = 0;
+      for (int t = 0; t < 100 && passed <= order; t++) begin
+        wait_clk(1);
+        passed = 0;
+        for (int k = 0; k < 4; k++) passed += pkt_seen[short_id[k]];
+      end
+      if (passed <= order) fail("starve queue: no short packet left on one credit");
+      order = passed;
+      for (int k = 2; k < 4; k++) starved |= pkt_seen[short_id[k]];
+      if (pkt_seen[long_id]) fail("starve queue: the 4-chunk packet left on one credit");
+    end
+    if (!starved) fail("starve queue: no short packet of yp left");
+
+    // The held packet takes the next four credits
+    rx_release[PORT_XP][VC_ADAPT] += MAX_PKT_CHUNKS;
+    wait_done(long_id, 100);
+    passed = 0;
+    for (int k = 0; k < 4; k++) passed += pkt_seen[short_id[k]];
+    if (passed != order) begin
+      fail($sformatf("starve queue: %0d short packets left ahead of the held 4-chunk packet of xm", passed - order));
+    end
+    expect_route(long_id, PORT_XP, VC_ADAPT);
+    rx_hold[PORT_XP][VC_ADAPT]    = 1'b0;
+    rx_release[PORT_XP][VC_ADAPT] = 0;
+    drain(500);
+  endtask
+
+  // A packet that is offered an output is not starved, so it never takes
+  // the hold from a starved packet of another input. Short packets for xp
+  // queue on offer_port and arrival VC offer_vc and on mu0, and the partner
+  // lets VC 0 credits of xp through one at a time, with no escape credit.
+  // Once a short packet of offer_port has taken one, a 4-chunk packet from
+  // mu1 queues for xp, and the next credit goes to a short packet, mu0's
+  // by turn. The short packets hold an offer whenever there is a credit, so
+  // the long packet is the only starved one, and xp must hold it. The next
+  // four credits then go to the long packet, ahead of the short packets
+  // still queued.
+  task automatic starve_beside_case(int offer_port, int offer_vc);
+    int long_id;
+    int short_id [6];
+    bit counted  [6];
+    int passed;
+    int order;
+    int last;
+    set_partner_defaults();
+    for (int v = 0; v < NUM_VCS; v++) rx_grant[PORT_XP][v] = 0;
+    core_reset(6, 0, NO_PORT);
+    wait_ready(300);
+    rx_hold[PORT_XP][VC_ADAPT] = 1'b1;
+    give_credit(PORT_XP, VC_ADAPT, MAX_PKT_CHUNKS);
+    for (int k = 0; k < 3; k++) begin
+      short_id[k]     = queue_packet(offer_port, header_phase(PORT_XP, 1, offer_vc), offer_vc, 1'b0);
+      short_id[k + 3] = queue_packet(PORT_MU0, header_to(PORT_XP, 1), -1, 1'b0);
+    end
+    counted = '{default: 1'b0};
+    long_id = -1;
+    order   = 0;
+    last    = NO_PORT;
+    wait_clk(60);
+
+    // One credit at a time, the long packet joining after a short packet
+    // of offer_port
+    for (int step = 0; step < 4 && long_id < 0; step++) begin
+      if (last == offer_port) begin
+        long_id = queue_packet(PORT_MU1, header_to(PORT_XP, MAX_PKT_CHUNKS), -1, 1'b0);
+        wait_clk(48);
+      end
+      rx_release[PORT_XP][VC_ADAPT] += 1;
+      passed = order;
+      for (int t = 0; t < 100 && passed == order; t++) begin
+        wait_clk(1);
+        for (int k = 0; k < 6; k++) begin
+          if (pkt_seen[short_id[k]] && !counted[k]) begin
+            counted[k] = 1'b1;
+            last       = pkt_port[short_id[k]];
+            passed++;
+          end
+        end
+      end
+      if (passed == order) fail("starve beside: no short packet left on one credit");
+      order = passed;
+    end
+    if (long_id < 0) fail($sformatf("starve beside: no short packet of %s left", PORT_NAME[offer_port]));
+
+    // The held packet takes the next four credits
+    rx_release[PORT_XP][VC_ADAPT] += MAX_PKT_CHUNKS;
+    if (long_id >= 0) wait_done(long_id, 100);
+    passed = 0;
+    for (int k = 0; k < 6; k++) passed += pkt_seen[short_id[k]];
+    if (passed != order) begin
+      fail($sformatf("starve beside: %0d short packets from %s and mu0 left ahead of the held packet from mu1",
+                     passed - order, PORT_NAME[offer_port]));
+    end
+    rx_hold[PORT_XP][VC_ADAPT]    = 1'b0;
+    rx_release[PORT_XP][VC_ADAPT] = 0;
+    drain(500);
+  endtask
+
   // Two long packets starved on one output take its hold in turn. The
   // partner grants no escape credit and releases VC 0 credit in steps, so
   // the long packets are offered nothing until a short packet of a third
@@ -2665,6 +2917,12 @@ module torus_router_tb;
     escape_stream_case();
     escape_balance_case();
     starve_case();
+    starve_queue_case();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_LINKS; p++) begin
+      /*verilator unroll_disable*/
+      for (int vc = 0; vc < NUM_VCS; vc++) starve_beside_case(p, vc);
+    end
 
     // Hold turns on every output, escape queues behind VC 0 on every link
     /*verilator unroll_disable*/
@@ -3281,6 +3539,9 @@ module torus_router_tb;
     window_port_in  = '{default: 0};
     window_port_out = '{default: 0};
     trail_on        = 1'b0;
+    miss_phase      = 0;
+    miss_shown      = 1'b0;
+    miss_count      = '{default: 0};
     offered         = '{default: 0};
     carried         = '{default: 0};
     trail_bound     = '{default: 0};
@@ -3307,6 +3568,8 @@ module torus_router_tb;
       rx_vc[p]              = 0;
       rx_grant_at[p]        = -1;
       rx_next_vc[p]         = 0;
+      rx_split[p]           = 1'b0;
+      split_count[p]        = 0;
       partner_reset[p]      = 1'b1;
       partner_reset_seen[p] = 1'b1;
       gen_mode[p]           = GEN_OFF;
