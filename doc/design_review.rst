@@ -22,10 +22,12 @@ the lane change of the buffer (flit k in bank k, staging lines, read turns and
 the bypass). DR-28 to DR-31 were found in a review of the change's plan, and
 DR-32 to DR-40 in a review of the changed specification by a reviewer who had
 no part in it and read only the requirements, the specification and the
-interface, working concrete cases cycle by cycle. The covering
+interface, working concrete cases cycle by cycle. DR-41 was found by the
+out-of-step ``shuffle_offset`` run after the second freeze, whose first
+missed chunk slot was traced to the injection pool. The covering
 tests are the testbench runs, the protocol models run by ``make model`` and
-the flow runs. The last runs of the testbench and of the models passed, and
-their results are given in the Penwortham-RTR Torus Router Specification,
+the flow runs. The last runs of the testbench and of the models passed,
+except the ``shuffle_offset`` run of DR-41, and their results are given in the Penwortham-RTR Torus Router Specification,
 Sections 11 and 12. The flow and sign-off results are kept in the run records.
 
 The findings are listed below.
@@ -427,6 +429,20 @@ The findings are listed below.
      - The latency limit now applies to streams whose first packet met no
        contention and waited for no credit.
      - Text only
+   * - DR-41
+     - With the inputs out of step, an injected chunk queues on its output
+       behind other inputs' packets and returns its credit up to 37 cycles
+       after its flit 0, beyond the 32 cycles that the injection pool of
+       four chunks covers. The injection port then misses chunk slots, and
+       the out-of-step target of eight flits in and out is missed.
+     - high
+     - No fix in this design. Full rate there needs a pool of about six
+       chunks, and the reservation minimums already take all 128 chunks, the
+       largest buffer that the requirements allow. The specification
+       (Section 5.3) and the interface (Section 3.4) now say that the
+       reaction times hold only while an injected chunk does not queue. The
+       item stays open until the buffer budget changes.
+     - ``shuffle_offset`` (fails, a known miss)
 
 2 Surviving mutants
 ===================

@@ -160,14 +160,18 @@ ejection is the sink of every route.
 
 For full rate on injection the messaging unit must send each chunk's flit 0
 within its reaction time of the credit that pays for it. A credit pays for
-the chunk four places after the chunk that returned it. The reaction time is
-4 cycles in every case. A stream of packets from one injection port to an
-otherwise idle output takes the bypass, and while it stays there 17 cycles
-are enough. A head that waits for downstream credit, or a first packet that
-meets contention, moves the stream to the banks for as long as its output
-stays busy, and there the reaction time is 19 - L cycles, where L is 1 to 15
-(Penwortham-RTR Torus Router Specification, Section 5.3). A slower messaging
-unit loses rate but never correctness.
+the chunk four places after the chunk that returned it. A stream of packets
+from one injection port to an otherwise idle output takes the bypass, and
+while it stays there 17 cycles are enough. A head that waits for downstream
+credit, or a first packet that meets contention, moves the stream to the banks
+for as long as its output stays busy, and there the reaction time is 19 - L
+cycles, where L is 1 to 15, so 4 cycles serve in both cases (Penwortham-RTR
+Torus Router Specification, Section 5.3). These times hold while each injected
+chunk is the next one that its output reads. A chunk that waits behind other
+inputs' packets on its output returns its credit later by that wait, and a
+wait longer than the margin of the reaction costs the port chunk slots. A
+slower messaging unit, or one whose chunks queue, loses rate but never
+correctness.
 
 On injection the messaging unit must follow the per-chunk rule inside a packet
 as well. A body chunk sent without credit is a protocol violation and lies

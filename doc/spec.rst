@@ -518,10 +518,27 @@ a banked one, which is 4 cycles in the worst alignment. The DR-28 rule keeps
 a stream from one injection port to an idle output on the bypass, but only
 while the stream stays there: a head that waits for downstream credit, or a
 first packet that meets contention, banks the stream for as long as its
-output stays busy (Section 4.2). A messaging unit that reacts within 4 cycles
-keeps full rate in every case, and one that reacts within 17 keeps it on the
-bypass. A slower one loses rate but never correctness (DR-31). The header VC
-field is ignored on injection.
+output stays busy (Section 4.2). These loops hold while each chunk is the
+next one that its output reads. A messaging unit that reacts within 4 cycles
+then keeps full rate, and one that reacts within 17 keeps it on the bypass. A
+slower one loses rate but never correctness (DR-31). The header VC field is
+ignored on injection.
+
+A chunk that waits on its output behind other inputs' packets returns its
+credit later by the time that it waits, and a pool of four chunks cannot cover
+that wait (DR-41). With the inputs out of step, every output is offered one
+flit per cycle on average but up to 21 + s flits at a time (Section 11.1), so
+injected chunks queue behind other inputs' packets. In the ``shuffle_offset``
+run a 1-chunk packet of ``mu1`` returned its credit 37 cycles after its
+flit 0, while the trail of every output was still within its bound, and the
+port missed its first chunk slot there. A messaging unit that reacts in one
+cycle and starts chunks only in its own 8-cycle slot, as in that run, needs a
+pool that covers 37 + 1 + 7 = 45 cycles, which is six chunks, and longer waits
+within the bound need more. The buffer has no room for them, because the
+minimums of Section 5.1 take all 128 chunks, the largest buffer that the
+requirements allow. Full rate on the injection ports with the inputs out of
+step therefore needs a change of the buffer budget (a larger buffer or smaller
+minimums), and this design does not reach it.
 
 5.4 Ejection
 ------------
@@ -1118,18 +1135,22 @@ bound, 42 and 56 flits, provided that the two ports take one input's frame
 each, which the choice of ejection port in Section 3.2 gives when no packet
 waits (ejection trailed by at most 12 flits in phase 2). The bound holds only while every head is granted in its first cycle,
 which the link models' credit return of one cycle provides, and while no
-messaging unit waits for credit inside a packet. A messaging unit that starts
-chunks 6 or 7 cycles after the earliest input waits at most 28 - 6 = 22 cycles
-for its chunk's head to leave, and its credit is back 7 cycles after that,
-within the 32 cycles of its four chunks.
+messaging unit waits for credit. With the inputs in step that holds. Out of
+step it does not, because an injected chunk that queues behind other inputs'
+packets returns its credit later than its pool of four chunks covers
+(Section 5.3).
 
 The ``shuffle_offset`` run fails on the design as built. Its inputs take
 7.82 flits per cycle and its outputs carry 7.77, and the messaging-unit inputs
 take 0.93 and 0.95. An injection port has four chunks of credit, and its
 chunks, banked behind other inputs' packets on shared outputs, return their
-credits later than the 32 cycles that four chunks cover, so the port misses
-chunk slots and the outputs then trail the offer by up to 49 flits against
-the bound of 28. The run is kept out of the sign-off bench, whose mutant check
+credits later than the 32 cycles that four chunks cover. The first chunk slot
+that any input misses is one of ``mu1``, while every output's trail is within
+its bound. Missed slots then shift that port's packets against the other
+inputs', and the outputs trail the offer by up to 49 flits against the bound
+of 28. Section 5.3 shows that no pool that the 128-chunk buffer can give the
+injection ports covers this wait, so the miss stays until the buffer budget
+changes (DR-41). The run is kept out of the sign-off bench, whose mutant check
 needs every run to pass, and ``make known-misses`` runs it, in CI too, and
 passes only while it fails with its own message.
 

@@ -79,14 +79,18 @@ Sign-off: R17 (`base`) and R18 (`narrow`) each end in SIGNOFF OPEN: 28 checks pa
 Open items:
 
 * The out-of-step `shuffle_offset` run misses eight flits per cycle: inputs
-  take 7.82 and outputs carry 7.77. An injection port's pool of four chunks
-  does not cover the credit loop of its banked chunks when they wait behind
-  other inputs' packets on shared outputs, so the messaging-unit inputs take
-  0.93 and 0.95 flits per cycle, and the outputs then trail the offer by up
-  to 49 flits against the bound of 28. The run stays out of the sign-off
-  bench, runs under `make known-misses` (in CI too), and has an own row in
-  `signoff/pending`. The reservations already fill the buffer at their
-  minimums, so a larger pool would need a buffer change.
+  take 7.82 and outputs carry 7.77, the messaging-unit inputs 0.93 and 0.95.
+  The run names the first chunk slot that an input misses for credit: one of
+  `mu1` at cycle 511, while every output's trail is still within its bound.
+  An injected chunk that queues behind other inputs' packets returns its
+  credit up to 37 cycles after its flit 0, beyond the 32 cycles that the
+  injection pool of four chunks covers. About six chunks would be needed, and
+  the reservation minimums already take all 128 chunks, the largest buffer
+  that the requirements allow, so no change inside this design closes it
+  (DR-41 of the design review, the specification's Section 5.3). The run
+  stays out of the sign-off bench, runs under `make known-misses` (in CI
+  too), and has its own row in `signoff/pending`. It needs a decision on the
+  buffer budget (a larger buffer or smaller reservation minimums).
 * Both dies exceed the locked die-area limit of 29,341 um2, which is the
   figure of the netlist before the lane change, whose staging lines added
   about 3,350 flops. `signoff/pending` holds both with their figures until the
