@@ -420,12 +420,14 @@ $(CHECK_DIR)/reset_cut_clear.v: $(SYNTH_NETLIST)
 # Sign-off and protocol models
 # ----------------------------------------------------------------------------
 # The scan shift of the scan-inserted netlist, then both revisions from a
-# clean checkout to GDS and views, side by side, and their sign-off runs
-# side by side. Then the own checks on each routed netlist and the timing
-# models against the port budgets, and last the narrow pin comparison on a
-# moved pin. Every step runs, and the target fails if any of them failed.
-# The thread counts are those of the run records, since a layout repeats
-# exactly only at the same count. SIGNOFF_ARGS takes --record or --release.
+# clean checkout to GDS and views, side by side, and their sign-off runs one
+# after the other. Two sign-off runs side by side need more than the 47 GB of
+# the build machine, and one was stopped for memory. Then the own checks on
+# each routed netlist and the timing models against the port budgets, and
+# last the narrow pin comparison on a moved pin. Every step runs, and the
+# target fails if any of them failed. The thread counts are those of the run
+# records, since a layout repeats exactly only at the same count.
+# SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_VARIANTS    ?= base narrow
 SIGNOFF_PNR_THREADS ?= 6
 SIGNOFF_JOBS        ?= 7
@@ -443,10 +445,10 @@ signoff:
 	    || echo "$$variant:build" >> $(SIGNOFF_LOGS)/failed; } & \
 	done; wait; \
 	for variant in $(SIGNOFF_VARIANTS); do \
-	  { signoff run $$($(MAKE) --no-print-directory -s VARIANT=$$variant signoff-config) -j $(SIGNOFF_JOBS) \
-	      $(SIGNOFF_ARGS) --out build/signoff/torus_router-$$variant > $(SIGNOFF_LOGS)/signoff-$$variant.log 2>&1 \
-	    || echo "$$variant:signoff" >> $(SIGNOFF_LOGS)/failed; } & \
-	done; wait; \
+	  signoff run $$($(MAKE) --no-print-directory -s VARIANT=$$variant signoff-config) -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_ARGS) --out build/signoff/torus_router-$$variant > $(SIGNOFF_LOGS)/signoff-$$variant.log 2>&1 \
+	    || echo "$$variant:signoff" >> $(SIGNOFF_LOGS)/failed; \
+	done; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	  echo "== sign-off $$variant"; tail -n 40 $(SIGNOFF_LOGS)/signoff-$$variant.log; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant own-checks SCAN_NETLIST=build/$$variant/views/torus_router.v \

@@ -154,7 +154,7 @@ Other targets:
 | `make place`, `cts`, `route`, `finish` | the layout flow by stage, one database per stage |
 | `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and the SDC of both modes in `build/VARIANT/views/` |
 | `make VARIANT=narrow ...` | the same for the narrow revision |
-| `make signoff` | both revisions from a clean checkout to GDS and views side by side (six layout threads each), sign-off of each with its own configuration side by side (seven jobs each; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), and the own checks; logs in `build/signoff-logs/` |
+| `make signoff` | both revisions from a clean checkout to GDS and views side by side (six layout threads each), sign-off of each with its own configuration, one after the other for memory (seven jobs each; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), and the own checks; logs in `build/signoff-logs/` |
 | `make own-checks` | scan shift through every chain, no unknown control output after reset, utilization by the plan's definition, SLVT share |
 | `make model-ports` | the timing models' port times against the port budgets |
 | `make check-pins-fault` | the narrow pin comparison on a layout with one moved pin, which it must fail |
