@@ -452,6 +452,7 @@ signoff:
 	for variant in $(SIGNOFF_VARIANTS); do \
 	  echo "== sign-off $$variant"; tail -n 40 $(SIGNOFF_LOGS)/signoff-$$variant.log; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant own-checks SCAN_NETLIST=build/$$variant/views/torus_router.v \
+	    VT_INPUT=build/$$variant/6_final.def \
 	    || echo "$$variant:own-checks" >> $(SIGNOFF_LOGS)/failed; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant model-ports \
 	    || echo "$$variant:model-ports" >> $(SIGNOFF_LOGS)/failed; \
