@@ -424,7 +424,9 @@ $(CHECK_DIR)/reset_cut_clear.v: $(SYNTH_NETLIST)
 # after the other. Two sign-off runs side by side need more than the 47 GB of
 # the build machine, and one was stopped for memory. Then the own checks on
 # each routed netlist and the timing models against the port budgets, and
-# last the narrow pin comparison on a moved pin. Every step runs, and the
+# last the narrow floorplan check with its pins against the base, on the
+# placed layouts whose utilization it judges, and the same comparison on a
+# moved pin. The pins stay fixed from the floorplan on. Every step runs, and the
 # target fails if any of them failed. The thread counts are those of the run
 # records, since a layout repeats exactly only at the same count.
 # SIGNOFF_ARGS takes --record or --release.
@@ -457,6 +459,8 @@ signoff:
 	  $(MAKE) --no-print-directory VARIANT=$$variant model-ports \
 	    || echo "$$variant:model-ports" >> $(SIGNOFF_LOGS)/failed; \
 	done; \
+	$(MAKE) --no-print-directory VARIANT=narrow check-floorplan CHECK_DEF=build/narrow/3_2_detail_place.def \
+	  BASE_DEF=build/base/3_2_detail_place.def || echo "narrow:check-floorplan" >> $(SIGNOFF_LOGS)/failed; \
 	$(MAKE) --no-print-directory check-pins-fault || echo "narrow:check-pins-fault" >> $(SIGNOFF_LOGS)/failed; \
 	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff failed:" $$(cat $(SIGNOFF_LOGS)/failed); exit 1; fi
 
