@@ -448,9 +448,10 @@ The findings are listed below.
 ===================
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
-more in control logic, and the bench catches 27 and 17 of them on the frozen
-RTL (runs R17 and R18). The survivors of that draw, and what is known of
-each, are listed below.
+more in control logic. On the frozen RTL the bench caught 27 and 17 of them
+in runs R17 and R18, and with the cases added for mutants 23 and 94 it
+catches 28 and 18 (runs R19 and R20). The survivors of the first of those
+runs, and what is known of each, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -462,20 +463,29 @@ each, are listed below.
      - State
    * - 4
      - the empty-queue term of the hold's release stuck at 1
-     - The hold then ends only when its queue is granted. The bench's hold
-       timing cases caught it in an earlier draw, but not in this one, whose
-       two-state runs start from other random states.
-     - survives, a better test is open
+     - A hold is taken only on a queue that was waiting for an offer in the
+       cycle before, so was not granted then, and that is not granted in the
+       cycle of the choice. The held queue therefore still holds its packet
+       when the hold starts. An arrival queue loses a packet only by a grant,
+       and a grant ends the hold, and a core reset clears both. The queue is
+       thus never found empty while held, and the term never decides. An
+       earlier draw caught the mutant on the RTL before the hold stopped
+       taking a packet granted in the cycle of the choice. The mutant changes
+       no output, by this reasoning. It was not proved by a tool, and the
+       specification's rule that a hold ends when its queue is found empty
+       describes a case that cannot occur.
+     - equivalent by reasoning
    * - 23
      - ``!offer_ok`` stuck at 1 in the starvation test of
        ``rtr_switch_alloc``
-     - A queue that has an offer is then also taken as starved. The bench
-       holds a packet that had an offer in the starvation cycle from every
-       input and VC, with a packet behind it, and sees no difference, so the
-       mutant can only change which of an input's queues is held. A case
-       with a VC 0 packet that has an offer and an escape packet of the same
-       input starved on the same output was not written.
-     - survives, a better test is open
+     - A queue that has an offer is then also taken as starved, and the
+       output can hold it in place of a starved packet. The bench now starves
+       a 4-chunk packet of an injection port on ``xp`` while each torus input
+       in turn has a short packet with an offer on each arrival VC, and
+       checks that the next VC 0 credits go to the starved packet. A second
+       case has one input with both an offered VC 0 packet and a starved
+       escape packet.
+     - caught (``escape``)
    * - 28
      - one bit of the OR that gathers the streaming chunk for the link
        table's read port, in ``rtr_buffer_ctrl``
@@ -485,11 +495,17 @@ each, are listed below.
      - equivalent by reasoning
    * - 94
      - ``linked[91]`` inverted in output 0's table read
-     - The table read is exercised on every output with 2- to 4-chunk
-       packets, but output 0 never read chunk 91 that way. The chunk that an
-       output reads depends on the allocation order, which the specification
-       leaves free.
-     - survives, a better test is open
+     - The output then sees no link for chunk 91, frees it as a chunk whose
+       successor is late and resumes 8 to 16 cycles later, with the data
+       intact. The bench now fails when a packet pauses between its chunks
+       in the full-buffer drains, where every chunk was written before its
+       output opened, and cycles the whole buffer through multi-chunk packets
+       for every output for 32 rounds. With a probe outside the repository,
+       992 of the 1,024 pairs of output and chunk were read through the table
+       as a chunk that is not the packet's last. The 32 pairs left are chunks
+       that are taken only when the buffer is exactly full, as some input's
+       last chunk.
+     - caught (``lockstep``)
    * - 106
      - ERR_HDR saturation test of input 4 stuck at 1
      - The counter needs 65,535 bad headers, about 524,000 cycles, beyond the

@@ -69,13 +69,22 @@ The changes below are in the flow and the floorplan.
   (``make model-ports``). The SDC views hold both modes.
 * The integration notes are new.
 * The bench adds the ``shuffle`` run to sign-off and the cases of DR-28 to
-  DR-40, and ``shuffle_offset`` runs as a known miss.
+  DR-40, and ``shuffle_offset`` runs as a known miss and names its first
+  missed chunk slot.
+* The bench fails a packet that pauses between its chunks in the full-buffer
+  drains, cycles the whole buffer through multi-chunk packets, and holds a
+  starved packet beside queues that have an offer, which catches two more
+  mutants of sign-off's draw.
+* ``make signoff`` builds and signs off both revisions side by side.
 
 5 Known limitations
 ===================
 
 The out-of-step ``shuffle_offset`` run misses eight flits per cycle (7.82 in,
 7.77 out), because an injection port's four chunks of credit do not cover its
-banked chunks' credit loop when they wait behind other inputs' packets. Both
+banked chunks' credit loop when they wait behind other inputs' packets
+(DR-41). About six chunks would be needed, and the reservation minimums
+already fill the 128-chunk buffer, so the miss stays until the buffer budget
+changes. Both
 dies are larger than the locked die-area limit, which was set for the netlist
 before the lane change. The README lists these and the other open items.

@@ -1048,7 +1048,10 @@ Run                 What it drives and checks
                     closed outputs and drained through every output VC: 1-chunk packets,
                     1-chunk and 2-chunk packets in the upper chunks while 4-chunk packets
                     for another output hold the lower ones, and 2-, 3- and 4-chunk packets,
-                    whose links are read from the table
+                    whose links are read from the table, none of which may pause between
+                    its chunks. Then the whole buffer is filled with multi-chunk packets
+                    for every output and drained, 32 times without a reset, with the
+                    destinations turned by one output each time
 ``escape``          directed cases of the escape choice and the bubble rule: injection,
                     same ring and direction, another ring, a turn back, an adaptive
                     arrival, the swap to phase 2, a phase 1 tie, dimension order, and the
@@ -1069,7 +1072,10 @@ Run                 What it drives and checks
                     offered an output in the cycle of the starvation takes no hold, from
                     every input and arrival VC, and two escape packets pass a VC 0
                     packet whose credit is
-                    withheld, on every torus output and escape VC. The free output:
+                    withheld, on every torus output and escape VC. A starved 4-chunk
+                    packet takes the hold and the next VC 0 credits ahead of short
+                    packets that have an offer, on every torus input and arrival VC, and
+                    ahead of a short packet of its own input. The free output:
                     from every input, for a tie in every dimension, the free direction
                     when the other is busy, the lower one when both are busy with other
                     inputs or both idle, and the direction that streams the input's own
@@ -1148,9 +1154,12 @@ credits later than the 32 cycles that four chunks cover. The first chunk slot
 that any input misses is one of ``mu1``, while every output's trail is within
 its bound. Missed slots then shift that port's packets against the other
 inputs', and the outputs trail the offer by up to 49 flits against the bound
-of 28. Section 5.3 shows that no pool that the 128-chunk buffer can give the
-injection ports covers this wait, so the miss stays until the buffer budget
-changes (DR-41). The run is kept out of the sign-off bench, whose mutant check
+of 28. The run prints the first missed slot and the count of missed slots
+of each input up to the window end (9 on ``mu0``, 7 on ``mu1``, and 7 head
+slots on the torus inputs, which come later, once the trails have passed
+their bounds). Section 5.3 shows that no pool that the 128-chunk buffer can
+give the injection ports covers this wait, so the miss stays until the buffer
+budget changes (DR-41). The run is kept out of the sign-off bench, whose mutant check
 needs every run to pass, and ``make known-misses`` runs it, in CI too, and
 passes only while it fails with its own message.
 
@@ -1170,7 +1179,7 @@ takes a workload only from a run that passes on the final netlist, so the
 ``shuffle_offset`` run, which loads every output more evenly, cannot serve.
 
 The runs on the RTL of the lane change are listed below, in the four-state
-simulator with seed 1.
+simulator with seed 1, with the bench of commit 91d6134.
 
 ====================== ======== ======= ===============================================
 Run                    Packets  Result  Figures
@@ -1183,8 +1192,8 @@ Run                    Packets  Result  Figures
 ``routing``, seed 1    1,280    pass    749 adaptive, 253 escape, 196 swaps, 536 ties
 ``routing``, seed 2    1,280    pass    600 adaptive, 254 escape, 207 swaps, 449 ties
 ``routing``, seed 3    1,280    pass    760 adaptive, 330 escape, 195 swaps, 13 ties
-``lockstep``           4,352    pass
-``escape``             4,122    pass    escape streams 21 of 40 and 3 of 56 bypassed,
+``lockstep``           5,376    pass    no packet paused between its chunks
+``escape``             4,253    pass    escape streams 21 of 40 and 3 of 56 bypassed,
                                         4 credits back for each; held packet left after
                                         62 cycles
 ``errors``             17,797   pass    7,964 bad headers, 7,964 chunks without credit

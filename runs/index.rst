@@ -33,6 +33,8 @@ R15    d3aadfc   GDS          +53.3           0            +15.30    0          
 R16    d3aadfc   GDS          +57.3           0            +15.14    0          0      n/a
 R17    88dfd0b   GDS          +33.2           0            +14.98    0          0      15,382
 R18    88dfd0b   GDS          +38.6           0            +15.01    0          0      15,346
+R19    f3e9756   GDS          +33.2           0            +14.98    0          0      15,382
+R20    f3e9756   GDS          +38.6           0            +15.01    0          0      15,346
 =====  ========  ===========  ==============  ===========  ========  =========  =====  ==========
 
 R01 ran on the RTL before its first commit. R02's setup figure is the whole
@@ -51,11 +53,14 @@ scan-inserted netlist, the 1.5:1 die, the bank corridor and the finer M5
 straps (record r08_floorplan_rework.rst). R17 (``base``) and R18
 (``narrow``) take the second frozen RTL (commit f50cebb) with the flow that
 keeps the netlist's logic, and the sign-off command ran in full on both
-(record r10_lane_change_signoff.rst). Overflow is the global route's count of
+(record r10_lane_change_signoff.rst). R19 and R20 rebuilt both from a clean
+clone through ``make signoff`` to the same DEF files, and the sign-off
+command ran on them with the bench of commit f3e9756 (record
+r11_clean_checkout_signoff.rst). Overflow is the global route's count of
 tracks short of real capacity. From R15 on the router also reports tracks
 over the capacity that it holds back over the banks (403 in R17 and 609 in
 R18), which no gcell edge is short of.
 
 ``signoff.csv`` in this folder holds the main figures of the last full
-sign-off run of each revision (R17 and R18). The sign-off command writes it
+sign-off run of each revision (R19 and R20). The sign-off command writes it
 when it runs with ``--record``, and compares later runs with it.
