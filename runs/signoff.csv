@@ -12,7 +12,7 @@ torus_router-base,exceptions,16
 torus_router-base,hold_slack_ns,0.013706
 torus_router-base,max_delays_ns,1.25
 torus_router-base,period_ns,1.25
-torus_router-base,power_mw,86.3921
+torus_router-base,power_mw,86.8738
 torus_router-base,setup_slack_ns,0.048711
 torus_router-base,synth_cells,67480
 torus_router-base,timed_endpoints,69072
@@ -30,7 +30,7 @@ torus_router-narrow,exceptions,16
 torus_router-narrow,hold_slack_ns,0.012852
 torus_router-narrow,max_delays_ns,1.25
 torus_router-narrow,period_ns,1.25
-torus_router-narrow,power_mw,86.0941
+torus_router-narrow,power_mw,86.5707
 torus_router-narrow,setup_slack_ns,0.053931
 torus_router-narrow,synth_cells,67480
 torus_router-narrow,timed_endpoints,69072

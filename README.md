@@ -16,19 +16,21 @@ removed, 48%).
 ![Routed base layout](doc/layout.png)
 
 The picture shows the routed `base` layout of run R17 (RTL of commit f50cebb,
-flow stages of commit 21ae9a0); `make doc/layout.png` makes it.
+flow stages of commit 21ae9a0), which R19 rebuilt from a clean checkout to
+the same DEF; `make doc/layout.png` makes it.
 [doc/layout_placed.png](doc/layout_placed.png) shows the same layout placed,
 with cells and banks and no wires, registers coloured by unit.
 
 ## Targets and results
 
-The figures below come from runs R17 (`base`) and R18 (`narrow`), each a full
-run of the sign-off command on the routed layout of the frozen RTL (commit
-f50cebb) built with the flow stages of commit 21ae9a0 and signed off at
-commit 88dfd0b (record
-[runs/r10_lane_change_signoff.rst](runs/r10_lane_change_signoff.rst)), unless
-the row says otherwise. The testbench figures come from the sign-off runs'
-bench check.
+The figures below come from runs R19 (`base`) and R20 (`narrow`), each a full
+run of the sign-off command with `--record` on the routed layout of the frozen
+RTL (commit f50cebb), which `make signoff` rebuilt in a clean clone of commit
+f3e9756 with an empty build folder (record
+[runs/r11_clean_checkout_signoff.rst](runs/r11_clean_checkout_signoff.rst)),
+unless the row says otherwise. Their layouts are those of R17 and R18 (record
+[runs/r10_lane_change_signoff.rst](runs/r10_lane_change_signoff.rst)), DEF
+for DEF. The testbench figures come from the sign-off runs' bench check.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -47,13 +49,13 @@ bench check.
 | Outline | die 1.5:1 at 44%, `narrow` 48% | die 225.99 x 150.66 um (1.5:1), core at 43.85%; `narrow` die 207.20 x 150.66 um, core at 48.00% | own check | met |
 | Die area | at most 29,341 um2 (locked, for the netlist before the lane change) | 34,048 um2 (`base`), 31,216 um2 (`narrow`) | sign-off goals | open, in `signoff/pending` |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | signals on M2 to M7, supplies on M8 and M9 | sign-off routing | met |
-| Static IR drop | 3% per rail, 5 mW per bank | 1.7229% VDD, 1.4891% VSS (`base`); 1.7011%, 1.4981% (`narrow`) | sign-off ir | met |
-| Power at the workload | (recorded) | 86.39 mW (`base`), 86.09 mW (`narrow`), `lockstep` run, TT | sign-off power | recorded |
+| Static IR drop | 3% per rail, 5 mW per bank | 1.7231% VDD, 1.4896% VSS (`base`); 1.7014%, 1.4986% (`narrow`) | sign-off ir | met |
+| Power at the workload | (recorded) | 86.87 mW (`base`), 86.57 mW (`narrow`), `lockstep` run, TT | sign-off power | recorded |
 | Full scan, 9 chains | every flop but the reset synchronizers | 16,421 flops on 9 chains, stitched once, the same order in both revisions, shifted on the scan netlist and both routed netlists | own check | met |
 | One netlist for both revisions | only sizing, buffering and swaps of like pins | frozen logic against the scan netlist (`base`) and against the routed `base` with its pin order (`narrow`) | sign-off frozen | met |
 | Clock-domain crossings | listed schemes only | none unlisted | sign-off crossings | met |
 | DRC, LVS | no marker beyond a stock block's | 0 markers (258 rules), LVS clean, in both revisions | sign-off drc and lvs | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100% (941 lines, 421 branches); 27 of 30 and 17 of 20 | sign-off coverage and mutants | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 18 of 20 | sign-off coverage and mutants | met |
 
 ## What is closed and what is open
 
@@ -74,7 +76,21 @@ takes 18.79 um off the east edge, at 48.00%. The bank rows stand apart by a
 corridor, which took the tightest global-route spot from 124% to 118%, and
 the core M5 straps stand every 5.4 um.
 
-Sign-off: R17 (`base`) and R18 (`narrow`) each end in SIGNOFF OPEN: 28 checks passed, and the one item that failed, the die area against the locked limit, stands in `signoff/pending` (antenna, rebuilt, levels, faults and record not applicable; record wrote `runs/signoff.csv`). The block is therefore not signed off: only SIGNOFF PASS is. The runs took 72 and 68 minutes at seven jobs. The project's own checks passed on both routed netlists and on the scan-inserted netlist: scan shift and chain order, four-state reset, utilization, SLVT share, the `narrow` pin comparison and its fault case, and the timing models against the port budgets.
+Sign-off: `make signoff` ran from a clean clone of commit f3e9756 with an
+empty build folder. It rebuilt both revisions to the same DEF files as R17
+and R18, and R19 (`base`) and R20 (`narrow`) each end in SIGNOFF OPEN: 28
+checks passed, and the one item that failed, the die area against the locked
+limit, stands in `signoff/pending` (antenna, rebuilt, levels, faults and
+record not applicable; record wrote `runs/signoff.csv`). The block is
+therefore not signed off: only SIGNOFF PASS is. The first `narrow` sign-off
+inside `make signoff` was stopped by the kernel for memory, beside the `base`
+run, and was run again by hand with the same command. `make signoff` now
+runs the two one after the other. The project's own checks passed on both
+routed netlists and on the scan-inserted netlist: scan shift and chain order,
+four-state reset, utilization, SLVT share, the `narrow` pin comparison and
+its fault case, and the timing models against the port budgets. The release
+bars (`--release`) were applied once to `base` (commit ab4f2ab, same layout):
+every check passed except the goals, whose open die-area row fails there.
 
 Open items:
 
@@ -96,18 +112,24 @@ Open items:
   about 3,350 flops. `signoff/pending` holds both with their figures until the
   limit is renewed.
 
-* The placed setup of R17 and R18 is -87 ps and -150 ps before the clock
+* The placed setup of R17 to R20 is -87 ps and -150 ps before the clock
   tree, beyond the 5% of the period (62.5 ps) that the placed design should
   keep. R13 placed at -4 ps; the later allocator changes (ejection port by
-  load, second bypass cycle) and the wider channels undid it. The clock tree
-  stage's repair closes it (+38 ps and +39 ps), and sign-off passes, but the
-  allocation path is the first thing to shorten in a next RTL change.
+  load, second bypass cycle) and the wider channels undid it. The worst
+  placed path in both revisions runs from a bypass register of the allocator
+  through the bypass choice and the grant into a departure queue's emptiness
+  flag, about 37 cells deep. The clock tree stage's repair closes it (+38 ps
+  and +39 ps), and sign-off passes, but that allocation loop is the first
+  thing to shorten in a next RTL change.
 
 Other known weaknesses:
 
-* Three mutants of each draw survive (27 of 30 and 17 of 20 caught). Two are
-  argued equivalent and one is a long counter; a better test for the others
-  is open. The design review lists each, Section 2.
+* Two mutants of each draw survive (28 of 30 and 18 of 20 caught). Three
+  (4, 28 and 111) are argued equivalent, not proved by a tool, and one (106)
+  is a long counter. The design review lists each, Section 2. The bench's
+  new buffer cycling reads 992 of the 1,024 pairs of output and chunk
+  through the link table; the 32 left are chunks taken only when the buffer
+  is exactly full.
 * The global route reports tracks over the capacity that it holds back over
   the banks (403 in `base`, 609 in `narrow`), though no gcell edge is short
   of real tracks and detailed routing ends with 0 markers.
@@ -118,20 +140,31 @@ Other known weaknesses:
   view are estimates. The kit's extraction rules hold one corner, which
   serves both timing corners, as in sign-off.
 * There is one level, so flat timing across a hierarchy does not apply.
+* `make ci` ran within 90 s of its 20-minute limit (1,110 s), most of it the
+  sign-off command's mutant check, so a longer bench would need the limit or
+  the CI's thread count looked at.
 
 ## Release 1.0
 
-Release 1.0 is commit the commit that carries this README (tagged `v1.0`). It holds the frozen RTL of commit
-f50cebb, the flow stages of commit 21ae9a0, both revisions' sign-off configurations
-and the hand-off views that `make views` builds for each revision: the merged
-GDS, a LEF abstract, Liberty timing models at the slow and fast corners, the
-netlist, the SPEF and the SDC of both modes. The runs behind every figure are
-R17 and R18 (sign-off), the four-state bench runs of Section 11.1 of the
-specification, and `make own-checks`, `make model-ports` and
-`make check-pins-fault` on both routed layouts. The release is not signed off: both revisions end in SIGNOFF OPEN because of the die-area row, and the `shuffle_offset` run misses eight flits per cycle. `signoff run --release` was not run, since nothing may be open for it and both items are. The
-integration notes are [doc/integration.rst](doc/integration.rst) and the
-changes since the first signed-off layout are in
-[doc/release_notes.rst](doc/release_notes.rst).
+Release 1.0 is the commit that carries this README, tagged `v1.0`. It holds
+the frozen RTL of commit f50cebb, the flow stages of commit 21ae9a0, both
+revisions' sign-off configurations and the hand-off views that `make views`
+builds for each revision: the merged GDS, a LEF abstract, Liberty timing
+models at the slow and fast corners, the netlist, the SPEF and the SDC of
+both modes. The runs behind every figure are R19 and R20 (sign-off from a
+clean checkout through `make signoff`), the four-state bench runs of
+Section 11.1 of the specification, and the own checks, `make model-ports`,
+the narrow pin comparison and `make check-pins-fault` inside that
+`make signoff` run.
+
+Signed off: nothing, since only SIGNOFF PASS is. Both revisions end in
+SIGNOFF OPEN, and under the release bars the open die-area row fails the
+goals (applied once to `base`). Open: the die area of both revisions against
+the locked limit of the netlist before the lane change (until the limit is
+renewed), the out-of-step `shuffle_offset` run (DR-41, which needs a change
+of the buffer budget), and the placed setup. The integration notes are
+[doc/integration.rst](doc/integration.rst) and the changes since the first
+signed-off layout are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Building and testing
 
@@ -144,7 +177,7 @@ coverage and mutant checks; the known misses; synthesis, scan insertion,
 floorplan and global placement with the flow's constraint, macro and supply
 checks and the floorplan check; the equivalence check of the placed netlist
 against the RTL; and the sign-off command's early checks on the placed
-layout. `.ci/run` installs what it needs and calls it. In a clean clone with an empty HOME it took 19 minutes at eight threads on commit 4ac7571, while other runs shared the machine.
+layout. `.ci/run` installs what it needs and calls it. In a clean clone with an empty HOME it took 1,110 s (18.5 minutes) at eight threads on commit b367af6, while a sign-off run shared the machine, against the limit of 20 minutes.
 
 Other targets:
 
