@@ -88,7 +88,12 @@ run, and was run again by hand with the same command. `make signoff` now
 runs the two one after the other. The project's own checks passed on both
 routed netlists and on the scan-inserted netlist: scan shift and chain order,
 four-state reset, utilization, SLVT share, the `narrow` pin comparison and
-its fault case, and the timing models against the port budgets. The release
+its fault case, and the timing models against the port budgets. The SLVT
+share of the routed cells and the pin comparison itself were run by hand
+after `make signoff`, which had judged the SLVT share of the placed layout
+and run only the fault case; the target now runs both as they were run by
+hand. `make signoff` as corrected (sequential sign-off runs, both fixes) has
+not yet run end to end. The release
 bars (`--release`) were applied once to `base` (commit ab4f2ab, same layout):
 every check passed except the goals, whose open die-area row fails there.
 
