@@ -2009,6 +2009,19 @@ module torus_router_tb;
     end
   endtask
 
+  // Every sender has sent all its queued packets into the closed outputs
+  task automatic wait_buffer_filled(string label);
+    bit busy;
+    busy = 1'b1;
+    for (int t = 0; t < 600 && busy; t++) begin
+      busy = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) if (tx_queue[p].size() != 0 || tx_id[p] >= 0) busy = 1'b1;
+      wait_clk(1);
+    end
+    if (busy) fail({label, "senders could not fill the buffer"});
+    wait_clk(16);
+  endtask
+
   // Every sender spends its whole reservation while every output is closed,
   // then the buffer drains through one output VC. One-chunk packets make
   // every chunk a head there once, and an escape VC takes two packets
@@ -2020,7 +2033,6 @@ module torus_router_tb;
   // the packets for out_port lie in higher ones. The blocking output opens
   // last.
   task automatic full_buffer_case(int out_port, int out_vc, int len, int block_port = NO_PORT);
-    bit busy;
     set_partner_defaults();
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int v = 0; v < NUM_VCS; v++) rx_grant[o][v] = 0;
@@ -2044,14 +2056,7 @@ module torus_router_tb;
         end
       end
     end
-    busy = 1'b1;
-    for (int t = 0; t < 600 && busy; t++) begin
-      busy = 1'b0;
-      for (int p = 0; p < NUM_PORTS; p++) if (tx_queue[p].size() != 0 || tx_id[p] >= 0) busy = 1'b1;
-      wait_clk(1);
-    end
-    if (busy) fail("senders could not fill the buffer");
-    wait_clk(16);
+    wait_buffer_filled("");
     split_count[out_port] = 0;
     give_credit(out_port, out_vc, (out_port >= NUM_LINKS) ? 8 : reservation(config_default(), out_port, out_vc));
     if (block_port != NO_PORT) begin
@@ -2082,7 +2087,6 @@ module torus_router_tb;
     int  len;
     int  eject_port;
     int  step;
-    bit  busy;
     set_partner_defaults();
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int v = 0; v < NUM_VCS; v++) rx_grant[o][v] = 0;
@@ -2116,14 +2120,7 @@ module torus_router_tb;
           end
         end
       end
-      busy = 1'b1;
-      for (int t = 0; t < 600 && busy; t++) begin
-        busy = 1'b0;
-        for (int p = 0; p < NUM_PORTS; p++) if (tx_queue[p].size() != 0 || tx_id[p] >= 0) busy = 1'b1;
-        wait_clk(1);
-      end
-      if (busy) fail("buffer cycle: senders could not fill the buffer");
-      wait_clk(16);
+      wait_buffer_filled("buffer cycle: ");
 
       for (int o = 0; o < NUM_PORTS; o++) begin
         split_count[o] = 0;
