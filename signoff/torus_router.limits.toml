@@ -98,7 +98,9 @@ min = 8.0
 figure = "bench_shuffle_flits_out_per_cycle"
 min = 8.0
 
-# Outline: die 1.5:1 east-west around a core at 44% of the frozen, scan-inserted netlist
+# Outline: die 1.5:1 east-west around a core at 44% of the frozen, scan-inserted
+# netlist (cells 11,289.7 um2 and banks 2,247.2 um2), its core height rounded
+# up to whole row pairs: 225.99 x 150.66 um
 [[goal]]
 figure = "die_area_um2"
-max = 29341
+max = 34048
