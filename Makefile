@@ -122,8 +122,8 @@ doc/layout_placed.png: build/base/layout_placed.png
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The timing models are written one corner a session, from the functional
-# constraints with the specification's driver on every input but the clocks,
-# whose driving cell the model would otherwise count into every arc. The
+# constraints without their driving cells, which the model would otherwise
+# count into every arc on top of the driver that the top level has. The
 # kit's extraction rules hold one corner, so one SPEF serves every timing
 # corner, as in sign-off. The SDC views are the constraints of both modes.
 VIEWS_DIR    = $(FLOW_DIR)/views
@@ -157,8 +157,8 @@ $(VIEWS_DIR)/torus_router_%.sdc: constraints/%.sdc
 
 $(FLOW_DIR)/model.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
-	@sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@.new
-	@test $$(grep -c 'all_inputs -no_clocks' $@.new) -eq 1 \
+	@grep -v '^set_driving_cell ' $< > $@.new
+	@test $$(grep -c '^set_driving_cell ' $<) -ge 1 \
 	  || { echo "model.sdc: driving cell line not found"; rm $@.new; exit 1; }
 	@mv $@.new $@
 
