@@ -304,6 +304,17 @@ module torus_router_tb;
   bit          miss_shown;
   int          miss_count  [NUM_PORTS];
 
+  // Credit loop of the injection ports
+  bit          loop_on;
+  longint      loop_sent   [NUM_PORTS][$];
+  bit          loop_window [NUM_PORTS][$];
+  int          loop_chunks [NUM_PORTS];
+  int          loop_back   [NUM_PORTS];
+  int          loop_min    [NUM_PORTS];
+  int          loop_max    [NUM_PORTS];
+  longint      loop_total  [NUM_PORTS];
+  int          loop_late   [NUM_PORTS];
+
   int          errors;
   int          stall_limit;
   longint      watchdog_cycles;
@@ -474,6 +485,7 @@ module torus_router_tb;
     end
     tx_last_credit_vc[p] = vc;
     tx_returned[p][vc]++;
+    if (loop_on && p >= NUM_LINKS) note_loop_credit(p);
     if (p >= NUM_LINKS && mu_reaction[p] > 1) mu_due[p].push_back(cycle + mu_reaction[p] - 1);
     else tx_credit[p][vc]++;
     if (tx_credit[p][vc] + mu_due[p].size() > reservation(core_cfg, p, vc)) begin
@@ -512,6 +524,7 @@ module torus_router_tb;
       window_port_in[p]++;
     end
     if (pkt_class[id] != NO_PORT) offered[pkt_class[id]]++;
+    if (loop_on && p >= NUM_LINKS && tx_flit[p] % FLITS_PER_CHUNK == 0) note_loop_chunk(p);
     tx_flit[p]++;
     if (tx_flit[p] == len * FLITS_PER_CHUNK) begin
       if (pkt_state[id] == PKT_SENDING) pkt_state[id] = PKT_SENT;
@@ -1667,6 +1680,60 @@ module torus_router_tb;
   // wait behind chunks that arrived before them.
   localparam int SHUFFLE_OFFSET [NUM_PORTS] = '{3, 0, 5, 1, 4, 2, 6, 7};
 
+  // Credits carry no chunk number, so the n-th credit back on an injection
+  // port is taken as the n-th chunk's. It is the credit that pays for the
+  // chunk four places later. Each phase starts with the whole pool.
+  task automatic start_credit_loop();
+    loop_on = 1'b1;
+    for (int p = NUM_LINKS; p < NUM_PORTS; p++) begin
+      loop_sent[p].delete();
+      loop_window[p].delete();
+      loop_chunks[p] = 0;
+      loop_back[p]   = 0;
+      loop_min[p]    = 0;
+      loop_max[p]    = 0;
+      loop_total[p]  = 0;
+      loop_late[p]   = 0;
+    end
+  endtask
+
+  task automatic note_loop_chunk(int p);
+    bit counted;
+    counted = (cycle + 1 >= window_start && cycle + 1 < window_end);
+    loop_sent[p].push_back(cycle + 1);
+    loop_window[p].push_back(counted);
+    if (counted) loop_chunks[p]++;
+  endtask
+
+  // The bench spends a credit in the cycle that it is at the pins, so the
+  // chunk that it pays for can have its flit 0 there one cycle later. In
+  // step a chunk also waits for its own slot, in which the cycle of its
+  // flit 0 at the pins equals its chunk offset modulo 8. A loop plus that
+  // reaction beyond the 32 cycles of the pool costs the slot four chunks on.
+  task automatic note_loop_credit(int p);
+    int loop;
+    bit counted;
+    if (loop_sent[p].size() == 0) return;
+    loop    = int'(cycle - loop_sent[p].pop_front());
+    counted = loop_window[p].pop_front();
+    if (!counted) return;
+    if (loop_back[p] == 0 || loop < loop_min[p]) loop_min[p] = loop;
+    if (loop > loop_max[p]) loop_max[p] = loop;
+    loop_total[p] += loop;
+    loop_back[p]++;
+    if (loop + mu_reaction[p] > reservation(core_cfg, p, 0) * FLITS_PER_CHUNK) loop_late[p]++;
+  endtask
+
+  task automatic show_credit_loop(int phase);
+    loop_on = 1'b0;
+    for (int p = NUM_LINKS; p < NUM_PORTS; p++) begin
+      if (loop_chunks[p] == 0) continue;
+      $display("shuffle phase %0d: %s sends %0d chunks, credit loop min %0d, mean %0.2f, max %0d cycles, %0d over %0d cycles with a reaction of %0d",
+               phase, PORT_NAME[p], loop_chunks[p], loop_min[p], real'(loop_total[p]) / real'(loop_back[p]),
+               loop_max[p], loop_late[p], reservation(core_cfg, p, 0) * FLITS_PER_CHUNK, mu_reaction[p]);
+    end
+  endtask
+
   // Packets whose outputs change with every packet while each loaded output
   // is offered one flit per cycle. Phase 1 sends 1-chunk packets from xp and
   // xm, which alternate between yp and zp, phase 2 1-chunk packets from all
@@ -1724,6 +1791,7 @@ module torus_router_tb;
     miss_phase = (phase == 3) ? phase : 0;
     miss_shown = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) miss_count[p] = 0;
+    start_credit_loop();
     wait_clk(4);
     for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
 
@@ -1776,6 +1844,7 @@ module torus_router_tb;
                phase, miss_count[0], miss_count[1], miss_count[2], miss_count[3], miss_count[4], miss_count[5],
                miss_count[6], miss_count[7]);
     end
+    show_credit_loop(phase);
     if (phase == 2) begin
       $display("FIGURE shuffle_flits_in_per_cycle %0.4f", real'(total_in) / real'(cycles));
       $display("FIGURE shuffle_flits_out_per_cycle %0.4f", real'(total_out) / real'(cycles));
