@@ -431,17 +431,22 @@ The findings are listed below.
      - Text only
    * - DR-41
      - With the inputs out of step, an injected chunk queues on its output
-       behind other inputs' packets and returns its credit up to 37 cycles
-       after its flit 0, beyond the 32 cycles that the injection pool of
-       four chunks covers. The injection port then misses chunk slots, and
+       behind other inputs' packets and returns its credit up to 53 cycles
+       after its flit 0 (45 on ``mu0``), beyond the 32 cycles that the
+       injection pool of four chunks covers. The injection port then misses chunk slots, and
        the out-of-step target of eight flits in and out is missed.
      - high
-     - No fix in this design. Full rate there needs a pool of about six
-       chunks, and the reservation minimums already take all 128 chunks, the
-       largest buffer that the requirements allow. The specification
-       (Section 5.3) and the interface (Section 3.4) now say that the
-       reaction times hold only while an injected chunk does not queue. The
-       item stays open until the buffer budget changes.
+     - No fix in this design. Full rate there needs a pool of about eight
+       chunks. The buffer budget stays at 128 chunks, the largest buffer that
+       the requirements allow and the largest word count of the kit's
+       two-port register files, and the link rules' reservation floor takes
+       120 of them on the torus inputs, which leaves four for each injection
+       pool. The miss therefore stays as one of this design at the injection
+       ports, and its run stays in as a known miss. The specification
+       (Section 5.3) and the interface (Section 3.4) say that the reaction
+       times hold only while an injected chunk does not queue, and the
+       interface states the rate that the pool sustains against the wait. A
+       derivative with deeper two-port banks would close it.
      - ``shuffle_offset`` (fails, a known miss)
 
 2 Surviving mutants

@@ -173,6 +173,37 @@ wait longer than the margin of the reaction costs the port chunk slots. A
 slower messaging unit, or one whose chunks queue, loses rate but never
 correctness.
 
+The injection pool holds four chunks, so chunk k + 4 can start no earlier
+than the first chunk slot after the credit of chunk k plus the messaging
+unit's reaction R. Counted from a chunk's flit 0 at the pins, that credit is
+back after its loop D, which is 15 cycles on the bypass and 13 + L cycles in
+the banks, plus W, the time that the chunk waits on its output behind other
+inputs' packets. The port keeps full rate while D + R is at most 32 cycles
+for every chunk, that is while W is at most 19 - L - R in the banks. A port
+whose chunks all take the same loop sustains 32 / (8 x ceil((D + R) / 8))
+flits per cycle, as the table below gives.
+
+=================== ========================= ====================
+Loop D + R          Slots for four chunks     Flits per cycle
+=================== ========================= ====================
+up to 32 cycles     4                         1.00
+33 to 40 cycles     5                         0.80
+41 to 48 cycles     6                         0.67
+49 to 56 cycles     7                         0.57
+=================== ========================= ====================
+
+A port whose loops vary lies between the rate of its longest loop and full
+rate, because a late chunk shifts the chunks after it into later slots and
+gives them slack. In the testbench's ``shuffle_offset`` run (inputs out of
+step, R = 1, a window of 1,024 cycles) the loops of ``mu0`` run from 14 to 45
+cycles, mean 26.5, with 27 of 119 chunks over 32, and those of ``mu1`` from 15
+to 53, mean 25.2, with 14 of 121 over 32. The table bounds the ports below at
+0.67 and 0.57 flits per cycle, and they take 0.93 and 0.95, with 9 and 7
+chunk slots missed. In the ``shuffle`` run (inputs in step) every injected
+chunk is bypassed with a loop of 15 cycles, and both ports take 1.00. The
+torus inputs are not held by this loop, because each alternates its adaptive
+and escape VCs.
+
 On injection the messaging unit must follow the per-chunk rule inside a packet
 as well. A body chunk sent without credit is a protocol violation and lies
 outside this specification. The router counts and discards that chunk and the

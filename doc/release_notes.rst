@@ -83,8 +83,9 @@ The changes below are in the flow and the floorplan.
 The out-of-step ``shuffle_offset`` run misses eight flits per cycle (7.82 in,
 7.77 out), because an injection port's four chunks of credit do not cover its
 banked chunks' credit loop when they wait behind other inputs' packets
-(DR-41). About six chunks would be needed, and the reservation minimums
-already fill the 128-chunk buffer, so the miss stays until the buffer budget
-changes. Both
-dies are larger than the locked die-area limit, which was set for the netlist
-before the lane change. The README lists these and the other open items.
+(DR-41). About eight chunks would be needed. The buffer budget stays at 128
+chunks, the largest that the requirements allow, and the link rules'
+reservation floor takes 120 of them on the torus inputs, so this is a miss of
+the design at the injection ports. The run stays in ``make known-misses`` and
+CI, and the interface states the injection rate that the pool sustains
+against the time that a chunk waits. The README lists the open items.

@@ -529,16 +529,27 @@ credit later by the time that it waits, and a pool of four chunks cannot cover
 that wait (DR-41). With the inputs out of step, every output is offered one
 flit per cycle on average but up to 21 + s flits at a time (Section 11.1), so
 injected chunks queue behind other inputs' packets. In the ``shuffle_offset``
-run a 1-chunk packet of ``mu1`` returned its credit 37 cycles after its
-flit 0, while the trail of every output was still within its bound, and the
-port missed its first chunk slot there. A messaging unit that reacts in one
-cycle and starts chunks only in its own 8-cycle slot, as in that run, needs a
-pool that covers 37 + 1 + 7 = 45 cycles, which is six chunks, and longer waits
-within the bound need more. The buffer has no room for them, because the
-minimums of Section 5.1 take all 128 chunks, the largest buffer that the
-requirements allow. Full rate on the injection ports with the inputs out of
-step therefore needs a change of the buffer budget (a larger buffer or smaller
-minimums), and this design does not reach it.
+run ``mu1`` missed its first chunk slot at cycle 511, while the trail of
+every output was still within its bound, because the chunk four places
+earlier returned its credit 36 cycles after its flit 0. Over the run's
+window the credit loops of the injected chunks reach 45 cycles on ``mu0``
+and 53 on ``mu1``. A messaging unit that reacts in one cycle and starts
+chunks only in its own 8-cycle slot, as in that run, needs a pool that
+covers 53 + 1 + 7 = 61 cycles for those, which is eight chunks. The buffer
+has no room for them. It stays at
+128 chunks, the largest buffer that the requirements allow and the largest
+word count of the kit's two-port register files. The link rules fix the
+reservation floor of the six torus inputs at 120 chunks (four on the
+adaptive VC, one largest packet under whole-packet credit, and eight on each
+escape VC, two packets under the bubble rule with the escape charge of four),
+which leaves four chunks for each injection pool (Section 5.1). Full rate on
+the injection ports with the inputs out of step is therefore a miss of this
+design, and the interface states the rate that the pool sustains against the
+wait (Penwortham-RTR Interface Specification, Section 3.4). The torus inputs
+alternate their adaptive and escape VCs and are not held by that loop. In the
+run they miss head slots only after the outputs' trails have passed their
+bounds (Section 11.1). A derivative with deeper two-port banks would close
+the miss.
 
 5.4 Ejection
 ------------
@@ -1158,10 +1169,12 @@ of 28. The run prints the first missed slot and the count of missed slots
 of each input up to the window end (9 on ``mu0``, 7 on ``mu1``, and 7 head
 slots on the torus inputs, which come later, once the trails have passed
 their bounds). Section 5.3 shows that no pool that the 128-chunk buffer can
-give the injection ports covers this wait, so the miss stays until the buffer
-budget changes (DR-41). The run is kept out of the sign-off bench, whose mutant check
-needs every run to pass, and ``make known-misses`` runs it, in CI too, and
-passes only while it fails with its own message.
+give the injection ports covers this wait. The buffer budget stays at 128
+chunks, so the run stays as a miss of this design at the injection ports
+(DR-41), and it still asserts full rate on every input, the torus inputs
+included. The run is kept out of the sign-off bench, whose mutant check needs
+every run to pass, and ``make known-misses`` runs it, in CI too, and passes
+only while it fails with its own message.
 
 The ``workload`` run prints ``FIGURE flits_in_per_cycle N`` and
 ``FIGURE flits_out_per_cycle N`` over a steady window of 1,024 cycles after
