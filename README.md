@@ -19,7 +19,20 @@ The picture shows the routed `base` layout of run R17 (RTL of commit f50cebb,
 flow stages of commit 21ae9a0), which R19 rebuilt from a clean checkout to
 the same DEF; `make doc/layout.png` makes it.
 [doc/layout_placed.png](doc/layout_placed.png) shows the same layout placed,
-with cells and banks and no wires, registers coloured by unit.
+with cells and banks and no wires. Only registers keep their unit's name in
+the flat netlist, so the registers of each unit are coloured as listed below,
+and all other cells are grey.
+
+| Colour | Registers |
+|---|---|
+| bright green | input units (`g_input`) |
+| yellow | output units (`g_output`) |
+| pale green | arrival queues of the buffer controller (`u_buffer_ctrl.g_arrival`) |
+| pink | departure queues of the buffer controller (`u_buffer_ctrl.g_departure`) |
+| orange | link table (`u_buffer_ctrl.g_link`) |
+| olive | switch allocator (`u_switch_alloc`) |
+| brown | write crossbar (`u_write_xbar`) |
+| dark blue | read scheduler (`u_read_sched`) |
 
 ## Targets and results
 
