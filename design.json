@@ -49,7 +49,8 @@
     "top": "torus_router_tb",
     "files": [
       "tb/rtr_ref_pkg.sv",
-      "tb/torus_router_tb.sv"
+      "tb/torus_router_tb.sv",
+      "tb/rtr_invariants.sv"
     ],
     "inc": [],
     "data": [],

@@ -20,3 +20,4 @@ macros/fakeregfile_128x64.sv
 tb/kit_models/ICGx2_ASAP7_75t_L.sv
 tb/rtr_ref_pkg.sv
 tb/torus_router_tb.sv
+tb/rtr_invariants.sv
