@@ -39,6 +39,7 @@ module torus_router_tb;
 
   localparam int FRAME_LENGTHS = 64;
   localparam int CYCLE_ROUNDS  = 32;
+  localparam int COUNT_TOP     = (1 << COUNT_W) - 1;
 
   localparam string PORT_NAME [NUM_PORTS] = '{"xp", "xm", "yp", "ym", "zp", "zm", "mu0", "mu1"};
 
@@ -3139,6 +3140,62 @@ module torus_router_tb;
     check_counters();
     $display("errors: %0d bad headers and %0d chunks without credit sent",
              exp_err_hdr.sum(), exp_err_credit.sum());
+    counter_saturation();
+  endtask
+
+  // Bad headers into closed ports, count + step * p of them on input p.
+  // Each counts as a flit without credit and never as a bad header.
+  task automatic closed_flood(int count, int step);
+    int          left [NUM_PORTS];
+    bit          busy;
+    logic [63:0] header;
+    header = header_to(EJECT, 1);
+    header[HDR_DX_LSB +: COORD_W] = 6'd63;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      left[p]           = count + step * p;
+      exp_err_credit[p] = (exp_err_credit[p] + left[p] > COUNT_TOP) ? COUNT_TOP : exp_err_credit[p] + left[p];
+      stray_flit[p]     = header;
+    end
+    busy = 1'b1;
+    while (busy) begin
+      busy = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        stray_valid[p] = (left[p] > 0);
+        if (left[p] > 0) begin
+          left[p]--;
+          busy = 1'b1;
+        end
+      end
+      wait_clk(1);
+    end
+    wait_clk(8);
+  endtask
+
+  // ERR_CREDIT of every input one below its top value, at the top, and held
+  // there. ERR_HDR counts at most one chunk start in eight cycles, so its
+  // top value takes 524,280 cycles, beyond the run time of the bench.
+  task automatic counter_saturation();
+    ref_config_t restore;
+    restore         = reg_model;
+    watchdog_cycles = cycle + COUNT_TOP + 20000;
+    apb_write(ADDR_RING, 32'h0004_0400);
+    core_reset(6, 0, NO_PORT);
+    check_status();
+
+    closed_flood(COUNT_TOP - 1, -1);
+    check_counters();
+    closed_flood(1, 1);
+    check_counters();
+    closed_flood(256, 0);
+    check_counters();
+
+    // A core reset clears them
+    write_config(restore);
+    core_reset(6, 0, NO_PORT);
+    wait_ready(400);
+    check_status();
+    check_counters();
+    $display("errors: ERR_CREDIT of every input held at %0d, cleared by a core reset", COUNT_TOP);
   endtask
 
   // Streams on the bypass and banked streams at once. xp, xm, yp and ym
