@@ -3147,7 +3147,7 @@ module torus_router_tb;
   // Each counts as a flit without credit and never as a bad header.
   task automatic closed_flood(int count, int step);
     int          left [NUM_PORTS];
-    bit          busy;
+    int          span;
     logic [63:0] header;
     header = header_to(EJECT, 1);
     header[HDR_DX_LSB +: COORD_W] = 6'd63;
@@ -3156,23 +3156,26 @@ module torus_router_tb;
       exp_err_credit[p] = (exp_err_credit[p] + left[p] > COUNT_TOP) ? COUNT_TOP : exp_err_credit[p] + left[p];
       stray_flit[p]     = header;
     end
-    busy = 1'b1;
-    while (busy) begin
-      busy = 1'b0;
+
+    // Each span lasts until the next input has sent its count, so the test
+    // process wakes a few times instead of in every cycle
+    span = 1;
+    while (span > 0) begin
+      span = 0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (left[p] > 0 && (span == 0 || left[p] < span)) span = left[p];
+      end
       for (int p = 0; p < NUM_PORTS; p++) begin
         stray_valid[p] = (left[p] > 0);
-        if (left[p] > 0) begin
-          left[p]--;
-          busy = 1'b1;
-        end
+        if (left[p] > 0) left[p] -= span;
       end
-      wait_clk(1);
+      if (span > 0) wait_clk(span);
     end
     wait_clk(8);
   endtask
 
   // ERR_CREDIT of every input one below its top value, at the top, and held
-  // there. ERR_HDR counts at most one chunk start in eight cycles, so its
+  // there. ERR_HDR counts at most one bad header in eight cycles, so its
   // top value takes 524,280 cycles, beyond the run time of the bench.
   task automatic counter_saturation();
     ref_config_t restore;
