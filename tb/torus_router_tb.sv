@@ -3243,18 +3243,10 @@ module torus_router_tb;
     wait_clk(8);
   endtask
 
-  // ERR_CREDIT of every input one below its top value, at the top, and held
-  // there. ERR_HDR counts at most one bad header in eight cycles, so its
-  // top value takes 524,280 cycles, beyond the run time of the bench.
-  task automatic counter_saturation();
-    ref_config_t restore;
-    restore         = reg_model;
-    watchdog_cycles = cycle + COUNT_TOP + 20000;
-    apb_write(ADDR_RING, 32'h0004_0400);
-    core_reset(6, 0, NO_PORT);
-    check_status();
-
-    closed_flood(COUNT_TOP - 1, -1);
+  // Counts of first - p on input p, 1 + p more, and 256 more, each checked,
+  // then a core reset under the restored configuration clears them
+  task automatic saturation_steps(int first, ref_config_t restore);
+    closed_flood(first, -1);
     check_counters();
     closed_flood(1, 1);
     check_counters();
@@ -3267,6 +3259,19 @@ module torus_router_tb;
     wait_ready(400);
     check_status();
     check_counters();
+  endtask
+
+  // ERR_CREDIT of every input one below its top value, at the top, and held
+  // there. ERR_HDR counts at most one bad header in eight cycles, so its
+  // top value takes 524,280 cycles, beyond the run time of the bench.
+  task automatic counter_saturation();
+    ref_config_t restore;
+    restore         = reg_model;
+    watchdog_cycles = cycle + COUNT_TOP + 20000;
+    apb_write(ADDR_RING, 32'h0004_0400);
+    core_reset(6, 0, NO_PORT);
+    check_status();
+    saturation_steps(COUNT_TOP - 1, restore);
     $display("errors: ERR_CREDIT of every input held at %0d, cleared by a core reset", COUNT_TOP);
   endtask
 
