@@ -3243,14 +3243,60 @@ module torus_router_tb;
     wait_clk(8);
   endtask
 
+  // One-chunk bad headers back to back, count + step * p of them on input p.
+  // The torus inputs send VC 3, which is neither paid nor counted without
+  // credit. The messaging units send a destination beyond the ring and
+  // start a chunk only with a credit, which the discard refunds.
+  task automatic header_stream(int count, int step);
+    int          left [NUM_PORTS];
+    bit          busy;
+    logic [63:0] header;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      left[p]        = count + step * p;
+      exp_err_hdr[p] = (exp_err_hdr[p] + left[p] > COUNT_TOP) ? COUNT_TOP : exp_err_hdr[p] + left[p];
+      header         = header_to(EJECT, 1);
+      if (p < NUM_LINKS) header = set_header_vc(header, 3);
+      else header[HDR_DX_LSB +: COORD_W] = 6'd63;
+      stray_flit[p] = header;
+    end
+
+    // One chunk slot per pass
+    busy = 1'b1;
+    while (busy) begin
+      busy = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        stray_valid[p] = (left[p] > 0) && (p < NUM_LINKS || tx_credit[p][0] > 0);
+        if (stray_valid[p]) begin
+          left[p]--;
+          if (p >= NUM_LINKS) tx_credit[p][0]--;
+        end
+        if (left[p] > 0) busy = 1'b1;
+      end
+      wait_clk(FLITS_PER_CHUNK);
+    end
+    stray_valid = '0;
+
+    // Every refund is back
+    wait_clk(64);
+    for (int p = NUM_LINKS; p < NUM_PORTS; p++) begin
+      if (tx_credit[p][0] != reservation(core_cfg, p, 0)) begin
+        fail($sformatf("%s holds %0d credits after its bad headers, pool %0d", PORT_NAME[p], tx_credit[p][0],
+                       reservation(core_cfg, p, 0)));
+      end
+    end
+  endtask
+
   // Counts of first - p on input p, 1 + p more, and 256 more, each checked,
   // then a core reset under the restored configuration clears them
-  task automatic saturation_steps(int first, ref_config_t restore);
-    closed_flood(first, -1);
+  task automatic saturation_steps(bit headers, int first, ref_config_t restore);
+    if (headers) header_stream(first, -1);
+    else closed_flood(first, -1);
     check_counters();
-    closed_flood(1, 1);
+    if (headers) header_stream(1, 1);
+    else closed_flood(1, 1);
     check_counters();
-    closed_flood(256, 0);
+    if (headers) header_stream(256, 0);
+    else closed_flood(256, 0);
     check_counters();
 
     // A core reset clears them
@@ -3263,7 +3309,7 @@ module torus_router_tb;
 
   // ERR_CREDIT of every input one below its top value, at the top, and held
   // there. ERR_HDR counts at most one bad header in eight cycles, so its
-  // top value takes 524,280 cycles, beyond the run time of the bench.
+  // top value takes 524,280 cycles and has a run of its own, header_top.
   task automatic counter_saturation();
     ref_config_t restore;
     restore         = reg_model;
@@ -3271,8 +3317,18 @@ module torus_router_tb;
     apb_write(ADDR_RING, 32'h0004_0400);
     core_reset(6, 0, NO_PORT);
     check_status();
-    saturation_steps(COUNT_TOP - 1, restore);
+    saturation_steps(1'b0, COUNT_TOP - 1, restore);
     $display("errors: ERR_CREDIT of every input held at %0d, cleared by a core reset", COUNT_TOP);
+  endtask
+
+  // ERR_HDR of every input up to seven below its top value, one past it,
+  // and held there. Outside the sign-off bench, whose run time it exceeds.
+  task automatic run_header_top();
+    start_up(config_at(1, 1, 1, 4, 4, 4));
+    watchdog_cycles = cycle + FLITS_PER_CHUNK * (COUNT_TOP + NUM_PORTS + 256) + 20000;
+    saturation_steps(1'b1, COUNT_TOP, reg_model);
+    $display("header_top: ERR_HDR of every input held at %0d after %0d cycles, ERR_CREDIT at 0, cleared by a core reset",
+             COUNT_TOP, cycle);
   endtask
 
   // Streams on the bypass and banked streams at once. xp, xm, yp and ym
@@ -3730,6 +3786,8 @@ module torus_router_tb;
       "lockstep":       run_lockstep();
       "escape":         run_escape();
       "errors":         run_errors();
+      // Outside the sign-off bench for its length, run by make long-runs
+      "header_top":     run_header_top();
       "core_reset":     run_core_reset();
       "apb_reset":      run_apb_reset();
       "config":         begin
