@@ -239,7 +239,7 @@ ci-flow: synth $(FLOW_DIR)/3_1_global_place.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/3_1_global_place.def
 
 # Function checks of sign-off with coverage (from the RTL freeze on), the
-# known misses, the flow through global placement, the
+# known misses, the long runs, the flow through global placement, the
 # equivalence of the placed netlist with the RTL, and the early sign-off
 # checks on the placed DEF. The first step that fails stops the run.
 CI_JOBS          ?= $(THREADS)
@@ -256,6 +256,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_SIGNOFF)/ci-function -j $(CI_JOBS)
 	@$(MAKE) --no-print-directory known-misses
+	@$(MAKE) --no-print-directory long-runs
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory $(PLACED).v
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED).v
@@ -292,6 +293,18 @@ known-misses:
 	else \
 	  echo "known miss shuffle_offset: fails for another reason"; tail -n 20 $(OFFSET_LOG); exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Long runs
+# ----------------------------------------------------------------------------
+# Runs of the bench that exceed the sign-off bench time, in the four-state
+# simulator. header_top takes every ERR_HDR counter to its top value, about
+# 530,000 cycles.
+LONG_RUN_DIR     = build/long-runs
+
+.PHONY: long-runs
+long-runs:
+	@$(MAKE) --no-print-directory sim SIM_RUNS=+test=header_top SIM_DIR=$(LONG_RUN_DIR)
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -212,6 +212,7 @@ Other targets:
 | `make congestion`, `make ir-drop` | a trial global route with a heat map, and the flow's own drop estimate, to compare layouts |
 | `make model` | the protocol models, the first bubble rule's deadlock and the DR-30 fault (outside CI; needs the Debian package `rumur`) |
 | `make known-misses` | the runs that fail on the design as built, each passing only while it fails as listed |
+| `make long-runs` | the testbench runs too long for the sign-off bench (`header_top`, every ERR_HDR counter to 0xFFFF), in the four-state simulator |
 | `make sim` | the testbench in the four-state simulator |
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform
