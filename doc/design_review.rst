@@ -458,6 +458,15 @@ in runs R17 and R18, and with the cases added for mutants 23 and 94 it
 catches 28 and 18 (runs R19 and R20). The survivors of the first of those
 runs, and what is known of each, are listed below.
 
+The three arguments of equivalence now rest on invariants that the bench
+asserts in every run (``tb/rtr_invariants.sv``). The checkers are bound to
+the RTL modules, so they run wherever the bench runs on the RTL, and each
+was seen to fire on one small fault edit of the RTL outside the repository.
+They do not decide the mutants: the mutant check simulates a flattened
+design, to which nothing binds, and the netlists hold none of the modules
+either. Each mutant therefore stays equivalent by reasoning, and the
+assertion shows the invariant holding in every run.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 40 40 12
@@ -478,8 +487,12 @@ runs, and what is known of each, are listed below.
        taking a packet granted in the cycle of the choice. The mutant changes
        no output, by this reasoning. It was not proved by a tool, and the
        specification's rule that a hold ends when its queue is found empty
-       describes a case that cannot occur.
-     - equivalent by reasoning
+       describes a case that cannot occur. The invariant on which the
+       argument rests, that a held queue is never empty, is asserted in
+       every output's allocator hold in every run of the bench
+       (``held_queue_filled``), and fires when the hold may start on a queue
+       that is granted in the cycle of the choice.
+     - equivalent by reasoning, invariant asserted
    * - 23
      - ``!offer_ok`` stuck at 1 in the starvation test of
        ``rtr_switch_alloc``
@@ -496,8 +509,13 @@ runs, and what is known of each, are listed below.
        table's read port, in ``rtr_buffer_ctrl``
      - The phase selects exactly one output, so the other operand of this
        OR is zero whenever its result is used. The mutant changes no output,
-       by this reasoning. It was not proved by a tool.
-     - equivalent by reasoning
+       by this reasoning. It was not proved by a tool. The bench asserts in
+       every cycle of every run that the gathered chunk is exactly the
+       streaming chunk of the output that the phase picks
+       (``one_output_read``), which is the consequence of the one-output
+       selection, since the selection inside the loop cannot be seen from a
+       bound checker. It fires when the phase compare is cut to two bits.
+     - equivalent by reasoning, invariant asserted
    * - 94
      - ``linked[91]`` inverted in output 0's table read
      - The output then sees no link for chunk 91, frees it as a chunk whose
@@ -514,8 +532,15 @@ runs, and what is known of each, are listed below.
    * - 106
      - ERR_HDR saturation test of input 4 stuck at 1
      - The counter needs 65,535 bad headers, about 524,000 cycles, beyond the
-       bench's time budget. A long counter, which the bars allow for.
-     - survives
+       time that the sign-off command's simulator allows the bench. The
+       project's own ``header_top`` run (``make long-runs``, in CI) drives
+       every input's ERR_HDR to 65,535, and fails with ``ERR_HDR_4 is 0,
+       expected 65535`` on a copy of the RTL with this term stuck at 1 for
+       input 4. It is not one of the sign-off bench's twelve runs, so the
+       mutant check still counts the mutant as a survivor. The errors run
+       now drives every input's ERR_CREDIT to 65,535, which is the same
+       saturation test of the other counter.
+     - caught by ``header_top``, a survivor in the mutant check
    * - 111
      - ``reads_left == 0`` stuck at 1 in an output's request for its next
        chunk
@@ -523,5 +548,8 @@ runs, and what is known of each, are listed below.
        flits in eight cycles, so its next turn comes exactly when
        ``reads_left`` returns to 0, and the term is implied by the turn. The
        mutant changes no output, by this reasoning. The term is redundant in
-       the RTL and was left, because the RTL is frozen.
-     - equivalent by reasoning
+       the RTL and was left, because the RTL is frozen. The bench asserts in
+       every output unit and every run that ``reads_left`` is 0 at each read
+       turn (``turn_reads_done``), which covers the request for the next
+       chunk. It fires when an output may take a turn with one read left.
+     - equivalent by reasoning, invariant asserted

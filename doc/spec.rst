@@ -1094,7 +1094,8 @@ Run                 What it drives and checks
 ``errors``          every kind of bad header among good traffic, a packet sent without
                     credit on every input once one VC of each is full (4-chunk packets on
                     six inputs, counted exactly), credit return after a discard, the
-                    counters
+                    counters, then flits into closed ports until every input's ERR_CREDIT
+                    reads 65,535, held there and cleared by a core reset
 ``core_reset``      ``rst_n`` in mid-traffic, in a cycle in which a bypassed packet and two
                     banked packets are arriving, with the link models reset with it and
                     released up to 16 cycles apart, a stray flit in the first cycle after
@@ -1123,7 +1124,20 @@ Run                 What it drives and checks
                     the 8-cycle period and the packets of each frame of one length of one
                     to four chunks, with the same checks on the inputs and on the bound.
                     Its packets overlap on the outputs and are mostly banked.
+``header_top``      one-chunk bad headers back to back on all eight inputs until every
+                    input's ERR_HDR reads 65,535, held there for 256 more, ERR_CREDIT at 0,
+                    every refunded credit back, and a core reset that clears all sixteen
+                    counters
 =================== ==========================================================================
+
+The ``header_top`` run takes 530,431 cycles, beyond the time that the sign-off
+command's two-state simulator allows its bench, so it is not one of the
+twelve runs of ``design.json``. ``make long-runs`` runs it in the four-state
+simulator, in CI too. Every run on the RTL also carries three assertions bound
+into the RTL modules (``tb/rtr_invariants.sv``): an output's allocator never
+holds an empty queue, the link table's read gathers exactly the streaming
+chunk of the output that the phase picks, and ``reads_left`` is 0 at each
+output's read turn.
 
 Packet k of input i goes to entry (i + k) mod 8 of the list ``xp``, ``xm``,
 ``yp``, this node, ``ym``, ``zp``, ``zm``, this node. Each frame of packets is
@@ -1192,7 +1206,7 @@ takes a workload only from a run that passes on the final netlist, so the
 ``shuffle_offset`` run, which loads every output more evenly, cannot serve.
 
 The runs on the RTL of the lane change are listed below, in the four-state
-simulator with seed 1, with the bench of commit 91d6134.
+simulator with seed 1, with the bench of commit e0f9a5e.
 
 ====================== ======== ======= ===============================================
 Run                    Packets  Result  Figures
@@ -1209,13 +1223,16 @@ Run                    Packets  Result  Figures
 ``escape``             4,253    pass    escape streams 21 of 40 and 3 of 56 bypassed,
                                         4 credits back for each; held packet left after
                                         62 cycles
-``errors``             17,797   pass    7,964 bad headers, 7,964 chunks without credit
+``errors``             17,797   pass    7,964 bad headers, 7,964 chunks without credit,
+                                        ERR_CREDIT of every input held at 65,535
 ``core_reset``         742      pass
 ``apb_reset``          1,455    pass
 ``config``             640      pass
 ``shuffle``            1,620    pass    8.0000 flits in and out per cycle (phase 2),
                                         every output 1.0, trail 6 (ejection 12)
 ``shuffle_offset``     517      fail    7.8213 flits in, 7.7656 out per cycle
+``header_top``         0        pass    ERR_HDR of every input held at 65,535 after
+                                        530,431 cycles (its packets are not tabled)
 ====================== ======== ======= ===============================================
 
 The sign-off command's bench check runs the twelve runs of ``design.json``
@@ -1223,7 +1240,6 @@ in its two-state simulator, and its figures are those of the run records.
 
 The cases below are not covered by any run:
 
-* a counter that saturates at 0xFFFF,
 * a messaging unit that sends a body chunk without credit (Section 3.5),
 * a STATUS read in the ``pclk`` cycle in which the core opens its ports,
 * the 24-cycle bound on ejection credit return, because the link models return
