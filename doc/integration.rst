@@ -150,8 +150,9 @@ Shift runs at 100 MHz with 4 ns of tester delay on every port.
 
 ``make views`` writes a Liberty model of each revision at the slow corner
 (SS, 0.63 V, 100 C) and the fast one (FF), in functional mode, each in a
-session of its own, from the functional constraints with the specification's
-driver (``BUFx4_ASAP7_75t_L``) on every input but the clocks. Paths through
+session of its own, from the functional constraints without their driving
+cells, so that no arc carries a driver beside the one that the top level
+gives each input. Paths through
 the banks rest on the banks' typical-only view with a 10% derate, so the
 models are estimates, and each says so in its first line. The kit's
 extraction rules hold one corner, so the one SPEF serves both models, as in

@@ -64,8 +64,8 @@ The changes below are in the flow and the floorplan.
 ==================
 
 * Each revision has its own sign-off configuration with a frozen table.
-* The timing models carry the specification's driver on every input but the
-  clocks, are marked as estimates, and are compared with the port budgets
+* The timing models are written without any driving cell, one corner a
+  session, are marked as estimates, and are compared with the port budgets
   (``make model-ports``). The SDC views hold both modes.
 * The integration notes are new.
 * The bench adds the ``shuffle`` run to sign-off and the cases of DR-28 to
