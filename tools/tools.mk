@@ -156,7 +156,8 @@ eqcheck:
 BENCH_TOP         =  $(call json_words,[d["bench"]["top"]])
 BENCH_TIMESCALE   =  $(call json_words,[d["bench"].get("timescale") or ""])
 SIM_FILES         =  $(RTL_FILES) macros/fakeregfile_128x64.sv \
-                     $(wildcard tb/kit_models/*.sv) $(call json_words,d["bench"]["files"])
+                     $(wildcard tb/kit_models/*.sv) $(call json_words,d["bench"]["files"]) \
+                     $(BENCH_CHECKERS)
 SIM_DIR           ?= build/sim
 SIM_PERIOD        ?= +period_ns=1.25
 SIM_SEED          ?= 1
