@@ -239,9 +239,10 @@ ci-flow: synth $(FLOW_DIR)/3_1_global_place.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/3_1_global_place.def
 
 # Function checks of sign-off with coverage (from the RTL freeze on), the
-# known misses, the long runs, the flow through global placement, the
-# equivalence of the placed netlist with the RTL, and the early sign-off
-# checks on the placed DEF. The first step that fails stops the run.
+# bench in the four-state simulator with the invariant checkers, the known
+# misses, the long runs, the flow through global placement, the equivalence
+# of the placed netlist with the RTL, and the early sign-off checks on the
+# placed DEF. The first step that fails stops the run.
 CI_JOBS          ?= $(THREADS)
 CI_SIGNOFF       ?= build/signoff
 PLACED           =  $(FLOW_DIR)/3_1_global_place
@@ -255,6 +256,7 @@ SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(VARIANT))
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_SIGNOFF)/ci-function -j $(CI_JOBS)
+	@$(MAKE) --no-print-directory sim SIM_DIR=build/sim-ci
 	@$(MAKE) --no-print-directory known-misses
 	@$(MAKE) --no-print-directory long-runs
 	@$(MAKE) --no-print-directory ci-flow
@@ -271,6 +273,14 @@ $(PLACED).v: $(PLACED).odb scripts/write_netlist.tcl
 	@DEF=$(PLACED).def NETLIST_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
 	  NETLIST= SDC= $(OPENROAD) -no_init -no_splash -exit scripts/write_netlist.tcl \
 	  > $(FLOW_DIR)/write_netlist.log 2>&1 || { tail -n 20 $(FLOW_DIR)/write_netlist.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Invariant checkers
+# ----------------------------------------------------------------------------
+# The checkers are bound into RTL modules. The sign-off command's bench may
+# not reach inside the design, so they join only the project's own runs
+# (make sim, known-misses and long-runs).
+BENCH_CHECKERS   = tb/rtr_invariants.sv
 
 # ----------------------------------------------------------------------------
 # Known misses

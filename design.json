@@ -49,8 +49,7 @@
     "top": "torus_router_tb",
     "files": [
       "tb/rtr_ref_pkg.sv",
-      "tb/torus_router_tb.sv",
-      "tb/rtr_invariants.sv"
+      "tb/torus_router_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -459,13 +459,15 @@ catches 28 and 18 (runs R19 and R20). The survivors of the first of those
 runs, and what is known of each, are listed below.
 
 The three arguments of equivalence now rest on invariants that the bench
-asserts in every run (``tb/rtr_invariants.sv``). The checkers are bound to
-the RTL modules, so they run wherever the bench runs on the RTL, and each
-was seen to fire on one small fault edit of the RTL outside the repository.
-They do not decide the mutants: the mutant check simulates a flattened
-design, to which nothing binds, and the netlists hold none of the modules
-either. Each mutant therefore stays equivalent by reasoning, and the
-assertion shows the invariant holding in every run.
+asserts in every run of the four-state simulator (``tb/rtr_invariants.sv``,
+in ``make sim``, ``make known-misses`` and ``make long-runs``, all in CI).
+The checkers are bound to the RTL modules, and each was seen to fire on one
+small fault edit of the RTL outside the repository. The sign-off command's
+design check fails a bench that binds into the design, so the checkers stay
+out of its bench and its runs. They do not decide the mutants either: the
+mutant check simulates a flattened design, to which nothing binds. Each
+mutant therefore stays equivalent by reasoning, and the assertion shows the
+invariant holding in every run of the project's simulator.
 
 .. list-table::
    :header-rows: 1
@@ -489,8 +491,8 @@ assertion shows the invariant holding in every run.
        specification's rule that a hold ends when its queue is found empty
        describes a case that cannot occur. The invariant on which the
        argument rests, that a held queue is never empty, is asserted in
-       every output's allocator hold in every run of the bench
-       (``held_queue_filled``), and fires when the hold may start on a queue
+       every output's allocator hold in every four-state run of the
+       bench (``held_queue_filled``), and fires when the hold may start on a queue
        that is granted in the cycle of the choice.
      - equivalent by reasoning, invariant asserted
    * - 23
@@ -510,7 +512,7 @@ assertion shows the invariant holding in every run.
      - The phase selects exactly one output, so the other operand of this
        OR is zero whenever its result is used. The mutant changes no output,
        by this reasoning. It was not proved by a tool. The bench asserts in
-       every cycle of every run that the gathered chunk is exactly the
+       every cycle of every four-state run that the gathered chunk is the
        streaming chunk of the output that the phase picks
        (``one_output_read``), which is the consequence of the one-output
        selection, since the selection inside the loop cannot be seen from a
@@ -549,7 +551,7 @@ assertion shows the invariant holding in every run.
        ``reads_left`` returns to 0, and the term is implied by the turn. The
        mutant changes no output, by this reasoning. The term is redundant in
        the RTL and was left, because the RTL is frozen. The bench asserts in
-       every output unit and every run that ``reads_left`` is 0 at each read
+       every output unit and four-state run that ``reads_left`` is 0 at each read
        turn (``turn_reads_done``), which covers the request for the next
        chunk. It fires when an output may take a turn with one read left.
      - equivalent by reasoning, invariant asserted

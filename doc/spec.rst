@@ -1133,11 +1133,14 @@ Run                 What it drives and checks
 The ``header_top`` run takes 530,431 cycles, beyond the time that the sign-off
 command's two-state simulator allows its bench, so it is not one of the
 twelve runs of ``design.json``. ``make long-runs`` runs it in the four-state
-simulator, in CI too. Every run on the RTL also carries three assertions bound
-into the RTL modules (``tb/rtr_invariants.sv``): an output's allocator never
-holds an empty queue, the link table's read gathers exactly the streaming
-chunk of the output that the phase picks, and ``reads_left`` is 0 at each
-output's read turn.
+simulator, in CI too. Every run in the four-state simulator (``make sim``,
+``make known-misses`` and ``make long-runs``, all in CI) also carries three
+assertions bound into the RTL modules (``tb/rtr_invariants.sv``): an
+output's allocator never holds an empty queue, the link table's read gathers
+exactly the streaming chunk of the output that the phase picks, and
+``reads_left`` is 0 at each output's read turn. The sign-off command's
+design check fails a bench that binds into the design, so its runs carry no
+such assertion.
 
 Packet k of input i goes to entry (i + k) mod 8 of the list ``xp``, ``xm``,
 ``yp``, this node, ``ym``, ``zp``, ``zm``, this node. Each frame of packets is
