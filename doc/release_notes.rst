@@ -75,7 +75,14 @@ The changes below are in the flow and the floorplan.
   drains, cycles the whole buffer through multi-chunk packets, and holds a
   starved packet beside queues that have an offer, which catches two more
   mutants of sign-off's draw.
-* ``make signoff`` builds and signs off both revisions side by side.
+* The errors run drives every input's ERR_CREDIT to 0xFFFF and holds it
+  there. The ``header_top`` run does the same for ERR_HDR, in 530,431
+  cycles, and runs outside the sign-off bench (``make long-runs``, in CI).
+* Three invariants on which the equivalent mutants rest are asserted by
+  checkers bound into the RTL, in every run of the four-state simulator.
+* The shuffle runs print the credit loop of each injected chunk.
+* ``make signoff`` builds both revisions side by side and signs them off one
+  after the other, and the die-area limit is the renewed one.
 
 5 Known limitations
 ===================
