@@ -35,6 +35,8 @@ R17    88dfd0b   GDS          +33.2           0            +14.98    0          
 R18    88dfd0b   GDS          +38.6           0            +15.01    0          0      15,346
 R19    f3e9756   GDS          +33.2           0            +14.98    0          0      15,382
 R20    f3e9756   GDS          +38.6           0            +15.01    0          0      15,346
+R21    7c5ce37   GDS          +33.2           0            +14.98    0          0      15,382
+R22    7c5ce37   GDS          +38.6           0            +15.01    0          0      15,346
 =====  ========  ===========  ==============  ===========  ========  =========  =====  ==========
 
 R01 ran on the RTL before its first commit. R02's setup figure is the whole
@@ -56,11 +58,15 @@ keeps the netlist's logic, and the sign-off command ran in full on both
 (record r10_lane_change_signoff.rst). R19 and R20 rebuilt both from a clean
 clone through ``make signoff`` to the same DEF files, and the sign-off
 command ran on them with the bench of commit f3e9756 (record
-r11_clean_checkout_signoff.rst). Overflow is the global route's count of
+r11_clean_checkout_signoff.rst). R21 and R22 rebuilt both once more through
+``make signoff`` from a clean clone of commit 7c5ce37, to the same DEF files,
+for the sign-off of release 1.0, and the release bars ran on those layouts
+as R23 (``base``) and R24 (``narrow``) (record r12_release_signoff.rst).
+Overflow is the global route's count of
 tracks short of real capacity. From R15 on the router also reports tracks
 over the capacity that it holds back over the banks (403 in R17 and 609 in
 R18), which no gcell edge is short of.
 
 ``signoff.csv`` in this folder holds the main figures of the last full
-sign-off run of each revision (R19 and R20). The sign-off command writes it
+sign-off run of each revision (R21 and R22). The sign-off command writes it
 when it runs with ``--record``, and compares later runs with it.

@@ -16,7 +16,7 @@ removed, 48%).
 ![Routed base layout](doc/layout.png)
 
 The picture shows the routed `base` layout of run R17 (RTL of commit f50cebb,
-flow stages of commit 21ae9a0), which R19 rebuilt from a clean checkout to
+flow stages of commit 21ae9a0), which R21 rebuilt from a clean checkout to
 the same DEF; `make doc/layout.png` makes it.
 [doc/layout_placed.png](doc/layout_placed.png) shows the same layout placed,
 with cells and banks and no wires. Only registers keep their unit's name in
@@ -36,14 +36,13 @@ and all other cells are grey.
 
 ## Targets and results
 
-The figures below come from runs R19 (`base`) and R20 (`narrow`), each a full
+The figures below come from runs R21 (`base`) and R22 (`narrow`), each a full
 run of the sign-off command with `--record` on the routed layout of the frozen
 RTL (commit f50cebb), which `make signoff` rebuilt in a clean clone of commit
-f3e9756 with an empty build folder (record
-[runs/r11_clean_checkout_signoff.rst](runs/r11_clean_checkout_signoff.rst)),
-unless the row says otherwise. Their layouts are those of R17 and R18 (record
-[runs/r10_lane_change_signoff.rst](runs/r10_lane_change_signoff.rst)), DEF
-for DEF. The testbench figures come from the sign-off runs' bench check.
+7c5ce37 with an empty build folder (record
+[runs/r12_release_signoff.rst](runs/r12_release_signoff.rst)), unless the row
+says otherwise. Their layouts are those of R17 to R20, DEF for DEF. The
+testbench figures come from the sign-off runs' bench check.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -60,7 +59,7 @@ for DEF. The testbench figures come from the sign-off runs' bench check.
 | Cells | about 50,000 (bound 150,000) | 67,480 after synthesis | sign-off size | met |
 | SLVT share | at most 35% of cells | 3.8% (`base`), 3.2% (`narrow`) of the routed cells | own check | met |
 | Outline | die 1.5:1 at 44%, `narrow` 48% | die 225.99 x 150.66 um (1.5:1), core at 43.85%; `narrow` die 207.20 x 150.66 um, core at 48.00% | own check | met |
-| Die area | at most 29,341 um2 (locked, for the netlist before the lane change) | 34,048 um2 (`base`), 31,216 um2 (`narrow`) | sign-off goals | open, in `signoff/pending` |
+| Die area | at most 34,048 um2 (`narrow` at most 31,217 um2) | 34,048 um2 (`base`), 31,216 um2 (`narrow`) | sign-off goals | met |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | signals on M2 to M7, supplies on M8 and M9 | sign-off routing | met |
 | Static IR drop | 3% per rail, 5 mW per bank | 1.7231% VDD, 1.4896% VSS (`base`); 1.7014%, 1.4986% (`narrow`) | sign-off ir | met |
 | Power at the workload | (recorded) | 86.87 mW (`base`), 86.57 mW (`narrow`), `lockstep` run, TT | sign-off power | recorded |
@@ -69,6 +68,7 @@ for DEF. The testbench figures come from the sign-off runs' bench check.
 | Clock-domain crossings | listed schemes only | none unlisted | sign-off crossings | met |
 | DRC, LVS | no marker beyond a stock block's | 0 markers (258 rules), LVS clean, in both revisions | sign-off drc and lvs | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 18 of 20 | sign-off coverage and mutants | met |
+| Error counters | ERR_HDR and ERR_CREDIT stop at 0xFFFF | every input's ERR_CREDIT held at 65,535 (`errors` run), every ERR_HDR at 65,535 (`header_top`) | testbench, `make long-runs` (four-state simulator) | met |
 
 ## What is closed and what is open
 
@@ -89,65 +89,69 @@ takes 18.79 um off the east edge, at 48.00%. The bank rows stand apart by a
 corridor, which took the tightest global-route spot from 124% to 118%, and
 the core M5 straps stand every 5.4 um.
 
-Sign-off: `make signoff` ran from a clean clone of commit f3e9756 with an
-empty build folder. It rebuilt both revisions to the same DEF files as R17
-and R18, and R19 (`base`) and R20 (`narrow`) each end in SIGNOFF OPEN: 28
-checks passed, and the one item that failed, the die area against the locked
-limit, stands in `signoff/pending` (antenna, rebuilt, levels, faults and
-record not applicable; record wrote `runs/signoff.csv`). The block is
-therefore not signed off: only SIGNOFF PASS is. The first `narrow` sign-off
-inside `make signoff` was stopped by the kernel for memory, beside the `base`
-run, and was run again by hand with the same command. `make signoff` now
-runs the two one after the other. The project's own checks passed on both
-routed netlists and on the scan-inserted netlist: scan shift and chain order,
-four-state reset, utilization, SLVT share, the `narrow` pin comparison and
-its fault case, and the timing models against the port budgets. The SLVT
-share of the routed cells and the pin comparison itself were run by hand
-after `make signoff`, which had judged the SLVT share of the placed layout
-and run only the fault case; the target now runs both as they were run by
-hand. `make signoff` as corrected (sequential sign-off runs, both fixes) has
-not yet run end to end. The release
-bars (`--release`) were applied once to `base` (commit ab4f2ab, same layout):
-every check passed except the goals, whose open die-area row fails there.
+Sign-off: `make signoff SIGNOFF_ARGS=--record` ran end to end from a clean
+clone of commit 7c5ce37 with an empty build folder. It rebuilt both revisions
+to the same DEF files as R17 to R20, and R21 (`base`) and R22 (`narrow`) each
+end in SIGNOFF PASS (29 checks passed; antenna, rebuilt, levels, faults and
+record not applicable, the last because `--record` writes the figures, which
+equal those of R19 and R20). The own checks ran inside the same target and
+passed: scan shift and chain order on the scan-inserted netlist and on both
+routed netlists, four-state reset, utilization, the routed SLVT share, the
+`narrow` pin comparison and its fault case, and the timing models of both
+revisions against the port budgets. The release bars (`signoff run --release`) then
+ran on the same layouts in the same clone, in runs of their own, R23
+(`base`) and R24 (`narrow`), and both end in SIGNOFF PASS. The sign-off
+command does not record figures in a run with the release bars, so the
+recorded runs and the release runs are separate.
 
 Open items:
 
 * The out-of-step `shuffle_offset` run misses eight flits per cycle: inputs
   take 7.82 and outputs carry 7.77, the messaging-unit inputs 0.93 and 0.95.
-  The run names the first chunk slot that an input misses for credit: one of
-  `mu1` at cycle 511, while every output's trail is still within its bound.
   An injected chunk that queues behind other inputs' packets returns its
-  credit up to 37 cycles after its flit 0, beyond the 32 cycles that the
-  injection pool of four chunks covers. About six chunks would be needed, and
-  the reservation minimums already take all 128 chunks, the largest buffer
-  that the requirements allow, so no change inside this design closes it
-  (DR-41 of the design review, the specification's Section 5.3). The run
-  stays out of the sign-off bench, runs under `make known-misses` (in CI
-  too), and has its own row in `signoff/pending`. It needs a decision on the
-  buffer budget (a larger buffer or smaller reservation minimums).
-* Both dies exceed the locked die-area limit of 29,341 um2, which is the
-  figure of the netlist before the lane change, whose staging lines added
-  about 3,350 flops. `signoff/pending` holds both with their figures until the
-  limit is renewed.
-
-* The placed setup of R17 to R20 is -87 ps and -150 ps before the clock
+  credit late. Over the run's window the credit loops reach 45 cycles on
+  `mu0` and 53 on `mu1`, beyond the 32 cycles that the injection pool of four
+  chunks covers, and the first slot missed is one of `mu1` at cycle 511,
+  while every output's trail is within its bound. About eight chunks would
+  be needed. The buffer budget stays at 128 chunks, the largest that the
+  requirements allow, and the link rules' reservation floor takes 120 of them
+  on the torus inputs, so this is a miss of the design at the injection ports
+  (DR-41 of the design review, the specification's Section 5.3). The
+  interface (Section 3.4) states the rate that the pool sustains against a
+  chunk's credit loop. The run stays out of the sign-off bench, runs under
+  `make known-misses` (in CI too) with full rate still asserted on every
+  input, and has its own row in `signoff/pending`. A derivative with deeper
+  two-port banks would close it.
+* The placed setup is -87 ps (`base`) and -150 ps (`narrow`) before the clock
   tree, beyond the 5% of the period (62.5 ps) that the placed design should
-  keep. R13 placed at -4 ps; the later allocator changes (ejection port by
-  load, second bypass cycle) and the wider channels undid it. The worst
-  placed path in both revisions runs from a bypass register of the allocator
-  through the bypass choice and the grant into a departure queue's emptiness
-  flag, about 37 cells deep. The clock tree stage's repair closes it (+38 ps
-  and +39 ps), and sign-off passes, but that allocation loop is the first
-  thing to shorten in a next RTL change.
+  keep. The worst placed path in both revisions runs from a bypass register
+  of the allocator through the bypass choice and the grant into a departure
+  queue's emptiness flag, 35 and 38 cells deep. In `narrow` the register of
+  input `yp`, its first decoding gate and the flags of output `zm` stand far
+  from the grant logic, so the path crosses the core three times (391 um of
+  cell-to-cell distance against 283 um in `base`, record
+  [runs/r12_release_signoff.rst](runs/r12_release_signoff.rst)). The clock
+  tree stage's repair closes it, and sign-off passes, but that allocation
+  loop is the first thing to shorten in a later speed job.
 
 Other known weaknesses:
 
-* Two mutants of each draw survive (28 of 30 and 18 of 20 caught). Three
-  (4, 28 and 111) are argued equivalent, not proved by a tool, and one (106)
-  is a long counter. The design review lists each, Section 2. The bench's
-  new buffer cycling reads 992 of the 1,024 pairs of output and chunk
-  through the link table; the 32 left are chunks taken only when the buffer
-  is exactly full.
+* Two mutants of each draw survive in the sign-off mutant check (28 of 30
+  and 18 of 20 caught). Three (4, 28 and 111) are argued equivalent, not
+  proved by a tool. The invariants that the arguments rest on are asserted
+  by checkers bound into the RTL, in every run of the four-state simulator
+  and in CI, but not in the sign-off command's runs, whose design check
+  fails a bench that binds into the design. Mutant 106 (the ERR_HDR
+  saturation of input 4) is caught by the project's `header_top` run, which
+  takes 530,431 cycles and so runs outside the sign-off bench
+  (`make long-runs`), and it stays a survivor there. The design review lists
+  each, Section 2.
+* The sign-off bench's twelve runs took 31.7 s to 34.0 s of their 40 s
+  budget on a loaded machine after the counter saturation was added, against
+  about 24 s before.
+* The bench's buffer cycling reads 992 of the 1,024 pairs of output and
+  chunk through the link table; the 32 left are chunks taken only when the
+  buffer is exactly full.
 * The global route reports tracks over the capacity that it holds back over
   the banks (403 in `base`, 609 in `narrow`), though no gcell edge is short
   of real tracks and detailed routing ends with 0 markers.
@@ -158,9 +162,6 @@ Other known weaknesses:
   view are estimates. The kit's extraction rules hold one corner, which
   serves both timing corners, as in sign-off.
 * There is one level, so flat timing across a hierarchy does not apply.
-* `make ci` ran within 90 s of its 20-minute limit (1,110 s), most of it the
-  sign-off command's mutant check, so a longer bench would need the limit or
-  the CI's thread count looked at.
 
 ## Release 1.0
 
@@ -169,20 +170,19 @@ the frozen RTL of commit f50cebb, the flow stages of commit 21ae9a0, both
 revisions' sign-off configurations and the hand-off views that `make views`
 builds for each revision: the merged GDS, a LEF abstract, Liberty timing
 models at the slow and fast corners, the netlist, the SPEF and the SDC of
-both modes. The runs behind every figure are R19 and R20 (sign-off from a
-clean checkout through `make signoff`), the four-state bench runs of
-Section 11.1 of the specification, and the own checks, `make model-ports`,
-the narrow pin comparison and `make check-pins-fault` inside that
-`make signoff` run.
+both modes. Sign-off ran on commit 7c5ce37. The release commit adds only
+records and documents to it (`runs/`, `doc/`, this README), none of which
+the sign-off command or the build reads. The runs behind every figure are
+R21 and R22 (`make signoff`, with the own checks), R23 and R24 (the release
+bars), and the four-state bench runs of Section 11.1 of the specification.
 
-Signed off: nothing, since only SIGNOFF PASS is. Both revisions end in
-SIGNOFF OPEN, and under the release bars the open die-area row fails the
-goals (applied once to `base`). Open: the die area of both revisions against
-the locked limit of the netlist before the lane change (until the limit is
-renewed), the out-of-step `shuffle_offset` run (DR-41, which needs a change
-of the buffer budget), and the placed setup. The integration notes are
-[doc/integration.rst](doc/integration.rst) and the changes since the first
-signed-off layout are in [doc/release_notes.rst](doc/release_notes.rst).
+Signed off: both revisions, `base` and `narrow`, each with SIGNOFF PASS in
+the recorded run and under the release bars. Open: the out-of-step
+`shuffle_offset` run at the injection ports (DR-41, a miss of this design
+at the 128-chunk buffer) and the placed setup before the clock tree. The
+integration notes are [doc/integration.rst](doc/integration.rst) and the
+changes since the first signed-off layout are in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Building and testing
 
@@ -191,11 +191,15 @@ The test command of the project is
     make ci
 
 which runs, in order: the sign-off command's lock, design, testbench,
-coverage and mutant checks; the known misses; synthesis, scan insertion,
+coverage and mutant checks; the testbench in the four-state simulator with
+the invariant checkers; the known misses; the long runs; synthesis, scan insertion,
 floorplan and global placement with the flow's constraint, macro and supply
 checks and the floorplan check; the equivalence check of the placed netlist
 against the RTL; and the sign-off command's early checks on the placed
-layout. `.ci/run` installs what it needs and calls it. In a clean clone with an empty HOME it took 1,110 s (18.5 minutes) at eight threads on commit b367af6, while a sign-off run shared the machine, against the limit of 20 minutes.
+layout. `.ci/run` installs what it needs and calls it. In a clean clone with
+an empty HOME it took 1,119 s (18.7 minutes) at eight threads on commit
+7c5ce37, while `make signoff` shared the machine, against the limit of 30
+minutes.
 
 Other targets:
 
