@@ -93,7 +93,7 @@ under the sign-off command's keys; the project's own row for the
 
 .. code-block:: text
 
-   R24 narrow, --release (69 min at seven jobs, beside R23 for its first 44 minutes)
+   R24 narrow, --release (69 min at seven jobs, beside R23 for its first 39 minutes)
    PASS  lock         1 of 1 items passed
    PASS  slack        42 of 42 items passed    setup +53.9 ps func SS, hold +12.9 ps FF
    PASS  coverage     3 of 3 items passed      100% of lines, 100% of branches
