@@ -455,7 +455,8 @@ The findings are listed below.
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic. On the frozen RTL the bench caught 27 and 17 of them
 in runs R17 and R18, and with the cases added for mutants 23 and 94 it
-catches 28 and 18 (runs R19 and R20). The survivors of the first of those
+catches 28 and 18 (runs R19 and R20, and again in R21 and R22 with the
+counter saturation). The survivors of the first of those
 runs, and what is known of each, are listed below.
 
 The three arguments of equivalence now rest on invariants that the bench
@@ -492,8 +493,8 @@ invariant holding in every run of the project's simulator.
        describes a case that cannot occur. The invariant on which the
        argument rests, that a held queue is never empty, is asserted in
        every output's allocator hold in every four-state run of the
-       bench (``held_queue_filled``), and fires when the hold may start on a queue
-       that is granted in the cycle of the choice.
+       bench (``held_queue_filled``), and fires when the hold may start on
+       a queue that is granted in the cycle of the choice.
      - equivalent by reasoning, invariant asserted
    * - 23
      - ``!offer_ok`` stuck at 1 in the starvation test of
@@ -551,7 +552,7 @@ invariant holding in every run of the project's simulator.
        ``reads_left`` returns to 0, and the term is implied by the turn. The
        mutant changes no output, by this reasoning. The term is redundant in
        the RTL and was left, because the RTL is frozen. The bench asserts in
-       every output unit and four-state run that ``reads_left`` is 0 at each read
-       turn (``turn_reads_done``), which covers the request for the next
+       every output unit and four-state run that ``reads_left`` is 0 at each
+       read turn (``turn_reads_done``), which covers the request for the next
        chunk. It fires when an output may take a turn with one read left.
      - equivalent by reasoning, invariant asserted

@@ -54,7 +54,7 @@ testbench figures come from the sign-off runs' bench check.
 | Port register skew, clock slew | within 62.5 ps of the mean, at most 60 ps at TT | 13.1 ps and 35.2 ps (`base`); 18.1 ps and 53.8 ps (`narrow`), port skew at SS | sign-off clocks | met |
 | Throughput under a permutation, flits in and out per cycle | 8.0 and 8.0 | 8.0 and 8.0 | testbench `workload` run | met |
 | Throughput when destinations change with every packet, inputs in step | 8.0 and 8.0 | 8.0 and 8.0 | testbench `shuffle` run | met |
-| Throughput when destinations change with every packet, inputs out of step | 8.0 and 8.0 | 7.82 in, 7.77 out | `shuffle_offset` run, `make known-misses` (four-state simulator) | open |
+| Throughput when destinations change with every packet, inputs out of step | 8.0 and 8.0 | 7.82 in, 7.77 out | `shuffle_offset` run, `make known-misses` (four-state simulator, CI on commit 7c5ce37) | open |
 | Head latency | at most 8 cycles | 6 cycles | testbench `latency` run | met |
 | Cells | about 50,000 (bound 150,000) | 67,480 after synthesis | sign-off size | met |
 | SLVT share | at most 35% of cells | 3.8% (`base`), 3.2% (`narrow`) of the routed cells | own check | met |
@@ -68,7 +68,7 @@ testbench figures come from the sign-off runs' bench check.
 | Clock-domain crossings | listed schemes only | none unlisted | sign-off crossings | met |
 | DRC, LVS | no marker beyond a stock block's | 0 markers (258 rules), LVS clean, in both revisions | sign-off drc and lvs | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 18 of 20 | sign-off coverage and mutants | met |
-| Error counters | ERR_HDR and ERR_CREDIT stop at 0xFFFF | every input's ERR_CREDIT held at 65,535 (`errors` run), every ERR_HDR at 65,535 (`header_top`) | testbench, `make long-runs` (four-state simulator) | met |
+| Error counters | ERR_HDR and ERR_CREDIT stop at 0xFFFF | every input's ERR_CREDIT held at 65,535 (`errors` run), every ERR_HDR at 65,535 (`header_top`) | `errors` run (sign-off bench, R21 and R22); `header_top` run, `make long-runs` (four-state simulator, CI on commit 7c5ce37) | met |
 
 ## What is closed and what is open
 
