@@ -13,22 +13,24 @@ The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, area and pins
 against the floorplan, timing budgets by edge and corner, and the clock and
 power plans. DR-1 to DR-9 were found before design work began and are fixed in
-the plan. DR-10 to DR-19 were found while the specification was written.
-DR-20 to DR-23 are hazards that the testbench and the allocation model found in
-the RTL where it departs from the plan. DR-24 to DR-27 were found in a second
-reading of the plan against the requirements, after the first layout. They are recorded here with their
-fixes, but those departures have not had a review of their own. DR-25 led to
-the lane change of the buffer (flit k in bank k, staging lines, read turns and
-the bypass). DR-28 to DR-31 were found in a review of the change's plan, and
-DR-32 to DR-40 in a review of the changed specification by a reviewer who had
-no part in it and read only the requirements, the specification and the
-interface, working concrete cases cycle by cycle. DR-41 was found by the
-out-of-step ``shuffle_offset`` run after the second freeze, whose first
-missed chunk slot was traced to the injection pool. The covering
-tests are the testbench runs, the protocol models run by ``make model`` and
-the flow runs. The last runs of the testbench and of the models passed,
-except the ``shuffle_offset`` run of DR-41, and their results are given in the Penwortham-RTR Torus Router Specification,
-Sections 11 and 12. The flow and sign-off results are kept in the run records.
+the plan. DR-10 to DR-19 were found while the specification was written. DR-20
+to DR-23 are hazards that the testbench and the allocation model found in the
+RTL where it departs from the plan. DR-24 to DR-27 were found in a second
+reading of the plan against the requirements, after the first layout. They are
+recorded here with their fixes. Those fixes were not reviewed apart, and the
+review that gave DR-32 to DR-40 read them only as part of the whole
+specification. DR-25 led to the lane change of the buffer (flit k in bank k,
+staging lines, read turns and the bypass). DR-28 to DR-31 were found in a
+review of the change's plan, and DR-32 to DR-40 in a review of the changed
+specification by a reviewer who had no part in it and read only the
+requirements, the specification and the interface, working concrete cases
+cycle by cycle. DR-41 was found by the out-of-step ``shuffle_offset`` run
+after the second freeze, whose first missed chunk slot was traced to the
+injection pool. The covering tests are the testbench runs, the protocol models
+run by ``make model`` and the flow runs. The last runs of the testbench and of
+the models passed, except the ``shuffle_offset`` run of DR-41, and their
+results are given in the Penwortham-RTR Torus Router Specification, Sections
+11 and 12. The flow and sign-off results are kept in the run records.
 
 The findings are listed below.
 
@@ -74,7 +76,9 @@ The findings are listed below.
      - Each input has its own read slot, chosen one cycle behind its writes,
        so its chunks are always read on its own lane at a lag of 1 modulo 8.
        The RTL registers the read address before the bank, which makes the
-       head latency seven cycles.
+       head latency seven cycles. The lane change (DR-25) replaced the read
+       slots by a read turn for each output and a bypass for an idle
+       output, which takes a head to the pins in six cycles.
      - ``latency``
    * - DR-5
      - A wire stage added between write staging and the bank moves the write
@@ -166,8 +170,9 @@ The findings are listed below.
        reported beside it.
      - floorplan check in CI, flow runs
    * - DR-14
-     - A north or south pin placed in the east 15.2 um of ``base`` lies
-       outside the ``narrow`` die, so the comparison of the fixed edges fails.
+     - A north or south pin placed in the east strip of ``base`` (15.2 um in
+       the plan, 18.79 um as built) lies outside the ``narrow`` die, so the
+       comparison of the fixed edges fails.
      - medium
      - North and south pins lie west of the ``narrow`` east edge less a
        corner keep-out, in both revisions.
@@ -236,8 +241,8 @@ The findings are listed below.
        behind its other spares, and the output takes the link from the
        broadcast.
      - ``routing``, ``lockstep`` and ``core_reset``, each of which makes
-       marked frees. The allocation model checks the first cut's rule, not
-       this one.
+       marked frees, and the allocation model (``make model``), which reaches
+       a late link heard after a marked free.
    * - DR-22
      - Two inputs eject towards ``mu0`` and ``mu1``. Both packets are
        offered the same port with credit, queue there one behind the other
@@ -284,8 +289,9 @@ The findings are listed below.
        seven flits for each input, a read turn for each output and a bypass
        for a packet whose output is idle (the lane change). The review of
        the change gave DR-28 to DR-40.
-     - ``shuffle`` and its second phase with the inputs out of step, both
-       in the sign-off bench
+     - ``shuffle`` (phases 1 and 2, inputs in step), in the sign-off bench.
+       The out-of-step case is the ``shuffle_offset`` run, a known miss
+       outside it (DR-41).
    * - DR-26
      - Two inputs send continuous 1-chunk packets to +X at twice the link's
        rate. A 4-chunk packet from a third input that can only leave on +X

@@ -38,8 +38,9 @@ Ejection port chosen by load         Two ejecting streams no longer meet on one 
                                      other idles.
 VC 0 hold chosen a cycle later       Takes the round robin out of the allocation cycle; a packet
                                      granted at the choice is not held.
-Outputs' state registered for the    Placed setup from -84 ps to within 5% of the period.
-allocator
+Outputs' state registered for the    Placed setup from -84 ps to -4.2 ps (R13). Later changes
+allocator                            took it to -87 ps in ``base`` and -150 ps in ``narrow``,
+                                     which stays open.
 Escape packet whose balance covers   Counted once in ERR_CREDIT, no longer dropped silently.
 its length but not four
 ===================================  ============================================================
@@ -55,7 +56,7 @@ The changes below are in the flow and the floorplan.
 * The die, not the core, is 1.5 wide to 1 high.
 * The bank rows stand apart by a corridor, and global routing holds back a
   quarter of M6 over the banks, which took the tightest global-route spot
-  from 124% to 114%.
+  from 124% to 118% (114% on the earlier RTL).
 * The core M5 straps stand every 5.4 um, which took the ``narrow`` VDD drop
   from 2.89% to 1.66% on the earlier RTL.
 * The channels grow with the staging lines.

@@ -889,8 +889,8 @@ use the horizontal layers M4 and M6, and north and south pins the vertical
 layers M5 and M7. The pitches are 48 nm on M4 and M5 and 64 nm on M6 and M7.
 ``narrow`` keeps north, south and west pins in place and layer, and moves the
 east pins with the edge in the same order and layer. North and south pins
-therefore lie west of x = 167.1 um less a corner keep-out in both revisions
-(see DR-14).
+therefore lie west of the ``narrow`` east edge (x = 207.20 um) less the 6 um
+corner keep-out in both revisions (see DR-14).
 
 The pins per edge and the edge lengths of ``base`` are compared below.
 
@@ -993,7 +993,7 @@ the credits                used as constants                 defaults pass the c
 Any qualifying output      An output that is free for the    Two ejecting streams collided and the    3.2
                            input is preferred                ``workload`` run lost throughput
 Head latency of 6 cycles,  Read address registered before    Timing of the read choice. The bypass    6
-read one cycle behind the  the bank, 5 cycles on the bypass  meets the latency since the lane change
+read one cycle behind the  the bank, 6 cycles on the bypass  meets the latency since the lane change
 write                      and 7 to 21 banked
 Lane change: a bypassed    Up to three flits of a bypassed   The bypass is decided in the cycle in    4.2
 packet is never written    head may be written into a spare  which the head is on the bus or one
@@ -1145,9 +1145,9 @@ such assertion.
 Packet k of input i goes to entry (i + k) mod 8 of the list ``xp``, ``xm``,
 ``yp``, this node, ``ym``, ``zp``, ``zm``, this node. Each frame of packets is
 therefore a permutation of the outputs, with two inputs on ejection, and no
-input sends two packets in a row to the same node. In phase 3 the chunk
-offsets are 3, 0, 5, 1, 4, 2, 6 and 7 for ``xp`` to ``mu1``, so the messaging
-units start last.
+input sends two packets in a row to the same node. In the ``shuffle_offset``
+run, whose messages call it phase 3, the chunk offsets are 3, 0, 5, 1, 4, 2,
+6 and 7 for ``xp`` to ``mu1``, so the messaging units start last.
 
 The bound of the ``shuffle`` and ``shuffle_offset`` runs follows from two properties. An output reads
 its departure queue from the banks in its own turns without a gap, and a

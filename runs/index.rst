@@ -10,7 +10,9 @@ gives the stage each run reached and its main figures. Setup and hold are the
 worst slack of the ``clk`` paths at the slow and fast corners, in ps; TNS is
 that of the whole design in the flow's own constraints, which also time the
 one static path from ``test_mode`` to ``scan_out[8]`` (R04). Area is the
-standard-cell area reported by the flow at its last stage.
+design area that the flow reports at its last stage, which counts the banks
+with the cells. The sign-off command's cell area leaves the banks out
+(12,980 um2 in R21 and 12,947 um2 in R22).
 
 =====  ========  ===========  ==============  ===========  ========  =========  =====  ==========
 Run    Commit    Stage        Setup WNS       TNS          Hold      Overflow   DRC    Area um2
@@ -37,35 +39,38 @@ R19    f3e9756   GDS          +33.2           0            +14.98    0          
 R20    f3e9756   GDS          +38.6           0            +15.01    0          0      15,346
 R21    7c5ce37   GDS          +33.2           0            +14.98    0          0      15,382
 R22    7c5ce37   GDS          +38.6           0            +15.01    0          0      15,346
+R23    7c5ce37   sign-off     (R21's layout)  n/a          n/a       n/a        n/a    n/a
+R24    7c5ce37   sign-off     (R22's layout)  n/a          n/a       n/a        n/a    n/a
 =====  ========  ===========  ==============  ===========  ========  =========  =====  ==========
 
 R01 ran on the RTL before its first commit. R02's setup figure is the whole
 design's, dominated by the crossing of R01. R03's placement figures are those
 of the functional constraints alone. R06 is the first run that sign-off judged
-(record r06_signoff.rst). R07 to R10 build the frozen RTL of commit 103427e,
-R08 and R10 in the ``narrow`` outline (record r07_frozen_signoff.rst). From
-R07 on the layout's constraints cut the static ``test_mode`` path, so TNS is
-that of the real paths.
+(record *R06 First sign-off run of the routed base layout*). R07 to R10 build
+the frozen RTL of commit 103427e, R08 and R10 in the ``narrow`` outline
+(record *R07 to R10 Sign-off of the frozen RTL in both revisions*). From R07
+on the layout's constraints cut the static ``test_mode`` path, so TNS is that
+of the real paths.
 
-R11 to R14 are the first layouts of the lane change (record
-r09_lane_change_first_layout.rst). R12 and R13 ran on versions of the RTL
-between commits aca898a and 0b07e2d that were not committed as such. R15 and
-R16 took the RTL of commit 103427e through the reworked flow: one
-scan-inserted netlist, the 1.5:1 die, the bank corridor and the finer M5
-straps (record r08_floorplan_rework.rst). R17 (``base``) and R18
+R11 to R14 are the first layouts of the lane change (record *R11 to R14 First
+layouts of the lane change*). R12 and R13 ran on versions of the RTL between
+commits aca898a and 0b07e2d that were not committed as such. R15 and R16 took
+the RTL of commit 103427e through the reworked flow: one scan-inserted
+netlist, the 1.5:1 die, the bank corridor and the finer M5 straps (record *R15
+and R16 Floorplan rework on the frozen RTL*). R17 (``base``) and R18
 (``narrow``) take the second frozen RTL (commit f50cebb) with the flow that
 keeps the netlist's logic, and the sign-off command ran in full on both
-(record r10_lane_change_signoff.rst). R19 and R20 rebuilt both from a clean
-clone through ``make signoff`` to the same DEF files, and the sign-off
-command ran on them with the bench of commit f3e9756 (record
-r11_clean_checkout_signoff.rst). R21 and R22 rebuilt both once more through
-``make signoff`` from a clean clone of commit 7c5ce37, to the same DEF files,
-for the sign-off of release 1.0, and the release bars ran on those layouts
-as R23 (``base``) and R24 (``narrow``) (record r12_release_signoff.rst).
-Overflow is the global route's count of
-tracks short of real capacity. From R15 on the router also reports tracks
-over the capacity that it holds back over the banks (403 in R17 and 609 in
-R18), which no gcell edge is short of.
+(record *R17 and R18 Sign-off of the lane change in both revisions*). R19 and
+R20 rebuilt both from a clean clone through ``make signoff`` to the same DEF
+files, and the sign-off command ran on them with the bench of commit f3e9756
+(record *R19 and R20 Sign-off of both revisions from a clean checkout*). R21
+and R22 rebuilt both once more through ``make signoff`` from a clean clone of
+commit 7c5ce37, to the same DEF files, for the sign-off of release 1.0, and
+the release bars ran on those layouts as R23 (``base``) and R24 (``narrow``)
+(record *R21 and R22 Release sign-off of both revisions*). Overflow is the
+global route's count of tracks short of real capacity. From R15 on the router
+also reports tracks over the capacity that it holds back over the banks (403
+in R17 and 609 in R18), which no gcell edge is short of.
 
 ``signoff.csv`` in this folder holds the main figures of the last full
 sign-off run of each revision (R21 and R22). The sign-off command writes it

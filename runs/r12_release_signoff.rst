@@ -102,7 +102,7 @@ under the sign-off command's keys; the project's own row for the
    PASS  record       20 of 20 items passed
    SIGNOFF PASS torus_router-narrow: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Two earlier attempts in this session did not count. A first ``make signoff``
+Two earlier attempts did not count. A first ``make signoff``
 on commit 635e38b, with ``--record --release`` so that one run would serve
 for both, stopped at once: the sign-off command refuses to record figures in
 a run with the release bars (``SIGNOFF ERROR: CI and releases compare
@@ -151,7 +151,9 @@ logic depth is the same, so the cause of the larger figure is placement:
 the bypass register of ``yp`` and the departure flags of ``zm`` stand far
 from the grant logic in the narrower core. The clock tree stage's repair
 closes it in both revisions, and it is the first path to shorten in a later
-speed job. No RTL or flow change was made for it.
+speed job. No RTL or flow change was made for it. This replaces the
+reading in the record of R19 and R20, which took the two paths for the same
+cells and put the difference down to wire alone.
 
 .. code-block:: text
 
@@ -164,6 +166,49 @@ speed job. No RTL or flow change was made for it.
    _116161_                            OR3x2     108.3, 18.1   1139.5
    u_buffer_ctrl.g_departure[5].g_vc[0].g_queue.none (D)
                                        SDFHx1    141.3, 17.6   1322.9   slack -149.8 ps
+
+Further figures of the same runs. The sign-off reports (``report.json`` of
+R21 and R22) give the shift mode's setup slack at SS, and the bench logs give
+the Verilator run time of the twelve runs, summed, against the bench's budget
+of 40 s. The runs shared the machine with another sign-off run or with CI,
+so the times are those of a loaded machine.
+
+.. code-block:: text
+
+   setup_slack_shift_SS_ns   R21 0.352429   R22 0.414109
+   bench, 12 runs            R21 29.4 s   R22 33.4 s   R23 33.8 s   R24 35.9 s
+
+The four-state runs outside the sign-off bench ran in CI in a clean clone of
+commit 7c5ce37 (``make known-misses`` and ``make long-runs``), beside R21.
+The same CI's sign-off bench took 35.2 s.
+
+.. code-block:: text
+
+   known miss shuffle_offset: fails as listed
+   shuffle phase 3: mu0 takes 0.9307 flits per cycle
+   shuffle phase 3: mu1 takes 0.9453 flits per cycle
+   shuffle phase 3: 7.8213 flits in and 7.7656 out per cycle, 8 outputs offered
+   header_top: ERR_HDR of every input held at 65535 after 530431 cycles, ERR_CREDIT at 0, cleared by a core reset
+
+Invariant checkers on faulty RTL. Each checker was run once more on a copy of
+the frozen RTL (commit f50cebb) with one fault edit, in the four-state
+simulator, to show that it fails on a bad input. The edits were: the
+allocator holds a queue even when the choice's packet is granted in that
+cycle (``escape`` run); the link read gathers the streaming chunks of two
+outputs (``workload`` run); an output's ``reads_left`` stops at 1
+(``workload`` run). Each run stopped at its checker.
+
+.. code-block:: text
+
+   FATAL: tb/rtr_invariants.sv:26: ...u_hold_invariant.g_out[0].held_queue_filled: output 0 holds queue 0 of input 4 while it is empty
+   FATAL: tb/rtr_invariants.sv:50: ...u_link_read_invariant.one_output_read: link read in phase 4 gathers chunk 6, that output streams chunk 0
+   FATAL: tb/rtr_invariants.sv:72: ...g_output[5].u_output.u_read_turn_invariant.turn_reads_done: read turn with 1 reads of the chunk before left
+
+Timing views by corner. The views are written one corner a session, and a
+view written with several corners loaded takes the slow clock-to-output into
+the fast view, which hides hold at the top. The views of R21 and R22 were
+read for it: the smallest clock-to-output of any output is 333.7 ps slow and
+191.1 ps fast in ``base``, and 322.2 ps and 184.9 ps in ``narrow``.
 
 Not checked or open: the ``shuffle_offset`` run, which fails as a known miss
 of this design at the injection ports (DR-41); the placed setup before the

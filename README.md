@@ -16,7 +16,7 @@ removed, 48%).
 ![Routed base layout](doc/layout.png)
 
 The picture shows the routed `base` layout of run R17 (RTL of commit f50cebb,
-flow stages of commit 21ae9a0), which R21 rebuilt from a clean checkout to
+flow of commit 4ac7571), which R21 rebuilt from a clean checkout to
 the same DEF; `make doc/layout.png` makes it.
 [doc/layout_placed.png](doc/layout_placed.png) shows the same layout placed,
 with cells and banks and no wires. Only registers keep their unit's name in
@@ -40,8 +40,8 @@ The figures below come from runs R21 (`base`) and R22 (`narrow`), each a full
 run of the sign-off command with `--record` on the routed layout of the frozen
 RTL (commit f50cebb), which `make signoff` rebuilt in a clean clone of commit
 7c5ce37 with an empty build folder (record
-[runs/r12_release_signoff.rst](runs/r12_release_signoff.rst)), unless the row
-says otherwise. Their layouts are those of R17 to R20, DEF for DEF. The
+[R21 and R22 Release sign-off of both revisions](runs/r12_release_signoff.rst)),
+unless the row says otherwise. Their layouts are those of R17 to R20, DEF for DEF. The
 testbench figures come from the sign-off runs' bench check.
 
 | Target | Specification | Measured | Source | State |
@@ -130,8 +130,8 @@ Open items:
   input `yp`, its first decoding gate and the flags of output `zm` stand far
   from the grant logic, so the path crosses the core three times (391 um of
   cell-to-cell distance against 283 um in `base`, record
-  [runs/r12_release_signoff.rst](runs/r12_release_signoff.rst)). The clock
-  tree stage's repair closes it, and sign-off passes, but that allocation
+  [R21 and R22 Release sign-off of both revisions](runs/r12_release_signoff.rst)).
+  The clock tree stage's repair closes it, and sign-off passes, but that allocation
   loop is the first thing to shorten in a later speed job.
 
 Other known weaknesses:
@@ -146,12 +146,14 @@ Other known weaknesses:
   takes 530,431 cycles and so runs outside the sign-off bench
   (`make long-runs`), and it stays a survivor there. The design review lists
   each, Section 2.
-* The sign-off bench's twelve runs took 31.7 s to 34.0 s of their 40 s
-  budget on a loaded machine after the counter saturation was added, against
-  about 24 s before.
+* The sign-off bench's twelve runs took 29.4 s to 35.9 s of their 40 s
+  budget in R21 to R24 and 35.2 s in CI, each on a machine shared with
+  another sign-off run or CI, against about 24 s before the counter
+  saturation was added.
 * The bench's buffer cycling reads 992 of the 1,024 pairs of output and
-  chunk through the link table; the 32 left are chunks taken only when the
-  buffer is exactly full.
+  chunk through the link table, as counted by a probe outside the
+  repository. The 32 left are chunks taken only when the buffer is exactly
+  full.
 * The global route reports tracks over the capacity that it holds back over
   the banks (403 in `base`, 609 in `narrow`), though no gcell edge is short
   of real tracks and detailed routing ends with 0 markers.
@@ -166,13 +168,14 @@ Other known weaknesses:
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README, tagged `v1.0`. It holds
-the frozen RTL of commit f50cebb, the flow stages of commit 21ae9a0, both
-revisions' sign-off configurations and the hand-off views that `make views`
-builds for each revision: the merged GDS, a LEF abstract, Liberty timing
-models at the slow and fast corners, the netlist, the SPEF and the SDC of
-both modes. Sign-off ran on commit 7c5ce37. The release commit adds only
-records and documents to it (`runs/`, `doc/`, this README), none of which
-the sign-off command or the build reads. The runs behind every figure are
+the frozen RTL of commit f50cebb, the flow of commit 7c5ce37 (whose layouts
+equal those of R17 and R18, DEF for DEF), both revisions' sign-off
+configurations and the hand-off views that `make views` builds for each
+revision: the merged GDS, a LEF abstract, Liberty timing models at the slow
+and fast corners, the netlist, the SPEF and the SDC of both modes. Sign-off
+ran on commit 7c5ce37. The release commit adds only records and documents to
+it (`runs/`, `doc/`, `tools/README.rst` and this README), none of which the
+sign-off command or the build reads. The runs behind every figure are
 R21 and R22 (`make signoff`, with the own checks), R23 and R24 (the release
 bars), and the four-state bench runs of Section 11.1 of the specification.
 
@@ -180,9 +183,10 @@ Signed off: both revisions, `base` and `narrow`, each with SIGNOFF PASS in
 the recorded run and under the release bars. Open: the out-of-step
 `shuffle_offset` run at the injection ports (DR-41, a miss of this design
 at the 128-chunk buffer) and the placed setup before the clock tree. The
-integration notes are [doc/integration.rst](doc/integration.rst) and the
-changes since the first signed-off layout are in
-[doc/release_notes.rst](doc/release_notes.rst).
+integration notes are in
+[Penwortham-RTR Integration Notes](doc/integration.rst), and the changes
+since the first signed-off layout in
+[Penwortham-RTR Release Notes](doc/release_notes.rst).
 
 ## Building and testing
 
@@ -196,10 +200,10 @@ the invariant checkers; the known misses; the long runs; synthesis, scan inserti
 floorplan and global placement with the flow's constraint, macro and supply
 checks and the floorplan check; the equivalence check of the placed netlist
 against the RTL; and the sign-off command's early checks on the placed
-layout. `.ci/run` installs what it needs and calls it. In a clean clone with
-an empty HOME it took 1,119 s (18.7 minutes) at eight threads on commit
-7c5ce37, while `make signoff` shared the machine, against the limit of 30
-minutes.
+layout. `.ci/run` installs what it needs and calls it. CI aims at 20
+minutes. In a clean clone with an empty HOME it took 1,119 s (18.7 minutes)
+at eight threads on commit 7c5ce37, while `make signoff` shared the machine,
+and 1,208 s (20.1 minutes) in the CI run of commit e92ddc5.
 
 Other targets:
 
@@ -223,8 +227,8 @@ The project needs the installed sign-off command `signoff`, the ASAP7 platform
 of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
 Yosys, Verilator and the team's synthesis, layout, simulation and equivalence
 tools. Which tool runs each step, and their versions, are listed in
-[tools/README.rst](tools/README.rst). `build/` is a scratch folder and is never
-committed.
+[Tools of the flow](tools/README.rst). `build/` is a scratch folder and is
+never committed.
 
 ## Layout of the repository
 
