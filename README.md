@@ -146,6 +146,8 @@ Other known weaknesses:
   takes 530,431 cycles and so runs outside the sign-off bench
   (`make long-runs`), and it stays a survivor there. The design review lists
   each, Section 2.
+* CI took 18.7 to 20.8 minutes at eight threads, at times over its aim of
+  20 minutes (see Building and testing).
 * The sign-off bench's twelve runs took 29.4 s to 35.9 s of their 40 s
   budget in R21 to R24 and 35.2 s in CI, each on a machine shared with
   another sign-off run or CI, against about 24 s before the counter
@@ -201,9 +203,12 @@ floorplan and global placement with the flow's constraint, macro and supply
 checks and the floorplan check; the equivalence check of the placed netlist
 against the RTL; and the sign-off command's early checks on the placed
 layout. `.ci/run` installs what it needs and calls it. CI aims at 20
-minutes. In a clean clone with an empty HOME it took 1,119 s (18.7 minutes)
-at eight threads on commit 7c5ce37, while `make signoff` shared the machine,
-and 1,208 s (20.1 minutes) in the CI run of commit e92ddc5.
+minutes. In a clean clone with an empty HOME at eight threads it took 1,119 s
+(18.7 minutes) on commit 7c5ce37, while `make signoff` shared the machine,
+1,208 s (20.1 minutes) in the CI run of commit e92ddc5, and 1,250 s
+(20.8 minutes) on commit c4e2858 alone on the machine. The sign-off
+command's function checks took 10.6 minutes of that, most of it the mutant
+check, and its early checks on the placed layout 7.6 minutes.
 
 Other targets:
 
