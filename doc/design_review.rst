@@ -466,15 +466,16 @@ counter saturation). The survivors of the first of those
 runs, and what is known of each, are listed below.
 
 The three arguments of equivalence now rest on invariants that the bench
-asserts in every run of the four-state simulator (``tb/rtr_invariants.sv``,
-in ``make sim``, ``make known-misses`` and ``make long-runs``, all in CI).
-The checkers are bound to the RTL modules, and each was seen to fire on one
-small fault edit of the RTL outside the repository. The sign-off command's
-design check fails a bench that binds into the design, so the checkers stay
-out of its bench and its runs. They do not decide the mutants either: the
-mutant check simulates a flattened design, to which nothing binds. Each
-mutant therefore stays equivalent by reasoning, and the assertion shows the
-invariant holding in every run of the project's simulator.
+asserts in every run of the four-state simulator (``tb/rtr_invariants.sv``, in
+``make sim``, ``make known-misses`` and ``make long-runs``, all in CI). The
+checkers are bound to the RTL modules, and each fails on one small fault edit
+of a copy of the RTL (the record of R21 and R22 gives the edits and the
+messages). The sign-off command's design check fails a bench that binds into
+the design, so the checkers stay out of its bench and its runs. They do not
+decide the mutants either: the mutant check simulates a flattened design, to
+which nothing binds. Each mutant therefore stays equivalent by reasoning, and
+the assertion shows the invariant holding in every run of the project's
+simulator.
 
 .. list-table::
    :header-rows: 1

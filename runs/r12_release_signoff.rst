@@ -124,7 +124,7 @@ port's credit loops. Checkers bound into the RTL assert the invariants on
 which mutants 4, 28 and 111 rest; the sign-off command's design check fails a
 bench that binds into the design, so they run only in the project's
 four-state runs (``make sim``, ``make known-misses``, ``make long-runs``), and
-each fired on one fault edit of a copy of the RTL. The ``header_top`` run
+each fails on a fault edit of a copy of the RTL (see below). The ``header_top`` run
 drives every input's ERR_HDR to 65,535 in 530,431 cycles, too long for the
 sign-off bench's budget, and runs under ``make long-runs``. On a copy of the
 RTL with mutant 106's term stuck at 1 for input 4 it fails with
