@@ -99,3 +99,19 @@ reason = "configuration held in pclk flops while the synchronized acknowledge lo
 # give the activity.
 [power]
 workload = "test=lockstep"
+
+# ----------------------------------------------------------------------------
+# Long run
+# ----------------------------------------------------------------------------
+# The header_top run takes every input's ERR_HDR counter to 65,535, holds it
+# there for 256 more bad headers and clears it with a core reset. A bad header
+# counts at most once in eight cycles, so the run takes 530,431 cycles, about
+# 19 s in the sign-off simulator, beyond what the design's own bench can add
+# within its 40 s. It runs as an extra bench of the same testbench, so the
+# coverage and mutant checks count it (the release bars count only the
+# design's own bench).
+[[extra_bench]]
+top       = "torus_router_tb"
+files     = ["tb/rtr_ref_pkg.sv", "tb/torus_router_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=header_top"]
