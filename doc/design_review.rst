@@ -462,8 +462,11 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic. On the frozen RTL the bench caught 27 and 17 of them
 in runs R17 and R18, and with the cases added for mutants 23 and 94 it
 catches 28 and 18 (runs R19 and R20, and again in R21 and R22 with the
-counter saturation). The survivors of the first of those
-runs, and what is known of each, are listed below.
+counter saturation). With the ``header_top`` run as an extra bench of both
+sign-off configurations it catches 28 and 19 (R25 and R26). The release bars
+count only the design's own bench, which catches 28 and 18 (R27 and R28).
+The survivors of the first of those runs, and what is known of each, are
+listed below.
 
 The three arguments of equivalence now rest on invariants that the bench
 asserts in every run of the four-state simulator (``tb/rtr_invariants.sv``, in
@@ -541,16 +544,26 @@ simulator.
      - caught (``lockstep``)
    * - 106
      - ERR_HDR saturation test of input 4 stuck at 1
-     - The counter needs 65,535 bad headers, about 524,000 cycles, beyond the
-       time that the sign-off command's simulator allows the bench. The
-       project's own ``header_top`` run (``make long-runs``, in CI) drives
-       every input's ERR_HDR to 65,535, and fails with ``ERR_HDR_4 is 0,
+     - The counter needs 65,535 bad headers, and a bad header counts at most
+       once in eight cycles, so its top value takes 524,280 cycles, about
+       19 s in the sign-off command's simulator, against the 40 s that the
+       design's twelve runs share (21.6 s on an idle machine, up to 36.0 s
+       in the sign-off runs; record of R25 to R28). The counters are read-only and cleared only by
+       a core reset, and the bench may not reach inside the design, so no
+       case of the design's own bench can bring a counter near its top
+       without a change of the RTL. The project's ``header_top`` run drives
+       every input's ERR_HDR to 65,535 and fails with ``ERR_HDR_4 is 0,
        expected 65535`` on a copy of the RTL with this term stuck at 1 for
-       input 4. It is not one of the sign-off bench's twelve runs, so the
-       mutant check still counts the mutant as a survivor. The errors run
-       now drives every input's ERR_CREDIT to 65,535, which is the same
+       input 4. Both sign-off configurations now run it as an extra bench,
+       which the coverage and mutant checks count, and the mutant check of
+       R25 and R26 catches the mutant with it (control 19 of 20). The
+       release bars count only the design's own bench, so under them it
+       stays a survivor (R27 and R28). ``make long-runs`` also runs it in
+       the four-state simulator with the invariant checkers. The errors run
+       drives every input's ERR_CREDIT to 65,535, which is the same
        saturation test of the other counter.
-     - caught by ``header_top``, a survivor in the mutant check
+     - caught by the extra bench ``header_top``; a survivor under the
+       release bars
    * - 111
      - ``reads_left == 0`` stuck at 1 in an output's request for its next
        chunk

@@ -78,7 +78,10 @@ The changes below are in the flow and the floorplan.
   mutants of sign-off's draw.
 * The errors run drives every input's ERR_CREDIT to 0xFFFF and holds it
   there. The ``header_top`` run does the same for ERR_HDR, in 530,431
-  cycles, and runs outside the sign-off bench (``make long-runs``, in CI).
+  cycles, too long for the design's own bench. Both sign-off configurations
+  run it as an extra bench, which the coverage and mutant checks count and
+  the release bars do not, and ``make long-runs`` runs it in the four-state
+  simulator (in CI).
 * Three invariants on which the equivalent mutants rest are asserted by
   checkers bound into the RTL, in every run of the four-state simulator.
 * The shuffle runs print the credit loop of each injected chunk.

@@ -1131,8 +1131,10 @@ Run                 What it drives and checks
 =================== ==========================================================================
 
 The ``header_top`` run takes 530,431 cycles, beyond the time that the sign-off
-command's two-state simulator allows its bench, so it is not one of the
-twelve runs of ``design.json``. ``make long-runs`` runs it in the four-state
+command's two-state simulator allows the design's bench, so it is not one of
+the twelve runs of ``design.json``. Both sign-off configurations run it as an
+extra bench, which the coverage and mutant checks count and the release bars
+do not. ``make long-runs`` also runs it in the four-state
 simulator, in CI too. Every run in the four-state simulator (``make sim``,
 ``make known-misses`` and ``make long-runs``, all in CI) also carries three
 assertions bound into the RTL modules (``tb/rtr_invariants.sv``): an

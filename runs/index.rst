@@ -12,7 +12,7 @@ that of the whole design in the flow's own constraints, which also time the
 one static path from ``test_mode`` to ``scan_out[8]`` (R04). Area is the
 design area that the flow reports at its last stage, which counts the banks
 with the cells. The sign-off command's cell area leaves the banks out
-(12,980 um2 in R21 and 12,947 um2 in R22).
+(12,980 um2 in R21 and R25, 12,947 um2 in R22 and R26).
 
 =====  ========  ===========  ==============  ===========  ========  =========  =====  ==========
 Run    Commit    Stage        Setup WNS       TNS          Hold      Overflow   DRC    Area um2
@@ -41,6 +41,10 @@ R21    7c5ce37   GDS          +33.2           0            +14.98    0          
 R22    7c5ce37   GDS          +38.6           0            +15.01    0          0      15,346
 R23    7c5ce37   sign-off     (R21's layout)  n/a          n/a       n/a        n/a    n/a
 R24    7c5ce37   sign-off     (R22's layout)  n/a          n/a       n/a        n/a    n/a
+R25    168bd91   GDS          +33.2           0            +14.98    0          0      15,382
+R26    168bd91   GDS          +38.6           0            +15.01    0          0      15,346
+R27    168bd91   sign-off     (R25's layout)  n/a          n/a       n/a        n/a    n/a
+R28    168bd91   sign-off     (R26's layout)  n/a          n/a       n/a        n/a    n/a
 =====  ========  ===========  ==============  ===========  ========  =========  =====  ==========
 
 R01 ran on the RTL before its first commit. R02's setup figure is the whole
@@ -65,13 +69,19 @@ R20 rebuilt both from a clean clone through ``make signoff`` to the same DEF
 files, and the sign-off command ran on them with the bench of commit f3e9756
 (record *R19 and R20 Sign-off of both revisions from a clean checkout*). R21
 and R22 rebuilt both once more through ``make signoff`` from a clean clone of
-commit 7c5ce37, to the same DEF files, for the sign-off of release 1.0, and
+commit 7c5ce37, to the same DEF files, for a release sign-off, and
 the release bars ran on those layouts as R23 (``base``) and R24 (``narrow``)
-(record *R21 and R22 Release sign-off of both revisions*). Overflow is the
+(record *R21 and R22 Release sign-off of both revisions*). R25 and R26
+rebuilt both once more from a clean clone of commit 168bd91, which adds the
+long ``header_top`` run as an extra bench of the sign-off configurations, to
+the same DEF files, for the sign-off of release 1.0, and the release bars
+ran on them as R27 and R28 (record
+*R25 to R28 Release sign-off with the long run as an extra bench*). Overflow is the
 global route's count of tracks short of real capacity. From R15 on the router
 also reports tracks over the capacity that it holds back over the banks (403
 in R17 and 609 in R18), which no gcell edge is short of.
 
 ``signoff.csv`` in this folder holds the main figures of the last full
-sign-off run of each revision (R21 and R22). The sign-off command writes it
-when it runs with ``--record``, and compares later runs with it.
+sign-off run of each revision (R25 and R26, whose figures equal those of R21
+and R22). The sign-off command writes it when it runs with ``--record``, and
+compares later runs with it.

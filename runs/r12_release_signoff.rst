@@ -1,9 +1,16 @@
 .. ============================================================================
-.. r12_release_signoff.rst : release 1.0 sign-off of both revisions
+.. r12_release_signoff.rst : first release sign-off of both revisions
 .. ============================================================================
 
 R21 and R22 Release sign-off of both revisions
 ==============================================
+
+Release 1.0 was signed off again on the same layouts from commit 168bd91,
+which adds the long ``header_top`` run as an extra bench of the sign-off
+configurations (record *R25 to R28 Release sign-off with the long run as an
+extra bench*). The layouts and figures below are the same in those runs, but
+for the control draw of the mutant check (19 of 20 with the extra bench)
+and the run times.
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
 7c5ce37 whose build folder was empty. It synthesized the RTL of the second

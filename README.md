@@ -16,7 +16,7 @@ removed, 48%).
 ![Routed base layout](doc/layout.png)
 
 The picture shows the routed `base` layout of run R17 (RTL of commit f50cebb,
-flow of commit 4ac7571), which R21 rebuilt from a clean checkout to
+flow of commit 4ac7571), which R21 and R25 rebuilt from clean checkouts to
 the same DEF; `make doc/layout.png` makes it.
 [doc/layout_placed.png](doc/layout_placed.png) shows the same layout placed,
 with cells and banks and no wires. Only registers keep their unit's name in
@@ -36,13 +36,14 @@ and all other cells are grey.
 
 ## Targets and results
 
-The figures below come from runs R21 (`base`) and R22 (`narrow`), each a full
+The figures below come from runs R25 (`base`) and R26 (`narrow`), each a full
 run of the sign-off command with `--record` on the routed layout of the frozen
 RTL (commit f50cebb), which `make signoff` rebuilt in a clean clone of commit
-7c5ce37 with an empty build folder (record
-[R21 and R22 Release sign-off of both revisions](runs/r12_release_signoff.rst)),
-unless the row says otherwise. Their layouts are those of R17 to R20, DEF for DEF. The
-testbench figures come from the sign-off runs' bench check.
+168bd91 with an empty build folder (record
+[R25 to R28 Release sign-off with the long run as an extra bench](runs/r13_extra_bench_signoff.rst)),
+unless the row says otherwise. Their layouts are those of R17 to R22, DEF for
+DEF, and every figure equals that of R21 and R22. The testbench figures come
+from the sign-off runs' bench check.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -54,7 +55,7 @@ testbench figures come from the sign-off runs' bench check.
 | Port register skew, clock slew | within 62.5 ps of the mean, at most 60 ps at TT | 13.1 ps and 35.2 ps (`base`); 18.1 ps and 53.8 ps (`narrow`), port skew at SS | sign-off clocks | met |
 | Throughput under a permutation, flits in and out per cycle | 8.0 and 8.0 | 8.0 and 8.0 | testbench `workload` run | met |
 | Throughput when destinations change with every packet, inputs in step | 8.0 and 8.0 | 8.0 and 8.0 | testbench `shuffle` run | met |
-| Throughput when destinations change with every packet, inputs out of step | 8.0 and 8.0 | 7.82 in, 7.77 out | `shuffle_offset` run, `make known-misses` (four-state simulator, CI on commit 7c5ce37) | open |
+| Throughput when destinations change with every packet, inputs out of step | 8.0 and 8.0 | 7.82 in, 7.77 out | `shuffle_offset` run, `make known-misses` (four-state simulator, CI on commit 168bd91) | open |
 | Head latency | at most 8 cycles | 6 cycles | testbench `latency` run | met |
 | Cells | about 50,000 (bound 150,000) | 67,480 after synthesis | sign-off size | met |
 | SLVT share | at most 35% of cells | 3.8% (`base`), 3.2% (`narrow`) of the routed cells | own check | met |
@@ -67,8 +68,8 @@ testbench figures come from the sign-off runs' bench check.
 | One netlist for both revisions | only sizing, buffering and swaps of like pins | frozen logic against the scan netlist (`base`) and against the routed `base` with its pin order (`narrow`) | sign-off frozen | met |
 | Clock-domain crossings | listed schemes only | none unlisted | sign-off crossings | met |
 | DRC, LVS | no marker beyond a stock block's | 0 markers (258 rules), LVS clean, in both revisions | sign-off drc and lvs | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 18 of 20 | sign-off coverage and mutants | met |
-| Error counters | ERR_HDR and ERR_CREDIT stop at 0xFFFF | every input's ERR_CREDIT held at 65,535 (`errors` run), every ERR_HDR at 65,535 (`header_top`) | `errors` run (sign-off bench, R21 and R22); `header_top` run, `make long-runs` (four-state simulator, CI on commit 7c5ce37) | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 19 of 20 with the `header_top` run as an extra bench (R25, R26); 28 of 30 and 18 of 20 by the design's own bench alone, which the release bars count (R27, R28) | sign-off coverage and mutants | met |
+| Error counters | ERR_HDR and ERR_CREDIT stop at 0xFFFF | every input's ERR_CREDIT held at 65,535 (`errors` run), every ERR_HDR at 65,535 (`header_top`) | `errors` run (sign-off bench, R25 and R26); `header_top` run (sign-off extra bench, R25 and R26; `make long-runs` in the four-state simulator, CI on commit 168bd91) | met |
 
 ## What is closed and what is open
 
@@ -90,17 +91,19 @@ corridor, which took the tightest global-route spot from 124% to 118%, and
 the core M5 straps stand every 5.4 um.
 
 Sign-off: `make signoff SIGNOFF_ARGS=--record` ran end to end from a clean
-clone of commit 7c5ce37 with an empty build folder. It rebuilt both revisions
-to the same DEF files as R17 to R20, and R21 (`base`) and R22 (`narrow`) each
-end in SIGNOFF PASS (29 checks passed; antenna, rebuilt, levels, faults and
-record not applicable, the last because `--record` writes the figures, which
-equal those of R19 and R20). The own checks ran inside the same target and
+clone of commit 168bd91 with an empty build folder. That commit adds only the
+`header_top` run as an extra bench of both sign-off configurations to the
+commit 7c5ce37 of R21 to R24. It rebuilt both revisions to the same DEF files
+as R17 to R22, and R25 (`base`) and R26 (`narrow`) each end in SIGNOFF PASS
+(29 checks passed; antenna, rebuilt, levels, faults and record not
+applicable, the last because `--record` writes the figures, which equal
+those of R21 and R22). The own checks ran inside the same target and
 passed: scan shift and chain order on the scan-inserted netlist and on both
 routed netlists, four-state reset, utilization, the routed SLVT share, the
 `narrow` pin comparison and its fault case, and the timing models of both
 revisions against the port budgets. The release bars (`signoff run --release`) then
-ran on the same layouts in the same clone, in runs of their own, R23
-(`base`) and R24 (`narrow`), and both end in SIGNOFF PASS. The sign-off
+ran on the same layouts in the same clone, in runs of their own, R27
+(`base`) and R28 (`narrow`), and both end in SIGNOFF PASS. The sign-off
 command does not record figures in a run with the release bars, so the
 recorded runs and the release runs are separate.
 
@@ -136,22 +139,30 @@ Open items:
 
 Other known weaknesses:
 
-* Two mutants of each draw survive in the sign-off mutant check (28 of 30
-  and 18 of 20 caught). Three (4, 28 and 111) are argued equivalent, not
-  proved by a tool. The invariants that the arguments rest on are asserted
+* Mutants 4, 28 and 111 survive the sign-off mutant check (28 of 30 and 19
+  of 20 caught in R25 and R26). All three are argued equivalent, not proved
+  by a tool. The invariants that the arguments rest on are asserted
   by checkers bound into the RTL, in every run of the four-state simulator
   and in CI, but not in the sign-off command's runs, whose design check
-  fails a bench that binds into the design. Mutant 106 (the ERR_HDR
-  saturation of input 4) is caught by the project's `header_top` run, which
-  takes 530,431 cycles and so runs outside the sign-off bench
-  (`make long-runs`), and it stays a survivor there. The design review lists
-  each, Section 2.
-* CI took 18.7 to 20.8 minutes at eight threads, at times over its aim of
-  20 minutes (see Building and testing).
-* The sign-off bench's twelve runs took 29.4 s to 35.9 s of their 40 s
-  budget in R21 to R24 and 35.2 s in CI, each on a machine shared with
-  another sign-off run or CI, against about 24 s before the counter
-  saturation was added.
+  fails a bench that binds into the design.
+* Mutant 106 (the ERR_HDR saturation of input 4) is caught only by the
+  `header_top` run, which takes 530,431 cycles (about 19 s in the sign-off
+  simulator) because a bad header counts at most once in eight cycles. The
+  design's own bench cannot reach the counter's top within its 40 s: its
+  twelve runs take 21.6 s on an idle machine and up to 36.0 s in sign-off
+  runs, the counters are read-only and cleared only by a core reset, and the
+  bench may not reach inside the design. The run is therefore an extra bench
+  of both sign-off configurations, which the mutant check counts, but the
+  release bars count only the design's own bench, so under them 106 stays a
+  survivor (18 of 20 in R27 and R28). The design review lists each mutant,
+  Section 2.
+* CI takes longer than its aim of 20 minutes at eight threads: 24.7
+  minutes on commit 168bd91 alone on the machine and 26.6 minutes beside a
+  sign-off run, against 18.7 to 20.8 minutes before the extra bench (see
+  Building and testing).
+* The sign-off bench's twelve runs took 29.4 s to 36.0 s of their 40 s
+  budget in R21 to R28, each on a machine shared with another sign-off run
+  or CI, against about 24 s before the counter saturation was added.
 * The bench's buffer cycling reads 992 of the 1,024 pairs of output and
   chunk through the link table, as counted by a probe outside the
   repository. The 32 left are chunks taken only when the buffer is exactly
@@ -172,20 +183,22 @@ Other known weaknesses:
 Release 1.0 is the commit that carries this README, tagged `v1.0`. It holds
 the frozen RTL of commit f50cebb, the flow of commit 7c5ce37 (whose layouts
 equal those of R17 and R18, DEF for DEF), both revisions' sign-off
-configurations and the hand-off views that `make views` builds for each
-revision: the merged GDS, a LEF abstract, Liberty timing models at the slow
-and fast corners, the netlist, the SPEF and the SDC of both modes. Sign-off
-ran on commit 7c5ce37. The release commit adds only records and documents to
-it (`runs/`, `doc/`, `tools/README.rst` and this README), none of which the
-sign-off command or the build reads. The runs behind every figure are
-R21 and R22 (`make signoff`, with the own checks), R23 and R24 (the release
-bars), and the four-state bench runs of Section 11.1 of the specification.
+configurations of commit 168bd91 and the hand-off views that `make views`
+builds for each revision: the merged GDS, a LEF abstract, Liberty timing
+models at the slow and fast corners, the netlist, the SPEF and the SDC of
+both modes. Sign-off
+ran on commit 168bd91. The release commit adds only records and documents to
+it (`runs/`, `doc/` and this README), none of which the sign-off command or
+the build reads. The runs behind every figure are R25 and R26 (`make
+signoff`, with the own checks), R27 and R28 (the release bars), and the
+four-state bench runs of Section 11.1 of the specification.
 
 Signed off: both revisions, `base` and `narrow`, each with SIGNOFF PASS in
 the recorded run and under the release bars. Open: the out-of-step
 `shuffle_offset` run at the injection ports (DR-41, a miss of this design
-at the 128-chunk buffer) and the placed setup before the clock tree. The
-integration notes are in
+at the 128-chunk buffer) and the placed setup before the clock tree. Under
+the release bars mutant 106 counts as a survivor, since they count only the
+design's own bench (see the known weaknesses). The integration notes are in
 [Penwortham-RTR Integration Notes](doc/integration.rst), and the changes
 since the first signed-off layout in
 [Penwortham-RTR Release Notes](doc/release_notes.rst).
@@ -203,12 +216,18 @@ floorplan and global placement with the flow's constraint, macro and supply
 checks and the floorplan check; the equivalence check of the placed netlist
 against the RTL; and the sign-off command's early checks on the placed
 layout. `.ci/run` installs what it needs and calls it. CI aims at 20
-minutes. In a clean clone with an empty HOME at eight threads it took 1,119 s
-(18.7 minutes) on commit 7c5ce37, while `make signoff` shared the machine,
-1,208 s (20.1 minutes) in the CI run of commit e92ddc5, and 1,250 s
-(20.8 minutes) on commit c4e2858 alone on the machine. The sign-off
-command's function checks took 10.6 minutes of that, most of it the mutant
-check, and its early checks on the placed layout 7.6 minutes.
+minutes. In a clean clone with an empty HOME at eight threads it took 1,479 s
+(24.7 minutes) on commit 168bd91 alone on the machine, of which the sign-off
+command's function checks took 948 s, most of it the mutant check, and its
+early checks on the placed layout 392 s; and 1,595 s (26.6 minutes) on the
+same commit while the sign-off run R25 shared the machine. The extra bench
+(`header_top`) of that commit costs three to five minutes: the function
+checks took 875 s with it and 695 s without it, in two trial runs at eight
+jobs on an otherwise idle machine.
+Before it, CI took 1,119 s (18.7 minutes) on commit 7c5ce37, while `make
+signoff` shared the machine, and 1,250 s (20.8 minutes) on commit c4e2858
+alone on the machine, with 10.6 minutes of function checks and 7.6 minutes
+of early checks on the placed layout.
 
 Other targets:
 
