@@ -160,6 +160,10 @@ Other known weaknesses:
   minutes on commit 168bd91 alone on the machine and 26.6 minutes beside a
   sign-off run, against 18.7 to 20.8 minutes before the extra bench (see
   Building and testing).
+* The `header_top` run prints its summary line ("ERR_HDR of every input
+  held at 65535") before its errors are judged, so a failing run prints it
+  too; the run still ends in BENCH FAIL, which is what every check reads
+  (record of R25 to R28).
 * The sign-off bench's twelve runs took 29.4 s to 36.0 s of their 40 s
   budget in R21 to R28, each on a machine shared with another sign-off run
   or CI, against about 24 s before the counter saturation was added.
