@@ -548,8 +548,9 @@ simulator.
        once in eight cycles, so its top value takes 524,280 cycles, about
        19 s in the sign-off command's simulator, against the 40 s that the
        design's twelve runs share (21.6 s on an idle machine, up to 36.0 s
-       in the sign-off runs; record of R25 to R28). The counters are read-only and cleared only by
-       a core reset, and the bench may not reach inside the design, so no
+       in the sign-off runs; record of R25 to R28). The counters are
+       read-only and cleared only by a core reset, and the bench may not
+       reach inside the design, so no
        case of the design's own bench can bring a counter near its top
        without a change of the RTL. The project's ``header_top`` run drives
        every input's ERR_HDR to 65,535 and fails with ``ERR_HDR_4 is 0,

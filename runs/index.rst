@@ -75,11 +75,11 @@ the release bars ran on those layouts as R23 (``base``) and R24 (``narrow``)
 rebuilt both once more from a clean clone of commit 168bd91, which adds the
 long ``header_top`` run as an extra bench of the sign-off configurations, to
 the same DEF files, for the sign-off of release 1.0, and the release bars
-ran on them as R27 and R28 (record
-*R25 to R28 Release sign-off with the long run as an extra bench*). Overflow is the
-global route's count of tracks short of real capacity. From R15 on the router
-also reports tracks over the capacity that it holds back over the banks (403
-in R17 and 609 in R18), which no gcell edge is short of.
+ran on them as R27 and R28 (record *R25 to R28 Release sign-off with the
+long run as an extra bench*). Overflow is the global route's count of tracks
+short of real capacity. From R15 on the router also reports tracks over the
+capacity that it holds back over the banks (403 in R17 and 609 in R18), which
+no gcell edge is short of.
 
 ``signoff.csv`` in this folder holds the main figures of the last full
 sign-off run of each revision (R25 and R26, whose figures equal those of R21

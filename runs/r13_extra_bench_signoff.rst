@@ -6,8 +6,8 @@ R25 to R28 Release sign-off with the long run as an extra bench
 ===============================================================
 
 Mutant 106 of the sign-off command's control draw holds input 4's ERR_HDR
-saturation test at 1, so that the counter wraps to 0 after 65,535 bad
-headers. A bad header counts at most once in eight cycles, so the counter's
+saturation test at 1, so that the counter wraps from 65,535 to 0 on the
+next bad header. A bad header counts at most once in eight cycles, so the counter's
 top takes 524,280 cycles. The project's ``header_top`` run drives every
 input's ERR_HDR there in 530,431 cycles, which is about 19 s in the sign-off
 command's simulator, while the design's twelve runs already take 21.6 s on

@@ -190,12 +190,11 @@ equal those of R17 and R18, DEF for DEF), both revisions' sign-off
 configurations of commit 168bd91 and the hand-off views that `make views`
 builds for each revision: the merged GDS, a LEF abstract, Liberty timing
 models at the slow and fast corners, the netlist, the SPEF and the SDC of
-both modes. Sign-off
-ran on commit 168bd91. The release commit adds only records and documents to
-it (`runs/`, `doc/` and this README), none of which the sign-off command or
-the build reads. The runs behind every figure are R25 and R26 (`make
-signoff`, with the own checks), R27 and R28 (the release bars), and the
-four-state bench runs of Section 11.1 of the specification.
+both modes. Sign-off ran on commit 168bd91. The release commit adds only
+records and documents to it (`runs/`, `doc/` and this README), none of which
+the sign-off command or the build reads. The runs behind every figure are
+R25 and R26 (`make signoff`, with the own checks), R27 and R28 (the release
+bars), and the four-state bench runs of Section 11.1 of the specification.
 
 Signed off: both revisions, `base` and `narrow`, each with SIGNOFF PASS in
 the recorded run and under the release bars. Open: the out-of-step
