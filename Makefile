@@ -491,6 +491,44 @@ signoff:
 signoff-config:
 	@echo $(SIGNOFF_CONFIG)
 
+# ----------------------------------------------------------------------------
+# ECO 1: error counters cleared by an APB write (release 1.1)
+# ----------------------------------------------------------------------------
+# The RTL and the flow stay frozen at release 1.0, so that both revisions of
+# release 1.0 still rebuild DEF for DEF. The RTL and testbench changes of the
+# ECO are one patch, applied to a copy. A file of the copy is rewritten only
+# when its content changes, so that synthesis reruns only on a real change.
+ifndef ECO_SUBMAKE
+ECO_NAME         =  eco1
+ECO_PATCH        =  eco/$(ECO_NAME).patch
+ECO_DIR          =  build/$(ECO_NAME)
+ECO_SRC          =  $(ECO_DIR)/src
+ECO_DESIGN_JSON  =  eco/design.json
+ECO_SYNTH_DIR    =  $(ECO_DIR)/synth
+RELEASE_RTL      := $(call json_words,d["files"])
+ECO_RTL_FILES    =  $(addprefix $(ECO_SRC)/,$(RELEASE_RTL))
+ECO_TB_FILES     =  $(ECO_SRC)/tb/rtr_ref_pkg.sv $(ECO_SRC)/tb/torus_router_tb.sv $(ECO_SRC)/tb/rtr_invariants.sv
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/applied.md5
+
+$(ECO_SRC)/applied.md5: $(ECO_PATCH) $(RELEASE_RTL) tb/rtr_ref_pkg.sv tb/torus_router_tb.sv tb/rtr_invariants.sv FORCE
+	@rm -rf $(ECO_DIR)/src.new; mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
+	@cp -r rtl tb $(ECO_DIR)/src.new/
+	@patch -s -p1 --no-backup-if-mismatch -d $(ECO_DIR)/src.new < $(ECO_PATCH) \
+	  || { echo "$(ECO_PATCH) does not apply to this checkout"; exit 1; }
+	@cd $(ECO_DIR)/src.new && find rtl tb -type f | sort | xargs md5sum > applied.md5
+	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	@rm -rf $(ECO_DIR)/src.new
+
+$(ECO_RTL_FILES) $(ECO_TB_FILES): $(ECO_SRC)/applied.md5 ;
+
+eco-synth: $(ECO_SYNTH_DIR)/torus_router.v
+
+$(ECO_SYNTH_DIR)/torus_router.v: $(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl
+	@$(MAKE) --no-print-directory synth ECO_SUBMAKE=1 SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+endif
+
 ifneq ($(wildcard protocol/model.mk),)
 include protocol/model.mk
 else

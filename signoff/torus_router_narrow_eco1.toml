@@ -1,0 +1,22 @@
+# ============================================================================
+# torus_router_narrow_eco1.toml : sign-off configuration of the narrow
+#                                 revision after ECO 1 (release 1.1)
+# ============================================================================
+include = ["signoff/torus_router.limits.toml", "signoff/torus_router_eco1_shared.toml"]
+design  = "eco/design.json"
+name    = "torus_router-$variant"
+
+[vars]
+variant = "narrow-eco1"
+
+# ----------------------------------------------------------------------------
+# Outline of this revision
+# ----------------------------------------------------------------------------
+# The same goals as release 1.0 of the narrow revision.
+[[goal]]
+figure = "core_area_um2"
+max    = 28200
+
+[[goal]]
+figure = "die_area_um2"
+max    = 31217
