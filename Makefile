@@ -527,6 +527,83 @@ eco-synth: $(ECO_SYNTH_DIR)/torus_router.v
 
 $(ECO_SYNTH_DIR)/torus_router.v: $(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl
 	@$(MAKE) --no-print-directory synth ECO_SUBMAKE=1 SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# The cones to copy into each routed database, from release 1.0's netlist
+# and the patched one
+ECO_CHANGES      =  eco/$(ECO_NAME)_changes.txt
+ECO_CONES        =  $(ECO_DIR)/cones.tsv
+
+$(ECO_CONES): $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/torus_router.v scripts/eco_cones.py $(ECO_CHANGES)
+	python3 scripts/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_DIR)/torus_router.v \
+	  --changes $(ECO_CHANGES) --out $@
+
+# The ECO stage of one revision, on its routed release 1.0 database, and
+# the timing ECO on its routed result. Like the layout stages, each reruns
+# when the content of an input changes.
+ECO_STAGE        =  8_$(ECO_NAME)
+ECO_TIMING       =  9_$(ECO_NAME)_timing
+ECO_REVISIONS    =  base narrow
+
+define eco_revision
+$(1)_ECO_DIR     =  build/$(1)-$(ECO_NAME)
+$(1)_ECO_INPUTS  =  build/$(1)/7_eco.odb build/$(1)/7_eco.spef build/$(1)/flow.sdc $(ECO_CONES) \
+                    $(ECO_CHANGES) flow/$(ECO_STAGE).tcl flow/scan.tcl flow/eco.tcl $(FLOW_COMMON)
+$(1)_ECO_ENV     =  VARIANT=$(1) RESULTS_DIR=build/$(1)-$(ECO_NAME) NETLIST= SDC=build/$(1)/flow.sdc \
+                    THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$$($(1)_ECO_DIR)/$(ECO_STAGE).md5: $$($(1)_ECO_INPUTS) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $$($(1)_ECO_INPUTS) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_ECO_DIR)/$(ECO_STAGE).odb: $$($(1)_ECO_DIR)/$(ECO_STAGE).md5
+	@echo "layout $(1): $(ECO_STAGE)"
+	@$$($(1)_ECO_ENV) START_DB=build/$(1)/7_eco.odb START_SPEF=build/$(1)/7_eco.spef \
+	  CONES=$(ECO_CONES) CHANGES=$(ECO_CHANGES) \
+	  $(PNR) flow/$(ECO_STAGE).tcl > $$($(1)_ECO_DIR)/$(ECO_STAGE).log 2>&1 \
+	  || { grep -E 'FLOW FAIL|ERROR|Error' $$($(1)_ECO_DIR)/$(ECO_STAGE).log | tail -n 20; rm -f $$@; exit 1; }
+	@grep -E '^(eco1:|worst slack|tns)' $$($(1)_ECO_DIR)/$(ECO_STAGE).log || true
+
+$(1)_TIMING_INPUTS = $$($(1)_ECO_DIR)/$(ECO_STAGE).odb build/$(1)/flow.sdc flow/$(ECO_TIMING).tcl \
+                     flow/eco.tcl $(FLOW_COMMON)
+
+$$($(1)_ECO_DIR)/$(ECO_TIMING).md5: $$($(1)_TIMING_INPUTS) FORCE
+	@md5sum $$($(1)_TIMING_INPUTS) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_ECO_DIR)/$(ECO_TIMING).odb: $$($(1)_ECO_DIR)/$(ECO_TIMING).md5
+	@echo "layout $(1): $(ECO_TIMING)"
+	@$$($(1)_ECO_ENV) $(PNR) flow/$(ECO_TIMING).tcl > $$($(1)_ECO_DIR)/$(ECO_TIMING).log 2>&1 \
+	  || { grep -E 'FLOW FAIL|ERROR|Error' $$($(1)_ECO_DIR)/$(ECO_TIMING).log | tail -n 20; rm -f $$@; exit 1; }
+	@grep -E '^(eco1 timing:|worst slack|tns|Design area)' $$($(1)_ECO_DIR)/$(ECO_TIMING).log || true
+
+# Sign-off reads the ECO revision's layout as 6_final, and the view scripts
+# read its final database and parasitics under release 1.0's name, 7_eco.
+$$($(1)_ECO_DIR)/6_final.def: $$($(1)_ECO_DIR)/$(ECO_TIMING).odb
+	cp $$($(1)_ECO_DIR)/$(ECO_TIMING).def $$@
+	ln -sf $(ECO_TIMING).odb $$($(1)_ECO_DIR)/7_eco.odb
+	ln -sf $(ECO_TIMING).spef $$($(1)_ECO_DIR)/7_eco.spef
+	cp build/$(1)/flow.sdc build/$(1)/model.sdc $$($(1)_ECO_DIR)/
+
+$$($(1)_ECO_DIR)/6_final.gds: $$($(1)_ECO_DIR)/6_final.def flow/merge_gds.py
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$$(abspath $$<) \
+	  -rd gds_file=$$(abspath $$@) -rd platform_dir=$(PLATFORM_DIR)
+
+$$($(1)_ECO_DIR)/layout.png: $$($(1)_ECO_DIR)/6_final.def flow/picture.tcl
+	@$(MAKE) --no-print-directory picture ECO_SUBMAKE=1 VARIANT=$(1) FLOW_DIR=$$($(1)_ECO_DIR) CHECK_DEF=$$< PNG=$$@
+
+.PHONY: eco-$(1) eco-$(1)-views
+eco-$(1): $$($(1)_ECO_DIR)/6_final.gds $$($(1)_ECO_DIR)/layout.png
+
+eco-$(1)-views: $$($(1)_ECO_DIR)/6_final.def
+	@$(MAKE) --no-print-directory views ECO_SUBMAKE=1 VARIANT=$(1) FLOW_DIR=$$($(1)_ECO_DIR)
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+.PHONY: eco eco-views
+eco:       $(foreach revision,$(ECO_REVISIONS),eco-$(revision))
+eco-views: $(foreach revision,$(ECO_REVISIONS),eco-$(revision)-views)
 endif
 
 ifneq ($(wildcard protocol/model.mk),)
