@@ -22,6 +22,10 @@ every link output is driven by a flop at the pin, on the rising edge of
 ``clk``. The APB inputs are sampled on the rising edge of ``pclk``, and the APB
 outputs are decoded within the access phase (Section 7.2).
 
+This specification describes release 1.1, which is release 1.0 with ECO 1.
+ECO 1 lets a write from APB clear any one error counter. Where release 1.0
+behaves differently, a note headed "Release 1.0" gives its behaviour.
+
 2 Signals
 =========
 
@@ -276,8 +280,10 @@ A bad header on a legal VC is checked whatever the balance, so a bad packet
 that also lacks credit counts once in ERR_HDR and once in ERR_CREDIT for each
 chunk without credit.
 
-The counters are 16 bits wide, saturate at 0xFFFF and are cleared only by a
-core reset.
+The counters are 16 bits wide and saturate at 0xFFFF. Each is cleared by a
+core reset and by an APB write to its own register (Section 7.2).
+
+Release 1.0. The counters are cleared only by a core reset.
 
 6 Resets
 ========
@@ -316,23 +322,49 @@ Flit after the synchronized        Each flit counted as a flit without credit an
 release, before the ports open     discarded.
 APB access while the core is in    Completes normally. STATUS shows CORE_RESET = 1 and
 reset or loading                   RUNNING = 0 until the ports open or the check fails.
-                                   A counter read returns 0 with no wait state while
-                                   the core domain is in reset.
+                                   While the APB side sees the core domain in reset, a
+                                   counter read returns 0 with no wait state, and a
+                                   write to an ERR register completes with no wait
+                                   state and ``apb_pslverr`` = 0 and clears nothing.
 Counter read waiting when          Completes with data 0 once the APB side sees the core
 ``rst_n`` asserts                  reset, without waiting for the snapshot.
+Write to an ERR register waiting   Completes with ``apb_pslverr`` = 0 once the APB side
+when ``rst_n`` asserts             sees the core reset, with no further wait. Every
+                                   counter is 0 from the core reset.
+Write to an ERR register in the    Completes with no wait state and ``apb_pslverr`` = 0,
+first cycle after ``rst_n`` rises  and clears nothing. The APB side sees the core's
+                                   release two or three ``pclk`` cycles after the
+                                   synchronized release of ``rst_n``, so an error that
+                                   the core counts in that time (for example a flit
+                                   after the synchronized release, before the ports
+                                   open) stays counted, and a later read returns it.
+                                   A write made once STATUS shows RUNNING = 1 or
+                                   CONFIG_FAULT = 1 always clears.
 ``presetn`` alone, in mid-traffic  Registers return to their defaults. Traffic continues
                                    on the core's shadow copy. ``apb_pready`` low while the
                                    synchronized APB reset is asserted.
+``presetn`` alone while a write to The transfer does not complete, because
+an ERR register waits              ``apb_pready`` is low while the synchronized APB reset
+                                   is asserted. The counter is cleared if the APB reset
+                                   asserts after the ``pclk`` edge that ends the write's
+                                   first access cycle, and is left as it was if it
+                                   asserts before that edge. Traffic and the other
+                                   fifteen counters are not affected.
 APB transfer in the first cycle    ``apb_pready`` stays low until one cycle after the
 after ``presetn`` rises            synchronized release, which comes two or three ``pclk``
                                    edges after ``presetn`` rises. The transfer then
                                    completes normally. A write takes effect, because
                                    writes are taken in every access cycle from the
-                                   synchronized release on.
+                                   synchronized release on. A write to an ERR register
+                                   then waits as in Section 7.2 and clears its counter.
 Core release while ``presetn`` is  The core waits with its ports closed and loads the
 asserted                           register defaults once the APB reset ends.
 ``test_mode`` = 1                  Both resets act directly, without the synchronizers.
 ================================== ========================================================
+
+Release 1.0. A write to an ERR register never waits. It completes with
+``apb_pslverr`` = 1 in the first access cycle in which ``apb_pready`` is
+high, and changes nothing.
 
 7 Registers
 ===========
@@ -352,15 +384,22 @@ Offset                  Name         Access Fields                             R
 0x028                   RESV_MU0     RW     [7:0] pool                         0x0000_0004
 0x02C                   RESV_MU1     RW     [7:0] pool                         0x0000_0004
 0x040                   STATUS       RO     see below                          see below
-0x100 + 8p, p = 0..7    ERR_HDR_p    RO     [15:0] bad headers of input p      0
-0x104 + 8p, p = 0..7    ERR_CREDIT_p RO     [15:0] flits without credit of     0
+0x100 + 8p, p = 0..7    ERR_HDR_p    RO/WC  [15:0] bad headers of input p      0
+0x104 + 8p, p = 0..7    ERR_CREDIT_p RO/WC  [15:0] flits without credit of     0
                                             input p
 ======================= ============ ====== ================================== =================
 
+RW registers are read and written. RO registers are read-only. An RO/WC
+register is read-only, and a write of any data clears it to 0 (Section 7.2).
+
 RESV_p holds the reservations of torus input p in chunks. Unused field bits
-read 0 and ignore writes. An access to an unmapped offset, or a write to a
-read-only register, completes with ``apb_pslverr`` = 1, the write is ignored
-and read data is 0.
+read 0 and ignore writes. An access to an unmapped offset, or a write to
+STATUS, completes with ``apb_pslverr`` = 1, the write is ignored and read
+data is 0. A write to an ERR register completes with ``apb_pslverr`` = 0, and
+its data is ignored. Read data is 0 during every write.
+
+Release 1.0. ERR_HDR_p and ERR_CREDIT_p are RO. A write to them completes
+with ``apb_pslverr`` = 1 and is ignored, like a write to STATUS.
 
 The STATUS fields are listed below. The cause bits are 0 unless CONFIG_FAULT
 is 1, and several can be set at once.
@@ -386,13 +425,36 @@ Every transfer has a setup phase and an access phase. Reads and writes of NODE,
 RING, RESV and STATUS complete with no wait state, with ``apb_pready`` high in
 the first access cycle. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are
 decoded within the access phase from the address, the control inputs and
-``pclk`` registers. A write is taken at the end of every access cycle, so a
-write that is extended by wait states is written again with the same data. A read of an ERR counter inserts wait states until a
-fresh snapshot of all sixteen counters has crossed from the core domain. The
-snapshot is taken after the access phase begins, so every event counted before
-the read began is included. At the nominal clocks a counter read completes
-within eight wait states. While the core domain is in reset, a counter read
-returns 0 with no wait state.
+``pclk`` registers. A write to NODE, RING or RESV is taken at the end of every
+access cycle, so a write that is extended by wait states is written again
+with the same data.
+
+A read of an ERR counter inserts wait states until a fresh snapshot of all
+sixteen counters has crossed from the core domain. The snapshot is taken after
+the access phase begins, so every event counted before the read began is
+included. At the nominal clocks a counter read completes within eight wait
+states. While the core domain is in reset, a counter read returns 0 with no
+wait state.
+
+A write of any data to ERR_HDR_p or ERR_CREDIT_p clears that one counter. The
+other fifteen keep counting. The write inserts wait states like a counter
+read, and it completes only once the clear has taken effect in the core, so a
+read that follows, even in the next transfer, never returns the count from
+before the clear. At the nominal clocks it completes within eight wait
+states. A write clears once, however many wait states it takes. Every error
+counted before its access phase began is cleared, and every error counted
+after it completes is kept. An error counted during its wait states may fall
+either side of the clear. An error counted in the same core cycle as the
+clear is kept, so the counter then reads 1. A counter that has saturated at
+0xFFFF counts again from 0 after its clear.
+
+While the APB side sees the core domain in reset, a write to an ERR register
+completes with no wait state and clears nothing. The APB side sees the core's
+release two or three ``pclk`` cycles late, so an error that the core counts
+in that time stays counted and is returned by a later read (Section 6.2).
+
+Release 1.0. A write to an ERR register completes with no wait state and
+clears nothing.
 
 7.3 Configuration
 -----------------
@@ -455,6 +517,19 @@ while the allocator spends credit   the second cycle after it is at the pins.
 on that output VC
 APB counter read during traffic     All sixteen counters are captured in one core cycle.
                                     An event in that cycle may fall either side.
+APB write to an ERR register and    The error is kept, and the counter reads 1 after
+an error of that counter in the     the clear.
+core cycle of the clear
+Errors of a counter during the wait Each may be cleared or kept, and the order is free.
+states of a write that clears it    Errors before the access phase are cleared, and
+                                    errors after the write completes are kept.
+APB write to an ERR register while  Only the addressed counter is cleared. The other
+other counters count                fifteen keep counting.
+APB write to an ERR register, then  The read returns the count since the clear, never
+a read of it in the next transfer   the old count.
+APB write to an ERR register just   Clears nothing while the APB side still sees the
+after ``rst_n`` rises               core in reset. An error counted in that time stays
+                                    counted (Section 6.2).
 APB write during the core's         The core gets each register whole, either before or
 configuration fetch                 after the write. The order is free.
 STATUS read while the core opens    The bits cross one by one, so a read in the ``pclk``
@@ -464,8 +539,13 @@ Read and write of one bank word in  Never happens. See below.
 one cycle
 Bad header without credit           Counted once in ERR_HDR, and once in ERR_CREDIT for
                                     each chunk without credit (Section 5).
-Counter at 0xFFFF and a new event   Stays at 0xFFFF.
+Counter at 0xFFFF and a new event   Stays at 0xFFFF until a core reset or a write
+                                    clears it. After the clear it counts from 0.
 =================================== ===================================================
+
+Release 1.0. A counter is cleared only by a core reset, so the rows on a
+write to an ERR register do not apply, and a counter at 0xFFFF stays there
+until the next core reset.
 
 A bank word is never read and written in one cycle. In cycle t, bank b is
 written only by input i with b = (t + i) mod 8 and read only by output j with
