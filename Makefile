@@ -16,7 +16,7 @@ ifeq ($(filter $(VARIANT),base narrow),)
 $(error VARIANT must be base or narrow, not '$(VARIANT)')
 endif
 
-.PHONY: all scan floorplan place cts route eco finish views ci-flow check-floorplan picture signoff model clean-flow FORCE
+.PHONY: all scan floorplan place cts route eco finish views release-views ci-flow check-floorplan picture signoff model clean-flow FORCE
 all: finish
 
 # ----------------------------------------------------------------------------
@@ -75,6 +75,9 @@ $(FLOW_DIR)/flow.sdc: constraints/func.sdc flow/scan_ports.sdc
 	@cat flow/scan_ports.sdc >> $@.new
 	@mv $@.new $@
 
+# A sub-make of the ECO reads an ECO revision's folder as FLOW_DIR, where the
+# final database comes from the ECO stages, not from these.
+ifndef ECO_SUBMAKE
 $(eval $(call flow_stage,2_floorplan,$(SCAN_INSERTED)))
 $(eval $(call flow_stage,3_1_global_place,$(FLOW_DIR)/2_floorplan.odb flow/scan.tcl))
 $(eval $(call flow_stage,3_2_detail_place,$(FLOW_DIR)/3_1_global_place.odb))
@@ -82,6 +85,7 @@ $(eval $(call flow_stage,4_cts,$(FLOW_DIR)/3_2_detail_place.odb))
 $(eval $(call flow_stage,5_route,$(FLOW_DIR)/4_cts.odb))
 $(eval $(call flow_stage,6_finish,$(FLOW_DIR)/5_route.odb))
 $(eval $(call flow_stage,7_eco,$(FLOW_DIR)/6_finish.odb))
+endif
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place:     $(FLOW_DIR)/3_2_detail_place.odb
@@ -95,6 +99,7 @@ finish:    $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
 # ----------------------------------------------------------------------------
 # Sign-off reads the final layout as 6_final, which is the design after the
 # ECO stage, or the finished one where the ECO had nothing to repair.
+ifndef ECO_SUBMAKE
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/7_eco.odb
 	cp $(FLOW_DIR)/7_eco.def $@
 
@@ -104,6 +109,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/merge_gds.py
 
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 	@$(MAKE) --no-print-directory picture CHECK_DEF=$< PNG=$@
+endif
 
 # The README's picture is the routed base layout, reduced to 640 pixels and
 # 32 colours so that it stays small in the repository.
@@ -134,7 +140,8 @@ VIEWS        = $(addprefix $(VIEWS_DIR)/torus_router,.gds .lef .v .spef .sdc) \
                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/torus_router_$(corner).lib)
 VIEW_ENV     = $(STAGE_ENV) VIEWS_DIR=$(VIEWS_DIR)
 
-views: $(VIEWS)
+views: release-views
+release-views: $(VIEWS)
 
 $(VIEWS_DIR)/torus_router.gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(@D)
@@ -241,8 +248,9 @@ ci-flow: synth $(FLOW_DIR)/3_1_global_place.odb
 # Function checks of sign-off with coverage (from the RTL freeze on), the
 # bench in the four-state simulator with the invariant checkers, the known
 # misses, the long runs, the flow through global placement, the equivalence
-# of the placed netlist with the RTL, and the early sign-off checks on the
-# placed DEF. The first step that fails stops the run.
+# of the placed netlist with the RTL, the early sign-off checks on the
+# placed DEF, and the lock, design and bench checks of ECO 1 on the patched
+# copy. The first step that fails stops the run.
 CI_JOBS          ?= $(THREADS)
 CI_SIGNOFF       ?= build/signoff
 PLACED           =  $(FLOW_DIR)/3_1_global_place
@@ -250,6 +258,8 @@ PLACED           =  $(FLOW_DIR)/3_1_global_place
 # Each revision has a sign-off configuration of its own
 SIGNOFF_CONFIG_base   = signoff/torus_router.toml
 SIGNOFF_CONFIG_narrow = signoff/torus_router_narrow.toml
+SIGNOFF_CONFIG_base-eco1   = signoff/torus_router_eco1.toml
+SIGNOFF_CONFIG_narrow-eco1 = signoff/torus_router_narrow_eco1.toml
 SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(VARIANT))
 
 .PHONY: ci
@@ -264,6 +274,9 @@ ci:
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED).v
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def \
 	  --out $(CI_SIGNOFF)/ci-early
+	@$(MAKE) --no-print-directory eco-src
+	signoff run $(SIGNOFF_CONFIG_$(VARIANT)-eco1) --only lock,design,bench \
+	  --out $(CI_SIGNOFF)/ci-eco1 -j $(CI_JOBS)
 
 # A stage writes its DEF with its database. The placed netlist is written
 # from the DEF, since the layout flow keeps none.
@@ -336,6 +349,7 @@ LEF_FILES        =  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 SCAN_NETLIST     ?= $(SCAN_INSERTED)
 SCAN_CHECK_DIR   =  $(CHECK_DIR)/scan/$(notdir $(basename $(SCAN_NETLIST)))
 SCAN_ORDER       =  build/checks/scan_order.txt
+SCAN_INSERT      ?=
 RESET_NETLIST    ?= $(SYNTH_NETLIST)
 UTIL_DEF         ?= $(PLACED).def
 UTIL_FROZEN      ?= $(FLOW_DIR)/2_floorplan.def
@@ -407,10 +421,10 @@ $(SCAN_ORDER): $(SCAN_INSERTED) scripts/scan_chains.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_chains.py $(SCAN_INSERTED) $(@D)/scan_order_pkg.sv --order $@
 
-check-scan: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_ORDER)
+check-scan: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_INSERT)
 	@mkdir -p $(SCAN_CHECK_DIR)
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_CHECK_DIR)/scan_chains_pkg.sv \
-	  --reference $(SCAN_ORDER)
+	  --reference $(SCAN_ORDER) $(if $(SCAN_INSERT),--insert $(SCAN_INSERT))
 	@$(call SIM_CHECK,scan_shift_tb,$(CELL_MODELS) $(BANK_MODEL) $(SCAN_CHECK_DIR)/scan_chains_pkg.sv \
 	  $(SCAN_NETLIST) scripts/scan_shift_tb.sv,$(SCAN_CHECK_DIR)/scan_shift.log) \
 	  || { grep -E 'scan|rror' $(SCAN_CHECK_DIR)/scan_shift.log | tail -n 20; exit 1; }
@@ -442,22 +456,31 @@ $(CHECK_DIR)/reset_cut_clear.v: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 # Sign-off and protocol models
 # ----------------------------------------------------------------------------
-# The scan shift of the scan-inserted netlist, then both revisions from a
-# clean checkout to GDS and views, side by side, and their sign-off runs one
+# Release 1.1 from a clean checkout: the scan shift of the scan-inserted
+# netlist; both revisions of release 1.0 to GDS and views, side by side, with
+# the checksums of their final DEF files in the log; the ECO of both
+# revisions on those databases, to GDS and views; then the sign-off runs one
 # after the other. Two sign-off runs side by side need more than the 47 GB of
 # the build machine, and one was stopped for memory. Then the own checks on
-# each routed netlist and the timing models against the port budgets, and
-# last the narrow floorplan check with its pins against the base, on the
-# placed layouts whose utilization it judges, and the same comparison on a
-# moved pin. The pins stay fixed from the floorplan on. Every step runs, and the
-# target fails if any of them failed. The thread counts are those of the run
-# records, since a layout repeats exactly only at the same count.
-# SIGNOFF_ARGS takes --record or --release.
+# each routed netlist and the timing models against the port budgets, the
+# narrow floorplan check with its pins against the base on the placed
+# layouts of release 1.0 and on the routed ECO layouts, the same comparison
+# on a moved pin, the scan check's fault case, and the ECO's [frozen] tables
+# against the ECO stages' lists. Every step runs, and the target fails if
+# any of them failed. The thread counts are those of the run records, since
+# a layout repeats exactly only at the same count.
+# SIGNOFF_ARGS takes --record or --release. SIGNOFF_RELEASE10 = 0 leaves
+# out the sign-off runs of release 1.0's configurations, which still build
+# and log their checksums; SIGNOFF_ECO = 0 leaves out the ECO.
 SIGNOFF_VARIANTS    ?= base narrow
+SIGNOFF_RELEASE10   ?= 1
+SIGNOFF_ECO         ?= 1
 SIGNOFF_PNR_THREADS ?= 6
 SIGNOFF_JOBS        ?= 7
 SIGNOFF_ARGS        ?=
 SIGNOFF_LOGS        =  build/signoff-logs
+SIGNOFF_RUNS        =  $(if $(filter 1,$(SIGNOFF_RELEASE10)),$(SIGNOFF_VARIANTS)) \
+                       $(if $(filter 1,$(SIGNOFF_ECO)),$(addsuffix -eco1,$(SIGNOFF_VARIANTS)))
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
@@ -465,17 +488,25 @@ signoff:
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_INSERTED) \
 	  || echo "scan-inserted:check-scan" >> $(SIGNOFF_LOGS)/failed; \
 	for variant in $(SIGNOFF_VARIANTS); do \
-	  { $(MAKE) --no-print-directory VARIANT=$$variant PNR_THREADS=$(SIGNOFF_PNR_THREADS) finish views \
+	  { $(MAKE) --no-print-directory VARIANT=$$variant PNR_THREADS=$(SIGNOFF_PNR_THREADS) finish release-views \
 	      > $(SIGNOFF_LOGS)/build-$$variant.log 2>&1 \
 	    || echo "$$variant:build" >> $(SIGNOFF_LOGS)/failed; } & \
 	done; wait; \
+	echo "== release 1.0 final DEF files"; \
+	md5sum $(foreach variant,$(SIGNOFF_VARIANTS),build/$(variant)/6_final.def) | tee $(SIGNOFF_LOGS)/release-1.0-def.md5; \
+	if [ "$(SIGNOFF_ECO)" = 1 ]; then \
+	  $(MAKE) --no-print-directory eco-synth $(ECO_CONES) > $(SIGNOFF_LOGS)/build-eco1-synth.log 2>&1 \
+	    || echo "eco1:synth" >> $(SIGNOFF_LOGS)/failed; \
+	  for variant in $(SIGNOFF_VARIANTS); do \
+	    { $(MAKE) --no-print-directory PNR_THREADS=$(SIGNOFF_PNR_THREADS) eco-$$variant eco-$$variant-views \
+	        > $(SIGNOFF_LOGS)/build-$$variant-eco1.log 2>&1 \
+	      || echo "$$variant-eco1:build" >> $(SIGNOFF_LOGS)/failed; } & \
+	  done; wait; \
+	fi; \
+	$(foreach run,$(SIGNOFF_RUNS),signoff run $(SIGNOFF_CONFIG_$(run)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  --out build/signoff/torus_router-$(run) > $(SIGNOFF_LOGS)/signoff-$(run).log 2>&1 \
+	  || echo "$(run):signoff" >> $(SIGNOFF_LOGS)/failed;) \
 	for variant in $(SIGNOFF_VARIANTS); do \
-	  signoff run $$($(MAKE) --no-print-directory -s VARIANT=$$variant signoff-config) -j $(SIGNOFF_JOBS) \
-	    $(SIGNOFF_ARGS) --out build/signoff/torus_router-$$variant > $(SIGNOFF_LOGS)/signoff-$$variant.log 2>&1 \
-	    || echo "$$variant:signoff" >> $(SIGNOFF_LOGS)/failed; \
-	done; \
-	for variant in $(SIGNOFF_VARIANTS); do \
-	  echo "== sign-off $$variant"; tail -n 40 $(SIGNOFF_LOGS)/signoff-$$variant.log; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant own-checks SCAN_NETLIST=build/$$variant/views/torus_router.v \
 	    VT_INPUT=build/$$variant/6_final.def \
 	    || echo "$$variant:own-checks" >> $(SIGNOFF_LOGS)/failed; \
@@ -485,6 +516,16 @@ signoff:
 	$(MAKE) --no-print-directory VARIANT=narrow check-floorplan CHECK_DEF=build/narrow/3_2_detail_place.def \
 	  BASE_DEF=build/base/3_2_detail_place.def || echo "narrow:check-floorplan" >> $(SIGNOFF_LOGS)/failed; \
 	$(MAKE) --no-print-directory check-pins-fault || echo "narrow:check-pins-fault" >> $(SIGNOFF_LOGS)/failed; \
+	if [ "$(SIGNOFF_ECO)" = 1 ]; then \
+	  $(MAKE) --no-print-directory eco-own-checks || echo "eco1:own-checks" >> $(SIGNOFF_LOGS)/failed; \
+	  $(MAKE) --no-print-directory eco-check-scan-fault || echo "eco1:check-scan-fault" >> $(SIGNOFF_LOGS)/failed; \
+	  $(MAKE) --no-print-directory eco-frozen-check || echo "eco1:frozen-tables" >> $(SIGNOFF_LOGS)/failed; \
+	  $(MAKE) --no-print-directory VARIANT=narrow check-floorplan CHECK_DEF=build/narrow-eco1/6_final.def \
+	    BASE_DEF=build/base-eco1/6_final.def || echo "narrow-eco1:check-floorplan" >> $(SIGNOFF_LOGS)/failed; \
+	fi; \
+	for run in $(SIGNOFF_RUNS); do \
+	  echo "== sign-off $$run"; tail -n 40 $(SIGNOFF_LOGS)/signoff-$$run.log; \
+	done; \
 	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff failed:" $$(cat $(SIGNOFF_LOGS)/failed); exit 1; fi
 
 .PHONY: signoff-config
@@ -522,6 +563,11 @@ $(ECO_SRC)/applied.md5: $(ECO_PATCH) $(RELEASE_RTL) tb/rtr_ref_pkg.sv tb/torus_r
 	@rm -rf $(ECO_DIR)/src.new
 
 $(ECO_RTL_FILES) $(ECO_TB_FILES): $(ECO_SRC)/applied.md5 ;
+
+# The patched bench in the four-state simulator, with the invariant checkers
+.PHONY: eco-sim
+eco-sim: eco-src
+	@$(MAKE) --no-print-directory sim ECO_SUBMAKE=1 DESIGN_JSON=$(ECO_DESIGN_JSON) SIM_DIR=$(ECO_DIR)/sim
 
 eco-synth: $(ECO_SYNTH_DIR)/torus_router.v
 
@@ -565,7 +611,7 @@ $$($(1)_ECO_DIR)/$(ECO_STAGE).odb: $$($(1)_ECO_DIR)/$(ECO_STAGE).md5
 	@grep -E '^(eco1:|worst slack|tns)' $$($(1)_ECO_DIR)/$(ECO_STAGE).log || true
 
 $(1)_TIMING_INPUTS = $$($(1)_ECO_DIR)/$(ECO_STAGE).odb build/$(1)/flow.sdc flow/$(ECO_TIMING).tcl \
-                     flow/eco.tcl $(FLOW_COMMON)
+                     flow/scan.tcl flow/eco.tcl $(FLOW_COMMON)
 
 $$($(1)_ECO_DIR)/$(ECO_TIMING).md5: $$($(1)_TIMING_INPUTS) FORCE
 	@md5sum $$($(1)_TIMING_INPUTS) > $$@.new
@@ -596,14 +642,84 @@ $$($(1)_ECO_DIR)/layout.png: $$($(1)_ECO_DIR)/6_final.def flow/picture.tcl
 eco-$(1): $$($(1)_ECO_DIR)/6_final.gds $$($(1)_ECO_DIR)/layout.png
 
 eco-$(1)-views: $$($(1)_ECO_DIR)/6_final.def
-	@$(MAKE) --no-print-directory views ECO_SUBMAKE=1 VARIANT=$(1) FLOW_DIR=$$($(1)_ECO_DIR)
+	@$(MAKE) --no-print-directory release-views ECO_SUBMAKE=1 VARIANT=$(1) FLOW_DIR=$$($(1)_ECO_DIR)
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
-.PHONY: eco eco-views
-eco:       $(foreach revision,$(ECO_REVISIONS),eco-$(revision))
+# The [frozen] table of each ECO revision excepts the cells that its ECO
+# stage removed. The tables are committed; eco-frozen-check fails when a
+# table differs from the stage's list.
+ECO_FROZEN = $(foreach revision,$(ECO_REVISIONS),signoff/torus_router_$(revision)_$(ECO_NAME)_frozen.toml)
+
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen:
+	@for revision in $(ECO_REVISIONS); do \
+	  python3 scripts/eco_frozen.py --revision $$revision \
+	    --removed build/$$revision-$(ECO_NAME)/8_$(ECO_NAME)_removed.txt \
+	    --out signoff/torus_router_$${revision}_$(ECO_NAME)_frozen.toml || exit 1; \
+	done
+
+eco-frozen-check: $(foreach revision,$(ECO_REVISIONS),build/$(revision)-$(ECO_NAME)/$(ECO_STAGE).odb)
+	@for revision in $(ECO_REVISIONS); do \
+	  python3 scripts/eco_frozen.py --revision $$revision \
+	    --removed build/$$revision-$(ECO_NAME)/8_$(ECO_NAME)_removed.txt \
+	    --out build/$$revision-$(ECO_NAME)/frozen.toml > /dev/null || exit 1; \
+	  cmp -s build/$$revision-$(ECO_NAME)/frozen.toml signoff/torus_router_$${revision}_$(ECO_NAME)_frozen.toml \
+	    || { echo "signoff/torus_router_$${revision}_$(ECO_NAME)_frozen.toml differs from the ECO stage's list"; exit 1; }; \
+	  echo "eco frozen: signoff/torus_router_$${revision}_$(ECO_NAME)_frozen.toml as the ECO stage lists"; \
+	done
+
+# The own checks of an ECO revision: the scan shift of its routed netlist
+# against release 1.0's chain order with the listed insertions, four-state
+# reset on the patched netlist, utilization and the SLVT share of the
+# routed layout, and its timing models against the port budgets.
+.PHONY: eco-own-checks eco-check-scan-fault
+eco-own-checks:
+	@failed=; \
+	for revision in $(ECO_REVISIONS); do \
+	  dir=build/$$revision-$(ECO_NAME); \
+	  $(MAKE) --no-print-directory ECO_SUBMAKE=1 VARIANT=$$revision CHECK_DIR=build/checks/$$revision-$(ECO_NAME) \
+	    SCAN_NETLIST=$$dir/views/torus_router.v SCAN_INSERT=$(ECO_CHANGES) \
+	    RESET_NETLIST=$(ECO_SYNTH_DIR)/torus_router.v UTIL_DEF=$$dir/6_final.def \
+	    VT_INPUT=$$dir/6_final.def own-checks || failed="$$failed $$revision:own-checks"; \
+	  $(MAKE) --no-print-directory ECO_SUBMAKE=1 VARIANT=$$revision FLOW_DIR=$$dir model-ports \
+	    || failed="$$failed $$revision:model-ports"; \
+	done; \
+	[ -z "$$failed" ] || { echo "ECO own checks failed:$$failed"; exit 1; }
+
+# The scan check must fail on an ECO netlist with one new pclk flop moved
+# into a clk chain (design review DR-42).
+SCAN_FAULT_NETLIST = build/checks/base-$(ECO_NAME)/scan_pclk_in_clk_chain.v
+SCAN_FAULT_FLOP    = u_counter_sync.held_index[3]$$_DFFE_PP_
+SCAN_FAULT_AFTER   = u_counter_sync.clear[15]$$_SDFF_PP0_
+
+eco-check-scan-fault: build/base-$(ECO_NAME)/views/torus_router.v scripts/scan_move.py $(SCAN_ORDER)
+	@mkdir -p $(dir $(SCAN_FAULT_NETLIST))
+	python3 scripts/scan_move.py $< '$(SCAN_FAULT_FLOP)' '$(SCAN_FAULT_AFTER)' $(SCAN_FAULT_NETLIST)
+	@if python3 scripts/scan_chains.py $(SCAN_FAULT_NETLIST) $(dir $(SCAN_FAULT_NETLIST))fault_pkg.sv \
+	     --reference $(SCAN_ORDER) --insert $(ECO_CHANGES) > $(dir $(SCAN_FAULT_NETLIST))scan_fault.log; then \
+	  echo "scan check: passed a pclk flop in a clk chain"; exit 1; \
+	elif grep -q 'chain 7 mixes clocks' $(dir $(SCAN_FAULT_NETLIST))scan_fault.log; then \
+	  echo "scan check: fails on a pclk flop in a clk chain, as it must"; \
+	  grep 'scan: FAIL' $(dir $(SCAN_FAULT_NETLIST))scan_fault.log; \
+	else \
+	  echo "scan check: failed for another reason"; cat $(dir $(SCAN_FAULT_NETLIST))scan_fault.log; exit 1; \
+	fi
+
+# make views also builds the views of both ECO revisions. The release 1.0
+# database of the other revision comes from a make of its own.
+.PHONY: eco1 eco-views
+eco1:      $(foreach revision,$(ECO_REVISIONS),eco-$(revision))
 eco-views: $(foreach revision,$(ECO_REVISIONS),eco-$(revision)-views)
+views:     eco-views
+
+define release_database
+build/$(1)/7_eco.odb build/$(1)/7_eco.spef build/$(1)/flow.sdc build/$(1)/model.sdc &: FORCE
+	@$(MAKE) --no-print-directory VARIANT=$(1) eco build/$(1)/flow.sdc build/$(1)/model.sdc
+endef
+
+$(foreach revision,$(filter-out $(VARIANT),$(ECO_REVISIONS)),$(eval $(call release_database,$(revision))))
 endif
 
 ifneq ($(wildcard protocol/model.mk),)

@@ -25,6 +25,10 @@ set spare_cluster {
   SDFHx1_ASAP7_75t_L 2
 }
 
+# Setup repair aims 10 ps beyond zero, since the extraction at sign-off can
+# read a few ps less than the flow's
+set eco_setup_margin 10
+
 set ::clock_tree_built 1
 read_libraries {slow fast}
 read_db $start_db
@@ -517,7 +521,7 @@ read_spef $::env(START_SPEF)
 puts [format "eco1: after the copy, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 repair_design
-repair_timing -setup -skip_cell_moves
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 foreach inst $spares {
   dict set new_names [$inst getName] 1

@@ -6,7 +6,11 @@
 # added is sized or buffered, and only new cells are placed.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] eco.tcl]
+
+set eco_buffer       BUFx2_ASAP7_75t_R
+set eco_setup_margin 10
 
 set ::clock_tree_built 1
 read_libraries {slow fast}
@@ -44,10 +48,49 @@ set held_nets  [read_names $results_dir/8_eco1_held_nets.txt]
 
 reserve_bank_tracks
 global_route -start_incremental
+
+# A start net that now also drives new cells can slow a start path, which
+# repair may not mend, since it holds the start cells. Where such a net's
+# driver has less setup slack than the repair's aim, its new loads move
+# behind a buffer beside the driver, so that the start path sees one input
+# pin in place of the new wires.
+set held [dict create]
+foreach name $held_cells {
+  dict set held $name 1
+}
+set isolated 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![dict exists $held [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [net_loads $net] {
+    if {![dict exists $held [[$iterm getInst] getName]]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  if {[get_property [get_pins $pin] slack_max] >= $eco_setup_margin} {
+    continue
+  }
+  lassign [inst_center [$driver getInst]] x y
+  insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $loads] \
+    -location [list [microns $x] [microns $y]] -buffer_name eco1_isolate -net_name eco1_isolate
+  incr isolated
+}
+puts "eco1 timing: new loads of $isolated start nets moved behind a buffer"
+
 hold_for_repair $held_cells $held_nets 1
 set_opt_config -keep_logic 0 -area_per_period 30
 repair_design
-repair_timing -setup -skip_cell_moves
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
 set added {}
