@@ -16,11 +16,17 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*;", re.M)
 
 
+def plain(name):
+    return name.strip().lstrip("\\")
+
+
 def read_netlist(path):
     text = Path(path).read_text()
     cells = {}
     loads = defaultdict(list)
     drivers = {}
+    global DRIVEN_BY
+    DRIVEN_BY = {}
     for master, name, body in INSTANCE.findall(text):
         if master in ("module", "input", "output", "wire", "assign"):
             continue
@@ -31,6 +37,7 @@ def read_netlist(path):
                 loads[net].append((name.strip(), pin))
             else:
                 drivers[net.strip()] = (master, pins)
+                DRIVEN_BY[net.strip()] = name.strip()
 
     # An assign makes the port and its net one
     alias = {}
@@ -83,6 +90,47 @@ def next_stage(net, port, cells, loads, alias, depth=32):
     return found
 
 
+def clock_root(name, cells):
+    """The net at the root of a flop's clock, through buffers and clock gates."""
+    net = cells[name][1].get("CLK")
+    for _ in range(64):
+        driver = DRIVEN_BY.get(net)
+        if driver is None:
+            return net
+        master, pins = cells[driver]
+        if master.startswith("ICG"):
+            net = pins.get("CLK")
+        elif re.match(r"(BUF|HB|(CK)?INV)", master):
+            net = pins.get("A")
+        else:
+            return f"{driver}/{master}"
+    return net
+
+
+def is_spare(name, cells):
+    """A spare flop has its scan input tied to a constant."""
+    driver = DRIVEN_BY.get(cells[name][1].get("SI"))
+    return driver is not None and cells[driver][0].startswith(("TIELO", "TIEHI"))
+
+
+def reference_order(path, insert):
+    """A chain order, with the listed flops of an ECO inserted."""
+    order = [line.split(" ", 1) for line in Path(path).read_text().split("\n")[:-1]]
+    order = [f"{chain} {plain(name)}" for chain, name in order]
+    if insert:
+        for line in Path(insert).read_text().splitlines():
+            words = line.split("#")[0].split()
+            if not words or words[0] != "scan":
+                continue
+            _, chain, after, new = words
+            try:
+                where = order.index(f"{chain} {after}")
+            except ValueError:
+                sys.exit(f"scan: {after} is not on chain {chain} of {path}")
+            order.insert(where + 1, f"{chain} {new}")
+    return order
+
+
 def trace(index, cells, loads, alias):
     port_in = f"scan_in[{index}]"
     port_out = f"scan_out[{index}]"
@@ -116,10 +164,15 @@ def main():
     parser.add_argument("package")
     parser.add_argument("--order", help="write each chain's flops, one a line")
     parser.add_argument("--reference", help="chain order that this netlist must keep")
+    parser.add_argument("--insert", help="ECO list of flops inserted into the reference order")
     options = parser.parse_args()
 
     cells, loads, alias = read_netlist(options.netlist)
     scan_flops = {name for name, (master, pins) in cells.items() if "SI" in pins}
+    spares = {name for name in scan_flops if is_spare(name, cells)}
+    scan_flops -= spares
+    if spares:
+        print(f"scan: {len(spares)} spare flops off the chains, scan input tied")
 
     lengths = []
     inversions = []
@@ -135,7 +188,12 @@ def main():
             continue
         flops, inverted = result
         chained.update(flops)
-        order.extend(f"{index} {name}" for name in flops)
+        order.extend(f"{index} {plain(name)}" for name in flops)
+        roots = sorted({clock_root(name, cells) for name in flops})
+        if len(roots) > 1:
+            odd = [name for name in flops if clock_root(name, cells) != clock_root(flops[0], cells)]
+            errors.append(f"chain {index} mixes clocks {', '.join(map(plain, roots))}, "
+                          f"such as {plain(odd[0])}")
         lengths.append(len(flops))
         inversions.append(int(inverted))
         print(f"scan chain {index}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}")
@@ -146,7 +204,7 @@ def main():
 
     # Layout may size and buffer, but never stitch or order the chains again
     if options.reference:
-        reference = Path(options.reference).read_text().split("\n")[:-1]
+        reference = reference_order(options.reference, options.insert)
         if reference != order:
             moved = next((k for k, (a, b) in enumerate(zip(reference, order)) if a != b),
                          min(len(reference), len(order)))

@@ -2,7 +2,8 @@
 # torus_router_narrow_eco1.toml : sign-off configuration of the narrow
 #                                 revision after ECO 1 (release 1.1)
 # ============================================================================
-include = ["signoff/torus_router.limits.toml", "signoff/torus_router_eco1_shared.toml"]
+include = ["signoff/torus_router.limits.toml", "signoff/torus_router_eco1_shared.toml",
+           "signoff/torus_router_narrow_eco1_frozen.toml"]
 design  = "eco/design.json"
 name    = "torus_router-$variant"
 
