@@ -638,14 +638,33 @@ $$($(1)_ECO_DIR)/6_final.gds: $$($(1)_ECO_DIR)/6_final.def flow/merge_gds.py
 $$($(1)_ECO_DIR)/layout.png: $$($(1)_ECO_DIR)/6_final.def flow/picture.tcl
 	@$(MAKE) --no-print-directory picture ECO_SUBMAKE=1 VARIANT=$(1) FLOW_DIR=$$($(1)_ECO_DIR) CHECK_DEF=$$< PNG=$$@
 
-.PHONY: eco-$(1) eco-$(1)-views
-eco-$(1): $$($(1)_ECO_DIR)/6_final.gds $$($(1)_ECO_DIR)/layout.png
+$$($(1)_ECO_DIR)/eco_layout.png: $$($(1)_ECO_DIR)/6_final.def flow/eco_picture.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$$< PNG=$$(abspath $$@) HELD_CELLS=$$($(1)_ECO_DIR)/8_$(ECO_NAME)_held_cells.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$$($(1)_ECO_DIR) NETLIST= SDC= \
+	  $(OPENROAD) -gui -no_splash flow/eco_picture.tcl > $$($(1)_ECO_DIR)/eco_picture.log 2>&1
+	@grep '^eco picture:' $$($(1)_ECO_DIR)/eco_picture.log
 
-eco-$(1)-views: $$($(1)_ECO_DIR)/6_final.def
+.PHONY: eco-$(1) eco-$(1)-views
+eco-$(1): $$($(1)_ECO_DIR)/6_final.gds $$($(1)_ECO_DIR)/layout.png $$($(1)_ECO_DIR)/eco_layout.png
+
+eco-$(1)-views: $$($(1)_ECO_DIR)/6_final.def $$($(1)_ECO_DIR)/6_final.gds
 	@$(MAKE) --no-print-directory release-views ECO_SUBMAKE=1 VARIANT=$(1) FLOW_DIR=$$($(1)_ECO_DIR)
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+# The ECO's picture for the documents, reduced like doc/layout.png, with a
+# legend strip below it, in the DejaVu font of Debian's fonts-dejavu-core.
+# The colours are the viewer's first two highlight groups.
+doc/eco1_layout.png: build/base-$(ECO_NAME)/eco_layout.png
+	convert $< -resize 640x $@.tmp.png
+	@h=$$(( $$(identify -format %h $@.tmp.png) + 28 )); \
+	convert $@.tmp.png -background white -gravity south -splice 0x28 +gravity \
+	  -fill '#00ff00' -draw "rectangle 10,$$((h-21)) 24,$$((h-7))" \
+	  -fill '#ffff00' -stroke '#808080' -draw "rectangle 250,$$((h-21)) 264,$$((h-7))" -stroke none \
+	  -fill black -font DejaVu-Sans -pointsize 13 -annotate +30+$$((h-9)) 'spare cells, 35 clusters of 25' \
+	  -annotate +270+$$((h-9)) 'cells added by ECO 1 for the function' -colors 32 PNG8:$@ \
+	  && rm -f $@.tmp.png
 
 # The [frozen] table of each ECO revision excepts the cells that its ECO
 # stage removed. The tables are committed; eco-frozen-check fails when a
