@@ -60,6 +60,13 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Cones
 # ----------------------------------------------------------------------------
+# The database keeps the brackets of a netlist's escaped names escaped, so
+# that they are not read as bus bits. The cone list has plain names, and a
+# cell or net made from one gets the database's form.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -90,7 +97,7 @@ proc pin_net {inst_name pin} {
   set iterm [[find_inst $inst_name] findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [new_net "eco1_net_${inst_name}_$pin"]
+    set net [new_net [db_name "eco1_net_${inst_name}_$pin"]]
     $iterm connect $net
   }
   return $net
@@ -100,9 +107,9 @@ proc source_net {kind args} {
   global block
   switch $kind {
     new {
-      set net [$block findNet [lindex $args 0]]
+      set net [$block findNet [db_name [lindex $args 0]]]
       if {$net eq "NULL"} {
-        set net [new_net [lindex $args 0]]
+        set net [new_net [db_name [lindex $args 0]]]
       }
       return $net
     }
@@ -146,7 +153,7 @@ foreach line [split [read $stream] "\n"] {
     register -
     gate {
       lassign $words kind name master_name
-      set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
       lappend new_cells $inst
       if {$kind eq "register"} {
         lappend new_flops $inst
@@ -359,6 +366,21 @@ place_locked $new_cells
 # Each new flop joins the clock net of the nearest existing flop that has
 # the same clock root as its clock's listed flop, so the new sinks spread
 # over the leaves of the tree.
+proc clock_gated {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 1
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$net eq "NULL"}]
+}
+
 set new_names [dict create]
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
@@ -385,9 +407,9 @@ foreach inst $new_flops {
     if {$net eq "NULL" || [clock_root [$other findITerm CLK]] ne $root} {
       continue
     }
-    # An ungated leaf: driven by a clock buffer, not by a clock gate
-    set driver [net_driver $net]
-    if {$driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    # An ungated leaf: only clock buffers between it and the clock port.
+    # A leaf below a clock gate would add the gate's enable to the flop.
+    if {[clock_gated $net]} {
       continue
     }
     set best $other
