@@ -128,3 +128,33 @@ top       = "torus_router_tb"
 files     = ["build/eco1/src/tb/rtr_ref_pkg.sv", "build/eco1/src/tb/torus_router_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=header_top"]
+
+# ----------------------------------------------------------------------------
+# Figures of the ECO
+# ----------------------------------------------------------------------------
+# No cell of release 1.0 moves or changes size. The ECO removes exactly the
+# 858 cells of the old cones, which the [frozen] table excepts. It adds the
+# 875 spares and the 1,828 cells of the copied cones, with room for about
+# 300 repair and isolation cells (135 in base and 161 in narrow), and
+# reroutes about 4,500 nets. The bounds on cells added and nets rerouted
+# stand about 5% and 10% above these builds, so that a change of the ECO
+# that grows it shows here (specification, Section 10.4).
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 858
+
+[[goal]]
+figure = "cells_added"
+max    = 3000
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 5000
