@@ -188,8 +188,10 @@ PNG       ?= $(FLOW_DIR)/layout.png
 # of the same stage exists.
 BASE_DEF ?= $(wildcard $(subst build/$(VARIANT)/,build/base/,$(CHECK_DEF)))
 
+ROUTED_ECO ?= 0
+
 check-floorplan:
-	@VARIANT=$(VARIANT) DEF=$(CHECK_DEF) BASE_DEF=$(BASE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@VARIANT=$(VARIANT) ROUTED_ECO=$(ROUTED_ECO) DEF=$(CHECK_DEF) BASE_DEF=$(BASE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  RESULTS_DIR=$(FLOW_DIR) NETLIST= SDC= \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -521,7 +523,7 @@ signoff:
 	  $(MAKE) --no-print-directory eco-check-scan-fault || echo "eco1:check-scan-fault" >> $(SIGNOFF_LOGS)/failed; \
 	  $(MAKE) --no-print-directory eco-frozen-check || echo "eco1:frozen-tables" >> $(SIGNOFF_LOGS)/failed; \
 	  $(MAKE) --no-print-directory VARIANT=narrow check-floorplan CHECK_DEF=build/narrow-eco1/6_final.def \
-	    BASE_DEF=build/base-eco1/6_final.def || echo "narrow-eco1:check-floorplan" >> $(SIGNOFF_LOGS)/failed; \
+	    BASE_DEF=build/base-eco1/6_final.def ROUTED_ECO=1 || echo "narrow-eco1:check-floorplan" >> $(SIGNOFF_LOGS)/failed; \
 	fi; \
 	for run in $(SIGNOFF_RUNS); do \
 	  echo "== sign-off $$run"; tail -n 40 $(SIGNOFF_LOGS)/signoff-$$run.log; \

@@ -29,6 +29,15 @@ proc verdict {name ok detail} {
   }
 }
 
+# A routed ECO layout is compared for its outline, banks and pins only. Its
+# utilization is judged by check-util, and its chains, beside which the
+# spare flops stand tied off, by check-scan.
+set routed_eco [expr {[info exists ::env(ROUTED_ECO)] && $::env(ROUTED_ECO)}]
+
+proc skipped {name reason} {
+  puts [format "skip  %-22s %s" $name $reason]
+}
+
 # ----------------------------------------------------------------------------
 # Utilization and outline
 # ----------------------------------------------------------------------------
@@ -59,9 +68,13 @@ set core_h [um [expr {[$core yMax] - [$core yMin]}]]
 set die_w  [um [expr {[$die xMax] - [$die xMin]}]]
 set die_h  [um [expr {[$die yMax] - [$die yMin]}]]
 set util   [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
-verdict utilization \
-  [expr {$util >= $target - $util_below && $util <= $target + $util_above}] \
-  [format "%.2f%% (target %.1f%%, -%.1f/+%.1f)" $util $target $util_below $util_above]
+if {$routed_eco} {
+  skipped utilization [format "%.2f%%, a routed ECO layout: judged by check-util" $util]
+} else {
+  verdict utilization \
+    [expr {$util >= $target - $util_below && $util <= $target + $util_above}] \
+    [format "%.2f%% (target %.1f%%, -%.1f/+%.1f)" $util $target $util_below $util_above]
+}
 
 # The base die has the outline's aspect exactly, to the database unit. The
 # narrow die keeps the base height, so it is judged against a base layout.
@@ -428,9 +441,13 @@ set chained_count [llength [lsort -unique $chained]]
 if {$chained_count != $scan_flops} {
   lappend chain_errors "$chained_count of $scan_flops scan flops on a chain"
 }
-verdict "scan chains" [expr {[llength $chain_errors] == 0}] \
-  [expr {[llength $chain_errors] ? [join $chain_errors "; "] \
-                                 : "$index chains, flops [join $summary { }]"}]
+if {$routed_eco} {
+  skipped "scan chains" "$chained_count of $scan_flops scan flops on $index chains, a routed ECO layout: judged by check-scan"
+} else {
+  verdict "scan chains" [expr {[llength $chain_errors] == 0}] \
+    [expr {[llength $chain_errors] ? [join $chain_errors "; "] \
+                                   : "$index chains, flops [join $summary { }]"}]
+}
 
 # ----------------------------------------------------------------------------
 # Routing layers
