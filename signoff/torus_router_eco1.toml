@@ -10,3 +10,11 @@ name    = "torus_router-$variant"
 [vars]
 variant = "base-eco1"
 
+# ----------------------------------------------------------------------------
+# Nets rerouted by the ECO
+# ----------------------------------------------------------------------------
+# About 10% above the 4,380 nets of this revision's build, so that a change of
+# the ECO that grows it shows here.
+[[goal]]
+figure = "nets_rerouted"
+max    = 4800

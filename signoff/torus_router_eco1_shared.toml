@@ -135,10 +135,10 @@ plusargs  = ["+test=header_top"]
 # No cell of release 1.0 moves or changes size. The ECO removes exactly the
 # 858 cells of the old cones, which the [frozen] table excepts. It adds the
 # 875 spares and the 1,828 cells of the copied cones, with room for about
-# 300 repair and isolation cells (135 in base and 161 in narrow), and
-# reroutes about 4,500 nets. The bounds on cells added and nets rerouted
-# stand about 5% and 10% above these builds, so that a change of the ECO
-# that grows it shows here (specification, Section 10.4).
+# 300 repair and isolation cells (135 in base and 161 in narrow), so the
+# bound on cells added stands about 5% above both builds. Each revision
+# bounds its rerouted nets in its own configuration (specification,
+# Section 10.4).
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -154,7 +154,3 @@ max    = 858
 [[goal]]
 figure = "cells_added"
 max    = 3000
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 5000

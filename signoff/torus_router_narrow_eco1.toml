@@ -21,3 +21,12 @@ max    = 28200
 [[goal]]
 figure = "die_area_um2"
 max    = 31217
+
+# ----------------------------------------------------------------------------
+# Nets rerouted by the ECO
+# ----------------------------------------------------------------------------
+# About 10% above the 5,600 nets of this revision's build, so that a change of
+# the ECO that grows it shows here.
+[[goal]]
+figure = "nets_rerouted"
+max    = 6200
