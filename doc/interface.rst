@@ -331,15 +331,24 @@ Counter read waiting when          Completes with data 0 once the APB side sees 
 Write to an ERR register waiting   Completes with ``apb_pslverr`` = 0 once the APB side
 when ``rst_n`` asserts             sees the core reset, with no further wait. Every
                                    counter is 0 from the core reset.
-Write to an ERR register in the    Completes with no wait state and ``apb_pslverr`` = 0,
-first cycle after ``rst_n`` rises  and clears nothing. The APB side sees the core's
-                                   release two or three ``pclk`` cycles after the
-                                   synchronized release of ``rst_n``, so an error that
-                                   the core counts in that time (for example a flit
+Write to an ERR register in the    The APB side sees the core's release at the second
+first cycles after ``rst_n`` rises ``pclk`` edge after the third ``clk`` edge after
+                                   ``rst_n`` rises. A write whose access phase begins
+                                   before then completes with no wait state and
+                                   ``apb_pslverr`` = 0, and clears nothing, so an error
+                                   that the core counts before then (for example a flit
                                    after the synchronized release, before the ports
-                                   open) stays counted, and a later read returns it.
-                                   A write made once STATUS shows RUNNING = 1 or
-                                   CONFIG_FAULT = 1 always clears.
+                                   open) stays counted, and a later read returns it. A
+                                   write whose access phase begins later waits and
+                                   clears as in Section 7.2. At the nominal clocks an
+                                   access phase that begins up to 12.5 ns after
+                                   ``rst_n`` rises sees the core in reset, and one that
+                                   begins 13.75 ns or more after sees it released.
+                                   A write in the first ``pclk`` cycle after ``rst_n``
+                                   rises, whose access phase begins 10 to 20 ns after,
+                                   can therefore fall either side. A write made once
+                                   STATUS shows RUNNING = 1 or CONFIG_FAULT = 1 always
+                                   waits and clears.
 ``presetn`` alone, in mid-traffic  Registers return to their defaults. Traffic continues
                                    on the core's shadow copy. ``apb_pready`` low while the
                                    synchronized APB reset is asserted.
@@ -450,8 +459,9 @@ clear is kept, so the counter then reads 1. A counter that has saturated at
 
 While the APB side sees the core domain in reset, a write to an ERR register
 completes with no wait state and clears nothing. The APB side sees the core's
-release two or three ``pclk`` cycles late, so an error that the core counts
-in that time stays counted and is returned by a later read (Section 6.2).
+release one to two ``pclk`` cycles after the synchronized release of
+``rst_n``, so an error that the core counts in that time stays counted and is
+returned by a later read (Section 6.2).
 
 Release 1.0. A write to an ERR register completes with no wait state and
 clears nothing.

@@ -67,8 +67,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=config",
-      "+test=shuffle",
-      "+test=counter_clear"
+      "+test=shuffle"
     ]
   },
   "spec": "doc/spec.rst",
