@@ -7,6 +7,11 @@ include = ["signoff/torus_router.limits.toml", "signoff/torus_router_eco1_shared
 design  = "eco/design.json"
 name    = "torus_router-$variant"
 
+# The timing audit of an ECO layout took close to its one-hour time-out
+# beside a second sign-off run (R30), and ran past it with CI on the
+# machine as well (R32)
+patience = 2
+
 [vars]
 variant = "base-eco1"
 
