@@ -26,11 +26,17 @@ specification by a reviewer who had no part in it and read only the
 requirements, the specification and the interface, working concrete cases
 cycle by cycle. DR-41 was found by the out-of-step ``shuffle_offset`` run
 after the second freeze, whose first missed chunk slot was traced to the
-injection pool. The covering tests are the testbench runs, the protocol models
-run by ``make model`` and the flow runs. The last runs of the testbench and of
-the models passed, except the ``shuffle_offset`` run of DR-41, and their
-results are given in the Penwortham-RTR Torus Router Specification, Sections
-11 and 12. The flow and sign-off results are kept in the run records.
+injection pool. DR-42 to DR-45 were found in a review of the plan of ECO 1
+(release 1.1, error counters cleared by an APB write, and spare cells) by a
+reviewer who had no part in it and read only the requirements, the plan and
+the interface and specification of release 1.0, working cases through the
+first text of the ECO. The covering tests are the testbench runs, the
+protocol models run by ``make model`` and the flow runs. The last runs of the
+testbench and of the models passed, except the ``shuffle_offset`` run of
+DR-41, and their results are given in the Penwortham-RTR Torus Router
+Specification, Sections 11 and 12. The runs that cover DR-42 to DR-45 belong
+to release 1.1, and their results are not yet recorded. The flow and sign-off
+results are kept in the run records.
 
 The findings are listed below.
 
@@ -454,6 +460,83 @@ The findings are listed below.
        interface states the rate that the pool sustains against the wait. A
        derivative with deeper two-port banks would close it.
      - ``shuffle_offset`` (fails, a known miss)
+   * - DR-42
+     - The ECO adds 21 flops. Stitched into the nearest chain, each one
+       lengthens that chain, while the scan check holds every layout netlist
+       to the chain order of the scan-inserted netlist, so both ECO revisions
+       fail it. The new ``pclk`` flops sit in ``rtr_counter_sync`` beside 256
+       ``clk`` snapshot flops, so the nearest chain can be a ``clk`` chain,
+       which then runs into the ``pclk`` tree in shift. The placement of
+       ``narrow`` differs, so the same flop can join another chain there, and
+       one pattern set no longer fits both revisions.
+     - high
+     - New flops are stitched by a listed name into a chain of their own
+       clock, the ``pclk`` flops into the ``pclk`` chain, with the same list
+       in both revisions. The scan reference of each ECO revision is release
+       1.0's chain order with these insertions.
+     - Fixed in the design; covered by the scan shift simulation on both
+       routed ECO netlists against release 1.0's order with the listed
+       insertions, and by a fault case with one new flop in a chain of the
+       other clock, which must fail. On the ECO builds of commit aab1ec9
+       both routed netlists shift through nine chains in 2,234 cycles in
+       release 1.0's order with the 21 insertions, with the 70 spare flops
+       off the chains, and the fault case fails on chain 7 mixing ``clk``
+       and ``pclk`` (record of R29 to R33)
+   * - DR-43
+     - ``apb_pready`` and ``apb_pslverr`` are decoded without a register.
+       With only the registers' fan-in cones copied, a write to ERR_HDR_2
+       still ends at once with an error response while its request rises,
+       and a read that follows completes on that write's acknowledge with
+       the snapshot taken before the clear, so it returns the old count.
+     - medium
+     - The ECO also copies the fan-in cones of ``apb_pready`` and
+       ``apb_pslverr``.
+     - Fixed in the design; covered by equivalence against the
+       resynthesized patched netlist and by the write followed at once by a
+       read of the same counter in the counter-clear cases of the ``config``
+       run. Equivalence passed on both ECO revisions once the new flops
+       stood on ungated clock leaves, and the bench passed in the sign-off
+       runs R32 and R33 (record of R29 to R33)
+   * - DR-44
+     - ``rst_n`` rises at 1 ns, and a stray flit counts on input 4 at 5 ns,
+       after the synchronized release and before the ports open. A write to
+       ERR_CREDIT_4 whose access phase begins at 13 ns still sees the core
+       in reset through the ``pclk`` synchronizer, so it ends at once and
+       clears nothing. A later read returns 1, against the rule that a read
+       after the write never returns the old count.
+     - medium
+     - A write in that window clears nothing, and the interface states
+       when the APB side sees the core's release (the second ``pclk`` edge
+       after the third ``clk`` edge after ``rst_n`` rises), so an error
+       counted before then stays counted. A write whose access phase begins
+       later waits and clears. Which side a write in the first ``pclk`` cycle
+       after ``rst_n`` falls on depends on the phase of the two clocks, and
+       the interface gives both bounds.
+     - Fixed in the design; covered by the stray flit just after the
+       synchronized release with a write in the first cycle after ``rst_n``
+       ends, in the counter-clear cases of the ``config`` run, with access
+       phases from 10.68 to 29.43 ns after ``rst_n`` rises, on both sides of
+       the bounds (``make eco-sim`` on commit fc2d7ed, and the sign-off runs
+       R32 and R33)
+   * - DR-45
+     - The netlists of release 1.0 have no index or clear flops, and a
+       crossing name that matches nothing fails, so naming the new signals
+       in ``torus_router-base`` or ``torus_router-narrow`` breaks release
+       1.0's sign-off from its own checkout.
+     - medium
+     - Only the ECO configurations, ``torus_router-base-eco1`` and
+       ``torus_router-narrow-eco1``, name the new signals. Those of release
+       1.0 stay as they are.
+     - Fixed in the design; covered by ``make signoff`` running release
+       1.0's configurations unchanged beside the ECO's. Not yet run: the
+       end-to-end ``make signoff`` of release 1.1 is open. Release 1.0's
+       configurations are those of its sign-off, R25 to R28, unchanged
+
+The review of the ECO also worked these cases through and found them sound:
+a write and a read of one counter back to back, the held index into the core,
+the clear against a count and against saturation, ``rst_n`` and ``presetn``
+alone during a write, a write extended by wait states, the timing of the
+clear path across the die, and the grid of spare cells.
 
 2 Surviving mutants
 ===================

@@ -208,3 +208,29 @@ Timing, IR drop, power          its own figures, in the README
 The project's pin comparison checks the three fixed edges and the east order
 on every ``narrow`` layout, and sign-off's frozen check holds its netlist's
 logic and pin order to the routed ``base``.
+
+11 Release 1.1
+==============
+
+Release 1.1 (ECO 1) keeps the outline, pins, supply grid and keep-outs of
+release 1.0 in both revisions. Its views come from ``make views`` in
+``build/base-eco1/views`` and ``build/narrow-eco1/views``, under the same
+names as those of release 1.0. The changes that the top level sees are
+listed below.
+
+==============================  ==================================================
+Item                            Release 1.1
+==============================  ==================================================
+ERR_HDR_p, ERR_CREDIT_p         RO/WC: a write clears the counter, with wait
+                                states (Interface Specification, Section 7.2)
+Chain 7 (``clk``)               2,034 flops, 16 more
+Chain 8 (``pclk``)              287 flops, 5 more
+Spare cells                     875 in 35 clusters, inputs tied low (Torus
+                                Router Specification, Section 10.5)
+Timing, IR drop, power          its own figures, in the README
+==============================  ==================================================
+
+Each new flop drives its successor from QN, so chain 7, which gains an even
+number of flops, keeps its polarity, and chain 8, which gains five, now
+inverts. A pattern set of release 1.0 does not fit release 1.1, and one set
+fits both ECO revisions.

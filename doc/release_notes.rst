@@ -100,3 +100,43 @@ reservation floor takes 120 of them on the torus inputs, so this is a miss of
 the design at the injection ports. The run stays in ``make known-misses`` and
 CI, and the interface states the injection rate that the pool sustains
 against the time that a chunk waits. The README lists the open items.
+
+6 Release 1.1 (ECO 1)
+=====================
+
+Release 1.1 is release 1.0 with ECO 1, in both revisions. It is built and
+checked but not yet signed off: the README gives the runs and what is open.
+
+The changes below are in the function, as the patch ``eco/eco1.patch``
+makes them in a copy of the frozen RTL.
+
+===================================  ============================================================
+Change                               Reason and effect
+===================================  ============================================================
+ERR_HDR_p and ERR_CREDIT_p are       A link's error rate can be followed after a counter has
+RO/WC: a write of any data clears    saturated, and a count restarted without a core reset,
+that one counter                     which drops every packet in the buffer.
+The write waits like a counter read  A read that follows never returns the count from before
+                                     the clear (DR-43).
+A write while the APB side sees the  Ends at once and clears nothing; the interface gives when
+core in reset                        the APB side sees the release (DR-44).
+``apb_pslverr`` for a write to an    Was 1 in release 1.0; stays 1 for STATUS and unmapped
+ERR register is 0                    offsets.
+===================================  ============================================================
+
+The changes below are in the layout and the checks.
+
+* ECO 1 is a scripted stage on each revision's routed release 1.0 database,
+  with every start cell locked. It copies the cones of the changed registers
+  and of ``apb_pready`` and ``apb_pslverr`` by name, sweeps 858 dead cells,
+  and adds 875 spare cells in 35 clusters (specification, Section 10.5).
+* The 21 new flops stand on ungated clock leaves and join the scan chains of
+  their own clock by a listed name, the same in both revisions (DR-42).
+* Each ECO revision has its own sign-off configuration, with a ``[frozen]``
+  table against its release 1.0 DEF and goals on the ECO's figures. Release
+  1.0's configurations are unchanged (DR-45).
+* The scan check takes release 1.0's order with the listed insertions, fails
+  a chain that mixes clocks, and has a fault case for it.
+* The bench of release 1.1 checks the clear in every run and ends its
+  ``config`` run with the counter-clear cases. CI also runs the ECO
+  configuration's lock, design and bench checks on the patched copy.

@@ -80,6 +80,12 @@ change needs a reason from a report, a review or a failing test, recorded in
 a run record or in the Penwortham-RTR Design Review, and CI measures coverage
 at every landing.
 
+Release 1.0 is the block of that freeze in both revisions. Release 1.1 adds
+ECO 1, which lets an APB write clear an error counter and adds spare cells
+(Section 10.2). Its RTL change is a patch applied to a copy, and its layout
+is an ECO on the routed databases of release 1.0, so the frozen RTL and flow
+still rebuild release 1.0.
+
 2 Ports
 =======
 
@@ -726,7 +732,9 @@ sends the cause bits of the check with the node coordinates and ring sizes.
 The error counters reach APB through the same kind of handshake. The core takes
 a snapshot of all sixteen, and the APB side captures the one that is read into
 ``pclk`` flops. The handshake data is held stable while the request is up. The
-STATUS bits pass through ``rtr_sync`` one by one.
+STATUS bits pass through ``rtr_sync`` one by one. In release 1.1 the counter
+handshake also carries the index and clear bit of an APB write into the core
+as held data (Section 10.3).
 
 All crossings and both reset inputs are bounded by
 ``set_max_delay -ignore_clock_latency`` of one core period (1.25 ns), with
@@ -963,10 +971,14 @@ scan-inserted netlist. For the lane change the ``clk`` chains hold 2,017 or
 clock gate is an ``rtr_clock_gate`` whose test enable is ``scan_en``.
 ``scan_in`` and ``scan_out`` are gated by ``test_mode``, so both are constant
 in ``func``. The RTL ignores ``scan_in`` and drives ``scan_out`` to 0, because
-scan is inserted after synthesis. Shift runs at 100 MHz.
+scan is inserted after synthesis. Shift runs at 100 MHz. Release 1.1 inserts
+its new flops into these chains by a listed name (Section 10.6).
 
-10 Changes from the plan
-========================
+10 Changes and releases
+=======================
+
+10.1 Changes from the plan
+--------------------------
 
 The RTL departs from the architecture plan (Penwortham-RTR Architecture,
 Sections 4, 5 and 9) in the points below. Each row names the section
@@ -1013,6 +1025,211 @@ offset r is free           bank (t + j) mod 8                has the write turn'
 These changes alter the architecture, and DR-20 to DR-23 of the
 Penwortham-RTR Design Review record the hazards that the testbench and the
 allocation model found in them.
+
+10.2 Release 1.1 (ECO 1)
+------------------------
+
+Release 1.0 counts bad headers and flits without credit in 16-bit counters
+that saturate at 0xFFFF and are cleared only by a core reset, which drops
+every packet in the buffer. In service a link's error rate can therefore not
+be followed once its counter has saturated, and a count cannot be restarted
+without losing traffic. Release 1.1 lets an APB write clear any one ERR
+counter. It is built as a functional ECO on the routed database of release
+1.0 of each revision, and it adds spare cells so that later fixes can be made
+in metal only.
+
+A write of any data to ERR_HDR_p or ERR_CREDIT_p clears that counter, and the
+other fifteen keep counting. The write waits like a counter read and
+completes once the clear has taken effect in the core, so a read that follows
+never returns the old count. An error counted in the core cycle of the clear
+is kept, and a saturated counter counts again from 0. ``apb_pslverr`` is 0 for
+a write to an ERR register and stays 1 for a write to STATUS and for unmapped
+offsets. While the APB side sees the core in reset, which lasts one to two
+``pclk`` cycles past the core's synchronized release, a write to an ERR
+register ends at once and clears nothing, so an error counted in that time
+stays counted (DR-44). The outcome at the pins in every case, each reset case included, is
+given in the Penwortham-RTR Interface Specification, Sections 5 to 8.
+
+10.3 Counter clear crossing
+---------------------------
+
+The clear uses the request/acknowledge handshake of the counter read in
+``rtr_counter_sync``, and the access decode of ``rtr_apb_regs`` now raises the
+counter request for writes as well as reads. At the ``pclk`` edge at which the
+request rises, the counter index (``apb_paddr[5:2]``) and a clear bit
+(``apb_pwrite``) are captured into ``u_counter_sync.held_index[3:0]`` and
+``u_counter_sync.held_clear``. These ``pclk`` flops hold their values from the
+rise of the request until the acknowledge has been seen. They have no reset,
+so an APB reset while the request is up leaves them in place for the core to
+sample.
+
+The core samples them in its snapshot cycle, in which the synchronized
+request is high and the acknowledge is not yet set, so they cross as held data
+under the synchronized request. The decoded clear is registered once in the
+core, in ``u_counter_sync.clear[15:0]`` (bit 2p for ERR_HDR_p, bit 2p + 1 for
+ERR_CREDIT_p), because the input units stand on all four edges and the
+counter synchronizer on the south edge. At the next ``clk`` edge the input
+unit loads its counter with the error of that cycle, 0 or 1, in place of the
+count. The acknowledge is set at the snapshot edge and crosses two ``pclk``
+stages back, so the clear has taken effect well before the write completes.
+
+The path from ``held_index`` and ``held_clear`` to ``clear`` is bounded by the
+existing ``set_max_delay -ignore_clock_latency`` of 1.25 ns, datapath only,
+with ``set_false_path -hold``, like every crossing of Section 7.4. The path
+from ``clear`` to the counters is an ordinary ``clk`` path of one cycle.
+
+The patch adds 21 flops: ``held_index`` and ``held_clear`` in ``pclk``, and
+``clear`` in ``clk``. It changes the decode of ``apb_pready`` and
+``apb_pslverr``, which have no register, and the next-state logic of the
+handshake's request and capture flops and of the sixteen counters.
+
+10.4 ECO build
+--------------
+
+The frozen RTL (commit f50cebb) and the flow's scripts stay as they are, so
+that make still rebuilds release 1.0 of both revisions. The RTL and testbench
+changes of the ECO are one patch in ``eco/``, which make applies to a copy.
+The ECO is a scripted stage on the routed database of release 1.0 of each
+revision, and it takes these steps in order:
+
+1. Resynthesize the patched copy with the same synthesis script.
+2. Copy, by name, the fan-in cones of the changed registers and of
+   ``apb_pready`` and ``apb_pslverr``, which are decoded without a register
+   (DR-43), from that netlist into the routed database.
+3. Sweep the gates left dead.
+4. Place the new cells with every cell of the release 1.0 database locked.
+5. Add the spare cells (Section 10.5).
+6. Connect the new flops to the existing clock trees.
+7. Stitch them by a listed name into a chain of their own clock
+   (Section 10.6).
+8. Repair timing.
+9. Route incrementally.
+10. Fill.
+11. Reconnect the supplies.
+
+Both revisions take the same patch and the same list. ``narrow`` starts from
+its own routed database, so its pins stay where release 1.0 put them, and its
+three fixed edges still match ``base``.
+
+The figures of the ECO are listed below, from the ECO builds of commit
+aab1ec9 (R30 and R31) and the sign-off command's frozen and slack checks on
+them (run record *R29 to R33 ECO 1 on both revisions*). Cells added counts
+every cell that is not in the release 1.0 database, fill aside.
+
+=================================== ============ ============
+Figure                              ``base``     ``narrow``
+=================================== ============ ============
+Cells added by the ECO              2,838        2,864
+of which spares                     875          875
+of which copied from the cones      1,828        1,828
+of which repair and isolation       135          161
+Cells removed by the sweep          858          858
+Cells of release 1.0 moved, resized 0            0
+Nets rerouted                       4,380        5,600
+Setup WNS, ``func`` at SS           +40.5 ps     +43.2 ps
+Hold WNS, ``func`` at FF            +12.7 ps     +10.8 ps
+=================================== ============ ============
+
+The sign-off configurations bound these figures (Section 10.7). Release 1.0
+has +48.7 ps and +53.9 ps of setup slack, of which ECO 1 takes 8 and 11 ps. The held data into
+``clear`` crosses under the 1.25 ns bound of Section 7.4, which the slack
+check times.
+
+10.5 Spare cells
+----------------
+
+The spare cells stand in clusters on a regular grid of 7 columns by 5 rows
+over each revision's core. The pitch is the core width over 7 by the core
+height over 5, and each cluster is placed at the centre of its grid cell. A
+cluster whose centre falls on a bank or its halo is moved to the nearest free
+sites by the legalizer. The pitch and the largest distance from a row site to
+its cluster's centre (half the diagonal of a grid cell) are derived below.
+
+=============  ========================  ===================  ==============
+Revision       Core (um)                 Pitch (um)           Distance
+=============  ========================  ===================  ==============
+``base``       217.35 x 142.02           31.05 x 28.40        21.0 um
+``narrow``     198.56 x 142.02           28.37 x 28.40        20.1 um
+=============  ========================  ===================  ==============
+
+Every row site of ``base`` therefore lies within about 21 um of a cluster.
+Where the legalizer moves a cluster off a bank, the bound grows by the length
+of that move.
+
+Each cluster holds the cells below.
+
+=============  =====  ====  ==================================================
+Cell           Count  Vt    Use
+=============  =====  ====  ==================================================
+``NAND2x1``    5      RVT   logic
+``NOR2x1``     5      RVT   logic
+``INVx1``      4      RVT   logic
+``AO21x1``     3      RVT   logic
+``OA21x2``     3      RVT   logic
+``BUFx2``      2      RVT   logic
+``SDFHx1``     2      LVT   scan flip-flop
+``TIELOx1``    1            ties every input of the cluster low
+=============  =====  ====  ==================================================
+
+That is 25 cells a cluster and 875 in each revision, 1.0% of the 87,923
+(``base``) and 87,716 (``narrow``) routed cells of release 1.0. Every input
+is tied low through the cluster's ``TIELOx1``, the flops' clock, data,
+scan-in and scan-enable included, and every output is left open. The logic
+spares are ``dont_touch``. The spare flops are left free, because a
+``dont_touch`` flop stops the clock tree builder. They are on no scan chain.
+The scan check leaves out a flop whose scan input is tied through a tie cell,
+and lists the 70 spare flops that it left out.
+
+10.6 Scan of the ECO
+--------------------
+
+New flops are stitched by name, not by distance. Each joins a chain of its
+own clock at a place that the ECO script lists: ``held_index`` and
+``held_clear`` in the ``pclk`` chain, which grows from 282 to 287 flops, and
+the bits of ``clear`` in ``clk`` chains. The list is the same for both
+revisions, so one pattern set fits both. The scan check of each ECO revision
+takes release 1.0's chain order with these insertions as its reference
+(DR-42). The list, which ``eco/eco1_changes.txt`` holds, is given below.
+
+======  ========  ====================================  ======================================
+Chain   Clock     After                                 New flops, in chain order
+======  ========  ====================================  ======================================
+7       ``clk``   ``u_counter_sync.acknowledge``        ``u_counter_sync.clear[0]`` to
+                                                        ``clear[15]``
+8       ``pclk``  ``u_counter_sync.captured``           ``u_counter_sync.held_clear``, then
+                                                        ``held_index[0]`` to ``held_index[3]``
+======  ========  ====================================  ======================================
+
+Chain 7 grows from 2,018 to 2,034 flops and chain 8 from 282 to 287, in both
+revisions. The other seven chains are those of release 1.0.
+
+10.7 Sign-off of the ECO
+------------------------
+
+Each ECO revision has its own sign-off configuration,
+``torus_router-base-eco1`` and ``torus_router-narrow-eco1``, with these
+settings:
+
+* the same locked limits as release 1.0,
+* the patched testbench, whose ``config`` run adds the counter-clear cases
+  (Section 11.1),
+* a crossing list that names the new signals, with ``held_index`` and
+  ``held_clear`` into ``clear`` as held data,
+* equivalence judged against the resynthesized patched netlist,
+* a ``[frozen]`` table against the revision's routed database of release 1.0
+  that keeps at least placement, pins, pin order and outline, each exception
+  with its reason,
+* goals on the ECO's own figures: no cell of release 1.0 moved or resized,
+  exactly the 858 swept cells removed, at most 3,000 cells added, and at
+  most 4,800 nets rerouted in ``base`` and 6,200 in ``narrow``, about 5% and
+  10% above the figures of Section 10.4.
+
+The configurations of release 1.0, ``torus_router-base`` and
+``torus_router-narrow``, stay unchanged. Their netlists have none of the new
+signals, and a crossing name that matches nothing fails, so naming the new
+signals there would break release 1.0's sign-off from its own checkout
+(DR-45). ``make signoff`` builds release 1.0 and the ECO of both revisions
+from a clean checkout and runs the command on each.
 
 11 Verification
 ===============
@@ -1128,6 +1345,17 @@ Run                 What it drives and checks
                     input's ERR_HDR reads 65,535, held there for 256 more, ERR_CREDIT at 0,
                     every refunded credit back, and a core reset that clears all sixteen
                     counters
+``counter_clear``   release 1.1 only: a clear of every counter in mid-traffic, each read at
+                    once after its clear (never the old count, DR-43) and the other fifteen
+                    exact, errors in every cycle across a clear with only the outcomes
+                    that the interface allows, ``rst_n`` alone and ``presetn`` alone in the
+                    wait states of a write, and a write in the first ``pclk`` cycle after
+                    each reset ends. After ``rst_n`` a stray flit arrives just after the
+                    synchronized release, with writes on both sides of the APB side's
+                    view of the release (DR-44). The ``config`` run of release 1.1 ends
+                    with these cases, since the sign-off command allows twelve runs. The
+                    ``errors`` run of release 1.1 also clears a saturated ERR_CREDIT, which
+                    counts again from 0, and ``header_top`` a saturated ERR_HDR
 =================== ==========================================================================
 
 The ``header_top`` run takes 530,431 cycles, beyond the time that the sign-off
@@ -1238,10 +1466,22 @@ Run                    Packets  Result  Figures
 ``shuffle_offset``     517      fail    7.8213 flits in, 7.7656 out per cycle
 ``header_top``         0        pass    ERR_HDR of every input held at 65,535 after
                                         530,431 cycles (its packets are not tabled)
+``config`` (1.1)       4,819    pass    16 counters cleared in traffic, at most 4 wait
+                                        states a write; after ``rst_n`` the access phases
+                                        at 10.68 and 13.18 ns see the core in reset (no
+                                        wait state, count kept), those at 14.43 ns and
+                                        later wait and clear
 ====================== ======== ======= ===============================================
 
+The row ``config`` (1.1) is the ``config`` run of the patched bench of
+release 1.1 on the patched RTL (``make eco-sim``, commit fc2d7ed), whose other
+eleven runs also pass there. It does not share the bench commit of the other
+rows.
+
 The sign-off command's bench check runs the twelve runs of ``design.json``
-in its two-state simulator, and its figures are those of the run records.
+in its two-state simulator, and its figures are those of the run records. For
+release 1.1 it runs the twelve runs of ``eco/design.json`` on the patched
+copy, whose ``config`` run ends with the counter-clear cases.
 
 The cases below are not covered by any run:
 
@@ -1274,6 +1514,9 @@ The project's own scripts cover the rest:
   unchanged, east in the same order and layer),
 * the floorplan check in CI (utilization, keep-outs, pin sides, macro
   orientation, chains and routing layers).
+
+Release 1.1 is signed off by configurations of its own, beside the
+unchanged ones of release 1.0 (Section 10.7).
 
 With one level there is no hierarchy to time flat. The results of synthesis,
 layout and sign-off are kept in the run records.

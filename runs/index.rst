@@ -45,6 +45,11 @@ R25    168bd91   GDS          +33.2           0            +14.98    0          
 R26    168bd91   GDS          +38.6           0            +15.01    0          0      15,346
 R27    168bd91   sign-off     (R25's layout)  n/a          n/a       n/a        n/a    n/a
 R28    168bd91   sign-off     (R26's layout)  n/a          n/a       n/a        n/a    n/a
+R29    5c13bd7   ECO GDS      -0.02           -0.02        +14.97    0          0      15,580
+R30    aab1ec9   ECO GDS      +9.03           0            +14.97    0          0      15,579
+R31    aab1ec9   ECO GDS      +2.53           0            +13.26    0          0      15,545
+R32    fc2d7ed   sign-off     (R30's layout)  n/a          n/a       n/a        n/a    n/a
+R33    fc2d7ed   sign-off     (R31's layout)  n/a          n/a       n/a        n/a    n/a
 =====  ========  ===========  ==============  ===========  ========  =========  =====  ==========
 
 R01 ran on the RTL before its first commit. R02's setup figure is the whole
@@ -76,7 +81,11 @@ rebuilt both once more from a clean clone of commit 168bd91, which adds the
 long ``header_top`` run as an extra bench of the sign-off configurations, to
 the same DEF files, for the sign-off of release 1.0, and the release bars
 ran on them as R27 and R28 (record *R25 to R28 Release sign-off with the
-long run as an extra bench*). Overflow is the global route's count of tracks
+long run as an extra bench*). R29 to R31 are ECO 1 on the routed release 1.0
+layouts, R29 the first try on ``base`` and R30 (``base``) and R31
+(``narrow``) with its fixes, and R32 and R33 the sign-off runs on them
+(record *R29 to R33 ECO 1 on both revisions*). Their overflow is that of the
+ECO's incremental global route, and their area is the timing stage's. Overflow is the global route's count of tracks
 short of real capacity. From R15 on the router also reports tracks over the
 capacity that it holds back over the banks (403 in R17 and 609 in R18), which
 no gcell edge is short of.

@@ -11,7 +11,10 @@ escape layer under bubble flow control and an optional intermediate node for
 static fault avoidance. The block is one level, `torus_router`, in ASAP7, with
 full scan and clock gating, and is delivered in two revisions from one frozen,
 scan-inserted netlist: `base` (44% utilization) and `narrow` (an east strip
-removed, 48%).
+removed, 48%). Release 1.0 is signed off in both revisions. Release 1.1 adds
+ECO 1, which lets an APB write clear an error counter and adds spare cells,
+as a functional ECO on the routed release 1.0 layouts. It is built and
+checked in both revisions but not yet signed off (see Release 1.1).
 
 ![Routed base layout](doc/layout.png)
 
@@ -33,6 +36,13 @@ and all other cells are grey.
 | olive | switch allocator (`u_switch_alloc`) |
 | brown | write crossbar (`u_write_xbar`) |
 | dark blue | read scheduler (`u_read_sched`) |
+
+![ECO 1 on the routed base layout](doc/eco1_layout.png)
+
+The second picture shows the routed `base` layout after ECO 1 (R30, commit
+aab1ec9) without wires, with the 35 spare clusters and the cells that the
+ECO added for the function in the colours of its legend; `make
+doc/eco1_layout.png` makes it.
 
 ## Targets and results
 
@@ -158,8 +168,12 @@ Other known weaknesses:
   Section 2.
 * CI takes longer than its aim of 20 minutes at eight threads: 24.7
   minutes on commit 168bd91 alone on the machine and 26.6 minutes beside a
-  sign-off run, against 18.7 to 20.8 minutes before the extra bench (see
-  Building and testing).
+  sign-off run, against 18.7 to 20.8 minutes before the extra bench, and
+  37.4 minutes on commit fc2d7ed, with the checks of ECO 1, beside two
+  sign-off runs (see Building and testing).
+* The patched bench's twelve runs take 33.1 s in the sign-off command's
+  simulator one after another, and 36.7 s inside a sign-off run, against
+  their 40 s (record of R29 to R33).
 * The `header_top` run prints its summary line ("ERR_HDR of every input
   held at 65535") before its errors are judged, so a failing run prints it
   too; the run still ends in BENCH FAIL, which is what every check reads
@@ -182,9 +196,64 @@ Other known weaknesses:
   serves both timing corners, as in sign-off.
 * There is one level, so flat timing across a hierarchy does not apply.
 
+## Release 1.1 (ECO 1), in progress
+
+Release 1.1 is release 1.0 with ECO 1 (design review DR-42 to DR-45, the
+specification's Section 10.2 to 10.7). The RTL stays frozen at commit
+f50cebb and the release 1.0 flow as it is: the RTL and testbench changes are
+one patch, `eco/eco1.patch`, which make applies to a copy in
+`build/eco1/src`, and the layout is a scripted ECO stage on each revision's
+routed release 1.0 database (`flow/8_eco1.tcl` and `flow/9_eco1_timing.tcl`).
+The sign-off configurations are `signoff/torus_router_eco1.toml`
+(`torus_router-base-eco1`) and `signoff/torus_router_narrow_eco1.toml`
+(`torus_router-narrow-eco1`). The figures below come from the ECO builds of
+commit aab1ec9, R30 (`base`) and R31 (`narrow`), and the sign-off runs on
+them with the bench of commit fc2d7ed (record
+[R29 to R33 ECO 1 on both revisions](runs/r14_eco1_signoff.rst)). Those ran
+in a working checkout, not yet from a clean clone.
+
+| Figure | `base` | `narrow` | Source |
+|---|---|---|---|
+| Setup, `func` at SS | +40.5 ps (release 1.0 +48.7) | +43.2 ps (+53.9) | sign-off slack |
+| Hold, `func` at FF | +12.7 ps (+13.7) | +10.8 ps (+12.9) | sign-off slack |
+| Static IR drop, VDD | 1.7231% (1.7231%) | 1.7014% (1.7014%) | sign-off ir |
+| Power, `lockstep` at TT | 86.93 mW (86.87) | not yet reported (R33) | sign-off power |
+| Cells added, of them spares | 2,838, 875 | 2,864, 875 | sign-off frozen |
+| Cells removed, moved or resized | 858, 0, 0 | 858, 0, 0 | sign-off frozen |
+| Nets rerouted | 4,380 (at most 4,800) | 5,600 (at most 6,200) | sign-off frozen and goals |
+| Scan | 9 chains, 21 flops inserted by list, 70 spare flops off the chains | the same | own check |
+| Pins against `base` | | 0 of 1185 differ | own check |
+| Coverage, mutants | 100% and 100%; 28 of 30, control 19 of 20 (18 of 20 by the design's own bench) | 100% and 100% (R33); mutants not yet reported | sign-off coverage and mutants |
+
+Closed for release 1.1: the interface and specification, the patch, the ECO
+stage of both revisions with the spare cells, equivalence with the
+resynthesized patched netlist, the crossings of the new signals, the frozen
+tables, and every sign-off check on the `base` ECO layout, though not yet
+all in one run. R32 (`base-eco1`) passed 25 checks and failed clocks, sdc,
+constrained and exceptions, whose one timing audit ran past its one-hour
+time-out on a machine loaded with a second sign-off run and CI, and record,
+which needs the row that only `--record` writes. Those four checks passed on
+the same layout in R30. R33 (`narrow-eco1`), on the same configuration
+before the patience was raised, had passed 19 checks, with
+none failed, when these records were written; its timing audit, mutants,
+gatesim, drc, ir, antenna and goals were still running (see the record). The
+first ECO build failed equivalence and the parasitics, which commit aab1ec9
+fixed at their causes (new flops on gated clock leaves, and names that the
+database keeps escaped), and the first bench found the interface wrong about
+a write just after `rst_n`, which commit 0b534a0 corrected (the record gives
+both).
+
+Open for release 1.1: one end-to-end `make signoff SIGNOFF_ARGS=--record`
+in a clean clone with an empty build folder, the release bars of both ECO
+configurations, `runs/signoff.csv` with the ECO's figures, and the tag
+`v1.1`. The ECO of `narrow` has so far been built at four layout threads,
+and `make signoff` builds it at six, so its figures may change there.
+The bench cannot tell at the pins whether a clear keeps an error counted in
+its own core cycle (see the record).
+
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README, tagged `v1.0`. It holds
+Release 1.0 is commit 661c49c, tagged `v1.0`. It holds
 the frozen RTL of commit f50cebb, the flow of commit 7c5ce37 (whose layouts
 equal those of R17 and R18, DEF for DEF), both revisions' sign-off
 configurations of commit 168bd91 and the hand-off views that `make views`
@@ -195,6 +264,10 @@ records and documents to it (`runs/`, `doc/` and this README), none of which
 the sign-off command or the build reads. The runs behind every figure are
 R25 and R26 (`make signoff`, with the own checks), R27 and R28 (the release
 bars), and the four-state bench runs of Section 11.1 of the specification.
+It is built from a checkout of `v1.0` by `make signoff`. Later commits keep
+its RTL and layout flow, so `make finish release-views` of each revision
+still rebuilds its layouts to the same final DEF files, as the rebuild
+ahead of R29 showed (md5 75fec7c1 and 2014fe41).
 
 Signed off: both revisions, `base` and `narrow`, each with SIGNOFF PASS in
 the recorded run and under the release bars. Open: the out-of-step
@@ -217,9 +290,14 @@ coverage and mutant checks; the testbench in the four-state simulator with
 the invariant checkers; the known misses; the long runs; synthesis, scan insertion,
 floorplan and global placement with the flow's constraint, macro and supply
 checks and the floorplan check; the equivalence check of the placed netlist
-against the RTL; and the sign-off command's early checks on the placed
-layout. `.ci/run` installs what it needs and calls it. CI aims at 20
-minutes. In a clean clone with an empty HOME at eight threads it took 1,479 s
+against the RTL; the sign-off command's early checks on the placed
+layout; and, for release 1.1, the lock, design and bench checks of the
+`torus_router-base-eco1` configuration on the patched copy. `.ci/run`
+installs what it needs and calls it. CI aims at 20 minutes, and release 1.1
+bounds it at 30. In a clean clone of commit fc2d7ed with an empty HOME at
+eight threads it took 2,243 s (37.4 minutes), beside two sign-off runs at
+twelve jobs on the 15 cores, so the 30-minute bound has not been shown:
+no run of release 1.1's CI on an otherwise idle machine has been made. In a clean clone with an empty HOME at eight threads it took 1,479 s
 (24.7 minutes) on commit 168bd91 alone on the machine, of which the sign-off
 command's function checks took 948 s, most of it the mutant check, and its
 early checks on the placed layout 392 s; and 1,595 s (26.6 minutes) on the
@@ -238,9 +316,13 @@ Other targets:
 |---|---|
 | `make synth`, `make scan` | synthesis to `build/synth/torus_router.v`, and the scan-inserted netlist beside it |
 | `make place`, `cts`, `route`, `finish` | the layout flow by stage, one database per stage |
-| `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and the SDC of both modes in `build/VARIANT/views/` |
+| `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and the SDC of both modes in `build/VARIANT/views/`, and the same for both ECO revisions in `build/base-eco1/views/` and `build/narrow-eco1/views/` (`make release-views` builds only those of `VARIANT`) |
+| `make eco1`, `make eco-views` | ECO 1 of both revisions on their routed release 1.0 databases, to GDS and pictures, and their views |
+| `make eco-src`, `make eco-synth`, `make eco-sim` | the patched copy of the RTL and testbench, its synthesis, and its bench in the four-state simulator |
+| `make eco-own-checks`, `make eco-check-scan-fault` | the own checks on both ECO layouts, and the scan check on a new `pclk` flop moved into a `clk` chain, which it must fail |
+| `make eco-frozen`, `make eco-frozen-check` | writes the ECO configurations' `[frozen]` tables from the ECO stages' lists of removed cells, and compares them |
 | `make VARIANT=narrow ...` | the same for the narrow revision |
-| `make signoff` | both revisions from a clean checkout to GDS and views side by side (six layout threads each), sign-off of each with its own configuration, one after the other for memory (seven jobs each; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), and the own checks; logs in `build/signoff-logs/` |
+| `make signoff` | both revisions of release 1.0 from a clean checkout to GDS and views side by side (six layout threads each) with the md5 of their final DEF files in the log, then ECO 1 of both, sign-off of each of the four with its own configuration, one after the other for memory (seven jobs each; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`; `SIGNOFF_RELEASE10=0` leaves release 1.0's sign-off runs out), and the own checks of all four layouts; logs in `build/signoff-logs/` |
 | `make own-checks` | scan shift through every chain, no unknown control output after reset, utilization by the plan's definition, SLVT share |
 | `make model-ports` | the timing models' port times against the port budgets |
 | `make check-pins-fault` | the narrow pin comparison on a layout with one moved pin, which it must fail |
