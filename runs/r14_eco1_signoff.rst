@@ -210,29 +210,39 @@ bench, so the design's own bench catches 18 of 20.
 
 .. code-block:: text
 
-   R33 narrow-eco1 (five jobs), when these records were written
-   PASS  lock placement size grid structure design frozen lvs equiv electrical
-         parasitics slack corners macros crossings coverage rtl power routing
-   running: the timing audit (clocks, sdc, constrained, exceptions), mutants,
-            gatesim, drc, ir, antenna and goals
+   R33 narrow-eco1 (98 min at five jobs, started again 15 minutes after R32)
+   PASS  frozen       5 of 5 items passed      placement, pins, pin order, outline; 858 excepted
+   PASS  equiv        6 of 6 items passed      against the resynthesized patched netlist
+   PASS  crossings    8 of 8 items passed
+   PASS  slack        42 of 42 items passed    setup +43.2 ps func SS, hold +10.8 ps FF
+   PASS  clocks       16 of 16 items passed    port skew 18.1 ps SS, clock slew 54.5 ps TT
+   PASS  power        4 of 4 items passed      86.64 mW on test=lockstep, TT
+   PASS  ir           2 of 2 items passed      VDD 1.7014 %
+   PASS  drc          3 of 3 items passed
+   PASS  coverage     3 of 3 items passed      100% of lines, 100% of branches
+   PASS  mutants      2 of 2 items passed      28 of 30, control 19 of 20
+   PASS  goals        13 of 13 items passed    cells_added 2864, nets_rerouted 5600 (at most 6200)
+   ERROR record       0 of 1 items passed      runs/signoff.csv has no row for torus_router-narrow-eco1
+   SIGNOFF FAIL torus_router-narrow-eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-R33 had passed 19 checks and failed none when these records were written.
+R33's timing audit ended within its hour once CI and R32 had finished. Its
+mutant survivors are those of R32.
+
 Before and after
 ----------------
 
 The table below compares release 1.0 (R25 and R26) with the ECO layouts
-(R32 for ``base``, and R31's partial runs for ``narrow``, whose layout R33
-signs off). Power is that of the ``lockstep`` workload at TT.
+(R32 and R33). Power is that of the ``lockstep`` workload at TT.
 
 ============================ ============== =================== ================ ====================
-Figure                       R25 ``base``   R32 ``base-eco1``   R26 ``narrow``   ``narrow-eco1``
+Figure                       R25 ``base``   R32 ``base-eco1``   R26 ``narrow``   R33 ``narrow-eco1``
 ============================ ============== =================== ================ ====================
-Setup, ``func`` at SS        +48.7 ps       +40.5 ps            +53.9 ps         +43.2 ps (R31)
-Hold, ``func`` at FF         +13.7 ps       +12.7 ps            +12.9 ps         +10.8 ps (R31)
-IR drop, VDD                 1.7231 %       1.7231 %            1.7014 %         1.7014 % (R31)
-Power, ``lockstep`` at TT    86.87 mW       86.93 mW            86.57 mW         not yet reported
+Setup, ``func`` at SS        +48.7 ps       +40.5 ps            +53.9 ps         +43.2 ps
+Hold, ``func`` at FF         +13.7 ps       +12.7 ps            +12.9 ps         +10.8 ps
+IR drop, VDD                 1.7231 %       1.7231 %            1.7014 %         1.7014 %
+Power, ``lockstep`` at TT    86.87 mW       86.93 mW            86.57 mW         86.64 mW
 Routed cells                 87,923         89,903              87,716           89,722
-Cell area, banks aside       12,980 um2     13,177 um2          12,947 um2       13,145 um2 (R31)
+Cell area, banks aside       12,980 um2     13,177 um2          12,947 um2       13,145 um2
 Die area                     34,048 um2     34,048 um2          31,216 um2       31,216 um2
 ============================ ============== =================== ================ ====================
 

@@ -217,26 +217,24 @@ in a working checkout, not yet from a clean clone.
 | Setup, `func` at SS | +40.5 ps (release 1.0 +48.7) | +43.2 ps (+53.9) | sign-off slack |
 | Hold, `func` at FF | +12.7 ps (+13.7) | +10.8 ps (+12.9) | sign-off slack |
 | Static IR drop, VDD | 1.7231% (1.7231%) | 1.7014% (1.7014%) | sign-off ir |
-| Power, `lockstep` at TT | 86.93 mW (86.87) | not yet reported (R33) | sign-off power |
+| Power, `lockstep` at TT | 86.93 mW (86.87) | 86.64 mW (86.57) | sign-off power |
 | Cells added, of them spares | 2,838, 875 | 2,864, 875 | sign-off frozen |
 | Cells removed, moved or resized | 858, 0, 0 | 858, 0, 0 | sign-off frozen |
 | Nets rerouted | 4,380 (at most 4,800) | 5,600 (at most 6,200) | sign-off frozen and goals |
 | Scan | 9 chains, 21 flops inserted by list, 70 spare flops off the chains | the same | own check |
 | Pins against `base` | | 0 of 1185 differ | own check |
-| Coverage, mutants | 100% and 100%; 28 of 30, control 19 of 20 (18 of 20 by the design's own bench) | 100% and 100% (R33); mutants not yet reported | sign-off coverage and mutants |
+| Coverage, mutants | 100% and 100%; 28 of 30, control 19 of 20 (18 of 20 by the design's own bench) | 100% and 100%; 28 of 30, control 19 of 20 (18 of 20 by the design's own bench) | sign-off coverage and mutants |
 
 Closed for release 1.1: the interface and specification, the patch, the ECO
 stage of both revisions with the spare cells, equivalence with the
 resynthesized patched netlist, the crossings of the new signals, the frozen
-tables, and every sign-off check on the `base` ECO layout, though not yet
-all in one run. R32 (`base-eco1`) passed 25 checks and failed clocks, sdc,
-constrained and exceptions, whose one timing audit ran past its one-hour
-time-out on a machine loaded with a second sign-off run and CI, and record,
-which needs the row that only `--record` writes. Those four checks passed on
-the same layout in R30. R33 (`narrow-eco1`), on the same configuration
-before the patience was raised, had passed 19 checks, with
-none failed, when these records were written; its timing audit, mutants,
-gatesim, drc, ir, antenna and goals were still running (see the record). The
+tables and goals, and every sign-off check but record on both ECO layouts.
+R33 (`narrow-eco1`) passed 29 checks and failed only record, which needs the
+row of `runs/signoff.csv` that only `--record` writes. R32 (`base-eco1`)
+passed 25 and failed record and clocks, sdc, constrained and exceptions,
+whose one timing audit ran past its one-hour time-out on a machine loaded
+with a second sign-off run and CI; those four passed on the same layout in
+R30, and the ECO configurations now give their tools twice the time. The
 first ECO build failed equivalence and the parasitics, which commit aab1ec9
 fixed at their causes (new flops on gated clock leaves, and names that the
 database keeps escaped), and the first bench found the interface wrong about
