@@ -113,7 +113,10 @@ Specification, Sections 3.3 and 3.4.
 ====================  ======================================================================
 Rule                  Value
 ====================  ======================================================================
-Ejection grant        at least eight chunks of credit on each ejection port
+Ejection grant        at least eight chunks of credit on each ejection port, of which the
+                      router counts at most 31
+Ejection start        no ejection credit in the first 20 cycles after its own release of
+                      ``rst_n``
 Ejection credit       each chunk's credit back within 24 cycles of its last flit, for full rate
 Ejection drain        always, whatever the state of injection
 Injection credit      each chunk sent only with one credit, inside a packet too

@@ -157,7 +157,11 @@ Injection        The messaging unit sends each chunk once it holds one credit
 ------------------------------
 
 The messaging unit must grant each ejection port at least eight chunks of
-credit, which is one largest packet plus its own credit loop. For full rate it
+credit, which is one largest packet plus its own credit loop. The router
+counts at most 31 of them, so a larger pool is used as 31 chunks. After a
+reset the messaging unit returns no ejection credit in the first 20 cycles
+after its own release of ``rst_n``, because the releases may be 16 cycles
+apart and the router counts credits only from its own synchronized release. For full rate it
 must return each chunk's credit within 24 cycles of that chunk's last flit. It
 must always drain ejection, whatever the state of its injection side, because
 ejection is the sink of every route.
@@ -251,7 +255,8 @@ minus the length with them.
 
 The router tracks each sender's credit balance for every input and VC, and a
 chunk that arrives while the balance does not cover it is a flit without
-credit. The rules differ by port, as listed below. Unless the table says
+credit. Whether a chunk that arrives within one cycle of the pulse that
+returns a credit on its input and VC finds that credit is free. The rules differ by port, as listed below. Unless the table says
 otherwise, the packet is discarded whole, each chunk that was paid for is
 refunded, and each chunk without credit adds one to the input's ERR_CREDIT
 counter.
@@ -278,7 +283,8 @@ Ports closed        Every flit that arrives counts once, whatever its position i
 
 A bad header on a legal VC is checked whatever the balance, so a bad packet
 that also lacks credit counts once in ERR_HDR and once in ERR_CREDIT for each
-chunk without credit.
+chunk without credit. A bad header on VC 1 or 2 whose balance covers its
+length but not four counts once in ERR_HDR and once in ERR_CREDIT.
 
 The counters are 16 bits wide and saturate at 0xFFFF. Each is cleared by a
 core reset and by an APB write to its own register (Section 7.2).
@@ -301,7 +307,9 @@ While ``rst_n`` is asserted, and until its synchronized release two or three
 valid and no credit, and counts nothing. After release the core loads its
 configuration from the APB registers and checks it (Section 7.3), and gives
 every input its two spare chunks. It holds every credit for at least 32 cycles,
-until the configuration is accepted and until the spares are in place. It then
+until the configuration is accepted and until the spares are in place. At the
+nominal clocks, with ``presetn`` high, the first credits leave within 50
+cycles after ``rst_n`` rises. It then
 opens the ports and returns each input's reservation as credits, one per cycle
 on each link, in VC order 0, 1, 2 on torus links. Every sender therefore starts
 from zero.
@@ -326,6 +334,8 @@ reset or loading                   RUNNING = 0 until the ports open or the check
                                    counter read returns 0 with no wait state, and a
                                    write to an ERR register completes with no wait
                                    state and ``apb_pslverr`` = 0 and clears nothing.
+                                   The APB side sees a core reset from the second or
+                                   third ``pclk`` edge after ``rst_n`` falls.
 Counter read waiting when          Completes with data 0 once the APB side sees the core
 ``rst_n`` asserts                  reset, without waiting for the snapshot.
 Write to an ERR register waiting   Completes with ``apb_pslverr`` = 0 once the APB side
@@ -368,6 +378,8 @@ after ``presetn`` rises            synchronized release, which comes two or thre
                                    then waits as in Section 7.2 and clears its counter.
 Core release while ``presetn`` is  The core waits with its ports closed and loads the
 asserted                           register defaults once the APB reset ends.
+``presetn`` asserted during the    The core takes every register either as written or
+configuration fetch                as reset, never a mix.
 ``test_mode`` = 1                  Both resets act directly, without the synchronizers.
 ================================== ========================================================
 
@@ -441,7 +453,8 @@ with the same data.
 A read of an ERR counter inserts wait states until a fresh snapshot of all
 sixteen counters has crossed from the core domain. The snapshot is taken after
 the access phase begins, so every event counted before the read began is
-included. At the nominal clocks a counter read completes within eight wait
+included. An error is counted one ``clk`` cycle after its flit is at the
+pins. At the nominal clocks a counter read completes within eight wait
 states. While the core domain is in reset, a counter read returns 0 with no
 wait state.
 
@@ -508,9 +521,10 @@ destination                         outputs, VCs and ejection ports.
 Two outputs want chunks of one      Both read, each in its own read turn. Reads never
 input in one cycle                  meet on a bank.
 A packet is granted to an output    It is banked and leaves after the packets queued
-for which another input's packet    before it. A packet takes the bypass only when the
-is queued or streaming from the     output's queues are empty and the output is idle or
-banks                               passes a bypassed packet that ends before the new
+for which another input's packet    before it on the same VC. The order across VCs is
+is queued or streaming from the     free. A packet takes the bypass only when the
+banks                               output's queues are empty and the output is idle or
+                                    passes a bypassed packet that ends before the new
                                     head arrives.
 Several inputs start chunks in one  Each input writes its flit 0 in its own write turn
 cycle                               on bank 0, so their links are written in different

@@ -327,7 +327,7 @@ bypassed escape packet also returns the rest of its four-credit charge
 (DR-30). The sender's credits are therefore counted by chunks passed or freed.
 
 After a bypassed packet an output whose departure queue has filled reads the
-queue from the banks in its own turn, which can idle it for up to seven
+queue from the banks in its own turn, which can idle it for up to nine
 cycles once. Under a load of one flit per cycle on every output that queue
 does not empty again, so the loss is bounded and the steady rate stays at one
 flit per cycle on every output. A stream that is banked once stays banked
@@ -562,7 +562,8 @@ the miss.
 
 The router sends a packet on ejection only with credit for the whole packet in
 that port's pool. The messaging unit must grant each ejection port at least
-eight chunks, which is one largest packet plus its own credit loop.
+eight chunks, which is one largest packet plus its own credit loop. The
+router counts at most 31 of them, so a larger pool is used as 31 chunks.
 
 With eight chunks the packet after next, C, needs the credits of the current
 packet, A. The last flit of A leaves 31 cycles after its head, and the head of
@@ -1383,19 +1384,19 @@ The bound of the ``shuffle`` and ``shuffle_offset`` runs follows from two proper
 its departure queue from the banks in its own turns without a gap, and a
 banked chunk is at the output pins at most 21 cycles after it was at the input
 pins (Section 6). A bypassed packet takes 6 cycles, and the idle time of at
-most seven cycles after it ends within 21 cycles of the next packet's arrival,
+most nine cycles after it ends within 23 cycles of the next packet's arrival,
 because the next packet cannot arrive more than seven cycles before the
-bypassed one's last flit. Each flit therefore leaves at the latest 21 cycles
+bypassed one's last flit. Each flit therefore leaves at the latest 23 cycles
 after it arrived, or one cycle after the flit before it on the same output,
-which makes the output a server of one flit per cycle with a latency of 21
+which makes the output a server of one flit per cycle with a latency of 23
 cycles. In any stretch of time an output is offered at most one flit per cycle
 plus s, the largest difference between two inputs' chunk offsets, because the
 offer moves from one input to the next at each frame and the overlaps of
 successive frames add up to no more than s. The flits offered to an output and
-not yet out are therefore at most 21 + s. With the inputs in step s is 0, and
-with the offsets above it is 7, which gives 21 and 28 flits. The two ejection
+not yet out are therefore at most 23 + s. With the inputs in step s is 0, and
+with the offsets above it is 7, which gives 23 and 30 flits. The two ejection
 ports share the offer of two inputs, so ejection as a whole gets twice the
-bound, 42 and 56 flits, provided that the two ports take one input's frame
+bound, 46 and 60 flits, provided that the two ports take one input's frame
 each, which the choice of ejection port in Section 3.2 gives when no packet
 waits (ejection trailed by at most 12 flits in phase 2). The bound holds only while every head is granted in its first cycle,
 which the link models' credit return of one cycle provides, and while no
