@@ -250,9 +250,8 @@ ci-flow: synth $(FLOW_DIR)/3_1_global_place.odb
 # Function checks of sign-off with coverage (from the RTL freeze on), the
 # bench in the four-state simulator with the invariant checkers, the known
 # misses, the long runs, the flow through global placement, the equivalence
-# of the placed netlist with the RTL, the early sign-off checks on the
-# placed DEF, and the lock, design and bench checks of ECO 1 on the patched
-# copy. The first step that fails stops the run.
+# of the placed netlist with the RTL, and the early sign-off checks on the
+# placed DEF. The first step that fails stops the run.
 CI_JOBS          ?= $(THREADS)
 CI_SIGNOFF       ?= build/signoff
 PLACED           =  $(FLOW_DIR)/3_1_global_place
@@ -276,9 +275,6 @@ ci:
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED).v
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def \
 	  --out $(CI_SIGNOFF)/ci-early
-	@$(MAKE) --no-print-directory eco-src
-	signoff run $(SIGNOFF_CONFIG_$(VARIANT)-eco1) --only lock,design,bench \
-	  --out $(CI_SIGNOFF)/ci-eco1 -j $(CI_JOBS)
 
 # A stage writes its DEF with its database. The placed netlist is written
 # from the DEF, since the layout flow keeps none.
@@ -458,31 +454,23 @@ $(CHECK_DIR)/reset_cut_clear.v: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 # Sign-off and protocol models
 # ----------------------------------------------------------------------------
-# Release 1.1 from a clean checkout: the scan shift of the scan-inserted
-# netlist; both revisions of release 1.0 to GDS and views, side by side, with
-# the checksums of their final DEF files in the log; the ECO of both
-# revisions on those databases, to GDS and views; then the sign-off runs one
-# after the other. Two sign-off runs side by side need more than the 47 GB of
-# the build machine, and one was stopped for memory. Then the own checks on
-# each routed netlist and the timing models against the port budgets, the
-# narrow floorplan check with its pins against the base on the placed
-# layouts of release 1.0 and on the routed ECO layouts, the same comparison
-# on a moved pin, the scan check's fault case, and the ECO's [frozen] tables
-# against the ECO stages' lists. Every step runs, and the target fails if
-# any of them failed. The thread counts are those of the run records, since
-# a layout repeats exactly only at the same count.
-# SIGNOFF_ARGS takes --record or --release. SIGNOFF_RELEASE10 = 0 leaves
-# out the sign-off runs of release 1.0's configurations, which still build
-# and log their checksums; SIGNOFF_ECO = 0 leaves out the ECO.
+# From a clean checkout: the scan shift of the scan-inserted netlist; both
+# revisions to GDS and views, side by side, with the checksums of their final
+# DEF files in the log; then the sign-off runs one after the other. Two
+# sign-off runs side by side need more than the 47 GB of the build machine,
+# and one was stopped for memory. Then the own checks on each routed netlist
+# and the timing models against the port budgets, the narrow floorplan check
+# with its pins against the base on the placed layouts, and the same
+# comparison on a moved pin. Every step runs, and the target fails if any of
+# them failed. The thread counts are those of the run records, since a
+# layout repeats exactly only at the same count. SIGNOFF_ARGS takes --record
+# or --release.
 SIGNOFF_VARIANTS    ?= base narrow
-SIGNOFF_RELEASE10   ?= 1
-SIGNOFF_ECO         ?= 1
 SIGNOFF_PNR_THREADS ?= 6
 SIGNOFF_JOBS        ?= 7
 SIGNOFF_ARGS        ?=
 SIGNOFF_LOGS        =  build/signoff-logs
-SIGNOFF_RUNS        =  $(if $(filter 1,$(SIGNOFF_RELEASE10)),$(SIGNOFF_VARIANTS)) \
-                       $(if $(filter 1,$(SIGNOFF_ECO)),$(addsuffix -eco1,$(SIGNOFF_VARIANTS)))
+SIGNOFF_RUNS        =  $(SIGNOFF_VARIANTS)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
@@ -494,17 +482,8 @@ signoff:
 	      > $(SIGNOFF_LOGS)/build-$$variant.log 2>&1 \
 	    || echo "$$variant:build" >> $(SIGNOFF_LOGS)/failed; } & \
 	done; wait; \
-	echo "== release 1.0 final DEF files"; \
-	md5sum $(foreach variant,$(SIGNOFF_VARIANTS),build/$(variant)/6_final.def) | tee $(SIGNOFF_LOGS)/release-1.0-def.md5; \
-	if [ "$(SIGNOFF_ECO)" = 1 ]; then \
-	  $(MAKE) --no-print-directory eco-synth $(ECO_CONES) > $(SIGNOFF_LOGS)/build-eco1-synth.log 2>&1 \
-	    || echo "eco1:synth" >> $(SIGNOFF_LOGS)/failed; \
-	  for variant in $(SIGNOFF_VARIANTS); do \
-	    { $(MAKE) --no-print-directory PNR_THREADS=$(SIGNOFF_PNR_THREADS) eco-$$variant eco-$$variant-views \
-	        > $(SIGNOFF_LOGS)/build-$$variant-eco1.log 2>&1 \
-	      || echo "$$variant-eco1:build" >> $(SIGNOFF_LOGS)/failed; } & \
-	  done; wait; \
-	fi; \
+	echo "== final DEF files"; \
+	md5sum $(foreach variant,$(SIGNOFF_VARIANTS),build/$(variant)/6_final.def) | tee $(SIGNOFF_LOGS)/final-def.md5; \
 	$(foreach run,$(SIGNOFF_RUNS),signoff run $(SIGNOFF_CONFIG_$(run)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out build/signoff/torus_router-$(run) > $(SIGNOFF_LOGS)/signoff-$(run).log 2>&1 \
 	  || echo "$(run):signoff" >> $(SIGNOFF_LOGS)/failed;) \
@@ -518,13 +497,6 @@ signoff:
 	$(MAKE) --no-print-directory VARIANT=narrow check-floorplan CHECK_DEF=build/narrow/3_2_detail_place.def \
 	  BASE_DEF=build/base/3_2_detail_place.def || echo "narrow:check-floorplan" >> $(SIGNOFF_LOGS)/failed; \
 	$(MAKE) --no-print-directory check-pins-fault || echo "narrow:check-pins-fault" >> $(SIGNOFF_LOGS)/failed; \
-	if [ "$(SIGNOFF_ECO)" = 1 ]; then \
-	  $(MAKE) --no-print-directory eco-own-checks || echo "eco1:own-checks" >> $(SIGNOFF_LOGS)/failed; \
-	  $(MAKE) --no-print-directory eco-check-scan-fault || echo "eco1:check-scan-fault" >> $(SIGNOFF_LOGS)/failed; \
-	  $(MAKE) --no-print-directory eco-frozen-check || echo "eco1:frozen-tables" >> $(SIGNOFF_LOGS)/failed; \
-	  $(MAKE) --no-print-directory VARIANT=narrow check-floorplan CHECK_DEF=build/narrow-eco1/6_final.def \
-	    BASE_DEF=build/base-eco1/6_final.def ROUTED_ECO=1 || echo "narrow-eco1:check-floorplan" >> $(SIGNOFF_LOGS)/failed; \
-	fi; \
 	for run in $(SIGNOFF_RUNS); do \
 	  echo "== sign-off $$run"; tail -n 40 $(SIGNOFF_LOGS)/signoff-$$run.log; \
 	done; \
@@ -537,10 +509,12 @@ signoff-config:
 # ----------------------------------------------------------------------------
 # ECO 1: error counters cleared by an APB write (release 1.1)
 # ----------------------------------------------------------------------------
-# The RTL and the flow stay frozen at release 1.0, so that both revisions of
-# release 1.0 still rebuild DEF for DEF. The RTL and testbench changes of the
-# ECO are one patch, applied to a copy. A file of the copy is rewritten only
-# when its content changes, so that synthesis reruns only on a real change.
+# The RTL and testbench changes of the ECO are one patch, applied to a copy.
+# A file of the copy is rewritten only when its content changes, so that
+# synthesis reruns only on a real change. The ECO's layout stages were made
+# for the routed databases of release 1.0 and its [frozen] tables name them,
+# so they stay out of make signoff, make views and CI until the ECO is built
+# again on the current layouts. Commit 0292406 runs them on release 1.0.
 ifndef ECO_SUBMAKE
 ECO_NAME         =  eco1
 ECO_PATCH        =  eco/$(ECO_NAME).patch
@@ -728,12 +702,10 @@ eco-check-scan-fault: build/base-$(ECO_NAME)/views/torus_router.v scripts/scan_m
 	  echo "scan check: failed for another reason"; cat $(dir $(SCAN_FAULT_NETLIST))scan_fault.log; exit 1; \
 	fi
 
-# make views also builds the views of both ECO revisions. The release 1.0
-# database of the other revision comes from a make of its own.
+# The routed database of the other revision comes from a make of its own.
 .PHONY: eco1 eco-views
 eco1:      $(foreach revision,$(ECO_REVISIONS),eco-$(revision))
 eco-views: $(foreach revision,$(ECO_REVISIONS),eco-$(revision)-views)
-views:     eco-views
 
 define release_database
 build/$(1)/7_eco.odb build/$(1)/7_eco.spef build/$(1)/flow.sdc build/$(1)/model.sdc &: FORCE
