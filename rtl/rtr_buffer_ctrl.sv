@@ -142,18 +142,20 @@ module rtr_buffer_ctrl
   // Freed chunks
   // ==========================================================================
   // A chunk freed before the link to its successor arrived always becomes
-  // its owner's spare, as a third spare if need be. Its owner then reuses it
-  // only after starting that successor, so the late link never lands on a
-  // chunk of another life.
-  logic [NUM_PORTS-1:0][1:0]                 spare_count;
-  logic [NUM_PORTS-1:0][2:0][CHUNK_W-1:0]    spare_list;
-  logic [NUM_PORTS-1:0][HELD_W-1:0]          held;
-  logic [NUM_PORTS-1:0]                      alloc_grant;
-  logic [NUM_PORTS-1:0]                      awaited;
-  logic [NUM_PORTS-1:0]                      refill;
-  logic [NUM_PORTS-1:0][CHUNK_W-1:0]         refill_chunk;
-  logic [NUM_PORTS-1:0][3:0]                 released;
-  logic [NUM_CHUNKS-1:0]                     free_mask;
+  // its owner's spare, behind all the spares that it holds. Its owner then
+  // reuses it only after starting that successor, so the late link never
+  // lands on a chunk of another life. Two such chunks can stand above the
+  // two spares that the allocator keeps, because a successor can take its
+  // spare, and be refilled, before its predecessor's marked free.
+  logic [NUM_PORTS-1:0][SPARE_W-1:0]                  spare_count;
+  logic [NUM_PORTS-1:0][SPARE_SLOTS-1:0][CHUNK_W-1:0] spare_list;
+  logic [NUM_PORTS-1:0][HELD_W-1:0]                   held;
+  logic [NUM_PORTS-1:0]                               alloc_grant;
+  logic [NUM_PORTS-1:0]                               awaited;
+  logic [NUM_PORTS-1:0]                               refill;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0]                  refill_chunk;
+  logic [NUM_PORTS-1:0][3:0]                          released;
+  logic [NUM_CHUNKS-1:0]                              free_mask;
 
   // A bypassed chunk returns its credit with a pass, which frees nothing
   logic [NUM_PORTS-1:0] chunk_free;
@@ -188,7 +190,7 @@ module rtr_buffer_ctrl
       end
       if (awaited[port]) begin
         refill[port] = 1'b1;
-      end else if ((plain[port] != '0) && (spare_count[port] < 2'(SPARE_CHUNKS))) begin
+      end else if ((plain[port] != '0) && (spare_count[port] < SPARE_W'(SPARE_CHUNKS))) begin
         refill[port] = 1'b1;
         for (int out = NUM_PORTS - 1; out >= 0; out--) begin
           if (plain[port][out]) begin
@@ -236,7 +238,7 @@ module rtr_buffer_ctrl
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_request
     localparam int LIMIT = (port < NUM_LINKS) ? RESV_LINK : RESV_INJECT;
     assign alloc_request[port] = alloc_enable
-                              && (spare_count[port] < 2'(SPARE_CHUNKS))
+                              && (spare_count[port] < SPARE_W'(SPARE_CHUNKS))
                               && (held[port] < HELD_W'(LIMIT))
                               && !refill[port];
   end
@@ -261,35 +263,36 @@ module rtr_buffer_ctrl
 
   // Spares per input, taken from the front
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_spare
-    logic                   add;
-    logic [CHUNK_W-1:0]     add_chunk;
-    logic [1:0]             kept;
-    logic [2:0][CHUNK_W-1:0] shifted;
+    logic                                add;
+    logic [CHUNK_W-1:0]                  add_chunk;
+    logic [SPARE_W-1:0]                  kept;
+    logic [SPARE_SLOTS-1:0][CHUNK_W-1:0] shifted;
 
     assign add       = alloc_grant[port] || refill[port];
     assign add_chunk = alloc_grant[port] ? lookahead : refill_chunk[port];
-    assign kept      = spare_count[port] - 2'(spare_take[port]);
+    assign kept      = spare_count[port] - SPARE_W'(spare_take[port]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         spare_count[port] <= '0;
         held[port]        <= '0;
       end else begin
-        spare_count[port] <= kept + 2'(add);
+        spare_count[port] <= kept + SPARE_W'(add);
         held[port]        <= held[port] + HELD_W'(alloc_grant[port]) - HELD_W'(released[port]);
       end
     end
 
     // Spare numbers are data, the count marks the live ones
     always_comb begin
-      shifted[0] = spare_take[port] ? spare_list[port][1] : spare_list[port][0];
-      shifted[1] = spare_take[port] ? spare_list[port][2] : spare_list[port][1];
-      shifted[2] = spare_list[port][2];
+      for (int index = 0; index < SPARE_SLOTS - 1; index++) begin
+        shifted[index] = spare_take[port] ? spare_list[port][index + 1] : spare_list[port][index];
+      end
+      shifted[SPARE_SLOTS - 1] = spare_list[port][SPARE_SLOTS - 1];
     end
 
     always_ff @(posedge clk) begin
-      for (int index = 0; index < 3; index++) begin
-        spare_list[port][index] <= (add && (kept == 2'(index))) ? add_chunk : shifted[index];
+      for (int index = 0; index < SPARE_SLOTS; index++) begin
+        spare_list[port][index] <= (add && (kept == SPARE_W'(index))) ? add_chunk : shifted[index];
       end
     end
 
@@ -299,7 +302,7 @@ module rtr_buffer_ctrl
   always_comb begin
     spares_ready = 1'b1;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      if (spare_count[port] < 2'(SPARE_CHUNKS)) begin
+      if (spare_count[port] < SPARE_W'(SPARE_CHUNKS)) begin
         spares_ready = 1'b0;
       end
     end

@@ -60,7 +60,12 @@ package rtr_pkg;
   localparam int RESV_ESCAPE   = 8;
   localparam int RESV_INJECT   = 4;
   localparam int RESV_LINK     = RESV_ADAPT + 2 * RESV_ESCAPE;
+
+  // Spares per input. The allocator keeps two, and chunks freed before
+  // their link was known can add two more.
   localparam int SPARE_CHUNKS  = 2;
+  localparam int SPARE_SLOTS   = 4;
+  localparam int SPARE_W       = 3;
 
   // Departure queue depths and output credit counters
   localparam int EJECT_QUEUE = 8;
