@@ -1,7 +1,7 @@
 diff -ruN a/rtl/rtr_apb_regs.sv b/rtl/rtr_apb_regs.sv
 --- a/rtl/rtr_apb_regs.sv
 +++ b/rtl/rtr_apb_regs.sv
-@@ -25,6 +25,7 @@
+@@ -26,6 +26,7 @@
  
    output logic                       counter_request,
    output logic [PORT_W:0]            counter_index,
@@ -9,7 +9,7 @@ diff -ruN a/rtl/rtr_apb_regs.sv b/rtl/rtr_apb_regs.sv
    input  logic                       counter_done,
    input  logic [COUNT_W-1:0]         counter_data
  );
-@@ -70,8 +71,12 @@
+@@ -71,8 +72,12 @@
    // ==========================================================================
    // Transfer response
    // ==========================================================================
@@ -23,10 +23,10 @@ diff -ruN a/rtl/rtr_apb_regs.sv b/rtl/rtr_apb_regs.sv
  
    // PREADY rises one cycle after the reset release. A write is taken in
    // every access cycle out of reset, so a master that samples PREADY late
-@@ -87,7 +92,7 @@
+@@ -92,7 +97,7 @@
    end
  
-   assign apb_pready  = ready && (!counter_request || counter_done);
+   assign apb_pready  = ready && (apb_rst_n || test_mode) && (!counter_request || counter_done);
 -  assign apb_pslverr = access && apb_pready && (!mapped || (apb_pwrite && !writable));
 +  assign apb_pslverr = access && apb_pready && (!mapped || (apb_pwrite && !writable && !is_counter));
  
@@ -168,7 +168,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
    logic                       counter_done;
    logic [COUNT_W-1:0]         counter_data;
  
-@@ -216,6 +217,7 @@
+@@ -217,6 +218,7 @@
      .core_status     ({apb_status[7:4], apb_status[2:0]}),
      .counter_request (counter_request),
      .counter_index   (counter_index),
@@ -176,7 +176,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
      .counter_done    (counter_done),
      .counter_data    (counter_data)
    );
-@@ -241,6 +243,8 @@
+@@ -242,6 +244,8 @@
  
    logic [NUM_PORTS-1:0][COUNT_W-1:0] header_errors;
    logic [NUM_PORTS-1:0][COUNT_W-1:0] credit_errors;
@@ -185,7 +185,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
  
    rtr_counter_sync u_counter_sync (
      .clk           (clk),
-@@ -248,11 +252,14 @@
+@@ -249,11 +253,14 @@
      .scan_en       (scan_en),
      .header_errors (header_errors),
      .credit_errors (credit_errors),
@@ -200,7 +200,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
      .read_done     (counter_done),
      .read_data     (counter_data)
    );
-@@ -316,6 +323,8 @@
+@@ -317,6 +324,8 @@
        .free_input    (free_input),
        .free_vc       (free_vc),
        .free_extra    (free_extra),

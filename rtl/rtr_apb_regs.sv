@@ -7,6 +7,7 @@ module rtr_apb_regs
   input  logic                       pclk,
   input  logic                       apb_rst_n,
   input  logic                       scan_en,
+  input  logic                       test_mode,
 
   input  logic                       apb_psel,
   input  logic                       apb_penable,
@@ -75,7 +76,11 @@ module rtr_apb_regs
 
   // PREADY rises one cycle after the reset release. A write is taken in
   // every access cycle out of reset, so a master that samples PREADY late
-  // still finds its data written.
+  // still finds its data written. The ready flop clears only at the next
+  // edge, so the synchronized reset itself drops PREADY as soon as it
+  // asserts. In test mode the reset pin reaches apb_rst_n directly, and the
+  // term is held off there so that no timed path runs from the pin to
+  // PREADY.
   logic ready;
 
   always_ff @(posedge pclk) begin
@@ -86,7 +91,7 @@ module rtr_apb_regs
     end
   end
 
-  assign apb_pready  = ready && (!counter_request || counter_done);
+  assign apb_pready  = ready && (apb_rst_n || test_mode) && (!counter_request || counter_done);
   assign apb_pslverr = access && apb_pready && (!mapped || (apb_pwrite && !writable));
 
   always_comb begin

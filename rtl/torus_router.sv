@@ -201,6 +201,7 @@ module torus_router (
     .pclk            (pclk),
     .apb_rst_n       (apb_rst_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
