@@ -35,7 +35,7 @@ diff -ruN a/rtl/rtr_apb_regs.sv b/rtl/rtr_apb_regs.sv
 diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
 --- a/rtl/rtr_counter_sync.sv
 +++ b/rtl/rtr_counter_sync.sv
-@@ -1,5 +1,6 @@
+@@ -1,14 +1,18 @@
  // ============================================================================
 -// rtr_counter_sync.sv : error counter snapshot into the APB domain
 +// rtr_counter_sync.sv : error counter snapshot into the APB domain, and
@@ -43,7 +43,10 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
  // ============================================================================
  module rtr_counter_sync
    import rtr_pkg::*;
-@@ -10,6 +11,8 @@
+ (
+   // Core domain
+   input  logic                              clk,
++  input  logic                              core_rst_n,
    input  logic                              scan_en,
    input  logic [NUM_PORTS-1:0][COUNT_W-1:0] header_errors,
    input  logic [NUM_PORTS-1:0][COUNT_W-1:0] credit_errors,
@@ -52,7 +55,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
  
    // APB domain
    input  logic                              pclk,
-@@ -17,6 +20,7 @@
+@@ -16,6 +20,7 @@
    input  logic                              core_in_reset,
    input  logic                              read_request,
    input  logic [PORT_W:0]                   read_index,
@@ -60,7 +63,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
    output logic                              read_done,
    output logic [COUNT_W-1:0]                read_data
  );
-@@ -60,6 +64,35 @@
+@@ -59,6 +64,35 @@
    end
  
    // ==========================================================================
@@ -96,7 +99,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
    // One fresh snapshot per counter read
    // ==========================================================================
    logic               captured;
-@@ -83,6 +116,15 @@
+@@ -82,6 +116,15 @@
      end
    end
  
@@ -112,7 +115,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
    // The snapshot is captured into pclk flops when the acknowledge arrives,
    // so no core register reaches the APB read data.
    always_ff @(posedge pclk) begin
-@@ -101,7 +143,8 @@
+@@ -100,7 +143,8 @@
      end
    end
  
@@ -176,7 +179,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
      .counter_done    (counter_done),
      .counter_data    (counter_data)
    );
-@@ -242,6 +244,8 @@
+@@ -242,17 +244,23 @@
  
    logic [NUM_PORTS-1:0][COUNT_W-1:0] header_errors;
    logic [NUM_PORTS-1:0][COUNT_W-1:0] credit_errors;
@@ -185,7 +188,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
  
    rtr_counter_sync u_counter_sync (
      .clk           (clk),
-@@ -249,11 +253,14 @@
++    .core_rst_n    (core_rst_n),
      .scan_en       (scan_en),
      .header_errors (header_errors),
      .credit_errors (credit_errors),
@@ -200,7 +203,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
      .read_done     (counter_done),
      .read_data     (counter_data)
    );
-@@ -317,6 +324,8 @@
+@@ -316,6 +324,8 @@
        .free_input    (free_input),
        .free_vc       (free_vc),
        .free_extra    (free_extra),

@@ -86,12 +86,12 @@ module rtr_config_sync
     .q   (request_seen)
   );
 
+  // The acknowledge does not rise in the APB reset, so a core released
+  // during it waits and loads the defaults. Nor does the reset clear it
+  // while the request is up, which would reopen the transfer gate, so each
+  // request takes exactly one transfer.
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_seen;
-    end
+    acknowledge <= request_seen && (apb_rst_n || acknowledge);
   end
 
   rtr_clock_gate u_transfer_gate (

@@ -6,7 +6,6 @@ module rtr_counter_sync
 (
   // Core domain
   input  logic                              clk,
-  input  logic                              core_rst_n,
   input  logic                              scan_en,
   input  logic [NUM_PORTS-1:0][COUNT_W-1:0] header_errors,
   input  logic [NUM_PORTS-1:0][COUNT_W-1:0] credit_errors,
@@ -37,12 +36,12 @@ module rtr_counter_sync
     .q   (request_seen)
   );
 
+  // The acknowledge follows the synchronized request and has no reset, so
+  // each request opens the snapshot gate exactly once, in reset or not. A
+  // core reset that cleared it while the request is up would reload the
+  // snapshot while the APB side captures it.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_seen;
-    end
+    acknowledge <= request_seen;
   end
 
   rtr_clock_gate u_snapshot_gate (

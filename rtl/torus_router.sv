@@ -245,7 +245,6 @@ module torus_router (
 
   rtr_counter_sync u_counter_sync (
     .clk           (clk),
-    .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .header_errors (header_errors),
     .credit_errors (credit_errors),
