@@ -32,10 +32,32 @@ diff -ruN a/rtl/rtr_apb_regs.sv b/rtl/rtr_apb_regs.sv
  
    always_comb begin
      apb_prdata = '0;
+diff -ruN a/rtl/rtr_config_sync.sv b/rtl/rtr_config_sync.sv
+--- a/rtl/rtr_config_sync.sv
++++ b/rtl/rtr_config_sync.sv
+@@ -22,7 +22,8 @@
+   output logic [3*RING_W-1:0]          ring,
+   output logic                         alloc_enable,
+   output logic                         credit_start,
+-  output logic                         ports_open
++  output logic                         ports_open,
++  output logic                         settled
+ );
+ 
+   localparam int CONFIG_W = 4 + 3*COORD_W + 3*RING_W;
+@@ -183,6 +184,8 @@
+     end
+   end
+ 
++  // Sixteen cycles out of reset, for the counter clear
++  assign settled      = (hold >= 6'd16);
+   assign alloc_enable = (state == PREPARE) || (state == RUNNING);
+   assign credit_start = (state == PREPARE) && hold_done && spares_ready;
+   assign ports_open   = (state == RUNNING);
 diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
 --- a/rtl/rtr_counter_sync.sv
 +++ b/rtl/rtr_counter_sync.sv
-@@ -1,14 +1,18 @@
+@@ -1,14 +1,19 @@
  // ============================================================================
 -// rtr_counter_sync.sv : error counter snapshot into the APB domain
 +// rtr_counter_sync.sv : error counter snapshot into the APB domain, and
@@ -47,6 +69,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
    // Core domain
    input  logic                              clk,
 +  input  logic                              core_rst_n,
++  input  logic                              core_settled,
    input  logic                              scan_en,
    input  logic [NUM_PORTS-1:0][COUNT_W-1:0] header_errors,
    input  logic [NUM_PORTS-1:0][COUNT_W-1:0] credit_errors,
@@ -55,7 +78,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
  
    // APB domain
    input  logic                              pclk,
-@@ -16,6 +20,7 @@
+@@ -16,6 +21,7 @@
    input  logic                              core_in_reset,
    input  logic                              read_request,
    input  logic [PORT_W:0]                   read_index,
@@ -63,7 +86,21 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
    output logic                              read_done,
    output logic [COUNT_W-1:0]                read_data
  );
-@@ -59,6 +64,35 @@
+@@ -37,9 +43,10 @@
+   );
+ 
+   // The acknowledge follows the synchronized request and has no reset, so
+-  // each request opens the snapshot gate exactly once, in reset or not. A
+-  // core reset that cleared it while the request is up would reload the
+-  // snapshot while the APB side captures it.
++  // each request opens the snapshot gate exactly once and clears its
++  // counter at most once, in reset or not. A core reset that cleared it
++  // while the request is up would reload the snapshot while the APB side
++  // captures it, and clear the counter again after the release.
+   always_ff @(posedge clk) begin
+     acknowledge <= request_seen;
+   end
+@@ -59,6 +66,43 @@
    end
  
    // ==========================================================================
@@ -75,6 +112,14 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
 +  // registered once on its way to the input units, which stand on all four
 +  // edges. It takes effect one cycle after the snapshot, long before the
 +  // acknowledge reaches the APB side.
++  //
++  // A write can raise its request while the APB side still sees the core
++  // running, see a core reset only while the request is up, and then end
++  // as one that clears nothing, although the request reaches the core after
++  // its release. A clear in the first 16 cycles after a release is
++  // therefore dropped. The request of such a write reaches the core within
++  // 13 cycles of the release, and that of a write whose access phase begins
++  // once the APB side sees the release takes at least 20.
 +  logic [PORT_W:0]        held_index;
 +  logic                   held_clear;
 +  logic [2*NUM_PORTS-1:0] clear;
@@ -84,7 +129,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
 +      clear <= '0;
 +    end else begin
 +      for (int counter = 0; counter < 2*NUM_PORTS; counter++) begin
-+        clear[counter] <= request_seen && !acknowledge && held_clear
++        clear[counter] <= request_seen && !acknowledge && core_settled && held_clear
 +                          && (held_index == (PORT_W+1)'(counter));
 +      end
 +    end
@@ -99,7 +144,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
    // One fresh snapshot per counter read
    // ==========================================================================
    logic               captured;
-@@ -82,6 +116,15 @@
+@@ -82,6 +126,15 @@
      end
    end
  
@@ -115,7 +160,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
    // The snapshot is captured into pclk flops when the acknowledge arrives,
    // so no core register reaches the APB read data.
    always_ff @(posedge pclk) begin
-@@ -100,7 +143,8 @@
+@@ -100,7 +153,8 @@
      end
    end
  
@@ -163,7 +208,11 @@ diff -ruN a/rtl/rtr_input_unit.sv b/rtl/rtr_input_unit.sv
 diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
 --- a/rtl/torus_router.sv
 +++ b/rtl/torus_router.sv
-@@ -194,6 +194,7 @@
+@@ -191,9 +191,11 @@
+   logic                       alloc_enable;
+   logic                       credit_start;
+   logic                       ports_open;
++  logic                       core_settled;
    logic                       spares_ready;
    logic                       counter_request;
    logic [PORT_W:0]            counter_index;
@@ -171,7 +220,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
    logic                       counter_done;
    logic [COUNT_W-1:0]         counter_data;
  
-@@ -217,6 +218,7 @@
+@@ -217,6 +219,7 @@
      .core_status     ({apb_status[7:4], apb_status[2:0]}),
      .counter_request (counter_request),
      .counter_index   (counter_index),
@@ -179,7 +228,14 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
      .counter_done    (counter_done),
      .counter_data    (counter_data)
    );
-@@ -242,17 +244,23 @@
+@@ -237,22 +240,30 @@
+     .ring            (ring),
+     .alloc_enable    (alloc_enable),
+     .credit_start    (credit_start),
+-    .ports_open      (ports_open)
++    .ports_open      (ports_open),
++    .settled         (core_settled)
+   );
  
    logic [NUM_PORTS-1:0][COUNT_W-1:0] header_errors;
    logic [NUM_PORTS-1:0][COUNT_W-1:0] credit_errors;
@@ -189,6 +245,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
    rtr_counter_sync u_counter_sync (
      .clk           (clk),
 +    .core_rst_n    (core_rst_n),
++    .core_settled  (core_settled),
      .scan_en       (scan_en),
      .header_errors (header_errors),
      .credit_errors (credit_errors),
@@ -203,7 +260,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
      .read_done     (counter_done),
      .read_data     (counter_data)
    );
-@@ -316,6 +324,8 @@
+@@ -316,6 +327,8 @@
        .free_input    (free_input),
        .free_vc       (free_vc),
        .free_extra    (free_extra),
