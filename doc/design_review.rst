@@ -243,9 +243,11 @@ The findings are listed below.
      - high
      - An output that reaches the last read without the link waits for its
        turn on the table read port and then frees the chunk marked. A marked
-       chunk always goes back to its owner, as a third spare if need be,
-       behind its other spares, and the output takes the link from the
-       broadcast.
+       chunk always goes back to its owner, behind all its other spares, and
+       the output takes the link from the broadcast. Marked chunks can stand
+       two above the two spares that the allocator keeps, so each input's
+       spare list holds four (Penwortham-RTR Torus Router Specification,
+       Section 4.5, derives the bound).
      - ``routing``, ``lockstep`` and ``core_reset``, each of which makes
        marked frees, and the allocation model (``make model``), which reaches
        a late link heard after a marked free.

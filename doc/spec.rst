@@ -425,17 +425,51 @@ otherwise sets its bit in the free map. At most one chunk per input and cycle
 becomes a spare this way. A bypassed chunk returns its credit in the same way
 but frees nothing (Section 4.2).
 
-A chunk can reach its last read before its successor has arrived, when the
-sender waits for credit inside a packet. The output then waits for its turn on
-the table read port. If the link is still missing there, the output frees the
-chunk and marks the free. A marked chunk always goes back to its owner, as a
-third spare if need be, behind the spares that the owner already holds. The
-owner therefore starts the missing successor before it can reuse the marked
-chunk, so the late link can never land on a chunk that another input has
-taken. The output keeps listening to the broadcast for the link. When the
-owner held no other spare, the successor is written into the marked chunk
-itself and its link names the chunk as its own successor. Only the broadcast
-carries such a link, because the table entry already belongs to the new chunk.
+A chunk can reach its last read before its successor has arrived, because a
+sender may pause between the chunks of a packet for any number of cycles
+(Penwortham-RTR Interface Specification, Section 3.1). The output then waits
+for its turn on the table read port. If the link is still missing there, the
+output frees the chunk and marks the free. A marked chunk always goes back to
+its owner, behind all the spares that the owner already holds. The owner
+therefore starts the missing successor before it can reuse the marked chunk,
+so the late link can never land on a chunk that another input has taken. The
+output keeps listening to the broadcast for the link. When the owner held no
+other spare, the successor is written into the marked chunk itself and its
+link names the chunk as its own successor. Only the broadcast carries such a
+link, because the table entry already belongs to the new chunk. A marked
+chunk stays counted among the chunks that its input holds, so it comes out of
+that input's own reservations and the rule of Section 4.3 still holds.
+
+The allocator and plain frees fill an input's spares only up to two, so only
+marked frees take an input above two. Each input keeps a list of four spares
+with a three-bit count, which is the most that an input can hold. The bound
+follows from the order of one input's events, counted in the cycles in which
+they reach the buffer controller:
+
+* chunk k takes its spare at its start, or three cycles later if it is a
+  head, and its flit 0 is written, with the link to it unless it is a head,
+  at most nine cycles after the take,
+* the marked free of chunk k comes no later than the write of flit 0 of chunk
+  k + 1, and at least ten cycles after that of chunk k, because the output
+  reads all eight flits first,
+* a chunk that follows its predecessor without a gap has the same staging
+  delay (Section 4.1), so its flit 0 is written exactly eight cycles after the
+  predecessor's, and the predecessor is not freed marked.
+
+The marked frees of one input therefore come one at a time and in chunk
+order. Consider a stretch of cycles in which an input holds more than two
+spares. Only marked frees add to them, and every take removes one. The
+marked free of each chunk k in the stretch is matched by the take of chunk
+k + 1 in the stretch, except for at most two. One is the last marked free,
+whose successor may start after the stretch. The other is a marked free
+whose successor took its spare before the stretch began. Two of that kind,
+of chunks j and k with j before k, would need chunk k + 1 to take its spare
+before flit 0 of chunk j + 1 was written, and so before flit 0 of chunk k
+was. Chunk k + 1 would then follow chunk k without a gap, and chunk k could
+not have been freed marked. An input therefore holds at most 2 + 1 + 1 = 4
+spares. It holds four when chunk k + 1 takes its spare shortly before the
+marked free of chunk k, the allocator refills the input to two in between,
+and chunk k + 1 is read to its end before chunk k + 2 arrives.
 
 The first cut freed a chunk only when the output started the next chunk of the
 packet. With per-chunk injection this deadlocked in the testbench, because the
@@ -735,6 +769,23 @@ a snapshot of all sixteen, and the APB side captures the one that is read into
 STATUS bits pass through ``rtr_sync`` one by one. In release 1.1 the counter
 handshake also carries the index and clear bit of an APB write into the core
 as held data (Section 10.3).
+
+In both handshakes the answering side loads the data, the configuration or
+the snapshot, while its synchronized request is up and its acknowledge is
+still low, and the acknowledge then follows the request. A reset of the
+answering side never clears the acknowledge while the request is up, so no
+reset opens the load again after the acknowledge has risen, and the
+requesting side samples the data only after that. The counter acknowledge
+has no reset, so each counter request takes exactly one snapshot. A
+snapshot taken while the core is in reset holds each counter either before
+or after its clear, and a core reset after the snapshot leaves it as it is.
+The configuration acknowledge cannot rise while the APB reset is asserted,
+so a core released during that reset waits and loads the register defaults
+once the reset ends. In release 1.1 a counter clear comes only with the one
+snapshot of its request, and the core drops a clear that reaches it in the
+first 16 cycles after the synchronized release of ``rst_n``. The APB side
+may have seen that reset only after raising the request, and it then ends
+the write as one that clears nothing (Section 10.2).
 
 All crossings and both reset inputs are bounded by
 ``set_max_delay -ignore_clock_latency`` of one core period (1.25 ns), with
