@@ -201,6 +201,7 @@ module torus_router (
     .pclk            (pclk),
     .apb_rst_n       (apb_rst_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
@@ -244,7 +245,6 @@ module torus_router (
 
   rtr_counter_sync u_counter_sync (
     .clk           (clk),
-    .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .header_errors (header_errors),
     .credit_errors (credit_errors),
