@@ -348,7 +348,8 @@ one cycle ahead, so the loop holds an arbiter, one decode and the spare write.
 The link to a chunk is written only when the chunk starts (Section 4.4), which
 keeps the link table out of this loop.
 
-Each input keeps up to two spares. The refill deadline follows from the worst
+The allocator keeps up to two spares on each input, and marked frees can add
+two more (Section 4.5). The refill deadline follows from the worst
 case, in which all eight inputs start a chunk in the same cycle t. A chunk
 starts when its flit 0 enters the input register. A body chunk takes its spare
 then, in arrival order, and a head three cycles later (Section 4.2), so the
@@ -1122,7 +1123,10 @@ core, in ``u_counter_sync.clear[15:0]`` (bit 2p for ERR_HDR_p, bit 2p + 1 for
 ERR_CREDIT_p), because the input units stand on all four edges and the
 counter synchronizer on the south edge. At the next ``clk`` edge the input
 unit loads its counter with the error of that cycle, 0 or 1, in place of the
-count. The acknowledge is set at the snapshot edge and crosses two ``pclk``
+count. A clear that reaches the core in the first 16 cycles after the
+synchronized release of ``rst_n`` is dropped (Section 7.4). The patch takes
+that window from the configuration unit's existing credit hold counter, so
+it adds no flop for it. The acknowledge is set at the snapshot edge and crosses two ``pclk``
 stages back, so the clear has taken effect well before the write completes.
 
 The path from ``held_index`` and ``held_clear`` to ``clear`` is bounded by the
