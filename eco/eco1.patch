@@ -1,7 +1,7 @@
 diff -ruN a/rtl/rtr_apb_regs.sv b/rtl/rtr_apb_regs.sv
 --- a/rtl/rtr_apb_regs.sv
 +++ b/rtl/rtr_apb_regs.sv
-@@ -25,6 +25,7 @@
+@@ -26,6 +26,7 @@
  
    output logic                       counter_request,
    output logic [PORT_W:0]            counter_index,
@@ -9,7 +9,7 @@ diff -ruN a/rtl/rtr_apb_regs.sv b/rtl/rtr_apb_regs.sv
    input  logic                       counter_done,
    input  logic [COUNT_W-1:0]         counter_data
  );
-@@ -70,8 +71,12 @@
+@@ -71,8 +72,12 @@
    // ==========================================================================
    // Transfer response
    // ==========================================================================
@@ -23,19 +23,41 @@ diff -ruN a/rtl/rtr_apb_regs.sv b/rtl/rtr_apb_regs.sv
  
    // PREADY rises one cycle after the reset release. A write is taken in
    // every access cycle out of reset, so a master that samples PREADY late
-@@ -87,7 +92,7 @@
+@@ -92,7 +97,7 @@
    end
  
-   assign apb_pready  = ready && (!counter_request || counter_done);
+   assign apb_pready  = ready && (apb_rst_n || test_mode) && (!counter_request || counter_done);
 -  assign apb_pslverr = access && apb_pready && (!mapped || (apb_pwrite && !writable));
 +  assign apb_pslverr = access && apb_pready && (!mapped || (apb_pwrite && !writable && !is_counter));
  
    always_comb begin
      apb_prdata = '0;
+diff -ruN a/rtl/rtr_config_sync.sv b/rtl/rtr_config_sync.sv
+--- a/rtl/rtr_config_sync.sv
++++ b/rtl/rtr_config_sync.sv
+@@ -22,7 +22,8 @@
+   output logic [3*RING_W-1:0]          ring,
+   output logic                         alloc_enable,
+   output logic                         credit_start,
+-  output logic                         ports_open
++  output logic                         ports_open,
++  output logic                         settled
+ );
+ 
+   localparam int CONFIG_W = 4 + 3*COORD_W + 3*RING_W;
+@@ -183,6 +184,8 @@
+     end
+   end
+ 
++  // Sixteen cycles out of reset, for the counter clear
++  assign settled      = (hold >= 6'd16);
+   assign alloc_enable = (state == PREPARE) || (state == RUNNING);
+   assign credit_start = (state == PREPARE) && hold_done && spares_ready;
+   assign ports_open   = (state == RUNNING);
 diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
 --- a/rtl/rtr_counter_sync.sv
 +++ b/rtl/rtr_counter_sync.sv
-@@ -1,5 +1,6 @@
+@@ -1,14 +1,19 @@
  // ============================================================================
 -// rtr_counter_sync.sv : error counter snapshot into the APB domain
 +// rtr_counter_sync.sv : error counter snapshot into the APB domain, and
@@ -43,7 +65,11 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
  // ============================================================================
  module rtr_counter_sync
    import rtr_pkg::*;
-@@ -10,6 +11,8 @@
+ (
+   // Core domain
+   input  logic                              clk,
++  input  logic                              core_rst_n,
++  input  logic                              core_settled,
    input  logic                              scan_en,
    input  logic [NUM_PORTS-1:0][COUNT_W-1:0] header_errors,
    input  logic [NUM_PORTS-1:0][COUNT_W-1:0] credit_errors,
@@ -52,7 +78,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
  
    // APB domain
    input  logic                              pclk,
-@@ -17,6 +20,7 @@
+@@ -16,6 +21,7 @@
    input  logic                              core_in_reset,
    input  logic                              read_request,
    input  logic [PORT_W:0]                   read_index,
@@ -60,7 +86,21 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
    output logic                              read_done,
    output logic [COUNT_W-1:0]                read_data
  );
-@@ -60,6 +64,35 @@
+@@ -37,9 +43,10 @@
+   );
+ 
+   // The acknowledge follows the synchronized request and has no reset, so
+-  // each request opens the snapshot gate exactly once, in reset or not. A
+-  // core reset that cleared it while the request is up would reload the
+-  // snapshot while the APB side captures it.
++  // each request opens the snapshot gate exactly once and clears its
++  // counter at most once, in reset or not. A core reset that cleared it
++  // while the request is up would reload the snapshot while the APB side
++  // captures it, and clear the counter again after the release.
+   always_ff @(posedge clk) begin
+     acknowledge <= request_seen;
+   end
+@@ -59,6 +66,43 @@
    end
  
    // ==========================================================================
@@ -72,6 +112,14 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
 +  // registered once on its way to the input units, which stand on all four
 +  // edges. It takes effect one cycle after the snapshot, long before the
 +  // acknowledge reaches the APB side.
++  //
++  // A write can raise its request while the APB side still sees the core
++  // running, see a core reset only while the request is up, and then end
++  // as one that clears nothing, although the request reaches the core after
++  // its release. A clear in the first 16 cycles after a release is
++  // therefore dropped. The request of such a write reaches the core within
++  // 13 cycles of the release, and that of a write whose access phase begins
++  // once the APB side sees the release takes at least 20.
 +  logic [PORT_W:0]        held_index;
 +  logic                   held_clear;
 +  logic [2*NUM_PORTS-1:0] clear;
@@ -81,7 +129,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
 +      clear <= '0;
 +    end else begin
 +      for (int counter = 0; counter < 2*NUM_PORTS; counter++) begin
-+        clear[counter] <= request_seen && !acknowledge && held_clear
++        clear[counter] <= request_seen && !acknowledge && core_settled && held_clear
 +                          && (held_index == (PORT_W+1)'(counter));
 +      end
 +    end
@@ -96,7 +144,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
    // One fresh snapshot per counter read
    // ==========================================================================
    logic               captured;
-@@ -83,6 +116,15 @@
+@@ -82,6 +126,15 @@
      end
    end
  
@@ -112,7 +160,7 @@ diff -ruN a/rtl/rtr_counter_sync.sv b/rtl/rtr_counter_sync.sv
    // The snapshot is captured into pclk flops when the acknowledge arrives,
    // so no core register reaches the APB read data.
    always_ff @(posedge pclk) begin
-@@ -101,7 +143,8 @@
+@@ -100,7 +153,8 @@
      end
    end
  
@@ -160,7 +208,11 @@ diff -ruN a/rtl/rtr_input_unit.sv b/rtl/rtr_input_unit.sv
 diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
 --- a/rtl/torus_router.sv
 +++ b/rtl/torus_router.sv
-@@ -194,6 +194,7 @@
+@@ -191,9 +191,11 @@
+   logic                       alloc_enable;
+   logic                       credit_start;
+   logic                       ports_open;
++  logic                       core_settled;
    logic                       spares_ready;
    logic                       counter_request;
    logic [PORT_W:0]            counter_index;
@@ -168,7 +220,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
    logic                       counter_done;
    logic [COUNT_W-1:0]         counter_data;
  
-@@ -216,6 +217,7 @@
+@@ -217,6 +219,7 @@
      .core_status     ({apb_status[7:4], apb_status[2:0]}),
      .counter_request (counter_request),
      .counter_index   (counter_index),
@@ -176,7 +228,14 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
      .counter_done    (counter_done),
      .counter_data    (counter_data)
    );
-@@ -241,6 +243,8 @@
+@@ -237,22 +240,30 @@
+     .ring            (ring),
+     .alloc_enable    (alloc_enable),
+     .credit_start    (credit_start),
+-    .ports_open      (ports_open)
++    .ports_open      (ports_open),
++    .settled         (core_settled)
+   );
  
    logic [NUM_PORTS-1:0][COUNT_W-1:0] header_errors;
    logic [NUM_PORTS-1:0][COUNT_W-1:0] credit_errors;
@@ -185,7 +244,8 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
  
    rtr_counter_sync u_counter_sync (
      .clk           (clk),
-@@ -248,11 +252,14 @@
++    .core_rst_n    (core_rst_n),
++    .core_settled  (core_settled),
      .scan_en       (scan_en),
      .header_errors (header_errors),
      .credit_errors (credit_errors),
@@ -200,7 +260,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
      .read_done     (counter_done),
      .read_data     (counter_data)
    );
-@@ -316,6 +323,8 @@
+@@ -316,6 +327,8 @@
        .free_input    (free_input),
        .free_vc       (free_vc),
        .free_extra    (free_extra),
