@@ -37,10 +37,17 @@ set_output_delay {*}$apb_edge -max 4000 $apb_scan_output
 set_output_delay {*}$apb_edge -min 0    $apb_scan_output
 
 # ----------------------------------------------------------------------------
-# Scan-out gates
+# Test-mode gates of the APB side
 # ----------------------------------------------------------------------------
-# test_mode is set before the clocks start and held in both modes, and its
-# only path to scan_out[8] is the test_mode gate of that pin. Timed against
-# clk it would fall under the clk to pclk crossing bound, which this static
-# pin does not need.
-set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[8]}]
+# test_mode is set before the clocks start and held in both modes. Its only
+# paths to scan_out[8], apb_pready and apb_pslverr are the test_mode gate of
+# scan_out[8] and the gate that holds the APB reset off apb_pready in test
+# mode. Timed against clk they would fall under the clk to pclk crossing
+# bound, which this static pin does not need.
+set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[8] apb_pready apb_pslverr}]
+# With test_mode free, presetn reaches apb_pready through the APB reset
+# synchronizer's test bypass. In functional mode the bypass is off, and in
+# test mode the gate holds apb_pready off the reset, so the path is never
+# sensitized. The reset's asynchronous assertion drops apb_pready at once,
+# which no clock edge times.
+set_false_path -from [get_ports presetn] -to [get_ports {apb_pready apb_pslverr}]
