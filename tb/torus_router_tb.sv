@@ -1681,6 +1681,16 @@ module torus_router_tb;
   // wait behind chunks that arrived before them.
   localparam int SHUFFLE_OFFSET [NUM_PORTS] = '{3, 0, 5, 1, 4, 2, 6, 7};
 
+  // An output reads its departure queue without a gap, and a banked flit is
+  // out within BANKED_LATENCY cycles of its arrival. After a bypassed packet
+  // the output idles up to BYPASS_IDLE cycles once before its next banked
+  // head. That head arrived at most BYPASS_LEAD cycles before the bypassed
+  // packet's last flit, so it is out within 7 + 6 + 9 + 1 = 23 cycles.
+  localparam int BYPASS_IDLE    = 9;
+  localparam int BYPASS_LEAD    = 7;
+  localparam int BYPASS_TRAIL   = BYPASS_LEAD + BYPASS_LATENCY + BYPASS_IDLE + 1;
+  localparam int SERVER_LATENCY = (BYPASS_TRAIL > BANKED_LATENCY) ? BYPASS_TRAIL : BANKED_LATENCY;
+
   // Credits carry no chunk number, so the n-th credit back on an injection
   // port is taken as the n-th chunk's. It is the credit that pays for the
   // chunk four places later. Each phase starts with the whole pool.
@@ -1776,17 +1786,17 @@ module torus_router_tb;
       gen_step[p] = 0;
     end
 
-    // An output reads its queue from the banks without a gap, and a chunk
-    // is at the output pins at most BANKED_LATENCY cycles after the input
-    // pins. In any stretch of time an output is offered at most one flit per
+    // An output serves one flit per cycle with a latency of SERVER_LATENCY
+    // cycles. In any stretch of time it is offered at most one flit per
     // cycle plus the spread of the chunk offsets, so the flits offered to it
-    // and not yet out stay within that latency plus the spread. The two
-    // ejection ports take two inputs' frames, so ejection gets twice that.
+    // and not yet out stay within that latency plus the spread, 23 in step
+    // and 30 out of step. The two ejection ports take two inputs' frames, so
+    // ejection gets twice that, 46 and 60.
     for (int c = 0; c <= EJECT; c++) begin
       offered[c]     = 0;
       carried[c]     = 0;
       trail_max[c]   = 0;
-      trail_bound[c] = ((c == EJECT) ? 2 : 1) * (BANKED_LATENCY + spread);
+      trail_bound[c] = ((c == EJECT) ? 2 : 1) * (SERVER_LATENCY + spread);
     end
     trail_on   = 1'b1;
     miss_phase = (phase == 3) ? phase : 0;
