@@ -162,13 +162,14 @@ SIM_DIR           ?= build/sim
 SIM_PERIOD        ?= +period_ns=1.25
 SIM_SEED          ?= 1
 
-# SIM_RUNS names other runs of the same bench, one plusargs word each
+# SIM_RUNS names other runs of the same bench, one word each, with commas
+# between the plusargs of a run (+test=routing,+seed=2)
 SIM_RUNS          ?=
 
 .PHONY: sim
 sim:
 	mkdir -p $(SIM_DIR)
-	@{ if [ -n "$(SIM_RUNS)" ]; then printf '%s\n' $(SIM_RUNS); else \
+	@{ if [ -n "$(SIM_RUNS)" ]; then printf '%s\n' $(SIM_RUNS) | tr ',' ' '; else \
 	   python3 -c 'import json; [print(r) for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]'; fi; } \
 	| { failed=0; \
 	    while read -r args; do \
