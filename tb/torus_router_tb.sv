@@ -63,10 +63,26 @@ module torus_router_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The APB clock starts at an odd offset so that its edges drift against clk.
+  // The APB clock runs at 10.038 ns, so its edges drift 38 ps a period
+  // against a 1.25 ns clk and pass every phase in 33 periods. Its first edge
+  // comes from the run's name and seed, so the runs start at different
+  // phases and each run repeats from its plusargs. +pclk_offset_ns sets it.
+  localparam real PCLK_HALF_NS = 5.019;
+
+  real pclk_offset_ns;
+
   initial begin
-    #3.37;
-    forever #5.0 pclk = ~pclk;
+    string       name;
+    int unsigned mix;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    if (!$value$plusargs("seed=%d", mix)) mix = 1;
+    mix = mix * 32'h9E37_79B9;
+    for (int k = 0; k < name.len(); k++) mix = (mix ^ 32'(name[k])) * 32'h0100_0193;
+    if (!$value$plusargs("pclk_offset_ns=%f", pclk_offset_ns)) pclk_offset_ns = real'(mix % 10038) / 1000.0;
+    $display("pclk: period %0.3f ns, first rising edge at %0.3f ns", 2.0 * PCLK_HALF_NS,
+             pclk_offset_ns + PCLK_HALF_NS);
+    #(pclk_offset_ns);
+    forever #(PCLK_HALF_NS) pclk = ~pclk;
   end
 
   // ==========================================================================
