@@ -212,7 +212,7 @@ diff -ruN a/rtl/torus_router.sv b/rtl/torus_router.sv
 diff -ruN a/tb/rtr_ref_pkg.sv b/tb/rtr_ref_pkg.sv
 --- a/tb/rtr_ref_pkg.sv
 +++ b/tb/rtr_ref_pkg.sv
-@@ -80,6 +80,62 @@
+@@ -80,6 +80,61 @@
      return REG_UNMAPPED;
    endfunction
  
@@ -224,11 +224,10 @@ diff -ruN a/tb/rtr_ref_pkg.sv b/tb/rtr_ref_pkg.sv
 +  localparam int COUNTER_TOP        = (1 << COUNT_W) - 1;
 +  localparam int COUNTER_WAIT_LIMIT = 8;
 +
-+  // Start of a counter write's access phase after rst_n rises, in ns at the
-+  // nominal clocks. Up to the first figure the APB side still sees the core
-+  // in reset, and from the second on it sees the release.
-+  localparam real RESET_SEEN_UNTIL_NS  = 12.5;
-+  localparam real RELEASE_SEEN_FROM_NS = 13.75;
++  // The APB side sees the core released at the second pclk edge after the
++  // third clk edge after rst_n rises
++  localparam int RELEASE_CLK_EDGES  = 3;
++  localparam int RELEASE_PCLK_EDGES = 2;
 +
 +  // Cycles that the bench allows from a flit at the input pins to its count
 +  localparam int COUNT_LAG = 16;
@@ -567,7 +566,7 @@ diff -ruN a/tb/torus_router_tb.sv b/tb/torus_router_tb.sv
      apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
      apb_expect(ADDR_STATUS, status_loaded(core_cfg));
      /*verilator unroll_disable*/
-@@ -3692,6 +3776,553 @@
+@@ -3692,6 +3776,587 @@
      check_counters();
    endtask
  
@@ -777,8 +776,12 @@ diff -ruN a/tb/torus_router_tb.sv b/tb/torus_router_tb.sv
 +                       counter_name(k), data, high, expected_count(k)));
 +      end
 +
-+      // All sixteen, with the errors paused
++      // All sixteen, with the errors paused once counter k has one after
++      // its clear. An input can wait long for credit behind its good
++      // packets, so a fixed wait left some counter without one at some
++      // pclk phases.
 +      wait_clk(24);
++      for (int t = 0; t < 400 && (event_log[k].size() == 0 || event_log[k][$] < done_cycle); t++) wait_clk(1);
 +      pause_errors();
 +      check_after_clear(k, access_cycle, done_cycle, 1'b1, "clear in traffic");
 +    end
@@ -888,9 +891,10 @@ diff -ruN a/tb/torus_router_tb.sv b/tb/torus_router_tb.sv
 +  // A clear set up idle pclk cycles after rst_n rises, with a stray flit
 +  // that the core counts just after its synchronized release (DR-44). The
 +  // APB side sees the release late, so a write whose access phase begins
-+  // early finds the core in reset, takes no wait state and leaves the flit
-+  // counted. A later one waits and clears. Near the edge either outcome is
-+  // allowed, but the wait and the count must agree.
++  // before that pclk edge finds the core in reset, takes no wait state and
++  // leaves the flit counted. One that begins at the edge or later waits and
++  // clears. The edge is taken from the run, because pclk drifts against
++  // clk, and a pclk edge at the same time as the clk edge is not after it.
 +  task automatic clear_after_core_reset(int port, int hold, int idle);
 +    logic [31:0] data;
 +    bit          slverr;
@@ -898,7 +902,10 @@ diff -ruN a/tb/torus_router_tb.sv b/tb/torus_router_tb.sv
 +    int          k;
 +    int          low;
 +    int          high;
++    int          edges;
 +    real         rise_ns;
++    real         clk_edge_ns;
++    real         seen_ns;
 +    real         delay_ns;
 +    string       label;
 +    string       outcome;
@@ -927,17 +934,32 @@ diff -ruN a/tb/torus_router_tb.sv b/tb/torus_router_tb.sv
 +        stray_valid[port] = 1'b0;
 +        exp_err_credit[port]++;
 +      end
++
++      // The pclk edge at which the APB side sees the release
++      begin
++        wait (rst_n === 1'b0);
++        wait (rst_n === 1'b1);
++        repeat (RELEASE_CLK_EDGES) @(posedge clk);
++        clk_edge_ns = $realtime;
++        edges       = 0;
++        while (edges < RELEASE_PCLK_EDGES) begin
++          @(posedge pclk);
++          if ($realtime > clk_edge_ns) edges++;
++        end
++        seen_ns = $realtime;
++      end
 +    join
 +
 +    delay_ns = apb_access_ns - rise_ns;
-+    label    = $sformatf("write of %s, access phase %0.2f ns after rst_n rose", counter_name(k), delay_ns);
++    label    = $sformatf("write of %s, access phase %0.2f ns after rst_n rose, release seen at %0.2f ns",
++                         counter_name(k), delay_ns, seen_ns - rise_ns);
 +    if (waits == 0) outcome = "no wait state";
 +    else outcome = $sformatf("%0d wait states", waits);
 +    if (slverr || waits > COUNTER_WAIT_LIMIT) fail($sformatf("%s: %s, PSLVERR %0d", label, outcome, slverr));
-+    if (period_ns < 1.26 && delay_ns <= RESET_SEEN_UNTIL_NS && waits != 0) begin
++    if (apb_access_ns < seen_ns && waits != 0) begin
 +      fail($sformatf("%s took %0d wait states with the core still seen in reset", label, waits));
 +    end
-+    if (period_ns < 1.26 && delay_ns >= RELEASE_SEEN_FROM_NS && waits == 0) begin
++    if (apb_access_ns >= seen_ns && waits == 0) begin
 +      fail($sformatf("%s took no wait state with the core seen released", label));
 +    end
 +
@@ -962,7 +984,9 @@ diff -ruN a/tb/torus_router_tb.sv b/tb/torus_router_tb.sv
 +    logic [31:0] data;
 +    bit          slverr;
 +    int          waits;
++    int          flit_offset;
 +    longint      start_cycle;
++    longint      flit_cycle;
 +    @(posedge pclk);
 +    #1;
 +    start_cycle = cycle;
@@ -972,17 +996,25 @@ diff -ruN a/tb/torus_router_tb.sv b/tb/torus_router_tb.sv
 +        #1;
 +        apb_access(1'b1, counter_addr(2 * port + 1), random_next(), data, slverr, waits);
 +      end
++
++      // Three pclk periods take 24 or 25 clk cycles as pclk drifts. A flit
++      // before the access phase goes 24 cycles on, so at offset or earlier,
++      // and a later one counts from the access phase itself.
 +      begin
-+        wait_clk(3 * FLITS_PER_CHUNK - 1 + offset);
++        if (offset < 1) begin
++          wait_clk(3 * FLITS_PER_CHUNK - 1 + offset);
++        end else begin
++          wait (apb_access_cycle > start_cycle);
++          if (offset > 1) wait_clk(offset - 1);
++        end
++        flit_cycle        = cycle + 1;
 +        stray_valid[port] = 1'b1;
 +        wait_clk(1);
 +        stray_valid[port] = 1'b0;
 +      end
 +    join
 +
-+    if (apb_access_cycle != start_cycle + 3 * FLITS_PER_CHUNK) begin
-+      fail($sformatf("access phase at cycle %0d, %0d expected", apb_access_cycle, start_cycle + 3 * FLITS_PER_CHUNK));
-+    end
++    flit_offset = int'(flit_cycle - apb_access_cycle);
 +    if (slverr || waits < 1 || waits > COUNTER_WAIT_LIMIT) begin
 +      fail($sformatf("write of %s with the ports closed: %0d wait states, PSLVERR %0d",
 +                     counter_name(2 * port + 1), waits, slverr));
@@ -991,11 +1023,11 @@ diff -ruN a/tb/torus_router_tb.sv b/tb/torus_router_tb.sv
 +    wait_clk(COUNT_LAG);
 +    apb_read(counter_addr(2 * port + 1), data);
 +    count = int'(data);
-+    if (offset + COUNT_LAG <= 0 && count != 0) begin
-+      fail($sformatf("flit %0d cycles before the access phase kept by the clear", -offset));
++    if (flit_offset + COUNT_LAG <= 0 && count != 0) begin
++      fail($sformatf("flit %0d cycles before the access phase kept by the clear", -flit_offset));
 +    end
-+    if (offset >= apb_done_cycle - apb_access_cycle && count != 1) begin
-+      fail($sformatf("flit %0d cycles after the access phase, at or after the write's end, cleared", offset));
++    if (flit_offset >= apb_done_cycle - apb_access_cycle && count != 1) begin
++      fail($sformatf("flit %0d cycles after the access phase, at or after the write's end, cleared", flit_offset));
 +    end
 +    if (count > 1) fail($sformatf("%s is %0d after one flit", counter_name(2 * port + 1), count));
 +    exp_err_credit[port] = count;
@@ -1099,11 +1131,12 @@ diff -ruN a/tb/torus_router_tb.sv b/tb/torus_router_tb.sv
 +    apb_expect(ADDR_NODE, config_read(config_default(), ADDR_NODE));
 +    wait_delivered(first_id, 600);
 +
-+    // Core reset across a clear, then clears just after it. At the nominal
-+    // clocks holds of 14, 20, 19 and 15 cycles start the access phase 10.7,
-+    // 13.2, 14.4 and 19.4 ns after rst_n rises, and an idle pclk cycle
-+    // moves the last to 29.4 ns, which is late enough that the stray flit
-+    // must be cleared.
++    // Core reset across a clear, then clears just after it. Holds of 14,
++    // 20, 19 and 15 cycles start the access phase about 10, 13.5, 14.5 and
++    // 19.5 ns after rst_n rises, around the pclk edge at which the APB side
++    // sees the release, 13.5 to 23.5 ns after. An idle pclk cycle moves the
++    // last to about 29.5 ns, late enough that the stray flit must be
++    // cleared.
 +    set_error_traffic(1'b0);
 +    clear_across_core_reset(2 * PORT_XM + 1);
 +    clear_after_core_reset(PORT_ZP, 14, 0);
@@ -1121,7 +1154,7 @@ diff -ruN a/tb/torus_router_tb.sv b/tb/torus_router_tb.sv
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -3716,6 +4347,8 @@
+@@ -3716,6 +4381,8 @@
      gap_percent     = 0;
      lockstep        = 1'b0;
      ivalid_percent  = 0;
@@ -1130,7 +1163,7 @@ diff -ruN a/tb/torus_router_tb.sv b/tb/torus_router_tb.sv
      rx_delay_min    = 1;
      rx_delay_max    = 1;
      max_latency     = 0;
-@@ -3793,8 +4426,10 @@
+@@ -3793,8 +4460,10 @@
        "config":         begin
          run_registers();
          run_config();
