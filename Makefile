@@ -302,22 +302,21 @@ BENCH_CHECKERS   = tb/rtr_invariants.sv
 # ----------------------------------------------------------------------------
 # A run that fails on the design as built has a row in signoff/pending and
 # stays out of the sign-off bench, whose mutant check needs every run to pass.
-# The target passes while the run fails with its own message. It fails when
-# the run passes, so that its row is taken out, or fails for another reason.
+# The list names each such run and the errors that it must print. The target
+# passes only while every run prints exactly those, cycles aside, and fails
+# on a run that passes, prints another error, counts other errors in its
+# summary or leaves no log. It was seen to fail on a shuffle_offset log with
+# one error line added, on the shuffle_offset run of seed 2, and on every
+# run with one bit of one packet's payload flipped at the sender.
 KNOWN_MISS_DIR   = build/known-misses
-OFFSET_LOG       = $(KNOWN_MISS_DIR)/test=shuffle_offset.log
-OFFSET_MISS      = shuffle phase 3: an input takes less than one flit per cycle
+KNOWN_MISS_LIST  = tests/cases/known_misses.txt
 
 .PHONY: known-misses
 known-misses:
-	@mkdir -p $(KNOWN_MISS_DIR)
-	@if $(MAKE) --no-print-directory sim SIM_RUNS=+test=shuffle_offset SIM_DIR=$(KNOWN_MISS_DIR) >/dev/null 2>&1; then \
-	  echo "known miss shuffle_offset: passes now, take its row out of signoff/pending"; exit 1; \
-	elif grep -q "$(OFFSET_MISS)" $(OFFSET_LOG); then \
-	  echo "known miss shuffle_offset: fails as listed"; grep -E '^shuffle phase 3: .*(takes|flits in and)' $(OFFSET_LOG); \
-	else \
-	  echo "known miss shuffle_offset: fails for another reason"; tail -n 20 $(OFFSET_LOG); exit 1; \
-	fi
+	@rm -rf $(KNOWN_MISS_DIR)
+	@runs=$$(python3 scripts/known_miss.py runs $(KNOWN_MISS_LIST) | tr '\n' ' ') && [ -n "$$runs" ] || exit 1; \
+	$(MAKE) --no-print-directory sim SIM_RUNS="$$runs" SIM_DIR=$(KNOWN_MISS_DIR) > /dev/null 2>&1; \
+	python3 scripts/known_miss.py check $(KNOWN_MISS_LIST) $(KNOWN_MISS_DIR)
 
 # ----------------------------------------------------------------------------
 # Long runs
