@@ -332,6 +332,9 @@ module torus_router_tb;
   longint      loop_total  [NUM_PORTS];
   int          loop_late   [NUM_PORTS];
 
+  // Packet slots of the out-of-step run
+  bit          slot_on = 1'b0;
+
   int          errors;
   int          stall_limit;
   longint      watchdog_cycles;
@@ -524,6 +527,7 @@ module torus_router_tb;
   // Senders
   // ==========================================================================
   function automatic bit chunk_gate(int p);
+    if (slot_on) return slot_gate(p);
     if (lockstep && ((cycle + 1 + FLITS_PER_CHUNK - chunk_offset[p]) % FLITS_PER_CHUNK) != 0) return 1'b0;
     if (!lockstep && gap_percent > 0 && random_below(100) < gap_percent) return 1'b0;
     return 1'b1;
@@ -1900,6 +1904,180 @@ module torus_router_tb;
     lockstep     = 1'b1;
     /*verilator unroll_disable*/
     for (int phase = first; phase <= last; phase++) shuffle_phase(phase);
+    check_counters();
+  endtask
+
+  // Slots of the out-of-step run. Each input has its own offset in the
+  // 32-cycle packet slot, and each messaging unit starts chunks only in its
+  // own cycle of the 8-cycle chunk slot.
+  localparam int SLOT_CYCLES               = 32;
+  localparam int SLOT_OFFSET   [NUM_PORTS] = '{3, 23, 31, 5, 25, 2, 28, 29};
+  localparam int MU_CHUNK_SLOT [NUM_PORTS] = '{0, 0, 0, 0, 0, 0, 6, 3};
+  localparam int SLOT_WARM_UP              = 1000;
+  localparam int SLOT_WINDOW               = 3000;
+
+  longint      slot_base;
+  longint      slot_start   [MAX_PACKETS];
+  int          slot_pending [EJECT + 1][$];
+  bit          slot_valid   [NUM_PORTS];
+  int          idle_cycles  [NUM_PORTS];
+  int          wait_cycles  [NUM_PORTS];
+
+  // A packet starts no earlier than its slot, and a messaging unit's chunk
+  // only in its chunk slot
+  function automatic bit slot_gate(int p);
+    longint pin_cycle;
+    pin_cycle = cycle + 1;
+    if (p >= NUM_LINKS && pin_cycle % FLITS_PER_CHUNK != MU_CHUNK_SLOT[p]) return 1'b0;
+    if (tx_id[p] >= 0) return 1'b1;
+    return pin_cycle >= slot_start[tx_queue[p][0]];
+  endfunction
+
+  // Idle output cycles, and those in which a packet for the output had its
+  // head at the input pins at least BYPASS_LATENCY cycles earlier and has
+  // not started out. Called once a cycle after the edge, so that the pin
+  // cycle judged is the one that the edge sampled.
+  task automatic note_idle_outputs();
+    bit waiting [EJECT + 1];
+    int id;
+    int index;
+    for (int c = 0; c <= EJECT; c++) begin
+      waiting[c] = 1'b0;
+      index      = 0;
+      while (index < slot_pending[c].size()) begin
+        id = slot_pending[c][index];
+        if (pkt_seen[id] || pkt_state[id] == PKT_DONE) begin
+          slot_pending[c].delete(index);
+        end else begin
+          if (pkt_state[id] != PKT_QUEUED && pkt_t_in[id] + BYPASS_LATENCY <= cycle) waiting[c] = 1'b1;
+          index++;
+        end
+      end
+    end
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      if (cycle >= window_start && cycle < window_end && !slot_valid[o]) begin
+        idle_cycles[o]++;
+        if (waiting[(o >= NUM_LINKS) ? EJECT : o]) wait_cycles[o]++;
+      end
+      slot_valid[o] = (out_valid[o] === 1'b1);
+    end
+  endtask
+
+  // Every input sends 4-chunk packets, one per slot, to a fresh permutation
+  // of the outputs in every slot, so that every output is offered one flit
+  // per cycle. The torus senders alternate VC 0 and VC 2, or with
+  // +choose_vc take VC 0 when they hold credit for the whole packet and the
+  // escape VC otherwise. The partners return each chunk's credit 1 to 8
+  // cycles after its last flit.
+  task automatic run_out_of_step();
+    int  order [NUM_PORTS];
+    int  slots;
+    int  swap;
+    int  pick;
+    int  id;
+    int  out_class;
+    int  first;
+    int  last;
+    int  spread;
+    int  slack;
+    int  total_idle;
+    int  total_wait;
+    bit  choose_vc;
+    bit  short_input;
+    real flits_in;
+    real flits_out;
+
+    choose_vc = $test$plusargs("choose_vc");
+    start_up(config_at(1, 2, 1, 8, 8, 8));
+    rx_delay_min = FLITS_PER_CHUNK;
+    rx_delay_max = 2 * FLITS_PER_CHUNK - 1;
+    for (int c = 0; c <= EJECT; c++) slot_pending[c].delete();
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      slot_valid[o]  = 1'b0;
+      idle_cycles[o] = 0;
+      wait_cycles[o] = 0;
+    end
+
+    slot_base    = (cycle / SLOT_CYCLES + 2) * SLOT_CYCLES;
+    window_start = slot_base + SLOT_WARM_UP;
+    window_end   = window_start + SLOT_WINDOW;
+    slots        = (SLOT_WARM_UP + SLOT_WINDOW) / SLOT_CYCLES + 1;
+    slot_on      = 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
+
+    // One slot ahead
+    /*verilator unroll_disable*/
+    for (int n = 0; n < slots; n++) begin
+      for (int k = 0; k < NUM_PORTS; k++) order[k] = k;
+      for (int k = NUM_PORTS - 1; k > 0; k--) begin
+        pick        = random_below(k + 1);
+        swap        = order[k];
+        order[k]    = order[pick];
+        order[pick] = swap;
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        out_class = SHUFFLE_TABLE[order[p]];
+        id = queue_packet(p, header_to(out_class, MAX_PKT_CHUNKS), choose_vc ? -1 : (n % 2 == 0) ? VC_ADAPT : VC_ESC2,
+                          1'b0);
+        pkt_class[id]  = out_class;
+        pkt_enter[id]  = 1'b0;
+        slot_start[id] = slot_base + n * SLOT_CYCLES + SLOT_OFFSET[p];
+        slot_pending[out_class].push_back(id);
+      end
+      while (cycle + SLOT_CYCLES < slot_base + (n + 1) * SLOT_CYCLES) begin
+        wait_clk(1);
+        note_idle_outputs();
+      end
+    end
+    while (cycle < window_end + 1) begin
+      wait_clk(1);
+      note_idle_outputs();
+    end
+    drain(8000);
+    slot_on = 1'b0;
+
+    // The slack is what the outputs may still hold at full rate. Each is a
+    // server with a latency of SERVER_LATENCY cycles, offered one flit per
+    // cycle plus the spread of the inputs' first chunks in the slot, and
+    // ejection gets twice that.
+    first = SLOT_CYCLES;
+    last  = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      pick = SLOT_OFFSET[p];
+      if (p >= NUM_LINKS) pick += (MU_CHUNK_SLOT[p] - pick % FLITS_PER_CHUNK + FLITS_PER_CHUNK) % FLITS_PER_CHUNK;
+      if (pick < first) first = pick;
+      if (pick > last) last = pick;
+    end
+    spread = last - first;
+    slack  = (NUM_LINKS + 2) * (SERVER_LATENCY + spread);
+
+    // Rates over the window
+    short_input = 1'b0;
+    total_idle  = 0;
+    total_wait  = 0;
+    $display("out of step: torus senders %s, window of %0d cycles from cycle %0d",
+             choose_vc ? "take VC 0 with credit for the packet, else VC 2" : "alternate VC 0 and VC 2", SLOT_WINDOW,
+             window_start);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      $display("out of step: %s takes %0.4f flits per cycle", PORT_NAME[p], real'(window_port_in[p]) / SLOT_WINDOW);
+      if (window_port_in[p] != SLOT_WINDOW) short_input = 1'b1;
+    end
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      $display("out of step: %s carries %0.4f flits per cycle, idle %0d cycles, %0d of them with a packet waiting",
+               PORT_NAME[o], real'(window_port_out[o]) / SLOT_WINDOW, idle_cycles[o], wait_cycles[o]);
+      total_idle += idle_cycles[o];
+      total_wait += wait_cycles[o];
+    end
+    flits_in  = real'(window_in) / SLOT_WINDOW;
+    flits_out = real'(window_out) / SLOT_WINDOW;
+    $display("out of step: %0.4f flits in and %0.4f out per cycle, outputs idle %0d of %0d cycles, %0d of them with a packet waiting",
+             flits_in, flits_out, total_idle, NUM_PORTS * SLOT_WINDOW, total_wait);
+    if (short_input) fail($sformatf("out of step: inputs take %0.4f flits per cycle, 8.0 expected", flits_in));
+    if (window_out + slack < NUM_PORTS * SLOT_WINDOW) begin
+      fail($sformatf("out of step: outputs carry %0.4f flits per cycle, 8.0 expected", flits_out));
+    end
+    window_start = -1;
+    window_end   = -1;
     check_counters();
   endtask
 
@@ -3824,6 +4002,8 @@ module torus_router_tb;
       // The third phase runs alone, outside the sign-off bench: it fails on
       // the design as built and is kept as a known miss
       "shuffle_offset": run_shuffle_phases(3, 3);
+      // A known miss too, run by make known-misses
+      "out_of_step":    run_out_of_step();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(4);
