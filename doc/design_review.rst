@@ -444,24 +444,29 @@ The findings are listed below.
        contention and waited for no credit.
      - Text only
    * - DR-41
-     - With the inputs out of step, an injected chunk queues on its output
-       behind other inputs' packets and returns its credit up to 53 cycles
-       after its flit 0 (45 on ``mu0``), beyond the 32 cycles that the
-       injection pool of four chunks covers. The injection port then misses chunk slots, and
-       the out-of-step target of eight flits in and out is missed.
+     - With the inputs out of step, a chunk queues on its output behind other
+       inputs' packets and returns its credit late, up to 74 cycles after its
+       flit 0 on ``mu1`` and 57 on ``mu0``, beyond the 32 cycles that the
+       injection pool of four chunks covers. A torus sender's VC credit
+       returns late in the same way. The inputs then miss chunk slots, and
+       the out-of-step target of eight flits in and out is missed: 7.75 in
+       and 7.72 out in the ``shuffle_offset`` run, and 6.00 in and 5.99 out at
+       worst when every output is offered fresh permutations at wider
+       offsets, with every input held.
      - high
-     - No fix in this design. Full rate there needs a pool of about eight
-       chunks. The buffer budget stays at 128 chunks, the largest buffer that
-       the requirements allow and the largest word count of the kit's
-       two-port register files, and the link rules' reservation floor takes
-       120 of them on the torus inputs, which leaves four for each injection
-       pool. The miss therefore stays as one of this design at the injection
-       ports, and its run stays in as a known miss. The specification
-       (Section 5.3) and the interface (Section 3.4) say that the reaction
-       times hold only while an injected chunk does not queue, and the
-       interface states the rate that the pool sustains against the wait. A
-       derivative with deeper two-port banks would close it.
-     - ``shuffle_offset`` (fails, a known miss)
+     - No fix in this design. Full rate there needs a pool of about eleven
+       chunks on each injection port and more on the torus VCs. The buffer
+       budget stays at 128 chunks, the largest buffer that the requirements
+       allow and the largest word count of the kit's two-port register
+       files, and the link rules' reservation floor takes 120 of them on the
+       torus inputs, which leaves four for each injection pool. The miss
+       therefore stays as one of this design on every input, and its runs
+       stay in as known misses. The specification (Section 5.3) and the
+       interface (Section 3.4) say that the reaction times hold only while a
+       chunk does not queue, and the interface states the rate that the
+       pool sustains against the wait. A derivative with deeper two-port
+       banks would close it.
+     - ``shuffle_offset`` and ``out_of_step`` (both fail, known misses)
    * - DR-42
      - The ECO adds 21 flops. Stitched into the nearest chain, each one
        lengthens that chain, while the scan check holds every layout netlist

@@ -203,14 +203,20 @@ up to 32 cycles     4                         1.00
 A port whose loops vary lies between the rate of its longest loop and full
 rate, because a late chunk shifts the chunks after it into later slots and
 gives them slack. In the testbench's ``shuffle_offset`` run (inputs out of
-step, R = 1, a window of 1,024 cycles) the loops of ``mu0`` run from 14 to 45
-cycles, mean 26.5, with 27 of 119 chunks over 32, and those of ``mu1`` from 15
-to 53, mean 25.2, with 14 of 121 over 32. The table bounds the ports below at
-0.67 and 0.57 flits per cycle, and they take 0.93 and 0.95, with 9 and 7
-chunk slots missed. In the ``shuffle`` run (inputs in step) every injected
-chunk is bypassed with a loop of 15 cycles, and both ports take 1.00. The
-torus inputs are not held by this loop, because each alternates its adaptive
-and escape VCs.
+step, R = 1, a window of 1,024 cycles) the loops of ``mu0`` run from 15 to 57
+cycles, mean 29.2, with 37 of 106 chunks over 32, and those of ``mu1`` from 16
+to 74, mean 27.1, with 12 of 121 over 32. The table bounds the ports below at
+0.57 flits per cycle, and they take 0.83 and 0.95, with 22 and 7 chunk slots
+missed. In the ``shuffle`` run (inputs in step) every injected chunk is
+bypassed with a loop of 15 cycles, and both ports take 1.00.
+
+The torus inputs are held by the same wait, because a torus sender's credit
+on each VC returns only as its chunks leave. With destinations that change
+with every packet, the inputs out of step and every output offered one flit
+per cycle, the router takes 6.00 flits per cycle at worst, and every input is
+held, the injection ports to 0.52 and 0.60 and the torus inputs to 0.71 to
+0.88 flits per cycle (Penwortham-RTR Torus Router Specification, Section 5.3). Full rate on every
+input is kept with the inputs in step.
 
 On injection the messaging unit must follow the per-chunk rule inside a packet
 as well. A body chunk sent without credit is a protocol violation and lies
@@ -353,10 +359,9 @@ first cycles after ``rst_n`` rises ``pclk`` edge after the third ``clk`` edge af
                                    clears as in Section 7.2. At the nominal clocks an
                                    access phase that begins up to 12.5 ns after
                                    ``rst_n`` rises sees the core in reset, and one that
-                                   begins 13.75 ns or more after sees it released.
-                                   A write in the first ``pclk`` cycle after ``rst_n``
-                                   rises, whose access phase begins 10 to 20 ns after,
-                                   can therefore fall either side. A write made once
+                                   begins 23.75 ns or more after sees it released.
+                                   One that begins between them can fall either side,
+                                   by the phase of ``pclk`` against ``clk``. A write made once
                                    STATUS shows RUNNING = 1 or CONFIG_FAULT = 1 always
                                    waits and clears.
 ``presetn`` alone, in mid-traffic  Registers return to their defaults. Traffic continues

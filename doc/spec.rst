@@ -568,16 +568,14 @@ ignored on injection.
 A chunk that waits on its output behind other inputs' packets returns its
 credit later by the time that it waits, and a pool of four chunks cannot cover
 that wait (DR-41). With the inputs out of step, every output is offered one
-flit per cycle on average but up to 21 + s flits at a time (Section 11.1), so
+flit per cycle on average but up to 23 + s flits at a time (Section 11.1), so
 injected chunks queue behind other inputs' packets. In the ``shuffle_offset``
-run ``mu1`` missed its first chunk slot at cycle 511, while the trail of
-every output was still within its bound, because the chunk four places
-earlier returned its credit 36 cycles after its flit 0. Over the run's
-window the credit loops of the injected chunks reach 45 cycles on ``mu0``
-and 53 on ``mu1``. A messaging unit that reacts in one cycle and starts
-chunks only in its own 8-cycle slot, as in that run, needs a pool that
-covers 53 + 1 + 7 = 61 cycles for those, which is eight chunks. The buffer
-has no room for them. It stays at
+run ``mu0`` missed its first chunk slot at cycle 510, while the trail of
+every output was still within its bound. Over the run's window the credit
+loops of the injected chunks reach 57 cycles on ``mu0`` and 74 on ``mu1``. A
+messaging unit that reacts in one cycle and starts chunks only in its own
+8-cycle slot, as in that run, needs a pool that covers 74 + 1 + 7 = 82
+cycles for those, which is eleven chunks. The buffer has no room for them. It stays at
 128 chunks, the largest buffer that the requirements allow and the largest
 word count of the kit's two-port register files. The link rules fix the
 reservation floor of the six torus inputs at 120 chunks (four on the
@@ -586,11 +584,23 @@ escape VC, two packets under the bubble rule with the escape charge of four),
 which leaves four chunks for each injection pool (Section 5.1). Full rate on
 the injection ports with the inputs out of step is therefore a miss of this
 design, and the interface states the rate that the pool sustains against the
-wait (Penwortham-RTR Interface Specification, Section 3.4). The torus inputs
-alternate their adaptive and escape VCs and are not held by that loop. In the
-run they miss head slots only after the outputs' trails have passed their
-bounds (Section 11.1). A derivative with deeper two-port banks would close
-the miss.
+wait (Penwortham-RTR Interface Specification, Section 3.4).
+
+The torus inputs are held by the same wait. A torus sender holds credit for
+whole packets on each VC, and the reservations of one VC cover its credit
+loop only while its chunks do not queue. Under destinations that change
+with every packet and inputs out of step, with each output offered one flit
+per cycle, the router carries 6.00 flits per cycle in and 5.99 out at worst,
+and every input is held (the ``out_of_step`` run, Section 11.1). The outputs
+then idle for about a quarter of their cycles, a few of them with a packet
+waiting, because the inputs wait for credit whose chunks queue at other
+outputs. The rate is two-valued. With torus senders that alternate VC 0 and
+VC 2, about half the seeds settle between 6.00 and 6.64 flits per cycle and
+the rest carry 7.99 to 8.00. With senders that take VC 0 when they hold
+credit for the whole packet and the escape VC otherwise, every seed settles
+between 6.43 and 7.18. Full rate with the inputs out of step is therefore a
+miss of this design on every input. A derivative with deeper two-port banks,
+and reservations to match, would close it.
 
 5.4 Ejection
 ------------
@@ -1397,6 +1407,17 @@ Run                 What it drives and checks
                     the 8-cycle period and the packets of each frame of one length of one
                     to four chunks, with the same checks on the inputs and on the bound.
                     Its packets overlap on the outputs and are mostly banked.
+``out_of_step``     4-chunk packets from every input, one per 32-cycle slot at offsets of
+                    3, 23, 31, 5, 25, 2, 28 and 29 cycles for ``xp`` to ``mu1``, to a fresh
+                    permutation of the eight outputs in every slot, on rings of
+                    8 x 8 x 8. The messaging units react in one cycle in their own
+                    8-cycle chunk slot (6 and 3), the torus senders alternate VC 0 and
+                    VC 2 (or with ``+choose_vc`` take VC 0 with whole-packet credit and
+                    the escape VC otherwise), and partners return each chunk's credit 1
+                    to 8 cycles after its last flit. Over 3,000 cycles after the first
+                    1,000 it checks one flit per cycle on every input and on the outputs
+                    less what they can still hold, and prints the rates per input and
+                    the output cycles idle and idle with a packet waiting.
 ``header_top``      one-chunk bad headers back to back on all eight inputs until every
                     input's ERR_HDR reads 65,535, held there for 256 more, ERR_CREDIT at 0,
                     every refunded credit back, and a core reset that clears all sixteen
@@ -1461,23 +1482,30 @@ packets returns its credit later than its pool of four chunks covers
 (Section 5.3).
 
 The ``shuffle_offset`` run fails on the design as built. Its inputs take
-7.82 flits per cycle and its outputs carry 7.77, and the messaging-unit inputs
-take 0.93 and 0.95. An injection port has four chunks of credit, and its
-chunks, banked behind other inputs' packets on shared outputs, return their
-credits later than the 32 cycles that four chunks cover. The first chunk slot
-that any input misses is one of ``mu1``, while every output's trail is within
-its bound. Missed slots then shift that port's packets against the other
-inputs', and the outputs trail the offer by up to 49 flits against the bound
-of 28. The run prints the first missed slot and the count of missed slots
-of each input up to the window end (9 on ``mu0``, 7 on ``mu1``, and 7 head
-slots on the torus inputs, which come later, once the trails have passed
-their bounds). Section 5.3 shows that no pool that the 128-chunk buffer can
-give the injection ports covers this wait. The buffer budget stays at 128
-chunks, so the run stays as a miss of this design at the injection ports
-(DR-41), and it still asserts full rate on every input, the torus inputs
-included. The run is kept out of the sign-off bench, whose mutant check needs
-every run to pass, and ``make known-misses`` runs it, in CI too, and passes
-only while it fails with its own message.
+7.75 flits per cycle and its outputs carry 7.72, the messaging-unit inputs
+take 0.83 and 0.95, and ``xp``, ``ym`` and ``zp`` take 0.98 to 0.99. An
+injection port has four chunks of credit, and its chunks, banked behind
+other inputs' packets on shared outputs, return their credits later than the
+32 cycles that four chunks cover. The first chunk slot that any input misses
+is one of ``mu0``, at cycle 510, while every output's trail is within its
+bound (at most 26 of 30, ejection 36 of 60). Missed slots then shift that
+port's packets against the other inputs', and six outputs trail the offer by
+31 to 56 flits against the bound of 30, and ejection by 65 against 60. The
+run prints the first missed slot and the count of missed slots of each input
+up to the window end (22 on ``mu0``, 7 on ``mu1``, 2 on ``xp`` and 1 each on
+``ym`` and ``zp``). The ``out_of_step`` run loads every output with fresh
+permutations at wider offsets and fails further, at 6.00 flits per cycle in
+and 5.99 out at worst, with every input held (Section 5.3). Both figures
+depend on the seed and on the phase of ``pclk``, which moves the start of
+every run. Section 5.3 shows that no pool that the 128-chunk buffer can give
+the injection ports covers this wait. The buffer budget stays at 128 chunks,
+so both runs stay as misses of this design (DR-41), and both still assert
+full rate on every input. They are kept out of the sign-off bench, whose
+mutant check needs every run to pass. ``make known-misses`` runs them, in CI
+too: ``shuffle_offset`` with seed 1 and ``out_of_step`` with seeds 2 and 5
+and, with ``+choose_vc``, seed 78. It passes only while each run fails with
+exactly the error lines listed in ``tests/cases/known_misses.txt`` and ends
+in BENCH FAIL, so any other failure of these runs fails it.
 
 The ``workload`` run prints ``FIGURE flits_in_per_cycle N`` and
 ``FIGURE flits_out_per_cycle N`` over a steady window of 1,024 cycles after
