@@ -74,6 +74,51 @@ module rtr_read_turn_invariant
 endmodule
 
 // ============================================================================
+// Spare list count
+// ============================================================================
+// The depth and the count's width come from the buffer controller, so a
+// longer list or a wider count needs no change here
+module rtr_spare_invariant
+  import rtr_pkg::*;
+#(
+  parameter int DEPTH      = 3,
+  parameter int COUNT_BITS = 2
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic [NUM_PORTS-1:0][COUNT_BITS-1:0] spare_count,
+  input  logic [NUM_PORTS-1:0]                 spare_take,
+  input  logic [NUM_PORTS-1:0]                 spare_add
+);
+
+  initial begin
+    if (DEPTH > (1 << COUNT_BITS) - 1) begin
+      $fatal(1, "%m: a count of %0d bits cannot hold a full list of %0d spares", COUNT_BITS, DEPTH);
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
+    no_take_from_empty : assert property (
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+      spare_take[port] |-> (spare_count[port] != '0)
+    ) else $fatal(1, "%m: input %0d takes a spare from an empty list", port);
+
+    no_add_to_full : assert property (
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+      spare_add[port] |-> (int'(spare_count[port]) - int'(spare_take[port]) < DEPTH)
+    ) else $fatal(1, "%m: input %0d adds a spare to a full list of %0d (count %0d, take %0d)", port, DEPTH,
+                  $sampled(spare_count[port]), $sampled(spare_take[port]));
+
+    count_within_list : assert property (
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+      int'(spare_count[port]) <= DEPTH
+    ) else $fatal(1, "%m: input %0d counts %0d spares in a list of %0d", port, $sampled(spare_count[port]),
+                  DEPTH);
+  end
+
+endmodule
+
+// ============================================================================
 // Binds
 // ============================================================================
 // The netlists hold none of these modules, so the binds find no target there
@@ -99,4 +144,15 @@ bind rtr_output_unit rtr_read_turn_invariant u_read_turn_invariant (
   .rst_n      (rst_n),
   .turn       (turn),
   .reads_left (reads_left)
+);
+
+bind rtr_buffer_ctrl rtr_spare_invariant #(
+  .DEPTH      ($size(spare_list, 2)),
+  .COUNT_BITS ($bits(spare_count[0]))
+) u_spare_invariant (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .spare_count (spare_count),
+  .spare_take  (spare_take),
+  .spare_add   (alloc_grant | refill)
 );
