@@ -240,6 +240,17 @@ module torus_router_tb;
   int          mu_reaction  [NUM_PORTS];
   longint      mu_due       [NUM_PORTS][$];
 
+  // Packets that pause before each later chunk, as from an upstream output
+  // that waits for every chunk: gap_share percent of the packets, each with
+  // one gap of 1 to gap_longest cycles. chunk_at lists the earliest pin
+  // cycle of each next chunk of a port, 0 for no wait.
+  int          gap_share   = 0;
+  int          gap_longest = 12;
+  bit          gap_drawn   [NUM_PORTS];
+  int          gap_length  [NUM_PORTS];
+  int          gap_left    [NUM_PORTS];
+  longint      chunk_at    [NUM_PORTS][$];
+
   // Receivers of the router outputs
   int          rx_id      [NUM_PORTS];
   int          rx_flit    [NUM_PORTS];
@@ -510,6 +521,16 @@ module torus_router_tb;
   function automatic bit chunk_gate(int p);
     if (lockstep && ((cycle + 1 + FLITS_PER_CHUNK - chunk_offset[p]) % FLITS_PER_CHUNK) != 0) return 1'b0;
     if (!lockstep && gap_percent > 0 && random_below(100) < gap_percent) return 1'b0;
+    if (chunk_at[p].size() > 0 && cycle + 1 < chunk_at[p][0]) return 1'b0;
+    if (gap_share > 0 && !gap_drawn[p]) begin
+      gap_drawn[p] = 1'b1;
+      if (tx_id[p] < 0) gap_length[p] = (random_below(100) < gap_share) ? 1 + random_below(gap_longest) : 0;
+      gap_left[p] = (tx_id[p] >= 0) ? gap_length[p] : 0;
+    end
+    if (gap_left[p] > 0) begin
+      gap_left[p]--;
+      return 1'b0;
+    end
     return 1'b1;
   endfunction
 
@@ -526,6 +547,10 @@ module torus_router_tb;
     end
     if (pkt_class[id] != NO_PORT) offered[pkt_class[id]]++;
     if (loop_on && p >= NUM_LINKS && tx_flit[p] % FLITS_PER_CHUNK == 0) note_loop_chunk(p);
+    if (tx_flit[p] % FLITS_PER_CHUNK == 0) begin
+      gap_drawn[p] = 1'b0;
+      if (chunk_at[p].size() > 0) void'(chunk_at[p].pop_front());
+    end
     tx_flit[p]++;
     if (tx_flit[p] == len * FLITS_PER_CHUNK) begin
       if (pkt_state[id] == PKT_SENDING) pkt_state[id] = PKT_SENT;
@@ -2066,10 +2091,13 @@ module torus_router_tb;
     rx_delay_min   = 1;
     rx_delay_max   = 6;
     gap_percent    = 10;
+    gap_share      = 30;
     ivalid_percent = 30;
     start_random_traffic(160);
     traffic_with_stalls(48, 4);
     drain(4000);
+    gap_share = 0;
+    fill_ejection_case();
     check_counters();
     $display("routing: %0d adaptive, %0d escape (%0d same ring), %0d/%0d ejected, %0d swaps, %0d ties",
              count_adaptive, count_escape, count_same_ring, count_eject[0], count_eject[1], count_swap, count_tie);
@@ -2077,6 +2105,32 @@ module torus_router_tb;
         || count_swap == 0) begin
       fail("traffic never used one of adaptive, escape, both ejection ports or a swap");
     end
+  endtask
+
+  // Every input's whole reservation in the buffer at once, without a core
+  // reset, then drained. The ejection partners hold their returns, four
+  // packets spend the ejection credit, and every input then sends its
+  // reservation as 4-chunk packets for this node. An input that lost track
+  // of a chunk has to start a chunk without a spare here.
+  task automatic fill_ejection_case();
+    int ids [4];
+    for (int m = PORT_MU0; m <= PORT_MU1; m++) rx_hold[m][0] = 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
+    for (int k = 0; k < 4; k++) ids[k] = queue_packet(k, header_to(EJECT, MAX_PKT_CHUNKS), VC_ADAPT, 1'b0);
+    for (int k = 0; k < 4; k++) wait_done(ids[k], 300);
+    wait_ready(300);
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int vc = 0; vc < ((p < NUM_LINKS) ? NUM_VCS : 1); vc++) begin
+        for (int k = 0; k < reservation(core_cfg, p, vc) / MAX_PKT_CHUNKS; k++) begin
+          void'(queue_packet(p, header_to(EJECT, MAX_PKT_CHUNKS), (p < NUM_LINKS) ? vc : -1, 1'b0));
+        end
+      end
+    end
+    wait_buffer_filled("ejection fill: ");
+    for (int m = PORT_MU0; m <= PORT_MU1; m++) rx_hold[m][0] = 1'b0;
+    drain(2000);
   endtask
 
   // Every sender has sent all its queued packets into the closed outputs
@@ -2209,6 +2263,49 @@ module torus_router_tb;
     drain(500);
   endtask
 
+  // A packet of mu0 banked behind one of zp on ym_out, whose chunks arrive
+  // with gaps of 16 to 31 cycles, so that ym_out reads each chunk to its
+  // end before the next one is linked. The base cycle keeps one bank phase,
+  // and chunk 1 arrives offset cycles from the free of chunk 0 on ym_out.
+  // A second pair follows back to back and takes the spares that the first
+  // pair left.
+  task automatic gap_pair_case(int offset, longint release_cycle);
+    logic [63:0] header;
+    longint      base;
+    int          ids [4];
+    base = cycle + 8;
+    base += ((release_cycle - base) % FLITS_PER_CHUNK + FLITS_PER_CHUNK) % FLITS_PER_CHUNK;
+    rx_delay_min = 7;
+    rx_delay_max = 7;
+    header = make_header(3, 3, 5, 0, 0, 0, 1'b0, VC_ADAPT, MAX_PKT_CHUNKS, '0);
+    chunk_at[PORT_ZP]  = '{base, 0, 0, 0, base + 136};
+    chunk_at[PORT_MU0] = '{base + 23, base + 54 + offset, base + 89, base + 113, base + 137};
+    ids[0] = queue_packet(PORT_ZP, header, VC_ADAPT, 1'b0);
+    ids[1] = queue_packet(PORT_MU0, header, -1, 1'b0);
+    ids[2] = queue_packet(PORT_ZP, header, VC_ADAPT, 1'b0);
+    ids[3] = queue_packet(PORT_MU0, header, -1, 1'b0);
+    while (cycle < base + 128) wait_clk(1);
+    rx_delay_min = 9;
+    rx_delay_max = 9;
+    for (int k = 0; k < 4; k++) wait_done(ids[k], 200);
+  endtask
+
+  task automatic gap_pair_sweep();
+    longint release_cycle;
+    write_config(config_at(3, 4, 5, 8, 8, 8));
+    set_partner_defaults();
+    core_reset(6, 0, NO_PORT);
+    release_cycle = credit_allowed_at - RESET_CREDIT_HOLD;
+    wait_ready(300);
+    check_status();
+    lockstep = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int offset = -8; offset < 8; offset++) gap_pair_case(offset, release_cycle);
+    drain(400);
+    check_counters();
+  endtask
+
   // Every input starting chunks in the same cycle, mixed lengths
   task automatic run_lockstep();
     start_up(config_at(1, 2, 3, 4, 4, 4));
@@ -2237,6 +2334,10 @@ module torus_router_tb;
     end
     buffer_cycle_case(CYCLE_ROUNDS);
     check_counters();
+
+    // Chunks that pause long enough for their output to free each one
+    // before the next is linked
+    gap_pair_sweep();
   endtask
 
   // Directed cases of the escape choice and the bubble rule
