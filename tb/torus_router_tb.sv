@@ -1068,6 +1068,17 @@ module torus_router_tb;
   // ==========================================================================
   // Test process tasks
   // ==========================================================================
+  // Time of the last pclk edge, the period before it, and an edge count
+  realtime     pclk_last   = 0.0;
+  realtime     pclk_period = 0.0;
+  longint      pclk_edges  = 0;
+
+  always @(posedge pclk) begin
+    pclk_period = $realtime - pclk_last;
+    pclk_last   = $realtime;
+    pclk_edges++;
+  end
+
   task automatic wait_clk(int count);
     repeat (count) @(posedge clk);
     #(drive_delay);
@@ -3543,12 +3554,64 @@ module torus_router_tb;
     check_counters();
   endtask
 
+  // A transfer held through presetn, which falls lead_ns before the pclk
+  // edge that ends the first access cycle and stays low for low_ns. The
+  // master is not reset. apb_pready must be low from the fall, and the
+  // transfer completes at the fourth or fifth pclk edge after the rise,
+  // one cycle after a synchronized release of two or three edges.
+  task automatic held_transfer(bit write, logic [11:0] addr, logic [31:0] wdata, real lead_ns, real low_ns,
+                               output logic [31:0] rdata);
+    bit      slverr;
+    int      waits;
+    longint  rise_edge;
+    longint  done_edge;
+    realtime fall_at;
+    realtime done_at;
+    string   label;
+    label = $sformatf("%s of 0x%03h held through presetn falling %0.1f ns before the edge", write ? "write" : "read",
+                      addr, lead_ns);
+    rise_edge = -1;
+
+    fork
+      begin
+        apb_access(write, addr, wdata, rdata, slverr, waits);
+        done_edge = pclk_edges;
+        done_at   = pclk_last;
+      end
+      begin
+        wait (apb_penable === 1'b1);
+        #(pclk_last + pclk_period - lead_ns - $realtime);
+        presetn   = 1'b0;
+        fall_at   = $realtime;
+        reg_model = config_default();
+        #0.01;
+        if (apb_pready !== 1'b0) fail($sformatf("%s: apb_pready %b at the fall of presetn", label, apb_pready));
+        #(low_ns - 0.01);
+        presetn   = 1'b1;
+        rise_edge = pclk_edges;
+      end
+    join
+
+    if (rise_edge < 0 || done_edge <= rise_edge) begin
+      fail($sformatf("%s: completed %0.2f ns after the fall, with presetn low", label, done_at - fall_at));
+    end else if (done_edge - rise_edge != 4 && done_edge - rise_edge != 5) begin
+      fail($sformatf("%s: completed at pclk edge %0d after the rise, 4 or 5 expected", label, done_edge - rise_edge));
+    end
+    if (slverr) fail($sformatf("%s: PSLVERR", label));
+
+    // A transfer that ended early leaves the release still to come
+    while (pclk_edges < rise_edge + 4) @(posedge pclk);
+    #1;
+  endtask
+
   // presetn alone in mid-traffic, and a write in its first cycle
   task automatic run_apb_reset();
     logic [31:0] data;
     bit          slverr;
     int          waits;
     int          expected_count;
+    logic [31:0] node_value [4] = '{32'h0003_0201, 32'h0001_0302, 32'h0002_0103, 32'h0000_0203};
+    real         lead_ns    [4] = '{0.3, 2.6, 5.1, 8.4};
     start_up(config_at(1, 3, 2, 4, 4, 4));
     rx_delay_min   = 1;
     rx_delay_max   = 4;
@@ -3659,6 +3722,21 @@ module torus_router_tb;
     drain(3000);
     check_counters();
     test_mode = 1'b0;
+
+    // Writes held through presetn, which falls late in the first access
+    // cycle, then a STATUS read, then a write across a presetn pulse that
+    // falls and rises between two pclk edges
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      held_transfer(1'b1, ADDR_NODE, node_value[k], lead_ns[k], 30 * period_ns, data);
+      apb_expect(ADDR_NODE, node_value[k]);
+    end
+    held_transfer(1'b0, ADDR_STATUS, '0, 4.6, 30 * period_ns, data);
+    if (data !== status_loaded(core_cfg)) begin
+      fail($sformatf("STATUS read held through presetn returned %h, expected %h", data, status_loaded(core_cfg)));
+    end
+    held_transfer(1'b1, ADDR_NODE, 32'h0000_0102, 6.0, 4.0, data);
+    apb_expect(ADDR_NODE, 32'h0000_0102);
   endtask
 
   // Every illegal configuration keeps the ports closed
