@@ -3479,6 +3479,59 @@ module torus_router_tb;
     fail($sformatf("no cycle in %0d with packets both on the bypass and banked", timeout));
   endtask
 
+  // A read of ERR_HDR_xp, with the counter at count, waits for its snapshot
+  // while rst_n falls fall_ns after the access phase began. The APB side
+  // sees the core reset at the second pclk edge after the first clk edge of
+  // the reset, and not before. A read that completes up to that edge is an
+  // ordinary counter read and returns the count, which no error changed
+  // since the read began. One that completes later returns 0.
+  task automatic counter_read_reset_case(int count, real fall_ns);
+    logic [31:0] data;
+    bit          slverr;
+    int          waits;
+    int          expected;
+    realtime     done_at;
+    realtime     seen_at;
+    realtime     fall_at;
+
+    for (int k = 0; k < count; k++) begin
+      void'(queue_packet(PORT_XP, make_header(ring_size(core_cfg, 0), 0, 0, 0, 0, 0, 1'b0, VC_ADAPT, 1, '0),
+                         VC_ADAPT, 1'b0));
+    end
+    while (tx_queue[PORT_XP].size() != 0 || tx_id[PORT_XP] >= 0) wait_clk(1);
+    wait_clk(16);
+    expected = exp_err_hdr[PORT_XP];
+
+    fork
+      begin
+        apb_access(1'b0, ADDR_ERR_HDR + 12'(8 * PORT_XP), '0, data, slverr, waits);
+        done_at = pclk_last;
+      end
+      begin
+        wait (apb_penable === 1'b1);
+        #(fall_ns);
+        fall_at = $realtime;
+        rst_n   = 1'b0;
+        for (int p = 0; p < NUM_PORTS; p++) partner_reset[p] = 1'b1;
+        @(posedge clk);
+        @(posedge pclk);
+        @(posedge pclk);
+        seen_at = $realtime;
+        core_reset(8, 0, NO_PORT);
+      end
+    join
+
+    if (slverr) fail($sformatf("counter read across rst_n at %0.2f ns: PSLVERR", fall_ns));
+    if (done_at <= seen_at && data !== 32'(expected)) begin
+      fail($sformatf("counter read with rst_n falling %0.2f ns into it completed %0.2f ns after the fall, before the APB side sees the core reset, with %h, expected the count %h",
+                     fall_ns, done_at - fall_at, data, expected));
+    end else if (done_at > seen_at && data !== 32'b0) begin
+      fail($sformatf("counter read with rst_n falling %0.2f ns into it completed %0.2f ns after the fall, once the APB side sees the core reset, with %h, expected 0",
+                     fall_ns, done_at - fall_at, data));
+    end
+    wait_ready(400);
+  endtask
+
   // rst_n in mid-traffic, with skewed partner releases
   task automatic run_core_reset();
     logic [31:0] data;
@@ -3551,6 +3604,12 @@ module torus_router_tb;
     check_status();
     use_every_credit(400);
     drain(3000);
+    check_counters();
+
+    // rst_n while a counter read waits, across the cycles in which the
+    // core's acknowledge crosses into the pclk domain
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 7; step++) counter_read_reset_case(5 + step, 24.0 + 2.5 * step);
     check_counters();
   endtask
 
