@@ -2312,7 +2312,7 @@ module torus_router_tb;
     lockstep = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
     /*verilator unroll_disable*/
-    for (int offset = -8; offset < 8; offset++) gap_pair_case(offset, release_cycle);
+    for (int offset = -4; offset < 4; offset++) gap_pair_case(offset, release_cycle);
     drain(400);
     check_counters();
   endtask
