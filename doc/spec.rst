@@ -1271,6 +1271,9 @@ Run                 What it drives and checks
                     It covers adaptive choice, the escape order, the S/2 tie, the
                     intermediate swap and bit 36, and ejection on both ports, and fails
                     unless adaptive, escape, both ejection ports and a swap each occur.
+                    30% of the packets pause before each later chunk for 1 to 12 cycles,
+                    one length per packet. After the drain every input puts its whole
+                    reservation into the buffer at once, for ejection, without a reset.
 ``lockstep``        all inputs starting chunks in the same cycle, repeatedly, with mixed
                     lengths and intermediate nodes, then the whole buffer filled behind
                     closed outputs and drained through every output VC: 1-chunk packets,
@@ -1279,7 +1282,11 @@ Run                 What it drives and checks
                     whose links are read from the table, none of which may pause between
                     its chunks. Then the whole buffer is filled with multi-chunk packets
                     for every output and drained, 32 times without a reset, with the
-                    destinations turned by one output each time
+                    destinations turned by one output each time. Last, a ``mu0`` packet
+                    banked behind a ``zp`` packet on ``ym_out``, with idle gaps of 16 to
+                    31 cycles between its chunks, so that the output frees each chunk
+                    before the next one is linked, with chunk 1 in each cycle of one read
+                    turn of the output, then a second pair back to back
 ``escape``          directed cases of the escape choice and the bubble rule: injection,
                     same ring and direction, another ring, a turn back, an adaptive
                     arrival, the swap to phase 2, a phase 1 tie, dimension order, and the
@@ -1319,13 +1326,22 @@ Run                 What it drives and checks
                     release, which must not be counted, the credit hold and order, a
                     counter read and a STATUS read inside a long reset, and the router
                     released 16 cycles after every partner, whose reservations arrive while
-                    its ports are closed and must all be spent afterwards
+                    its ports are closed and must all be spent afterwards. Last, counter
+                    reads during which ``rst_n`` falls 24 to 39 ns into the access phase,
+                    while the core's acknowledge crosses to the APB side. A read that
+                    completes by the second ``pclk`` edge after the first ``clk`` edge of
+                    the reset returns the count, and a later one returns 0
 ``apb_reset``       ``presetn`` alone in mid-traffic, in a cycle in which a bypassed packet
                     and two banked packets are arriving, register writes that a running
                     core ignores, a write whose setup phase is the first ``pclk`` cycle
                     after release, read back, then a core reset that loads the new values,
                     and a core reset under a late ``presetn`` release, after which every
-                    partner credit must be spent
+                    partner credit must be spent. Last, writes and a STATUS read held
+                    through ``presetn`` falling 0.3 to 8.4 ns before the edge that ends
+                    the first access cycle, and a write across a ``presetn`` pulse between
+                    two ``pclk`` edges. ``apb_pready`` must be low from the fall, the
+                    transfer completes at the fourth or fifth edge after the rise, and
+                    the write is read back
 ``config``          reset values with the core in reset, field masks, read-only and
                     unmapped offsets, a counter read in core reset, writes while running,
                     then thirteen illegal configurations, their STATUS bits and closed
@@ -1352,7 +1368,9 @@ Run                 What it drives and checks
                     wait states of a write, and a write in the first ``pclk`` cycle after
                     each reset ends. After ``rst_n`` a stray flit arrives just after the
                     synchronized release, with writes on both sides of the APB side's
-                    view of the release (DR-44). The ``config`` run of release 1.1 ends
+                    view of the release (DR-44). Core resets of 3 to 20 ns while a write
+                    waits, which the APB side sees, with two flits after the synchronized
+                    release that must stay counted. The ``config`` run of release 1.1 ends
                     with these cases, since the sign-off command allows twelve runs. The
                     ``errors`` run of release 1.1 also clears a saturated ERR_CREDIT, which
                     counts again from 0, and ``header_top`` a saturated ERR_HDR
@@ -1364,11 +1382,13 @@ the twelve runs of ``design.json``. Both sign-off configurations run it as an
 extra bench, which the coverage and mutant checks count and the release bars
 do not. ``make long-runs`` also runs it in the four-state
 simulator, in CI too. Every run in the four-state simulator (``make sim``,
-``make known-misses`` and ``make long-runs``, all in CI) also carries three
+``make known-misses`` and ``make long-runs``, all in CI) also carries four
 assertions bound into the RTL modules (``tb/rtr_invariants.sv``): an
 output's allocator never holds an empty queue, the link table's read gathers
-exactly the streaming chunk of the output that the phase picks, and
-``reads_left`` is 0 at each output's read turn. The sign-off command's
+exactly the streaming chunk of the output that the phase picks,
+``reads_left`` is 0 at each output's read turn, and no input takes a spare
+from an empty list or adds one to a full list, whose depth the checker takes
+from the buffer controller. The sign-off command's
 design check fails a bench that binds into the design, so its runs carry no
 such assertion.
 
@@ -1490,7 +1510,11 @@ The cases below are not covered by any run:
 * the 24-cycle bound on ejection credit return, because the link models return
   credits within six cycles,
 * injection when the link to the next chunk is not known at a chunk's last
-  read, which adds up to eight cycles to the credit loop (Section 5.3).
+  read, which adds up to eight cycles to the credit loop (Section 5.3),
+* a counter snapshot that changes within the 1.25 ns bound of its crossing as
+  the APB side captures it, because a zero-delay simulation captures the old
+  or the new word whole. The ``core_reset`` run sees a reload by a core reset
+  only as a count of 0 returned before the APB side sees the reset.
 
 11.2 Sign-off
 -------------
