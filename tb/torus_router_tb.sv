@@ -256,6 +256,17 @@ module torus_router_tb;
   int          mu_reaction  [NUM_PORTS];
   longint      mu_due       [NUM_PORTS][$];
 
+  // Packets that pause before each later chunk, as from an upstream output
+  // that waits for every chunk: gap_share percent of the packets, each with
+  // one gap of 1 to gap_longest cycles. chunk_at lists the earliest pin
+  // cycle of each next chunk of a port, 0 for no wait.
+  int          gap_share   = 0;
+  int          gap_longest = 12;
+  bit          gap_drawn   [NUM_PORTS];
+  int          gap_length  [NUM_PORTS];
+  int          gap_left    [NUM_PORTS];
+  longint      chunk_at    [NUM_PORTS][$];
+
   // Receivers of the router outputs
   int          rx_id      [NUM_PORTS];
   int          rx_flit    [NUM_PORTS];
@@ -530,6 +541,16 @@ module torus_router_tb;
     if (slot_on) return slot_gate(p);
     if (lockstep && ((cycle + 1 + FLITS_PER_CHUNK - chunk_offset[p]) % FLITS_PER_CHUNK) != 0) return 1'b0;
     if (!lockstep && gap_percent > 0 && random_below(100) < gap_percent) return 1'b0;
+    if (chunk_at[p].size() > 0 && cycle + 1 < chunk_at[p][0]) return 1'b0;
+    if (gap_share > 0 && !gap_drawn[p]) begin
+      gap_drawn[p] = 1'b1;
+      if (tx_id[p] < 0) gap_length[p] = (random_below(100) < gap_share) ? 1 + random_below(gap_longest) : 0;
+      gap_left[p] = (tx_id[p] >= 0) ? gap_length[p] : 0;
+    end
+    if (gap_left[p] > 0) begin
+      gap_left[p]--;
+      return 1'b0;
+    end
     return 1'b1;
   endfunction
 
@@ -546,6 +567,10 @@ module torus_router_tb;
     end
     if (pkt_class[id] != NO_PORT) offered[pkt_class[id]]++;
     if (loop_on && p >= NUM_LINKS && tx_flit[p] % FLITS_PER_CHUNK == 0) note_loop_chunk(p);
+    if (tx_flit[p] % FLITS_PER_CHUNK == 0) begin
+      gap_drawn[p] = 1'b0;
+      if (chunk_at[p].size() > 0) void'(chunk_at[p].pop_front());
+    end
     tx_flit[p]++;
     if (tx_flit[p] == len * FLITS_PER_CHUNK) begin
       if (pkt_state[id] == PKT_SENDING) pkt_state[id] = PKT_SENT;
@@ -1063,6 +1088,17 @@ module torus_router_tb;
   // ==========================================================================
   // Test process tasks
   // ==========================================================================
+  // Time of the last pclk edge, the period before it, and an edge count
+  realtime     pclk_last   = 0.0;
+  realtime     pclk_period = 0.0;
+  longint      pclk_edges  = 0;
+
+  always @(posedge pclk) begin
+    pclk_period = $realtime - pclk_last;
+    pclk_last   = $realtime;
+    pclk_edges++;
+  end
+
   task automatic wait_clk(int count);
     repeat (count) @(posedge clk);
     #(drive_delay);
@@ -2270,10 +2306,13 @@ module torus_router_tb;
     rx_delay_min   = 1;
     rx_delay_max   = 6;
     gap_percent    = 10;
+    gap_share      = 30;
     ivalid_percent = 30;
     start_random_traffic(160);
     traffic_with_stalls(48, 4);
     drain(4000);
+    gap_share = 0;
+    fill_ejection_case();
     check_counters();
     $display("routing: %0d adaptive, %0d escape (%0d same ring), %0d/%0d ejected, %0d swaps, %0d ties",
              count_adaptive, count_escape, count_same_ring, count_eject[0], count_eject[1], count_swap, count_tie);
@@ -2281,6 +2320,32 @@ module torus_router_tb;
         || count_swap == 0) begin
       fail("traffic never used one of adaptive, escape, both ejection ports or a swap");
     end
+  endtask
+
+  // Every input's whole reservation in the buffer at once, without a core
+  // reset, then drained. The ejection partners hold their returns, four
+  // packets spend the ejection credit, and every input then sends its
+  // reservation as 4-chunk packets for this node. An input that lost track
+  // of a chunk has to start a chunk without a spare here.
+  task automatic fill_ejection_case();
+    int ids [4];
+    for (int m = PORT_MU0; m <= PORT_MU1; m++) rx_hold[m][0] = 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
+    for (int k = 0; k < 4; k++) ids[k] = queue_packet(k, header_to(EJECT, MAX_PKT_CHUNKS), VC_ADAPT, 1'b0);
+    for (int k = 0; k < 4; k++) wait_done(ids[k], 300);
+    wait_ready(300);
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int vc = 0; vc < ((p < NUM_LINKS) ? NUM_VCS : 1); vc++) begin
+        for (int k = 0; k < reservation(core_cfg, p, vc) / MAX_PKT_CHUNKS; k++) begin
+          void'(queue_packet(p, header_to(EJECT, MAX_PKT_CHUNKS), (p < NUM_LINKS) ? vc : -1, 1'b0));
+        end
+      end
+    end
+    wait_buffer_filled("ejection fill: ");
+    for (int m = PORT_MU0; m <= PORT_MU1; m++) rx_hold[m][0] = 1'b0;
+    drain(2000);
   endtask
 
   // Every sender has sent all its queued packets into the closed outputs
@@ -2413,6 +2478,49 @@ module torus_router_tb;
     drain(500);
   endtask
 
+  // A packet of mu0 banked behind one of zp on ym_out, whose chunks arrive
+  // with gaps of 16 to 31 cycles, so that ym_out reads each chunk to its
+  // end before the next one is linked. The base cycle keeps one bank phase,
+  // and chunk 1 arrives offset cycles from the free of chunk 0 on ym_out.
+  // A second pair follows back to back and takes the spares that the first
+  // pair left.
+  task automatic gap_pair_case(int offset, longint release_cycle);
+    logic [63:0] header;
+    longint      base;
+    int          ids [4];
+    base = cycle + 8;
+    base += ((release_cycle - base) % FLITS_PER_CHUNK + FLITS_PER_CHUNK) % FLITS_PER_CHUNK;
+    rx_delay_min = 7;
+    rx_delay_max = 7;
+    header = make_header(3, 3, 5, 0, 0, 0, 1'b0, VC_ADAPT, MAX_PKT_CHUNKS, '0);
+    chunk_at[PORT_ZP]  = '{base, 0, 0, 0, base + 136};
+    chunk_at[PORT_MU0] = '{base + 23, base + 54 + offset, base + 89, base + 113, base + 137};
+    ids[0] = queue_packet(PORT_ZP, header, VC_ADAPT, 1'b0);
+    ids[1] = queue_packet(PORT_MU0, header, -1, 1'b0);
+    ids[2] = queue_packet(PORT_ZP, header, VC_ADAPT, 1'b0);
+    ids[3] = queue_packet(PORT_MU0, header, -1, 1'b0);
+    while (cycle < base + 128) wait_clk(1);
+    rx_delay_min = 9;
+    rx_delay_max = 9;
+    for (int k = 0; k < 4; k++) wait_done(ids[k], 200);
+  endtask
+
+  task automatic gap_pair_sweep();
+    longint release_cycle;
+    write_config(config_at(3, 4, 5, 8, 8, 8));
+    set_partner_defaults();
+    core_reset(6, 0, NO_PORT);
+    release_cycle = credit_allowed_at - RESET_CREDIT_HOLD;
+    wait_ready(300);
+    check_status();
+    lockstep = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) tx_enable[p] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int offset = -4; offset < 4; offset++) gap_pair_case(offset, release_cycle);
+    drain(400);
+    check_counters();
+  endtask
+
   // Every input starting chunks in the same cycle, mixed lengths
   task automatic run_lockstep();
     start_up(config_at(1, 2, 3, 4, 4, 4));
@@ -2441,6 +2549,10 @@ module torus_router_tb;
     end
     buffer_cycle_case(CYCLE_ROUNDS);
     check_counters();
+
+    // Chunks that pause long enough for their output to free each one
+    // before the next is linked
+    gap_pair_sweep();
   endtask
 
   // Directed cases of the escape choice and the bubble rule
@@ -3571,6 +3683,59 @@ module torus_router_tb;
     fail($sformatf("no cycle in %0d with packets both on the bypass and banked", timeout));
   endtask
 
+  // A read of ERR_HDR_xp, with the counter at count, waits for its snapshot
+  // while rst_n falls fall_ns after the access phase began. The APB side
+  // sees the core reset at the second pclk edge after the first clk edge of
+  // the reset, and not before. A read that completes up to that edge is an
+  // ordinary counter read and returns the count, which no error changed
+  // since the read began. One that completes later returns 0.
+  task automatic counter_read_reset_case(int count, real fall_ns);
+    logic [31:0] data;
+    bit          slverr;
+    int          waits;
+    int          expected;
+    realtime     done_at;
+    realtime     seen_at;
+    realtime     fall_at;
+
+    for (int k = 0; k < count; k++) begin
+      void'(queue_packet(PORT_XP, make_header(ring_size(core_cfg, 0), 0, 0, 0, 0, 0, 1'b0, VC_ADAPT, 1, '0),
+                         VC_ADAPT, 1'b0));
+    end
+    while (tx_queue[PORT_XP].size() != 0 || tx_id[PORT_XP] >= 0) wait_clk(1);
+    wait_clk(16);
+    expected = exp_err_hdr[PORT_XP];
+
+    fork
+      begin
+        apb_access(1'b0, ADDR_ERR_HDR + 12'(8 * PORT_XP), '0, data, slverr, waits);
+        done_at = pclk_last;
+      end
+      begin
+        wait (apb_penable === 1'b1);
+        #(fall_ns);
+        fall_at = $realtime;
+        rst_n   = 1'b0;
+        for (int p = 0; p < NUM_PORTS; p++) partner_reset[p] = 1'b1;
+        @(posedge clk);
+        @(posedge pclk);
+        @(posedge pclk);
+        seen_at = $realtime;
+        core_reset(8, 0, NO_PORT);
+      end
+    join
+
+    if (slverr) fail($sformatf("counter read across rst_n at %0.2f ns: PSLVERR", fall_ns));
+    if (done_at <= seen_at && data !== 32'(expected)) begin
+      fail($sformatf("counter read with rst_n falling %0.2f ns into it completed %0.2f ns after the fall, before the APB side sees the core reset, with %h, expected the count %h",
+                     fall_ns, done_at - fall_at, data, expected));
+    end else if (done_at > seen_at && data !== 32'b0) begin
+      fail($sformatf("counter read with rst_n falling %0.2f ns into it completed %0.2f ns after the fall, once the APB side sees the core reset, with %h, expected 0",
+                     fall_ns, done_at - fall_at, data));
+    end
+    wait_ready(400);
+  endtask
+
   // rst_n in mid-traffic, with skewed partner releases
   task automatic run_core_reset();
     logic [31:0] data;
@@ -3644,6 +3809,62 @@ module torus_router_tb;
     use_every_credit(400);
     drain(3000);
     check_counters();
+
+    // rst_n while a counter read waits, across the cycles in which the
+    // core's acknowledge crosses into the pclk domain
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 7; step++) counter_read_reset_case(5 + step, 24.0 + 2.5 * step);
+    check_counters();
+  endtask
+
+  // A transfer held through presetn, which falls lead_ns before the pclk
+  // edge that ends the first access cycle and stays low for low_ns. The
+  // master is not reset. apb_pready must be low from the fall, and the
+  // transfer completes at the fourth or fifth pclk edge after the rise,
+  // one cycle after a synchronized release of two or three edges.
+  task automatic held_transfer(bit write, logic [11:0] addr, logic [31:0] wdata, real lead_ns, real low_ns,
+                               output logic [31:0] rdata);
+    bit      slverr;
+    int      waits;
+    longint  rise_edge;
+    longint  done_edge;
+    realtime fall_at;
+    realtime done_at;
+    string   label;
+    label = $sformatf("%s of 0x%03h held through presetn falling %0.1f ns before the edge", write ? "write" : "read",
+                      addr, lead_ns);
+    rise_edge = -1;
+
+    fork
+      begin
+        apb_access(write, addr, wdata, rdata, slverr, waits);
+        done_edge = pclk_edges;
+        done_at   = pclk_last;
+      end
+      begin
+        wait (apb_penable === 1'b1);
+        #(pclk_last + pclk_period - lead_ns - $realtime);
+        presetn   = 1'b0;
+        fall_at   = $realtime;
+        reg_model = config_default();
+        #0.01;
+        if (apb_pready !== 1'b0) fail($sformatf("%s: apb_pready %b at the fall of presetn", label, apb_pready));
+        #(low_ns - 0.01);
+        presetn   = 1'b1;
+        rise_edge = pclk_edges;
+      end
+    join
+
+    if (rise_edge < 0 || done_edge <= rise_edge) begin
+      fail($sformatf("%s: completed %0.2f ns after the fall, with presetn low", label, done_at - fall_at));
+    end else if (done_edge - rise_edge != 4 && done_edge - rise_edge != 5) begin
+      fail($sformatf("%s: completed at pclk edge %0d after the rise, 4 or 5 expected", label, done_edge - rise_edge));
+    end
+    if (slverr) fail($sformatf("%s: PSLVERR", label));
+
+    // A transfer that ended early leaves the release still to come
+    while (pclk_edges < rise_edge + 4) @(posedge pclk);
+    #1;
   endtask
 
   // presetn alone in mid-traffic, and a write in its first cycle
@@ -3652,6 +3873,8 @@ module torus_router_tb;
     bit          slverr;
     int          waits;
     int          expected_count;
+    logic [31:0] node_value [4] = '{32'h0003_0201, 32'h0001_0302, 32'h0002_0103, 32'h0000_0203};
+    real         lead_ns    [4] = '{0.3, 2.6, 5.1, 8.4};
     start_up(config_at(1, 3, 2, 4, 4, 4));
     rx_delay_min   = 1;
     rx_delay_max   = 4;
@@ -3762,6 +3985,21 @@ module torus_router_tb;
     drain(3000);
     check_counters();
     test_mode = 1'b0;
+
+    // Writes held through presetn, which falls late in the first access
+    // cycle, then a STATUS read, then a write across a presetn pulse that
+    // falls and rises between two pclk edges
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      held_transfer(1'b1, ADDR_NODE, node_value[k], lead_ns[k], 30 * period_ns, data);
+      apb_expect(ADDR_NODE, node_value[k]);
+    end
+    held_transfer(1'b0, ADDR_STATUS, '0, 4.6, 30 * period_ns, data);
+    if (data !== status_loaded(core_cfg)) begin
+      fail($sformatf("STATUS read held through presetn returned %h, expected %h", data, status_loaded(core_cfg)));
+    end
+    held_transfer(1'b1, ADDR_NODE, 32'h0000_0102, 6.0, 4.0, data);
+    apb_expect(ADDR_NODE, 32'h0000_0102);
   endtask
 
   // Every illegal configuration keeps the ports closed
