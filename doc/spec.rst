@@ -1542,45 +1542,47 @@ through the banks, and which then fills and drains the whole buffer. Sign-off
 takes a workload only from a run that passes on the final netlist, so the
 ``shuffle_offset`` run, which loads every output more evenly, cannot serve.
 
-The runs on the RTL of the lane change are listed below, in the four-state
-simulator with seed 1, with the bench of commit e0f9a5e.
+The runs of the mended RTL are listed below, in the four-state simulator
+with seed 1 and the bench and RTL of commit 8b9e5a1, the known misses by
+``make known-misses`` and ``header_top`` by ``make long-runs``.
 
 ====================== ======== ======= ===============================================
 Run                    Packets  Result  Figures
 ====================== ======== ======= ===============================================
 ``workload``           621      pass    8.0000 flits in and out per cycle, injection at
                                         one flit per cycle bypassed (reaction 17) and
-                                        banked (reaction 4 and 7)
+                                        banked (reaction 4)
 ``latency``            3,435    pass    6 cycles idle, with the other outputs busy,
                                         behind a banked packet and in paired streams
-``routing``, seed 1    1,280    pass    749 adaptive, 253 escape, 196 swaps, 536 ties
-``routing``, seed 2    1,280    pass    600 adaptive, 254 escape, 207 swaps, 449 ties
-``routing``, seed 3    1,280    pass    760 adaptive, 330 escape, 195 swaps, 13 ties
-``lockstep``           5,376    pass    no packet paused between its chunks
+``routing``, seed 1    1,316    pass    743 adaptive, 283 escape, 204 swaps, 536 ties
+``routing``, seed 2    1,316    pass    593 adaptive, 246 escape, 208 swaps, 429 ties
+``routing``, seed 3    1,316    pass    772 adaptive, 322 escape, 212 swaps, 14 ties
+``lockstep``           5,408    pass    chunk 1 of a paused packet swept over a read
+                                        turn of ``ym_out``
 ``escape``             4,253    pass    escape streams 21 of 40 and 3 of 56 bypassed,
-                                        4 credits back for each; held packet left after
-                                        62 cycles
-``errors``             17,797   pass    7,964 bad headers, 7,964 chunks without credit,
-                                        ERR_CREDIT of every input held at 65,535
-``core_reset``         742      pass
-``apb_reset``          1,455    pass
+                                        4 credits back for each
+``errors``             17,797   pass    ERR_CREDIT of every input held at 65,535
+``core_reset``         797      pass
+``apb_reset``          1,443    pass
 ``config``             640      pass
 ``shuffle``            1,620    pass    8.0000 flits in and out per cycle (phase 2),
                                         every output 1.0, trail 6 (ejection 12)
-``shuffle_offset``     517      fail    7.8213 flits in, 7.7656 out per cycle
+``shuffle_offset``     514      fail    7.75 flits in, 7.72 out per cycle (listed)
+``out_of_step``,       1,008    fail    6.0030 flits in, 5.9897 out per cycle, outputs
+seed 5                                  idle 6,031 of 24,000 cycles (listed)
 ``header_top``         0        pass    ERR_HDR of every input held at 65,535 after
-                                        530,431 cycles (its packets are not tabled)
-``config`` (1.1)       4,819    pass    16 counters cleared in traffic, at most 4 wait
-                                        states a write; after ``rst_n`` the access phases
-                                        at 10.68 and 13.18 ns see the core in reset (no
-                                        wait state, count kept), those at 14.43 ns and
-                                        later wait and clear
+                                        530,432 cycles (its packets are not tabled)
+``config`` (1.1)       4,799    pass    16 counters cleared in traffic, at most 4 wait
+                                        states a write; after ``rst_n`` the access phase
+                                        at 10.35 ns sees the core in reset (no wait
+                                        state, count kept), those from 13.68 ns on
+                                        wait and clear, each from the release edge
+                                        that it sees
 ====================== ======== ======= ===============================================
 
 The row ``config`` (1.1) is the ``config`` run of the patched bench of
-release 1.1 on the patched RTL (``make eco-sim``, commit fc2d7ed), whose other
-eleven runs also pass there. It does not share the bench commit of the other
-rows.
+release 1.1 on the patched RTL (``make eco-sim``), whose other eleven runs
+also pass there.
 
 The sign-off command's bench check runs the twelve runs of ``design.json``
 in its two-state simulator, and its figures are those of the run records. For
