@@ -30,7 +30,9 @@ injection pool. DR-42 to DR-45 were found in a review of the plan of ECO 1
 (release 1.1, error counters cleared by an APB write, and spare cells) by a
 reviewer who had no part in it and read only the requirements, the plan and
 the interface and specification of release 1.0, working cases through the
-first text of the ECO. The covering tests are the testbench runs, the
+first text of the ECO. DR-46 to DR-48 are faults of the RTL of release 1.0,
+found after its sign-off at the ports and in the crossings, and mended in
+the RTL. The covering tests are the testbench runs, the
 protocol models run by ``make model`` and the flow runs. The last runs of the
 testbench and of the models passed, except the ``shuffle_offset`` run of
 DR-41, and their results are given in the Penwortham-RTR Torus Router
@@ -250,7 +252,8 @@ The findings are listed below.
        Section 4.5, derives the bound).
      - ``routing``, ``lockstep`` and ``core_reset``, each of which makes
        marked frees, and the allocation model (``make model``), which reaches
-       a late link heard after a marked free.
+       a late link heard after a marked free. The four-spare bound is covered
+       by DR-46.
    * - DR-22
      - Two inputs eject towards ``mu0`` and ``mu1``. Both packets are
        offered the same port with credit, queue there one behind the other
@@ -538,6 +541,54 @@ The findings are listed below.
        1.0's configurations unchanged beside the ECO's. Not yet run: the
        end-to-end ``make signoff`` of release 1.1 is open. Release 1.0's
        configurations are those of its sign-off, R25 to R28, unchanged
+   * - DR-46
+     - A packet banked with idle gaps between its chunks lets an output read
+       chunk k to its end after chunk k + 1 has taken its spare but before
+       its link is written. The marked free of chunk k then comes on top of
+       the two spares that the allocator has refilled, and a second marked
+       free before chunk k + 2 arrives is a fourth. The list of three
+       entries wrapped, dropped a chunk's number and gave out chunks that
+       were in use, so packets were corrupted and chunks leaked.
+     - high
+     - Each input's spare list holds four entries with a three-bit count,
+       which the specification (Section 4.5) derives as the most that an
+       input can hold. The refill rule and the reservations are unchanged,
+       because a marked chunk stays counted in its input's reservations.
+     - ``lockstep`` (the case swept over eight cycles of the output's read
+       turn), the three ``routing`` seeds (pauses of 1 to 12 cycles between
+       chunks on every input, then every reservation in the buffer at once),
+       and a checker bound into the buffer controller in every run of the
+       four-state simulator that fails a take from an empty list or an add to
+       a full one
+   * - DR-47
+     - ``apb_pready`` came from a flop with a synchronous reset, so it stayed
+       high until the first ``pclk`` edge after the synchronized APB reset
+       asserted, and a transfer completed into registers that were in reset.
+     - high
+     - ``apb_pready`` is gated by the synchronized APB reset, which asserts
+       with ``presetn``, so it is low from the fall of ``presetn``. In test
+       mode the gate is held open, so that no path runs from the reset pin to
+       ``apb_pready`` in shift mode.
+     - ``apb_reset``: a write held through ``presetn``, which falls 0.3 to
+       8.4 ns before the edge that ends the first access cycle, a STATUS
+       read, and a ``presetn`` pulse between two ``pclk`` edges
+   * - DR-48
+     - The counter handshake's acknowledge had the core reset while the
+       synchronized request has none. A core reset during a waiting counter
+       read cleared the acknowledge, so the snapshot gate opened again on
+       every ``clk`` edge of the reset while the APB side captured the
+       snapshot, and a read could return a value that no counter held. In
+       release 1.1 the same term set the clear again after the release and
+       erased an error counted there.
+     - high
+     - The counter acknowledge has no reset, and the configuration
+       acknowledge is not cleared by the APB reset while its request is up,
+       so each request loads its data once (Section 7.4). In release 1.1 the
+       core also drops a clear that reaches it in the first 16 cycles after
+       its release.
+     - ``core_reset``: a counter read with ``rst_n`` falling 24 to 39 ns into
+       it. Release 1.1: the patched ``config`` run with core resets of 3 to
+       20 ns while a clear waits
 
 The review of the ECO also worked these cases through and found them sound:
 a write and a read of one counter back to back, the held index into the core,
