@@ -315,6 +315,30 @@ known-misses:
 	python3 scripts/known_miss.py check $(KNOWN_MISS_LIST) $(KNOWN_MISS_DIR)
 
 # ----------------------------------------------------------------------------
+# Out-of-step rate over seeds
+# ----------------------------------------------------------------------------
+# The out_of_step run settles at one of two rates by its seed, so its rate is
+# given over seeds 1 to 100 of both sender variants, four runs at a time.
+# Every run fails its full-rate check, so the runs' verdicts are not read,
+# but a run whose rate line is missing fails the summary (seen with the
+# line taken out of one log).
+SWEEP_DIR        = build/throughput-sweep
+SWEEP_SEEDS      = $(shell seq 1 100)
+
+.PHONY: throughput-sweep
+throughput-sweep:
+	@rm -rf $(SWEEP_DIR); mkdir -p $(SWEEP_DIR)
+	@for lane in 0 1 2 3; do \
+	  runs=; \
+	  for seed in $(SWEEP_SEEDS); do \
+	    [ $$((seed % 4)) -eq $$lane ] || continue; \
+	    runs="$$runs +test=out_of_step,+seed=$$seed +test=out_of_step,+seed=$$seed,+choose_vc"; \
+	  done; \
+	  $(MAKE) --no-print-directory sim SIM_RUNS="$$runs" SIM_DIR=$(SWEEP_DIR) > $(SWEEP_DIR)/lane$$lane.out 2>&1 & \
+	done; wait
+	@python3 scripts/throughput_sweep.py $(SWEEP_DIR)
+
+# ----------------------------------------------------------------------------
 # Long runs
 # ----------------------------------------------------------------------------
 # Runs of the bench that exceed the sign-off bench time, in the four-state
