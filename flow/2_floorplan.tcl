@@ -41,9 +41,10 @@ foreach inst [$block getInsts] {
 #   H = (m (r + 1) + sqrt(m^2 (r - 1)^2 + r A_core)) / r.
 # H is rounded so that the core holds an even number of rows, and the core
 # width r H - 2 m is then a whole number of sites. The narrow variant keeps
-# the height and cuts the east side down to its own utilization.
+# the height and cuts the east side down to its own utilization. Both are
+# sized for the outline's area, not this netlist's.
 set design_area  [expr {$cell_area + $macro_area}]
-set base_core    [expr {$design_area / ([dict get $utilization base] / 100.0)}]
+set base_core    [expr {$outline_area / ([dict get $utilization base] / 100.0)}]
 set die_h_exact  [expr {($core_margin * ($die_aspect + 1) +
                          sqrt(($core_margin * ($die_aspect - 1)) ** 2 + $die_aspect * $base_core)) /
                         $die_aspect}]
@@ -51,7 +52,7 @@ set core_h       [snap [expr {$die_h_exact - 2 * $core_margin}] [expr {2 * $row_
 set die_h        [expr {$core_h + 2 * $core_margin}]
 set base_die_w   [expr {$die_aspect * $die_h}]
 set base_w       [snap [expr {$base_die_w - 2 * $core_margin}] $site_width]
-set narrow_w     [snap [expr {$design_area / ([dict get $utilization narrow] / 100.0) / $core_h}] \
+set narrow_w     [snap [expr {$outline_area / ([dict get $utilization narrow] / 100.0) / $core_h}] \
                        $site_width]
 set core_w       [expr {$variant eq "narrow" ? $narrow_w : $base_w}]
 set die_w        [expr {$core_w + 2 * $core_margin}]
