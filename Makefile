@@ -487,8 +487,10 @@ $(CHECK_DIR)/reset_cut_clear.v: $(SYNTH_NETLIST)
 # comparison on a moved pin. Every step runs, and the target fails if any of
 # them failed. The thread counts are those of the run records, since a
 # layout repeats exactly only at the same count. SIGNOFF_ARGS takes --record
-# or --release.
+# or --release. SIGNOFF_SIDE_BY_SIDE = 1 runs both sign-off runs at once,
+# which took about 33 GB of the 47 GB on a machine without other runs.
 SIGNOFF_VARIANTS    ?= base narrow
+SIGNOFF_SIDE_BY_SIDE ?= 0
 SIGNOFF_PNR_THREADS ?= 6
 SIGNOFF_JOBS        ?= 7
 SIGNOFF_ARGS        ?=
@@ -507,9 +509,10 @@ signoff:
 	done; wait; \
 	echo "== final DEF files"; \
 	md5sum $(foreach variant,$(SIGNOFF_VARIANTS),build/$(variant)/6_final.def) | tee $(SIGNOFF_LOGS)/final-def.md5; \
-	$(foreach run,$(SIGNOFF_RUNS),signoff run $(SIGNOFF_CONFIG_$(run)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	$(foreach run,$(SIGNOFF_RUNS),{ signoff run $(SIGNOFF_CONFIG_$(run)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out build/signoff/torus_router-$(run) > $(SIGNOFF_LOGS)/signoff-$(run).log 2>&1 \
-	  || echo "$(run):signoff" >> $(SIGNOFF_LOGS)/failed;) \
+	  || echo "$(run):signoff" >> $(SIGNOFF_LOGS)/failed; } $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),&,;)) \
+	wait; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	  $(MAKE) --no-print-directory VARIANT=$$variant own-checks SCAN_NETLIST=build/$$variant/views/torus_router.v \
 	    VT_INPUT=build/$$variant/6_final.def \
