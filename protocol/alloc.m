@@ -719,6 +719,7 @@ ruleset choice0: Choice; choice1: Choice; favour: Input do
             "late link would land on a chunk of another life";
           started[c] := true;
           linked[c] := false;
+          undefine link[c];
           if f.link then
             assert awaiting[f.prev] "link written to a chunk that expects none";
             awaiting[f.prev] := false;
@@ -895,6 +896,7 @@ ruleset choice0: Choice; choice1: Choice; favour: Input do
         holding[c] := false;
         started[c] := false;
         linked[c] := false;
+        undefine link[c];
         undefine content[c];
         undefine written[c];
         assert credit_due[who] < resv(who) "credit queue overflow";
@@ -908,7 +910,6 @@ ruleset choice0: Choice; choice1: Choice; favour: Input do
         else
           assert !awaiting[c] "chunk awaiting a link returned to the free map";
           undefine owner[c];
-          undefine link[c];
           free_map[c] := true;
           held[who] := held[who] - 1;
         end;
