@@ -6,27 +6,31 @@
 -- Sizes
 -- ============================================================================
 const
-  INPUTS      : 2;
-  OUTPUTS     : 2;
-  CHUNKS      : 4;
-  RESV_WIDE   : 3;
-  RESV_NARROW : 1;
-  SPARES      : 2;
-  MAX_LENGTH  : 2;
-  QUEUE       : CHUNKS;
+  INPUTS       : 2;
+  OUTPUTS      : 2;
+  CHUNKS       : 6;
+  RESV_NARROW  : 1;
+  SPARE_CHUNKS : 2;
+  SPARE_SLOTS  : 4;
+  MAX_LENGTH   : 4;
+  QUEUE        : CHUNKS;
+
+  -- One chunk more than the spare list holds, so that the list and not the
+  -- reservation bounds the spares of input 0
+  RESV_WIDE    : 5;
 
   -- Flits per chunk, banks and bank phases. Three is the fewest at which a
   -- head takes its spare before the next chunk of its input is decoded.
-  FLITS       : 3;
+  FLITS        : 3;
 
   -- Stage of the staging line that feeds the bypass, counted from the bus
-  TAP         : 2;
+  TAP          : 2;
 
   -- 1 sends packets of both inputs to both outputs. 0 sends every packet to
-  -- output 0, which is small enough for Rumur to prove that the buffer
+  -- output 1, which is small enough for Rumur to prove that the buffer
   -- drains.
-  CROSSING    : 1;
-  DRAIN       : 0;
+  CROSSING     : 1;
+  DRAIN        : 0;
 
 type
   Input   : 0..INPUTS-1;
@@ -149,8 +153,8 @@ var
   -- Buffer controller
   free_map    : array [Chunk] of boolean;
   lookahead   : Chunk;
-  spare       : array [Input] of array [0..SPARES] of Chunk;
-  spares      : array [Input] of 0..SPARES+1;
+  spare       : array [Input] of array [0..SPARE_SLOTS-1] of Chunk;
+  spares      : array [Input] of 0..SPARE_SLOTS;
   held        : array [Input] of 0..RESV_WIDE;
   alloc_next  : Input;
   owner       : array [Chunk] of Input;
@@ -190,7 +194,7 @@ end;
 
 function is_spare(i: Input; c: Chunk): boolean;
 begin
-  return exists s: 0..SPARES do
+  return exists s: 0..SPARE_SLOTS-1 do
     s < spares[i] & !isundefined(spare[i][s]) & spare[i][s] = c
   end;
 end;
@@ -259,6 +263,25 @@ begin
     & !(data[o].valid & data[o].input = i);
 end;
 
+-- Packets that each sender may start. Input 0 sends 1 or 4 chunks, and
+-- input 1 sends 1 chunk to output 0 or 2 chunks to output 1. Packets of 2
+-- and 3 chunks on input 0 took the run past five minutes.
+function offered(i: Input; choice: Choice): boolean;
+var
+  length : Length;
+  output : Output;
+begin
+  length := (choice - 2) / OUTPUTS + 1;
+  output := (choice - 2) % OUTPUTS;
+  if i = 0 then
+    return (length = 1 | length = MAX_LENGTH) & (CROSSING = 1 | output = 1);
+  end;
+  if CROSSING = 0 then
+    return length <= 2 & output = 1;
+  end;
+  return length = 1 & output = 0 | length = 2 & output = 1;
+end;
+
 procedure clear_flit(var f: Flit);
 begin
   undefine f;
@@ -286,23 +309,26 @@ end;
 procedure take_spare(i: Input);
 begin
   assert spares[i] > 0 "spare taken from an empty list";
-  for s: 0..SPARES-1 do
+  for s: 0..SPARE_SLOTS-2 do
     if s + 1 < spares[i] then
       spare[i][s] := spare[i][s + 1];
     else
       undefine spare[i][s];
     end;
   end;
-  undefine spare[i][SPARES];
+  undefine spare[i][SPARE_SLOTS-1];
   spares[i] := spares[i] - 1;
 end;
 
 procedure add_spare(i: Input; c: Chunk);
 begin
-  assert spares[i] <= SPARES "more than three spares";
+  assert spares[i] < SPARE_SLOTS "spare list overflow";
   spare[i][spares[i]] := c;
   spares[i] := spares[i] + 1;
   owner[c] := i;
+  if spares[i] = SPARE_SLOTS then
+    cover "spare list full" true;
+  end;
 end;
 
 -- The chunk starts a life as data of its input
@@ -338,7 +364,7 @@ begin
 
   for i: Input do
     spares[i] := 0;
-    for s: 0..SPARES-1 do
+    for s: 0..SPARE_CHUNKS-1 do
       for c: Chunk do
         if free_map[c] & spares[i] = s & s < resv(i) then
           free_map[c] := false;
@@ -394,21 +420,18 @@ end;
 -- ============================================================================
 -- Sender choice per input: 0 idle, 1 next chunk, 2 and up a new packet of
 -- length (choice - 2) / OUTPUTS + 1 to output (choice - 2) % OUTPUTS. A
--- sender pauses inside a packet only while it has no credit. With crossing
--- traffic input 1 sends 1-chunk packets to output 0 and 2-chunk packets to
--- output 1 only, which keeps the run within five minutes. The winner of two
--- heads that want one output is free, since the order between inputs is.
+-- sender may idle for any number of cycles between chunks, credit or not.
+-- The winner of two heads that want one output is free, since the order
+-- between inputs is.
 ruleset choice0: Choice; choice1: Choice; favour: Input do
   rule "clock"
     (forall i: Input do
       (i = 0 ? choice0 : choice1) = 0
-        & (source[i].flit < FLITS | source[i].remaining = 0 | sender[i] = 0)
       | (i = 0 ? choice0 : choice1) = 1
         & source[i].flit = FLITS & source[i].remaining > 0 & sender[i] > 0
       | (i = 0 ? choice0 : choice1) >= 2
         & source[i].flit = FLITS & source[i].remaining = 0 & sender[i] > 0
-        & (CROSSING = 1 & (i = 0 | choice1 = 2 | choice1 = 5)
-           | CROSSING = 0 & ((i = 0 ? choice0 : choice1) - 2) % OUTPUTS = 0)
+        & offered(i, i = 0 ? choice0 : choice1)
     end)
     & (favour = 0
        | arrival[0].valid & arrival[1].valid & arrival[0].output = arrival[1].output)
@@ -434,7 +457,7 @@ ruleset choice0: Choice; choice1: Choice; favour: Input do
     refill   : array [Input] of boolean;
     to_spare : array [Input] of boolean;
     request  : array [Input] of boolean;
-    old_spares : array [Input] of 0..SPARES+1;
+    old_spares : array [Input] of 0..SPARE_SLOTS;
     load     : boolean;
     who      : Input;
   begin
@@ -904,7 +927,7 @@ ruleset choice0: Choice; choice1: Choice; favour: Input do
         if frees[o].await then
           cover "chunk freed before its link" true;
           add_spare(who, c);
-        elsif !refill[who] & !to_spare[who] & old_spares[who] < SPARES then
+        elsif !refill[who] & !to_spare[who] & old_spares[who] < SPARE_CHUNKS then
           to_spare[who] := true;
           add_spare(who, c);
         else
@@ -920,7 +943,7 @@ ruleset choice0: Choice; choice1: Choice; favour: Input do
     -- One chunk allocation per cycle
     -- ------------------------------------------------------------------------
     for i: Input do
-      request[i] := old_spares[i] < SPARES & held[i] < resv(i) & !refill[i] & !to_spare[i];
+      request[i] := old_spares[i] < SPARE_CHUNKS & held[i] < resv(i) & !refill[i] & !to_spare[i];
     end;
     load := isundefined(lookahead);
     if !isundefined(lookahead) then
@@ -999,8 +1022,8 @@ invariant "every chunk in exactly one place"
 
 invariant "spare lists hold distinct chunks"
   forall i: Input do
-    forall s: 0..SPARES do
-      forall t: 0..SPARES do
+    forall s: 0..SPARE_SLOTS-1 do
+      forall t: 0..SPARE_SLOTS-1 do
         s >= t | t >= spares[i] | spare[i][s] != spare[i][t]
       end
     end
