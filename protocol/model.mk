@@ -8,10 +8,10 @@ MODEL_LIMIT   ?= 300
 MODELS        := link alloc alloc-drain ring
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --pack-state off
 
-.PHONY: model $(addprefix model-,$(MODELS)) model-ring-old model-ring-dr30
-.SECONDARY: $(addprefix $(MODEL_DIR)/,$(MODELS:=.c) alloc-drain.m ring-old.m ring-old.c ring-dr30.m ring-dr30.c)
+.PHONY: model $(addprefix model-,$(MODELS)) model-alloc-three model-ring-old model-ring-dr30
+.SECONDARY: $(addprefix $(MODEL_DIR)/,$(MODELS:=.c) alloc-drain.m alloc-three.m alloc-three.c ring-old.m ring-old.c ring-dr30.m ring-dr30.c)
 
-model: $(addprefix model-,$(MODELS)) model-ring-old model-ring-dr30
+model: $(addprefix model-,$(MODELS)) model-alloc-three model-ring-old model-ring-dr30
 
 # Rumur fixes its thread count when it writes the C, so it is given here
 $(MODEL_DIR)/%.c: protocol/%.m
@@ -27,6 +27,12 @@ $(MODEL_DIR)/alloc-drain.m: protocol/alloc.m
 	sed -e 's/^\(  CROSSING *:\) 1;/\1 0;/' -e 's/^\(  DRAIN *:\) 0;/\1 1;/' $< > $@
 	grep -q '^  CROSSING *: 0;' $@
 	grep -q '^  DRAIN *: 1;' $@
+
+# A spare list of three entries, one short of the bound
+$(MODEL_DIR)/alloc-three.m: protocol/alloc.m
+	mkdir -p $(MODEL_DIR)
+	sed -e 's/^\(  SPARE_SLOTS *:\) 4;/\1 3;/' $< > $@
+	grep -q '^  SPARE_SLOTS *: 3;' $@
 
 # The first bubble rule on the review's ring of eight, derived from ring.m
 $(MODEL_DIR)/ring-old.m: protocol/ring.m
@@ -52,14 +58,14 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_DIR)/%
 	grep -A 2 "State Space Explored" $(MODEL_DIR)/$*.log | tail -n 1
 	echo "model $*: PASS"
 
-# A model variant that passes only when the verifier breaks the invariant
-# that the variant is meant to break. Arguments: variant, invariant, trace
-# lines to print, what was found.
+# A model variant that passes only when the verifier reports the failure
+# that the variant is meant to show. Arguments: variant, failure message,
+# trace lines to print, what was found.
 define expect_failure
 model-$(1): $$(MODEL_DIR)/$(1)
 	timeout $$(MODEL_LIMIT) ./$$< > $$(MODEL_DIR)/$(1).log 2>&1; \
 	  status=$$$$?; \
-	  if [ $$$$status -eq 124 ] || ! grep -q 'invariant "$(2)" failed' $$(MODEL_DIR)/$(1).log; then \
+	  if [ $$$$status -eq 124 ] || ! grep -qE '$(2)' $$(MODEL_DIR)/$(1).log; then \
 	    tail -n 40 $$(MODEL_DIR)/$(1).log; echo "model $(1): FAIL, $(4) not found"; exit 1; \
 	  fi
 	sed -n '/^Rule/,/^End of the error trace/p' $$(MODEL_DIR)/$(1).log \
@@ -68,6 +74,8 @@ model-$(1): $$(MODEL_DIR)/$(1)
 	echo "model $(1): PASS, $(4) found as expected"
 endef
 
-# The deadlock that the first rule allows, and the credits that DR-30 loses
-$(eval $(call expect_failure,ring-old,some packet can move,^Rule|^credit|^buffer\[[0-9]\]\.count,deadlock))
-$(eval $(call expect_failure,ring-dr30,escape credits balance,^Rule|^credit|^departure\[[0-9]\]\.passed:true,lost credit))
+# The overflow of a three-entry list, the deadlock that the first rule
+# allows, and the credits that DR-30 loses
+$(eval $(call expect_failure,alloc-three,Assertion failed: .*: spare list overflow,^Rule|^spares\[[0-9]\]|^reader\[[0-9]\]\.freed,spare list overflow))
+$(eval $(call expect_failure,ring-old,invariant "some packet can move" failed,^Rule|^credit|^buffer\[[0-9]\]\.count,deadlock))
+$(eval $(call expect_failure,ring-dr30,invariant "escape credits balance" failed,^Rule|^credit|^departure\[[0-9]\]\.passed:true,lost credit))
