@@ -4,10 +4,10 @@
 
 Three Murphi models in ``protocol/`` check the link protocol, one escape ring
 and the central buffer cycle by cycle. ``make model`` runs them with Rumur
-outside CI, and a model that runs past five minutes counts as failed. Three
+outside CI, and a model that runs past five minutes counts as failed. Four
 variants are written from the same sources with ``sed``. One checks that the
-buffer drains, and two show the faults of DR-24 and DR-30, which must end in
-an error.
+buffer drains, and three must end in an error: a spare list of three entries,
+and the faults of DR-24 and DR-30.
 
 12.1 Link model
 ---------------
@@ -134,14 +134,15 @@ in five minutes without an error.
 ---------------------
 
 ``alloc.m`` runs the central buffer one clock cycle per step for two inputs,
-two outputs and four chunks. Input 0 reserves three chunks and input 1 one. A
-chunk has three flits, the buffer three banks, and the bank phase counts
-modulo three. Three is the fewest at which a head takes its spare, one cycle
-after its bus cycle, before the next chunk of its input is decoded. The turns
-follow Section 4.1 with eight replaced by three. Input i hands the write
-crossbar the staged flit of lane (phase + 1 + i) mod 3, output j chooses the
-read of flit 0 when the phase is (2 - j) mod 3, and it reads the link table
-when the phase is j.
+two outputs and six chunks. Input 0 reserves five chunks and input 1 one. Five
+is one more than the spare list holds, so the list and not the reservation
+bounds the spares of input 0. A chunk has three flits, the buffer three banks,
+and the bank phase counts modulo three. Three is the fewest at which a head
+takes its spare, one cycle after its bus cycle, before the next chunk of its
+input is decoded. The turns follow Section 4.1 with eight replaced by three.
+Input i hands the write crossbar the staged flit of lane (phase + 1 + i) mod
+3, output j chooses the read of flit 0 when the phase is (2 - j) mod 3, and it
+reads the link table when the phase is j.
 
 The model holds the following, cycle by cycle:
 
@@ -158,23 +159,26 @@ The model holds the following, cycle by cycle:
   the banked word and the bypass tap, the stream of a bypassed packet and the
   pass credit one cycle after each chunk's last flit,
 * the free after the last read, the marked free at the output's table turn,
-  the third spare, the free map with its registered next chunk, one grant per
-  cycle by round robin and the count of chunks that each input holds,
+  the spare list of four entries, which the allocator and plain frees fill up
+  to two, the free map with its registered next chunk, one grant per cycle by
+  round robin and the count of chunks that each input holds,
 * the credit queue, which returns one credit per cycle to each sender.
 
-A sender takes one credit for each chunk and pauses inside a packet only
-while it has no credit. Between packets it may wait any number of cycles.
-Input 0 sends packets of one or two chunks to either output. Input 1 sends
-1-chunk packets to output 0 and 2-chunk packets to output 1, and with its
-single credit every 2-chunk packet waits for the credit of its own first
-chunk. When both inputs want one output in one cycle the winner is free,
-since the order between inputs is.
+A sender takes one credit for each chunk. Before any chunk it may wait any
+number of cycles, whether it holds credit or not, since the interface allows
+gaps between chunks. Input 0 sends packets of one or four chunks to either
+output. Input 1 sends 1-chunk packets to output 0 and 2-chunk packets to
+output 1, and with its single credit every 2-chunk packet waits at least for
+the credit of its own first chunk. When both inputs want one output in one
+cycle the winner is free, since the order between inputs is.
 
 It checks the following:
 
 * every chunk is in exactly one place (the free map, the next free register,
   a spare list or the data of its input), and no chunk is given out twice,
 * no input holds more chunks, spares included, than its reservation,
+* no spare is added to a full list of four, which an assertion checks at
+  every add,
 * the credits of every input balance. The reservation equals the sender's
   balance, plus the credits in the queue, the chunks held as data, the heads
   whose spare is still to be taken and the passed chunks whose credit has not
@@ -194,17 +198,24 @@ It checks the following:
   into the spare that its input keeps, which has not started,
 * packets of one input to one output leave in order.
 
-Eight cover points must each be reached, or the run fails: a bypassed
+Nine cover points must each be reached, or the run fails: a bypassed
 packet, a masked started bit, a bypassed head written into a kept spare, a
 packet banked after it lost its first cycle, a link read from the table, a
-marked free, a late link heard after a marked free and a chunk linked to
-itself.
+marked free, a late link heard after a marked free, a chunk linked to itself
+and a full spare list.
 
-The variant ``alloc-drain`` sends every packet of both inputs to output 0, with
-either length, and checks that the buffer can always drain, that is, every
-sender gets its reservation back. Rumur's liveness check did not finish on the
-crossing traffic within five minutes. It was still proving states after
-exploring them all.
+The variant ``alloc-drain`` sends every packet of both inputs to output 1,
+with one or four chunks from input 0 and one or two from input 1, and checks
+that the buffer can always drain, that is, every sender gets its reservation
+back. Output 1 is chosen because the list never fills on output 0, whose table
+turn falls in the phase of the link writes of input 0. Rumur's liveness check
+did not finish on the crossing traffic within five minutes. It was still
+proving states after exploring them all.
+
+The variant ``alloc-three`` gives each input a spare list of three entries.
+The target ``model-alloc-three`` passes only when Rumur reports that a spare
+was added to a full list, which shows that the model finds the overflow that
+the list of four must not have.
 
 The model leaves out the following:
 
@@ -222,8 +233,16 @@ The model leaves out the following:
   The RTL's rule is covered by the testbench alone,
 * the output register and the header VC rewrite, which follow the read
   crossbar without a choice,
-* crossing traffic from input 1 other than the two flows above, which kept
-  the run within five minutes.
+* packets of two and three chunks from input 0. The 2-chunk packets alone
+  took the run to 415 seconds. The first chunks of a 4-chunk packet take the
+  same timings, but none of them ends its packet with a new head right behind
+  it. A run with every length from input 0 explored 14,188,856 states in 761
+  seconds and found no error,
+* crossing traffic from input 1 other than the two flows above,
+* the eight lanes of the RTL. With three lanes the list of input 0 fills only
+  on output 1, while in the RTL the cycles in which a fourth spare can arise
+  depend on the lag of each input and output pair (Section 4.1). The bound of
+  four for every pair rests on Section 4.5 and the testbench.
 
 Chunk numbers form a symmetric type. A free chunk carries no state, so the
 lowest free chunk can stand for any of them.
@@ -232,19 +251,20 @@ lowest free chunk can stand for any of them.
 ------------
 
 The table below gives the last run of ``make model``, with four threads and
-Rumur's ``--pack-state off``. The whole run took 5 minutes 13 seconds. With
-several threads the states explored until the first error vary from run to
-run.
+Rumur's ``--pack-state off``. The whole run took 7 minutes 50 seconds,
+compiling included. With several threads the states explored until the first
+error, and the trace, vary from run to run.
 
 ===============  ===========  ===========  =======  ===================================
 Model            States       Rules fired  Seconds  Result
 ===============  ===========  ===========  =======  ===================================
-``link``         376,030      1,264,234    23       no error
-``alloc``        2,910,235    5,682,851    97       no error, every cover point reached
-``alloc-drain``  110,911      186,701      21       no error, the buffer drains
-``ring``         1,794,001    8,153,676    86       no error
+``link``         376,030      1,264,234    22       no error
+``alloc``        2,983,180    6,022,761    163      no error, every cover point reached
+``alloc-drain``  294,313      529,900      102      no error, the buffer drains
+``alloc-three``  220,670      358,753      9        spare list overflow, as expected
+``ring``         1,794,001    8,153,676    80       no error
 ``ring-old``     2            2            0        no packet can move, as expected
-``ring-dr30``    796          1,427        0        credits lost, as expected
+``ring-dr30``    734          1,120        0        credits lost, as expected
 ===============  ===========  ===========  =======  ===================================
 
 The cover points of ``alloc`` were reached as listed below.
@@ -252,27 +272,36 @@ The cover points of ``alloc`` were reached as listed below.
 =============================================  ==========
 Cover point                                    Times
 =============================================  ==========
-Packet passed on the bypass                    443,187
-Started bit of a bypassed head masked          115,592
-Bypassed head written into a kept spare        886,102
-Banked after losing the first cycle            64,848
-Link read from the table                       15,741
-Chunk freed before its link                    46,941
-Late link heard after a marked free            86,103
-Chunk linked to itself                         76,653
+Packet passed on the bypass                    419,442
+Started bit of a bypassed head masked          92,226
+Bypassed head written into a kept spare        756,770
+Banked after losing the first cycle            37,204
+Link read from the table                       58,188
+Chunk freed before its link                    40,494
+Late link heard after a marked free            253,959
+Chunk linked to itself                         173,945
+Spare list full                                210
 =============================================  ==========
+
+The trace of ``alloc-three`` had 29 cycles in the last run and 23 in the
+shortest run seen. Input 0 sends a 4-chunk packet to output 1 while that
+output is busy with a 2-chunk packet of input 1, so the packet is banked.
+Chunk 1 takes its spare, the allocator refills the input to two, and in the
+next cycle output 1 frees chunk 0 marked, because the link to chunk 1 is not
+yet written. The sender then pauses with credit in hand, and output 1 reads
+chunk 1 to its end and frees it marked too. That is the fourth spare, and it
+overflows the list of three.
 
 The trace of ``ring-old`` has two steps. Node 2 sends its 1-chunk packet to
 node 3, which leaves node 3 with three free chunks, and the freed chunk gives
 node 2 one. The next heads at nodes 2 and 1 each need four, and every other
 node sees none free.
 
-The trace of ``ring-dr30`` has four steps. Node 0 lets a 1-chunk packet enter
-the ring, which does not matter here. Node 1 lets a 1-chunk packet with two
-hops to go enter node 2 (credit 8 to 4), node 2 passes it on the bypass, and
-the passed chunk returns one credit to node 1 (4 to 5). The other three are
-lost, so node 1 can never again let a packet enter the ring, which needs
-eight.
+The trace of ``ring-dr30`` has three steps. Node 1 lets a 1-chunk packet
+with two hops to go enter node 2 (credit 8 to 4), node 2 passes it on the
+bypass, and the passed chunk returns one credit to node 1 (4 to 5). The other
+three are lost, so node 1 can never again let a packet enter the ring, which
+needs eight.
 
 12.5 Findings and decisions
 ---------------------------
@@ -280,7 +309,8 @@ eight.
 The link model found no fault. The escape ring model shows the deadlock of
 DR-24 under the first rule and the lost credits of DR-30 without the rest of
 the charge, and finds neither under the rules in force. The allocation model
-finds no fault in the lane design. In writing it, the following were found.
+finds no fault in the lane design, and no input holds a fifth spare. In
+writing it, the following were found.
 
 * No bypass is ever held behind a stream in the model. The bus carries a
   packet's last flit at least one cycle before the next head, the tap is two
@@ -299,6 +329,13 @@ finds no fault in the lane design. In writing it, the following were found.
   that time, because the chunk has not started. The first invariant on links
   failed on this case and was narrowed to started chunks. The RTL must clear
   the linked bit with every started bit.
+* A spare list of three entries overflows, as ``alloc-three`` shows. The
+  overflow needs a reservation of at least four chunks and a packet of at
+  least three, so that two marked frees land on the two spares that the
+  allocator keeps, and in its trace the sender pauses with credit in hand.
+  With packets of four chunks one packet could stack three marked frees if
+  the bound of Section 4.5 did not hold, and the list of four is never
+  exceeded.
 
 Earlier versions of the allocation model found the fault of the first cut,
 in which an output freed each chunk at its last flit and then followed a link
@@ -315,6 +352,9 @@ The decisions taken in writing the models are listed below.
   unknown, so a later read of them would fail.
 * Order tags are reset when a flow has nothing in flight, so that states
   differ only in what is in flight.
+* The link of a chunk whose linked bit is clear is undefined, because no
+  output reads it. This cut the states of the allocation model about twelve
+  times.
 * The order of packets within one flow, from one source to one destination, is
   free. Under adaptive routing they may take different outputs and VCs, and
   either ejection port. The models check order only within one input and one
@@ -336,17 +376,19 @@ Bubble rule dropped (``link``)                none found                        
 Bubble rule dropped (``ring``)                some packet can move                               918,963
 Charge rest not returned (``ring``)           escape credits balance                             627
 Rest not returned after a pass (``ring``)     escape credits balance                             627
-Head read before started (``alloc``)          flit read before it was written                    597
-Started bit not masked by the pulse           bypassed head written into a chunk in use          56
-Bypass granted two cycles running             bypass held pending behind a stream                59
-Output idle with a banked packet              bypass granted to an output with a banked packet   945
+Head read before started (``alloc``)          flit read before it was written                    722
+Started bit not masked by the pulse           bypassed head written into a chunk in use          90
+Bypass granted two cycles running             bypass held pending behind a stream                144
+Output idle with a banked packet              bypass granted to an output with a banked packet   2,506
 Spare of a bypassed head taken                credits balance                                    41
-Marked free into the free map                 chunk awaiting a link returned to the free map     18,531
-Link to itself written into the table         links stay within one packet                       43,683
-No pass credit (``alloc-drain``)              buffer drains                                      69,664
+Marked free into the free map                 chunk awaiting a link returned to the free map     25,004
+Link to itself written into the table         links stay within one packet                       14,009
+No pass credit (``alloc-drain``)              buffer drains                                      563,608
 ============================================  =================================================  =======
 
-The rows without a model name were run on ``alloc``. The bubble rule dropped
+The rows without a model name were run on ``alloc``. The rows of ``alloc``
+and ``alloc-drain`` come from the models with pauses and the list of four.
+The bubble rule dropped
 from the link model was run again on the charge of four and gave the same
 count. The ``escape`` run checks that the bubble rule holds a packet back,
 which the model with the rule dropped could not show.
@@ -383,6 +425,9 @@ Marked free                The messaging unit on ``mu0_in`` holds back chunk 1 o
                            that the successor is written into the marked chunk itself,
                            and once with a spare left, followed by a head that reuses
                            the marked chunk for another output.
+Spare list overflow        The last case of the ``lockstep`` run and the pauses of the
+                           ``routing`` run (Section 11.1). The simulator's runs also
+                           assert that no input adds a spare to a full list.
 Frees from two outputs     One input sends 1-chunk packets to two outputs so that both
                            last reads end in one cycle. Both credits must arrive, and
                            the whole reservation must be usable afterwards.
