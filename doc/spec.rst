@@ -884,6 +884,15 @@ Revision       Core (um)                 Die (um)                  Utilization
 ``narrow``     198.56 x 142.02           207.20 x 150.66           48.00%
 =============  ========================  ========================  ==============
 
+The outline stays that of the frozen netlist of release 1.0 in later
+releases, so that a release with mended RTL replaces it in the chip's
+floorplan without moving a pin. The floorplan script therefore sizes the
+outline for the area given above, not for the netlist that it lays out. The
+netlist of release 1.0.1 (commit 8b9e5a1, cells 11,387.7 um2) fills the
+cores to 44.17% (``base``) and 48.35% (``narrow``). The narrow figure lies
+0.35 points above its target, beyond the 0.25 points that the project's
+utilization check allows, and is listed as open.
+
 The cell counts of synthesis so far are listed below.
 
 ====================================== ==================== ============ ============
