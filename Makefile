@@ -380,6 +380,7 @@ OWN_CHECKS       =  check-scan check-reset-x check-util check-vt
 
 # Each check is seen to fail on a damaged input:
 #   make check-scan    SCAN_NETLIST=$(CHECK_DIR)/scan_cut_enable.v
+#   make check-scan    SCAN_NETLIST=$(CHECK_DIR)/scan_inverted_mode.v
 #   make check-reset-x RESET_NETLIST=$(CHECK_DIR)/reset_cut_clear.v
 #   make check-util    UTIL_DEF=tests/cases/util_sparse.def UTIL_FROZEN=tests/cases/util_sparse.def
 #   make check-vt      VT_INPUT=tests/cases/vt_slvt_heavy.v
@@ -469,6 +470,14 @@ check-vt: $(VT_INPUT)
 $(CHECK_DIR)/scan_cut_enable.v: $(SCAN_INSERTED)
 	@mkdir -p $(@D)
 	sed "0,/\.SE(/s/\.SE([^)]*)/.SE(1'b0)/" $< > $@
+
+# Chain 0's gate opened by the complement of test_mode, through an inverter
+$(CHECK_DIR)/scan_inverted_mode.v: $(SCAN_INSERTED)
+	@mkdir -p $(@D)
+	sed -e "/scan_in_gate_0 (/{n;s/\.B(test_mode)/.B(test_mode_inverted)/}" \
+	  -e "0,/^ wire /s/^ wire / wire test_mode_inverted;\n INVx1_ASAP7_75t_R scan_mode_invert (.A(test_mode), .Y(test_mode_inverted));\n wire /" \
+	  $< > $@
+	@grep -q '.B(test_mode_inverted)' $@ || { echo "scan_inverted_mode.v: gate 0 not found"; rm $@; exit 1; }
 
 $(CHECK_DIR)/reset_cut_clear.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)

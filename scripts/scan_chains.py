@@ -44,14 +44,26 @@ def read_netlist(path):
     for left, right in ASSIGN.findall(text):
         alias[right.strip()] = left.strip()
 
-    # Port buffers put a buffer between test_mode and its gates
+    # Port buffers and the layout's repairs put buffers, hold buffers and
+    # inverter pairs between test_mode and its gates; an odd number of
+    # inverters makes the pin test_mode's complement, which does not count
     for master, pins in cells.values():
         if master.startswith("AND2"):
             for pin in ("A", "B"):
                 net = pins.get(pin)
-                while net in drivers and re.match(r"BUF", drivers[net][0]):
+                inverted = False
+                for _ in range(64):
+                    if net not in drivers:
+                        break
+                    driver = drivers[net][0]
+                    if re.match(r"(BUF|HB)", driver):
+                        pass
+                    elif re.match(r"(CK)?INV", driver):
+                        inverted = not inverted
+                    else:
+                        break
                     net = drivers[net][1].get("A")
-                if net == "test_mode":
+                if net == "test_mode" and not inverted:
                     pins["test_mode_pin"] = pin
     return cells, loads, alias
 
