@@ -50,6 +50,16 @@ R30    aab1ec9   ECO GDS      +9.03           0            +14.97    0          
 R31    aab1ec9   ECO GDS      +2.53           0            +13.26    0          0      15,545
 R32    fc2d7ed   sign-off     (R30's layout)  n/a          n/a       n/a        n/a    n/a
 R33    fc2d7ed   sign-off     (R31's layout)  n/a          n/a       n/a        n/a    n/a
+R34    c0e85bd   GDS          -3209.71 (a)    n/k          n/k       n/k        0      n/k
+R35    8721db0   GDS          +68.96          0            +14.99    0          0      n/k
+R36    8b9e5a1   sign-off     +92.5 (b)       n/a          +13.5     n/a        n/a    n/a
+R37    8b9e5a1   stopped      n/a             n/a          n/a       n/a        n/a    n/a
+R38    3041137   GDS, s.-off  +72.83          0            +14.84    0          0      15,582
+R39    3041137   GDS, s.-off  +25.84          0            +15.00    0          0      15,464
+R40    0537ba9   GDS, s.-off  +72.83          0            +14.84    0          0      15,582
+R41    0537ba9   GDS, s.-off  +25.84          0            +15.00    0          0      15,464
+R42    47b8252   GDS, s.-off  +72.83          0            +14.84    0          0      15,582
+R43    47b8252   GDS, s.-off  +25.84          0            +15.00    0          0      15,464
 =====  ========  ===========  ==============  ===========  ========  =========  =====  ==========
 
 R01 ran on the RTL before its first commit. R02's setup figure is the whole
@@ -90,7 +100,18 @@ short of real capacity. From R15 on the router also reports tracks over the
 capacity that it holds back over the banks (403 in R17 and 609 in R18), which
 no gcell edge is short of.
 
+R34 to R43 are release 1.0.1, the mended RTL laid out again (record *R34 to
+R43 The mended RTL of release 1.0.1*). (a) R34's figure is its worst path,
+from ``test_mode`` to ``apb_pslverr``; figures marked n/k were not kept. R35
+is ``base``; its ``narrow`` layout ended at +81.34 ps and +15.00 ps. (b) R36
+is the sign-off command's slack on a ``base`` layout whose die was over its
+limit. R38, R40 and R42 are ``base``, R39, R41 and R43 ``narrow``, each a
+flow to GDS and a sign-off run, and the three pairs have the same final DEF
+files; their global route reports 315 and 516 tracks over the capacity held
+back over the banks, with no edge short of tracks. Their area is the last
+stage's design area, with the banks.
+
 ``signoff.csv`` in this folder holds the main figures of the last full
-sign-off run of each revision (R25 and R26, whose figures equal those of R21
-and R22). The sign-off command writes it when it runs with ``--record``, and
+sign-off run of each revision (R42 and R43, whose figures equal those of R38
+to R41). The sign-off command writes it when it runs with ``--record``, and
 compares later runs with it.
