@@ -144,7 +144,7 @@ Pin                 Use
 ``scan_out[8:0]``   chain outputs, 0 in functional mode
 ==================  ==========================================================
 
-Chains 0 to 7 hold 2,017 or 2,018 flops and chain 8 holds 282. Chains 0, 1,
+Chains 0 to 7 hold 2,025 or 2,026 flops and chain 8 holds 282. Chains 0, 1,
 3, 4 and 6 invert, because the scan flops drive their successor from QN.
 Shift runs at 100 MHz with 4 ns of tester delay on every port.
 
@@ -163,16 +163,17 @@ sign-off. The SDC views are the constraints of both modes.
 
 The model's port times, counted from the mean clock arrival at the
 registers, are compared below with the time inside the block that the
-specification leaves each interface after 38 ps of uncertainty (``base``,
-``make model-ports``, clock slew 20 ps, input slew 20 ps, load 10 fF).
+specification leaves each interface after 38 ps of uncertainty (``base`` of
+release 1.0.1, run R42, ``make model-ports``, clock slew 20 ps, input slew 20 ps, load
+10 fF).
 
 ================  ===========  ===========  ===========  ===========  ========
 Interface         Setup slow   Setup fast   Output slow  Output fast  Budget
 ================  ===========  ===========  ===========  ===========  ========
-X and Y links     328.6 ps     158.2 ps     412.8 ps     201.1 ps     587 ps
-Z links           310.5 ps     145.5 ps     376.6 ps     177.5 ps     532 ps
-Messaging unit    193.8 ps     107.7 ps     268.4 ps     131.3 ps     400 ps
-APB               740.5 ps     357.1 ps     508.0 ps     244.8 ps     5962 ps
+X and Y links     291.0 ps     140.1 ps     394.0 ps     198.1 ps     587 ps
+Z links           193.2 ps     99.5 ps      361.2 ps     186.5 ps     532 ps
+Messaging unit    210.2 ps     116.3 ps     240.9 ps     124.0 ps     400 ps
+APB               705.7 ps     341.5 ps     508.6 ps     245.5 ps     5962 ps
 ================  ===========  ===========  ===========  ===========  ========
 
 Every interface is within its budget. The minimum external delays are zero,
@@ -216,17 +217,18 @@ logic and pin order to the routed ``base``.
 ==============
 
 Release 1.1 (ECO 1) keeps the outline, pins, supply grid and keep-outs of
-release 1.0 in both revisions. Its views come from ``make views`` in
-``build/base-eco1/views`` and ``build/narrow-eco1/views``, under the same
-names as those of release 1.0. The changes that the top level sees are
-listed below.
+release 1.0 in both revisions. It was built on release 1.0's layouts, and
+is not yet built on those of release 1.0.1 (README). ``make eco-views``
+writes its views in ``build/base-eco1/views`` and
+``build/narrow-eco1/views``, under the same names as those of release 1.0.
+The changes that the top level sees are listed below.
 
 ==============================  ==================================================
 Item                            Release 1.1
 ==============================  ==================================================
 ERR_HDR_p, ERR_CREDIT_p         RO/WC: a write clears the counter, with wait
                                 states (Interface Specification, Section 7.2)
-Chain 7 (``clk``)               2,034 flops, 16 more
+Chain 7 (``clk``)               16 flops more than release 1.0's 2,018
 Chain 8 (``pclk``)              287 flops, 5 more
 Spare cells                     875 in 35 clusters, inputs tied low (Torus
                                 Router Specification, Section 10.5)

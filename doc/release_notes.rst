@@ -91,15 +91,17 @@ The changes below are in the flow and the floorplan.
 5 Known limitations
 ===================
 
-The out-of-step ``shuffle_offset`` run misses eight flits per cycle (7.82 in,
-7.77 out), because an injection port's four chunks of credit do not cover its
-banked chunks' credit loop when they wait behind other inputs' packets
-(DR-41). About eight chunks would be needed. The buffer budget stays at 128
-chunks, the largest that the requirements allow, and the link rules'
-reservation floor takes 120 of them on the torus inputs, so this is a miss of
-the design at the injection ports. The run stays in ``make known-misses`` and
-CI, and the interface states the injection rate that the pool sustains
-against the time that a chunk waits. The README lists the open items.
+With the inputs out of step, the router misses eight flits per cycle on
+every input, because a chunk that waits behind other inputs' packets returns
+its credit later than the reservations cover (DR-41). The ``shuffle_offset``
+run takes 7.75 in and 7.72 out, and the ``out_of_step`` run, which offers
+every output fresh permutations at wider offsets, 6.00 in and 5.99 out at
+worst. The buffer budget stays at 128 chunks, the largest that the
+requirements allow, and the link rules' reservation floor takes 120 of them
+on the torus inputs, so this is a miss of the design. Both runs stay in
+``make known-misses`` and CI, and the interface states the rate that a pool
+sustains against the time that a chunk waits. Release 1.0 also has the three
+faults that release 1.0.1 mends. The README lists the open items.
 
 6 Release 1.1 (ECO 1)
 =====================
@@ -140,3 +142,54 @@ The changes below are in the layout and the checks.
 * The bench of release 1.1 checks the clear in every run and ends its
   ``config`` run with the counter-clear cases. CI also runs the ECO
   configuration's lock, design and bench checks on the patched copy.
+
+7 Release 1.0.1
+===============
+
+Release 1.0.1 is release 1.0 with three faults of its RTL mended, laid out
+again in both revisions with release 1.0's outlines and pins. It replaces
+release 1.0, whose first fault corrupts packets. The README gives its
+sign-off verdicts and the runs behind every figure.
+
+The changes below are in the RTL.
+
+===================================  ============================================================
+Change                               Reason and effect
+===================================  ============================================================
+Spare list of four entries per       A packet banked with gaps between its chunks could give
+input, with a three-bit count        its input a fourth spare. The list of three wrapped and
+                                     gave out chunks in use (DR-46).
+``apb_pready`` gated by the          It stayed high until the first ``pclk`` edge after
+synchronized APB reset               ``presetn`` fell, so a transfer completed into registers
+                                     in reset (DR-47).
+Handshake acknowledges that no       A core reset during a waiting counter read re-armed the
+reset of their own side clears       snapshot, and a read could return a value that no counter
+while the request is up              held (DR-48).
+===================================  ============================================================
+
+The changes below are in the layout, the checks and the documents.
+
+* The outline is sized for release 1.0's frozen netlist, so both revisions
+  keep release 1.0's die and pins. The mended netlist fills the cores to
+  44.17% and 48.35%.
+* The layout's constraints time neither ``test_mode`` nor ``presetn`` to
+  ``apb_pready`` and ``apb_pslverr``, which no sign-off mode sensitizes.
+* The testbench's ``pclk`` drifts against ``clk`` by 38 ps a period and
+  starts at a phase of each run. The ``lockstep``, ``routing``,
+  ``core_reset`` and ``apb_reset`` runs carry the cases of the three faults,
+  and a checker bound into the buffer controller fails an overflow of a
+  spare list in the four-state simulator.
+* ``make known-misses`` passes only while each known-miss run fails with
+  exactly its listed error lines. The ``out_of_step`` run measures the
+  out-of-step rate on every input, which the documents now give as 6.00
+  flits per cycle in and 5.99 out at worst, with every input held.
+* ECO 1 (release 1.1) stays a patch that applies to the mended RTL, with its
+  clear mended in the same way. Its layout stages are out of the build until
+  they are made again on release 1.0.1.
+* The scan check follows the inverter pairs through which the layout's
+  repair drives ``test_mode`` to the chain gates; before, it failed on the
+  routed netlists of release 1.0.1 although their chains were whole.
+* Release 1.0.1 passed the sign-off command in both revisions (runs R42 and
+  R43), with the ``narrow`` utilization listed as a miss. The release bars
+  have not been run on it, and it has no tag.
+
