@@ -208,8 +208,9 @@ Other known weaknesses:
   probe outside the repository, which has not been run on the bench of
   release 1.0.1. The 32 left are chunks taken only when the buffer is
   exactly full.
-* CI takes longer than its aim of 20 minutes at eight threads (see
-  Building and testing).
+* CI took longer than its aim of 20 minutes at eight threads on release
+  1.0, and 12.2 minutes on release 1.0.1 in a run whose synthesis and layout
+  stages were unusually fast (see Building and testing).
 * The sign-off bench's twelve runs took 18.7 s of their 40 s in
   the sign-off runs of release 1.0.1, on a machine with a second sign-off
   run beside them.
@@ -310,7 +311,7 @@ floorplan and global placement with the flow's constraint, macro and supply
 checks and the floorplan check; the equivalence check of the placed netlist
 against the RTL; and the sign-off command's early checks on the placed
 layout. `.ci/run` installs what it needs and calls it. CI aims at 20
-minutes. The landing of commit 0292406, whose CI also ran ECO 1's lock, design and bench checks, passed CI in 1,693 s (28.2 minutes). The CI of release 1.0.1 has not been timed by itself: its known misses take 6 to 7 s in all, and ECO 1's checks are gone from it. In a clean clone with an empty HOME at eight threads it took 1,479 s
+minutes. The landing of commit 0292406, whose CI also ran ECO 1's lock, design and bench checks, passed CI in 1,693 s (28.2 minutes). On commit 5d54edd, of release 1.0.1, CI passed in a clean clone with an empty HOME at eight threads in 732 s (12.2 minutes), alone on the machine, with its known misses failing as listed. Its synthesis and layout stages then took a few minutes, as did those of R42 and R43, against most of the 4,753 s of R38 and R39 on the same inputs; why is not established, so a first run on another machine may take longer. In a clean clone with an empty HOME at eight threads it took 1,479 s
 (24.7 minutes) on commit 168bd91 alone on the machine, of which the sign-off
 command's function checks took 948 s, most of it the mutant check, and its
 early checks on the placed layout 392 s; and 1,595 s (26.6 minutes) on the
