@@ -53,27 +53,29 @@ def read_netlist(path):
                 net = pins.get(pin)
                 inverted = False
                 for _ in range(64):
-                    if net not in drivers:
+                    inverts = inversion(drivers[net][0]) if net in drivers else None
+                    if inverts is None:
                         break
-                    driver = drivers[net][0]
-                    if re.match(r"(BUF|HB)", driver):
-                        pass
-                    elif re.match(r"(CK)?INV", driver):
-                        inverted = not inverted
-                    else:
-                        break
+                    inverted ^= inverts
                     net = drivers[net][1].get("A")
                 if net == "test_mode" and not inverted:
                     pins["test_mode_pin"] = pin
     return cells, loads, alias
 
 
+def inversion(master):
+    """Whether a buffer, hold buffer or inverter inverts; None for other cells."""
+    if re.match(r"(BUF|HB)", master):
+        return False
+    if re.match(r"(CK)?INV", master):
+        return True
+    return None
+
+
 def passes_through(master, pin, pins):
     """Cells that the chain may cross, and whether they invert."""
-    if re.match(r"(BUF|HB)", master) and pin == "A":
-        return False
-    if re.match(r"(CK)?INV", master) and pin == "A":
-        return True
+    if pin == "A" and inversion(master) is not None:
+        return inversion(master)
     if master.startswith("AND2") and "test_mode_pin" in pins and pin != pins["test_mode_pin"]:
         return False
     return None
@@ -112,7 +114,7 @@ def clock_root(name, cells):
         master, pins = cells[driver]
         if master.startswith("ICG"):
             net = pins.get("CLK")
-        elif re.match(r"(BUF|HB|(CK)?INV)", master):
+        elif inversion(master) is not None:
             net = pins.get("A")
         else:
             return f"{driver}/{master}"
