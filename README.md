@@ -67,7 +67,7 @@ R40 and R41. The testbench figures come from the sign-off runs' bench check.
 | Port register skew, clock slew | within 62.5 ps of the mean, at most 60 ps at TT | 29.0 ps and 32.9 ps (`base`); 23.0 ps and 33.0 ps (`narrow`) | sign-off clocks | met |
 | Throughput under a permutation, flits in and out per cycle | 8.0 and 8.0 | 8.0 and 8.0 | testbench `workload` run | met |
 | Throughput when destinations change with every packet, inputs in step | 8.0 and 8.0 | 8.0 and 8.0 | testbench `shuffle` run | met |
-| Throughput when destinations change with every packet, inputs out of step | 8.0 and 8.0 | 7.75 in, 7.72 out (`shuffle_offset`); 6.00 in, 5.99 out at worst (`out_of_step`, seeds 5, 2 and 78) | `make known-misses` in the four-state simulator; `make throughput-sweep` over seeds 1 to 100 | open |
+| Throughput when destinations change with every packet, inputs out of step | 8.0 and 8.0 | 7.75 in, 7.72 out (`shuffle_offset`); 6.00 in, 5.99 out at worst (`out_of_step`, seeds 5, 2 and 78) | `make known-misses` in the four-state simulator (CI on commit 5d54edd); `make throughput-sweep` over seeds 1 to 100 (commit c86f528) | open |
 | Head latency | at most 8 cycles | 6 cycles | testbench `latency` run | met |
 | Cells | about 50,000 (bound 150,000) | 68,516 after synthesis | sign-off size | met |
 | SLVT share | at most 35% of cells | 6.9% (`base`), 3.1% (`narrow`) of the routed cells | own check | met |
@@ -81,7 +81,7 @@ R40 and R41. The testbench figures come from the sign-off runs' bench check.
 | Clock-domain crossings | listed schemes only | none unlisted | sign-off crossings | met |
 | DRC, LVS | no marker beyond a stock block's | 0 markers, LVS clean, in both revisions | sign-off drc and lvs | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30, and 20 of 20 with the `header_top` run as an extra bench; 19 of 20 by the design's own bench alone | sign-off coverage and mutants | met |
-| Error counters | ERR_HDR and ERR_CREDIT stop at 0xFFFF | every input's ERR_CREDIT held at 65,535 (`errors` run), every ERR_HDR at 65,535 (`header_top`) | sign-off bench and extra bench; `make long-runs` | met |
+| Error counters | ERR_HDR and ERR_CREDIT stop at 0xFFFF | every input's ERR_CREDIT held at 65,535 (`errors` run), every ERR_HDR at 65,535 (`header_top`) | sign-off bench and extra bench (R42, R43); `make long-runs` in the four-state simulator (CI on commit 5d54edd) | met |
 
 ## What is closed and what is open
 
