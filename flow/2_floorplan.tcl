@@ -36,13 +36,12 @@ foreach inst [$block getInsts] {
 }
 
 # The base die is r = 1.5 wide to 1 high, and its core, a margin m inside,
-# holds the netlist at the base utilization. With H the die height,
+# holds the outline area at the base utilization. With H the die height,
 # (r H - 2 m)(H - 2 m) = A_core, so
 #   H = (m (r + 1) + sqrt(m^2 (r - 1)^2 + r A_core)) / r.
 # H is rounded so that the core holds an even number of rows, and the core
 # width r H - 2 m is then a whole number of sites. The narrow variant keeps
-# the height and cuts the east side down to its own utilization. Both are
-# sized for the outline's area, not this netlist's.
+# the height, and its east edge holds this netlist at its own utilization.
 set design_area  [expr {$cell_area + $macro_area}]
 set base_core    [expr {$outline_area / ([dict get $utilization base] / 100.0)}]
 set die_h_exact  [expr {($core_margin * ($die_aspect + 1) +
@@ -52,11 +51,18 @@ set core_h       [snap [expr {$die_h_exact - 2 * $core_margin}] [expr {2 * $row_
 set die_h        [expr {$core_h + 2 * $core_margin}]
 set base_die_w   [expr {$die_aspect * $die_h}]
 set base_w       [snap [expr {$base_die_w - 2 * $core_margin}] $site_width]
-set narrow_w     [snap [expr {$outline_area / ([dict get $utilization narrow] / 100.0) / $core_h}] \
+set narrow_w     [snap [expr {$design_area / ([dict get $utilization narrow] / 100.0) / $core_h}] \
                        $site_width]
 set core_w       [expr {$variant eq "narrow" ? $narrow_w : $base_w}]
 set die_w        [expr {$core_w + 2 * $core_margin}]
-set narrow_die_w [expr {$narrow_w + 2 * $core_margin}]
+# North and south pins span the die width that the outline area takes at the
+# narrow utilization, which lies inside both outlines.
+set pin_span_w   [expr {[snap [expr {$outline_area / ([dict get $utilization narrow] / 100.0) / $core_h}] \
+                             $site_width] + 2 * $core_margin}]
+if {$pin_span_w > $die_w} {
+  stage_fail [format "outline: the north and south pins span %.3f um, beyond the die's %.3f um" \
+                $pin_span_w $die_w]
+}
 if {abs($base_w + 2 * $core_margin - $base_die_w) > 1e-6} {
   stage_fail [format "outline: base core %.3f um is off the site grid" $base_w]
 }
@@ -204,11 +210,10 @@ proc on_track {layer coord axis} {
   return [microns [expr {$origin + $track * $step}]]
 }
 
-# North and south pins span the narrow outline in both variants, so they
-# keep their places when the east strip is cut.
+# North and south pins keep their places in both variants.
 set edge_span(west)  [list $pin_corner_keep [expr {$die_h - $pin_corner_keep}]]
 set edge_span(east)  $edge_span(west)
-set edge_span(north) [list $pin_corner_keep [expr {$narrow_die_w - $pin_corner_keep}]]
+set edge_span(north) [list $pin_corner_keep [expr {$pin_span_w - $pin_corner_keep}]]
 set edge_span(south) $edge_span(north)
 
 set placed_pins 0

@@ -50,9 +50,10 @@ set site_name      asap7sc7p5t
 set site_width     0.054
 set row_height     0.27
 set utilization    {base 44.0 narrow 48.0}
-# The outline is sized for the frozen netlist of release 1.0 (cells
-# 11,289.7 um2 and banks 2,247.2 um2), so that a release with mended RTL
-# keeps its die and pins and can replace it in the chip's floorplan.
+# The base outline and the span of the north and south pins are sized for
+# the frozen netlist of release 1.0 (cells 11,289.7 um2 and banks
+# 2,247.2 um2), so that a release with mended RTL keeps the base die and
+# every fixed pin. The narrow east edge is placed for the netlist laid out.
 set outline_area   13536.9
 set die_aspect     1.5
 set core_margin    4.32

@@ -25,8 +25,8 @@ reason = "the narrow revision is laid out from the same scan-inserted netlist as
 # scan-inserted netlist at 48% (specification, Section 9.1).
 [[goal]]
 figure = "core_area_um2"
-max    = 28200
+max    = 28407
 
 [[goal]]
 figure = "die_area_um2"
-max    = 31217
+max    = 31437
