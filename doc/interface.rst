@@ -315,10 +315,14 @@ configuration from the APB registers and checks it (Section 7.3), and gives
 every input its two spare chunks. It holds every credit for at least 32 cycles,
 until the configuration is accepted and until the spares are in place. At the
 nominal clocks, with ``presetn`` high, the first credits leave within 50
-cycles after ``rst_n`` rises. It then
-opens the ports and returns each input's reservation as credits, one per cycle
-on each link, in VC order 0, 1, 2 on torus links. Every sender therefore starts
-from zero.
+cycles after ``rst_n`` rises, or within 80 if ``rst_n`` asserted again during
+the configuration fetch of the release before. The core starts the next
+fetch only once the cut fetch's request has been seen to fall on the APB side
+and its acknowledge has fallen and crossed back; by the synchronizers' delays
+the first credit then leaves at most about 75 cycles after the last rise of
+``rst_n``. The core then opens the ports and returns each input's reservation
+as credits, one per cycle on each link, in VC order 0, 1, 2 on torus links.
+Every sender therefore starts from zero.
 
 6.2 Each reset alone
 --------------------
@@ -340,8 +344,10 @@ reset or loading                   RUNNING = 0 until the ports open or the check
                                    counter read returns 0 with no wait state, and a
                                    write to an ERR register completes with no wait
                                    state and ``apb_pslverr`` = 0 and clears nothing.
-                                   The APB side sees a core reset from the second or
-                                   third ``pclk`` edge after ``rst_n`` falls.
+                                   The APB side sees a core reset of at least one
+                                   ``pclk`` period from the second or third ``pclk``
+                                   edge after ``rst_n`` falls. It may miss a shorter
+                                   one, or see it only after an access has begun.
 Counter read waiting when          Completes with data 0 once the APB side sees the core
 ``rst_n`` asserts                  reset, without waiting for the snapshot.
 Write to an ERR register waiting   Completes with ``apb_pslverr`` = 0 once the APB side
@@ -356,7 +362,8 @@ first cycles after ``rst_n`` rises ``pclk`` edge after the third ``clk`` edge af
                                    after the synchronized release, before the ports
                                    open) stays counted, and a later read returns it. A
                                    write whose access phase begins later waits and
-                                   clears as in Section 7.2. At the nominal clocks an
+                                   clears as in Section 7.2. At the nominal clocks,
+                                   after a core reset that the APB side sees, an
                                    access phase that begins up to 12.5 ns after
                                    ``rst_n`` rises sees the core in reset, and one that
                                    begins 23.75 ns or more after sees it released.

@@ -184,10 +184,9 @@ Other known weaknesses:
   `presetn` rises, because the synchronizer may take two or three edges. In
   release 1.1 only core resets of about 6.5 ns or less can show the old
   clear fault; the 10 and 20 ns cases pass on the old RTL too.
-* A core reset shorter than about one `pclk` period may be missed by the APB
-  side, or seen only after a request has been raised, so a write in the
-  first cycles after such a reset can take wait states where the interface
-  says none. This is as in release 1.0.
+* The APB side's view of a core reset shorter than one `pclk` period is
+  given in the Interface Specification, Section 6.2. This is as in release
+  1.0.
 * The release 1.1 patch drops a clear in the first 16 cycles after a core
   release, a window that needs 13 to 19 cycles at the nominal clocks. It and
   the configuration handshake's argument rest on the ratio of the two
