@@ -454,8 +454,9 @@ The findings are listed below.
        returns late in the same way. The inputs then miss chunk slots, and
        the out-of-step target of eight flits in and out is missed: 7.75 in
        and 7.72 out in the ``shuffle_offset`` run, and 6.00 in and 5.99 out at
-       worst when every output is offered fresh permutations at wider
-       offsets, with every input held.
+       worst at the ``out_of_step`` run's offsets when every output is
+       offered fresh permutations, with every input held; other offsets go
+       lower (specification, Section 5.3).
      - high
      - No fix in this design. Full rate there needs a pool of about eleven
        chunks on each injection port and more on the torus VCs. The buffer

@@ -213,9 +213,15 @@ bypassed with a loop of 15 cycles, and both ports take 1.00.
 The torus inputs are held by the same wait, because a torus sender's credit
 on each VC returns only as its chunks leave. With destinations that change
 with every packet, the inputs out of step and every output offered one flit
-per cycle, the router takes 6.00 flits per cycle at worst, and every input is
+per cycle, the router carries 6.00 flits per cycle in and 5.99 out at worst
+over seeds 1 to 100 at the offsets of the testbench's ``out_of_step`` run (3,
+23, 31, 5, 25, 2, 28 and 29 cycles for ``xp`` to ``mu1``), and every input is
 held, the injection ports to 0.52 and 0.60 and the torus inputs to 0.71 to
-0.88 flits per cycle (Penwortham-RTR Torus Router Specification, Section 5.3). Full rate on every
+0.88 flits per cycle at seed 5. Other offsets go lower, to 5.89 in and 5.90
+out over seeds 1 to 100 with offsets of 11, 1, 21, 29, 28, 15, 31 and 23
+cycles and the messaging units in chunk cycles 5 and 6 (the testbench with
+its offsets changed), and no worst case over offsets is known
+(Penwortham-RTR Torus Router Specification, Section 5.3). Full rate on every
 input is kept with the inputs in step.
 
 On injection the messaging unit must follow the per-chunk rule inside a packet

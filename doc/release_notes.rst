@@ -96,7 +96,8 @@ every input, because a chunk that waits behind other inputs' packets returns
 its credit later than the reservations cover (DR-41). The ``shuffle_offset``
 run takes 7.75 in and 7.72 out, and the ``out_of_step`` run, which offers
 every output fresh permutations at wider offsets, 6.00 in and 5.99 out at
-worst. The buffer budget stays at 128 chunks, the largest that the
+worst at its own offsets; other offsets go lower, to 5.89 in and 5.90 out
+seen (Penwortham-RTR Torus Router Specification, Section 5.3). The buffer budget stays at 128 chunks, the largest that the
 requirements allow, and the link rules' reservation floor takes 120 of them
 on the torus inputs, so this is a miss of the design. Both runs stay in
 ``make known-misses`` and CI, and the interface states the rate that a pool
@@ -181,8 +182,8 @@ The changes below are in the layout, the checks and the documents.
   spare list in the four-state simulator.
 * ``make known-misses`` passes only while each known-miss run fails with
   exactly its listed error lines. The ``out_of_step`` run measures the
-  out-of-step rate on every input, which the documents now give as 6.00
-  flits per cycle in and 5.99 out at worst, with every input held.
+  out-of-step rate on every input at its own offsets, 6.00 flits per cycle
+  in and 5.99 out at worst, with every input held.
 * ECO 1 (release 1.1) stays a patch that applies to the mended RTL, with its
   clear mended in the same way. Its layout stages are out of the build until
   they are made again on release 1.0.1.

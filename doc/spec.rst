@@ -590,8 +590,13 @@ The torus inputs are held by the same wait. A torus sender holds credit for
 whole packets on each VC, and the reservations of one VC cover its credit
 loop only while its chunks do not queue. Under destinations that change
 with every packet and inputs out of step, with each output offered one flit
-per cycle, the router carries 6.00 flits per cycle in and 5.99 out at worst,
-and every input is held (the ``out_of_step`` run, Section 11.1). The outputs
+per cycle, the router carries 6.00 flits per cycle in and 5.99 out at worst
+over seeds 1 to 100 at the ``out_of_step`` run's own offsets (3, 23, 31, 5,
+25, 2, 28 and 29 cycles for ``xp`` to ``mu1``), and every input is held
+(Section 11.1). Other offsets go lower, to 5.89 in and 5.90 out over seeds 1
+to 100 with offsets of 11, 1, 21, 29, 28, 15, 31 and 23 cycles and the
+messaging units in chunk cycles 5 and 6 (the testbench with its offsets
+changed), and no worst case over offsets is known. The outputs
 then idle for about a quarter of their cycles, a few of them with a packet
 waiting, because the inputs wait for credit whose chunks queue at other
 outputs. The rate is two-valued. With torus senders that alternate VC 0 and
@@ -1524,7 +1529,8 @@ run prints the first missed slot and the count of missed slots of each input
 up to the window end (22 on ``mu0``, 7 on ``mu1``, 2 on ``xp`` and 1 each on
 ``ym`` and ``zp``). The ``out_of_step`` run loads every output with fresh
 permutations at wider offsets and fails further, at 6.00 flits per cycle in
-and 5.99 out at worst, with every input held (Section 5.3). Both figures
+and 5.99 out at worst at its own offsets, with every input held; other
+offsets go lower (Section 5.3). Both figures
 depend on the seed and on the phase of ``pclk``, which moves the start of
 every run. Section 5.3 shows that no pool that the 128-chunk buffer can give
 the injection ports covers this wait. The buffer budget stays at 128 chunks,

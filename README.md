@@ -67,7 +67,7 @@ R40 and R41. The testbench figures come from the sign-off runs' bench check.
 | Port register skew, clock slew | within 62.5 ps of the mean, at most 60 ps at TT | 29.0 ps and 32.9 ps (`base`); 23.0 ps and 33.0 ps (`narrow`) | sign-off clocks | met |
 | Throughput under a permutation, flits in and out per cycle | 8.0 and 8.0 | 8.0 and 8.0 | testbench `workload` run | met |
 | Throughput when destinations change with every packet, inputs in step | 8.0 and 8.0 | 8.0 and 8.0 | testbench `shuffle` run | met |
-| Throughput when destinations change with every packet, inputs out of step | 8.0 and 8.0 | 7.75 in, 7.72 out (`shuffle_offset`); 6.00 in, 5.99 out at worst (`out_of_step`, seeds 5, 2 and 78) | `make known-misses` in the four-state simulator (CI on commit 5d54edd); `make throughput-sweep` over seeds 1 to 100 (commit c86f528) | open |
+| Throughput when destinations change with every packet, inputs out of step | 8.0 and 8.0 | 7.75 in, 7.72 out (`shuffle_offset`); 6.00 in and 5.99 out at worst over seeds 1 to 100 at the `out_of_step` run's own offsets (3, 23, 31, 5, 25, 2, 28 and 29 cycles for `xp` to `mu1`); other offsets go lower, to 5.89 in and 5.90 out over seeds 1 to 100 with offsets of 11, 1, 21, 29, 28, 15, 31 and 23 cycles and the messaging units in chunk cycles 5 and 6 (the testbench with its offsets changed), and no worst case over offsets is known | `make known-misses` in the four-state simulator (CI on commit 5d54edd); `make throughput-sweep` over seeds 1 to 100 (commit c86f528); the other offsets in run R44 | open |
 | Head latency | at most 8 cycles | 6 cycles | testbench `latency` run | met |
 | Cells | about 50,000 (bound 150,000) | 68,516 after synthesis | sign-off size | met |
 | SLVT share | at most 35% of cells | 6.9% (`base`), 3.1% (`narrow`) of the routed cells | own check | met |
@@ -122,9 +122,14 @@ Open items:
 
 * With the inputs out of step the router misses eight flits per cycle on
   every input. When every output is offered fresh permutations of 4-chunk
-  packets at wide offsets (the `out_of_step` run), it takes 6.00 flits per
-  cycle and carries 5.99 at worst, with the injection ports held to 0.52
-  and 0.60 and the torus inputs to 0.71 to 0.88. Over seeds 1 to 100 (`make
+  packets at wide offsets, it carries 6.00 flits per cycle in and 5.99 out
+  at worst over seeds 1 to 100 at the `out_of_step` run's own offsets (3,
+  23, 31, 5, 25, 2, 28 and 29 cycles for `xp` to `mu1`), with the injection
+  ports held to 0.52 and 0.60 and the torus inputs to 0.71 to 0.88 at seed
+  5. Other offsets go lower, to 5.89 in and 5.90 out over seeds 1 to 100
+  with offsets of 11, 1, 21, 29, 28, 15, 31 and 23 cycles and the messaging
+  units in chunk cycles 5 and 6 (the testbench with its offsets changed,
+  run R44), and no worst case over offsets is known. Over seeds 1 to 100 (`make
   throughput-sweep`), with torus senders that alternate VC 0 and VC 2, 51
   seeds settle at 6.00 to 6.64 flits in and 49 at 7.99 to 8.00; with
   senders that take VC 0 when they hold credit for the whole packet, all
