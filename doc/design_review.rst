@@ -179,7 +179,7 @@ The findings are listed below.
      - floorplan check in CI, flow runs
    * - DR-14
      - A north or south pin placed in the east strip of ``base`` (15.2 um in
-       the plan, 18.79 um as built) lies outside the ``narrow`` die, so the
+       the plan, 17.33 um as built) lies outside the ``narrow`` die, so the
        comparison of the fixed edges fails.
      - medium
      - North and south pins lie west of the ``narrow`` east edge less a

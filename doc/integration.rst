@@ -23,18 +23,10 @@ README.
 =========
 
 The outline is the die. Its origin is the south-west corner, and the core
-stands 4.32 um inside it on every side. The dimensions are given below.
-
-==============  ======================  ======================  ============
-Revision        Die (um)                Core (um)               Utilization
-==============  ======================  ======================  ============
-``base``        225.99 x 150.66         217.35 x 142.02         43.85%
-``narrow``      207.20 x 150.66         198.56 x 142.02         48.00%
-==============  ======================  ======================  ============
-
-``base`` is 1.5 wide to 1 high. ``narrow`` keeps the south-west corner, the
-height and the north, south and west edges, and its east edge stands 18.79 um
-further west.
+stands 4.32 um inside it on every side. ``base`` has a die of 225.99 x
+150.66 um, 1.5 wide to 1 high, around a core of 217.35 x 142.02 um at 44.17%
+utilization. ``narrow`` keeps the south-west corner, the height and the
+north, south and west edges; its outline is given in Section 10.
 
 3 Pins
 ======
@@ -201,8 +193,8 @@ in its own layout. What differs is listed below.
 ==============================  ==================================================
 Item                            ``narrow``
 ==============================  ==================================================
-Die                             207.20 x 150.66 um, the east edge 18.79 um west
-Core utilization                48.00%
+Die                             208.66 x 150.66 um, the east edge 17.33 um west
+Core                            200.02 x 142.02 um, at 48.00% utilization
 North, south and west pins      the same places and layers as ``base``
 East pins                       the same order and layers, moved with the edge
 Chains                          the same flops in the same order

@@ -170,9 +170,12 @@ while the request is up              held (DR-48).
 
 The changes below are in the layout, the checks and the documents.
 
-* The outline is sized for release 1.0's frozen netlist, so both revisions
-  keep release 1.0's die and pins. The mended netlist fills the cores to
-  44.17% and 48.35%.
+* ``base`` keeps release 1.0's die and pins, sized for release 1.0's frozen
+  netlist; the mended netlist fills its core to 44.17%. The ``narrow`` east
+  edge stands where its core holds the mended netlist at 48.00%: its die is
+  208.66 x 150.66 um, 1.46 um wider than release 1.0's, and its east pins
+  move with the edge in the same order and layers. Its north, south and west
+  pins keep release 1.0's places.
 * The layout's constraints time neither ``test_mode`` nor ``presetn`` to
   ``apb_pready`` and ``apb_pslverr``, which no sign-off mode sensitizes.
 * The testbench's ``pclk`` drifts against ``clk`` by 38 ps a period and
@@ -190,7 +193,7 @@ The changes below are in the layout, the checks and the documents.
 * The scan check follows the inverter pairs through which the layout's
   repair drives ``test_mode`` to the chain gates; before, it failed on the
   routed netlists of release 1.0.1 although their chains were whole.
-* Release 1.0.1 passed the sign-off command in both revisions (runs R42 and
-  R43), with the ``narrow`` utilization listed as a miss. The release bars
-  have not been run on it, and it has no tag.
+* Release 1.0.1 passed the sign-off command and the project's own checks in
+  both revisions (runs R45 and R46). The release bars have not been run on
+  it, and it has no tag.
 

@@ -874,29 +874,25 @@ follows from these relations::
 The core height is then rounded so that the core holds an even number of
 rows, and the core width to whole sites, which moves U by less than a fifth
 of a point. ``narrow`` keeps the height and the north, south and west edges,
-and its east edge is moved in until the core holds the same netlist at 48%.
-Its aspect is a consequence of the strip and not a target. The floorplan
-script applies these relations to the scan-inserted netlist and prints the
-outline. The banks take 8 x 8.36 um x 33.6 um = 2,247 um2.
+and its east edge is moved in until the core holds the netlist that it lays
+out at 48%. Its aspect is a consequence of the strip and not a target. The
+floorplan script applies these relations and prints the outline. The banks
+take 8 x 8.36 um x 33.6 um = 2,247 um2.
 
-The outline of the scan-inserted netlist of the frozen RTL (commit f50cebb)
-is given below (cells 11,289.7 um2, banks 2,247.2 um2).
+The base outline is sized for the scan-inserted netlist of release 1.0's
+frozen RTL (commit f50cebb; cells 11,289.7 um2, banks 2,247.2 um2) and stays
+so in later releases, so that a release with mended RTL replaces it in the
+chip's floorplan without moving a pin. The north and south pins span the die
+width that the same area takes at 48% (Section 9.3). The outlines of the
+scan-inserted netlist of release 1.0.1 (commit 8b9e5a1; cells 11,387.7 um2,
+banks 2,247.2 um2) are given below.
 
 =============  ========================  ========================  ==============
 Revision       Core (um)                 Die (um)                  Utilization
 =============  ========================  ========================  ==============
-``base``       217.35 x 142.02           225.99 x 150.66 (1.5:1)   43.85%
-``narrow``     198.56 x 142.02           207.20 x 150.66           48.00%
+``base``       217.35 x 142.02           225.99 x 150.66 (1.5:1)   44.17%
+``narrow``     200.02 x 142.02           208.66 x 150.66           48.00%
 =============  ========================  ========================  ==============
-
-The outline stays that of the frozen netlist of release 1.0 in later
-releases, so that a release with mended RTL replaces it in the chip's
-floorplan without moving a pin. The floorplan script therefore sizes the
-outline for the area given above, not for the netlist that it lays out. The
-netlist of release 1.0.1 (commit 8b9e5a1, cells 11,387.7 um2) fills the
-cores to 44.17% (``base``) and 48.35% (``narrow``). The narrow figure lies
-0.35 points above its target, beyond the 0.25 points that the project's
-utilization check allows, and is listed as open.
 
 The cell counts of synthesis so far are listed below.
 
@@ -974,8 +970,10 @@ use the horizontal layers M4 and M6, and north and south pins the vertical
 layers M5 and M7. The pitches are 48 nm on M4 and M5 and 64 nm on M6 and M7.
 ``narrow`` keeps north, south and west pins in place and layer, and moves the
 east pins with the edge in the same order and layer. North and south pins
-therefore lie west of the ``narrow`` east edge (x = 207.20 um) less the 6 um
-corner keep-out in both revisions (see DR-14).
+span, in both revisions, the die width that release 1.0's netlist takes at
+48% (207.20 um) less the 6 um corner keep-out at each end, and therefore lie
+west of the ``narrow`` east edge (x = 208.66 um) less that keep-out (see
+DR-14).
 
 The pins per edge and the edge lengths of ``base`` are compared below.
 

@@ -60,6 +60,9 @@ R40    0537ba9   GDS, s.-off  +72.83          0            +14.84    0          
 R41    0537ba9   GDS, s.-off  +25.84          0            +15.00    0          0      15,464
 R42    47b8252   GDS, s.-off  +72.83          0            +14.84    0          0      15,582
 R43    47b8252   GDS, s.-off  +25.84          0            +15.00    0          0      15,464
+R44    27dedfe   bench        n/a             n/a          n/a       n/a        n/a    n/a
+R45    27dedfe   GDS, s.-off  +72.83          0            +14.84    0          0      15,582
+R46    27dedfe   GDS, s.-off  +44.17          0            +14.93    0          0      15,505
 =====  ========  ===========  ==============  ===========  ========  =========  =====  ==========
 
 R01 ran on the RTL before its first commit. R02's setup figure is the whole
@@ -111,7 +114,14 @@ files; their global route reports 315 and 516 tracks over the capacity held
 back over the banks, with no edge short of tracks. Their area is the last
 stage's design area, with the banks.
 
+R44 to R46 are recorded in *R44 to R46 Out-of-step offsets and the narrow
+outline*. R44 is the ``out_of_step`` run at other offsets, seeds 1 to 100.
+R45 (``base``) and R46 (``narrow``) are a flow to GDS and a sign-off run
+each, with the ``narrow`` east edge placed for the mended netlist at 48%.
+R45 has R42's final DEF file. Their global route reports 315 and 328 tracks
+over the capacity held back over the banks, with no edge short of tracks.
+
 ``signoff.csv`` in this folder holds the main figures of the last full
-sign-off run of each revision (R42 and R43, whose figures equal those of R38
-to R41). The sign-off command writes it when it runs with ``--record``, and
+sign-off run of each revision (R45 and R46; R45's equal those of R38 to
+R43). The sign-off command writes it when it runs with ``--record``, and
 compares later runs with it.

@@ -12,8 +12,10 @@ static fault avoidance. The block is one level, `torus_router`, in ASAP7, with
 full scan and clock gating, and is delivered in two revisions from one frozen,
 scan-inserted netlist: `base` (44% utilization) and `narrow` (an east strip
 removed, 48%). Release 1.0.1 mends three faults of release 1.0's RTL and is
-laid out again in both revisions with release 1.0's outlines and pins;
-both revisions pass the sign-off command (runs R42 and R43), and the own checks list one miss, the `narrow` utilization. Release 1.1 adds ECO 1, which lets an APB write clear an
+laid out again in both revisions, `base` with release 1.0's outline and pins
+and `narrow` with its east edge where its core holds the mended netlist at
+48%; both revisions pass the sign-off command and the project's own checks
+(runs R45 and R46). Release 1.1 adds ECO 1, which lets an APB write clear an
 error counter and adds spare cells. Its patch applies to the mended RTL, but
 its layout was built only on release 1.0's routed layouts and is not signed
 off (see Release 1.1).
@@ -21,7 +23,8 @@ off (see Release 1.1).
 ![Routed base layout](doc/layout.png)
 
 The picture shows the routed `base` layout of release 1.0.1, as built by
-runs R40 to R43 (commits 0537ba9 and 47b8252, the same final DEF file);
+runs R40 to R45 (commits 0537ba9, 47b8252 and 27dedfe, the same final DEF
+file);
 `make doc/layout.png` makes it.
 [doc/layout_placed.png](doc/layout_placed.png) shows the same layout placed,
 with cells and banks and no wires. Only registers keep their unit's name in
@@ -48,40 +51,40 @@ doc/eco1_layout.png` makes it.
 
 ## Targets and results
 
-The figures below come from runs R42 (`base`) and R43 (`narrow`), each a full
+The figures below come from runs R45 (`base`) and R46 (`narrow`), each a full
 run of the sign-off command with `--record` on the routed layout of the
 mended RTL of release 1.0.1, which `make signoff` rebuilt in a clean clone of
-commit 47b8252 with an empty build folder (record
-[R34 to R43 The mended RTL of release 1.0.1](runs/r15_rtl_mends_signoff.rst)),
-unless the row says otherwise. Their final DEF files (md5 e2b5f878 and
-b9ba5673) are those of R38 to R41, and their recorded figures equal those of
-R40 and R41. The testbench figures come from the sign-off runs' bench check.
+commit 27dedfe with an empty build folder (record
+[R44 to R46 Out-of-step offsets and the narrow outline](runs/r16_narrow_outline_signoff.rst)),
+unless the row says otherwise. The final DEF files have md5 e2b5f878
+(`base`, the same as R38 to R43) and e24913ea (`narrow`). The testbench
+figures come from the sign-off runs' bench check.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | +91.7 ps (`base`), +47.8 ps (`narrow`) | sign-off slack | met |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +12.1 ps (`base`), +9.7 ps (`narrow`), both at FF | sign-off slack | met |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | +91.7 ps (`base`), +60.3 ps (`narrow`) | sign-off slack | met |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +12.1 ps (`base`), +13.1 ps (`narrow`), both at FF | sign-off slack | met |
 | APB clock | 100 MHz, asynchronous | crossings bounded by 1.25 ns, all listed and synchronizer-clean | sign-off sdc and crossings | met |
-| Modes | functional, scan shift 100 MHz | both timed; shift setup +379.1 ps (`base`), +465.1 ps (`narrow`) at SS | sign-off slack | met |
+| Modes | functional, scan shift 100 MHz | both timed; shift setup +379.1 ps (`base`), +344.7 ps (`narrow`) at SS | sign-off slack | met |
 | Port budgets X/Y, Z, east, APB | 625, 680, 812 ps, 4 ns | in the constraints, timed; timing models within every budget, slow and fast | sign-off sdc and slack, `make model-ports` | met |
-| Port register skew, clock slew | within 62.5 ps of the mean, at most 60 ps at TT | 29.0 ps and 32.9 ps (`base`); 23.0 ps and 33.0 ps (`narrow`) | sign-off clocks | met |
+| Port register skew, clock slew | within 62.5 ps of the mean, at most 60 ps at TT | 29.0 ps and 32.9 ps (`base`); 26.2 ps and 36.4 ps (`narrow`) | sign-off clocks | met |
 | Throughput under a permutation, flits in and out per cycle | 8.0 and 8.0 | 8.0 and 8.0 | testbench `workload` run | met |
 | Throughput when destinations change with every packet, inputs in step | 8.0 and 8.0 | 8.0 and 8.0 | testbench `shuffle` run | met |
 | Throughput when destinations change with every packet, inputs out of step | 8.0 and 8.0 | 7.75 in, 7.72 out (`shuffle_offset`); 6.00 in and 5.99 out at worst over seeds 1 to 100 at the `out_of_step` run's own offsets (3, 23, 31, 5, 25, 2, 28 and 29 cycles for `xp` to `mu1`); other offsets go lower, to 5.89 in and 5.90 out over seeds 1 to 100 with offsets of 11, 1, 21, 29, 28, 15, 31 and 23 cycles and the messaging units in chunk cycles 5 and 6 (the testbench with its offsets changed), and no worst case over offsets is known | `make known-misses` in the four-state simulator (CI on commit 5d54edd); `make throughput-sweep` over seeds 1 to 100 (commit c86f528); the other offsets in run R44 | open |
 | Head latency | at most 8 cycles | 6 cycles | testbench `latency` run | met |
 | Cells | about 50,000 (bound 150,000) | 68,516 after synthesis | sign-off size | met |
-| SLVT share | at most 35% of cells | 6.9% (`base`), 3.1% (`narrow`) of the routed cells | own check | met |
-| Outline | die 1.5:1 at 44%, `narrow` 48% | release 1.0's outlines: die 225.99 x 150.66 um (1.5:1), core at 44.17%; `narrow` die 207.20 x 150.66 um, core at 48.35% | own check | met (`base`), missed by 0.35 points (`narrow`) |
-| Die area | at most 34,048 um2 (`narrow` at most 31,217 um2) | 34,048 um2 (`base`), 31,216 um2 (`narrow`) | sign-off goals | met |
+| SLVT share | at most 35% of cells | 6.9% (`base`), 2.9% (`narrow`) of the routed cells | own check | met |
+| Outline | die 1.5:1 at 44%, `narrow` 48% | `base` die 225.99 x 150.66 um (1.5:1, release 1.0's), core 217.35 x 142.02 um at 44.17%; `narrow` die 208.66 x 150.66 um, core 200.02 x 142.02 um at 48.00% | own check | met |
+| Die area | at most 34,048 um2 (`narrow` at most 31,437 um2) | 34,048 um2 (`base`), 31,436 um2 (`narrow`) | sign-off goals | met |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | signals on M2 to M7, supplies on M8 and M9 | sign-off routing | met |
-| Static IR drop | 3% per rail, 5 mW per bank | 1.72% VDD, 1.49% VSS (`base`); 1.70%, 1.50% (`narrow`) | sign-off ir | met |
-| Power at the workload | (recorded) | 86.75 mW (`base`), 86.80 mW (`narrow`), `lockstep` run, TT | sign-off power | recorded |
-| Full scan, 9 chains | every flop but the reset synchronizers | 16,485 flops on 9 chains, stitched once, the same order in both revisions, traced and shifted on the scan netlist and on both routed netlists (R42, R43) | own check | met |
+| Static IR drop | 3% per rail, 5 mW per bank | 1.72% VDD, 1.49% VSS (`base`); 1.73%, 1.49% (`narrow`) | sign-off ir | met |
+| Power at the workload | (recorded) | 86.75 mW (`base`), 87.23 mW (`narrow`), `lockstep` run, TT | sign-off power | recorded |
+| Full scan, 9 chains | every flop but the reset synchronizers | 16,485 flops on 9 chains, stitched once, the same order in both revisions, traced and shifted on the scan netlist and on both routed netlists (R45, R46) | own check | met |
 | One netlist for both revisions | only sizing, buffering and swaps of like pins | frozen logic against the scan netlist (`base`) and against the routed `base` with its pin order (`narrow`) | sign-off frozen | met |
 | Clock-domain crossings | listed schemes only | none unlisted | sign-off crossings | met |
 | DRC, LVS | no marker beyond a stock block's | 0 markers, LVS clean, in both revisions | sign-off drc and lvs | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30, and 20 of 20 with the `header_top` run as an extra bench; 19 of 20 by the design's own bench alone | sign-off coverage and mutants | met |
-| Error counters | ERR_HDR and ERR_CREDIT stop at 0xFFFF | every input's ERR_CREDIT held at 65,535 (`errors` run), every ERR_HDR at 65,535 (`header_top`) | sign-off bench and extra bench (R42, R43); `make long-runs` in the four-state simulator (CI on commit 5d54edd) | met |
+| Error counters | ERR_HDR and ERR_CREDIT stop at 0xFFFF | every input's ERR_CREDIT held at 65,535 (`errors` run), every ERR_HDR at 65,535 (`header_top`) | sign-off bench and extra bench (R45, R46); `make long-runs` in the four-state simulator (CI on commit 5d54edd) | met |
 
 ## What is closed and what is open
 
@@ -100,23 +103,20 @@ Both revisions are built from one scan-inserted netlist, whose chains are
 stitched once before either floorplan, and the layout keeps its logic. The
 base die is exactly 1.5:1, sized at 44% for release 1.0's netlist and rounded
 to whole row pairs; `narrow` keeps the height and the north, south and west
-pins and takes 18.79 um off the east edge. Release 1.0.1 keeps both outlines,
-and its mended netlist fills the cores to 44.17% and 48.35%. The bank rows stand apart by a
-corridor, and the core M5 straps stand every 5.4 um.
+pins and takes 17.33 um off the east edge, so that its core holds the
+netlist that it lays out at 48% (outlines in the targets table). The bank
+rows stand apart by a corridor, and the core M5 straps stand every 5.4 um.
 
-Sign-off: `make signoff SIGNOFF_ARGS=--record` ran end to end from a clean
-clone of commit 47b8252 with an empty build folder, as runs R42 (`base`) and
-R43 (`narrow`). Both end in SIGNOFF PASS, with 29 checks passed each and
-antenna, rebuilt, levels, faults and record not applicable. Of the project's
-own checks on the routed layouts, scan shift through all nine chains, the
-reset check, the SLVT share and the timing models' port times pass in both
-revisions; utilization passes on `base` and fails on `narrow` (below). The
-narrow floorplan check passes, and the pin comparison fails on its damaged
-input, as it must. The same layouts signed off in R38 to R41, where the scan
-check failed on both routed netlists because its trace did not follow the
-inverter pair through which the layout drives `test_mode` to six chain
-gates; the trace was mended in commit 47b8252 and seen to fail on a chain
-gate opened by `test_mode`'s complement.
+Sign-off: `make signoff SIGNOFF_ARGS=--record SIGNOFF_SIDE_BY_SIDE=1` ran
+end to end from a clean clone of commit 27dedfe with an empty build folder,
+as runs R45 (`base`) and R46 (`narrow`), and passed. Both sign-off runs end
+in SIGNOFF PASS, with 29 checks passed each and antenna, rebuilt, levels,
+faults and record not applicable. The project's own checks on the routed
+layouts pass in both revisions: scan shift through all nine chains, the
+reset check, utilization (44.17% and 48.00%), the SLVT share and the timing
+models' port times. The narrow floorplan check passes, with every north,
+south and west pin where `base` has it, and the pin comparison fails on its
+damaged input, as it must.
 
 Open items:
 
@@ -145,13 +145,7 @@ Open items:
   `make known-misses` (in CI too), which passes only while each fails with
   exactly its listed error lines, and each has a row in `signoff/pending`.
   A derivative with deeper two-port banks would close it.
-* The `narrow` core is filled to 48.35% against 48% with the project's
-  tolerance of 0.25 points, so the own utilization check fails on `narrow`
-  (row in `signoff/pending`). Release 1.0.1 keeps release 1.0's outlines,
-  so that it replaces release 1.0 without moving a pin, and its mends add
-  98 um2 of cells. A `narrow` outline at 48.00% would be 1.46 um wider and
-  over the revision's die-area goal. `base` is at 44.17%, within its check.
-* The placed setup is -73.0 ps (`base`) and -76.2 ps (`narrow`) before the
+* The placed setup is -73.0 ps (`base`) and -98.9 ps (`narrow`) before the
   clock tree, beyond the 5% of the period (62.5 ps) that the placed design
   should keep. The worst placed path in both revisions runs from a
   departure queue's room flag through the allocation into a departure
@@ -165,7 +159,7 @@ Open items:
 Other known weaknesses:
 
 * Mutants 4 and 28 survive the sign-off mutant check (28 of 30 caught, and
-  20 of 20 in control logic, R42 and R43; 19 of 20 by the design's own bench alone). Both are argued equivalent,
+  20 of 20 in control logic, R45 and R46; 19 of 20 by the design's own bench alone). Both are argued equivalent,
   not proved by a tool. The invariants that the arguments rest on are
   asserted by checkers bound into the RTL, in every run of the four-state
   simulator and in CI, but not in the sign-off command's runs, whose design
@@ -222,7 +216,7 @@ Other known weaknesses:
   held at 65535") before its errors are judged, so a failing run prints it
   too; the run still ends in BENCH FAIL, which is what every check reads.
 * The global route reports tracks over the capacity that it holds back over
-  the banks (315 in `base`, 516 in `narrow`), though no gcell edge is short
+  the banks (315 in `base`, 328 in `narrow`), though no gcell edge is short
   of real tracks and detailed routing ends with 0 markers.
 * The allocation model grants the bypass only in a head's first cycle and
   taps the second staging register; the RTL's second cycle (DR-32) is covered
@@ -252,10 +246,13 @@ gate. The layout's constraints gain false paths from `test_mode` and
 `presetn` to `apb_pready` and `apb_pslverr`, which the layout times with
 `test_mode` free and neither sign-off mode sensitizes (commit 8721db0).
 Neither exception is in the sign-off constraints, whose modes hold
-`test_mode` by case analysis and time both ports. `make signoff` in a clean
-clone of commit 47b8252 with an empty build folder builds it, and the figures
-above come from that run (record
-[R34 to R43 The mended RTL of release 1.0.1](runs/r15_rtl_mends_signoff.rst)).
+`test_mode` by case analysis and time both ports. The `narrow` east edge
+follows the netlist that it lays out, so release 1.0.1's `narrow` die is
+1.46 um wider than release 1.0's, with its east pins moved with the edge
+(commit 27dedfe). `make signoff` in a clean clone of commit 27dedfe with an
+empty build folder builds it, and the figures above come from that run
+(records [R34 to R43 The mended RTL of release 1.0.1](runs/r15_rtl_mends_signoff.rst)
+and [R44 to R46 Out-of-step offsets and the narrow outline](runs/r16_narrow_outline_signoff.rst)).
 
 ## Release 1.1 (ECO 1), in progress
 
@@ -315,7 +312,7 @@ floorplan and global placement with the flow's constraint, macro and supply
 checks and the floorplan check; the equivalence check of the placed netlist
 against the RTL; and the sign-off command's early checks on the placed
 layout. `.ci/run` installs what it needs and calls it. CI aims at 20
-minutes. The landing of commit 0292406, whose CI also ran ECO 1's lock, design and bench checks, passed CI in 1,693 s (28.2 minutes). On commit 5d54edd, of release 1.0.1, CI passed in a clean clone with an empty HOME at eight threads in 732 s (12.2 minutes), alone on the machine, with its known misses failing as listed. Its synthesis and layout stages then took a few minutes, as did those of R42 and R43, against most of the 4,753 s of R38 and R39 on the same inputs; why is not established, so a first run on another machine may take longer. In a clean clone with an empty HOME at eight threads it took 1,479 s
+minutes. The landing of commit 4754218 passed CI in 724 s. The landing of commit 0292406, whose CI also ran ECO 1's lock, design and bench checks, passed CI in 1,693 s (28.2 minutes). On commit 5d54edd, of release 1.0.1, CI passed in a clean clone with an empty HOME at eight threads in 732 s (12.2 minutes), alone on the machine, with its known misses failing as listed. Its synthesis and layout stages then took a few minutes, as did those of R42, R43, R45 and R46, against most of the 4,753 s of R38 and R39 on the same inputs; why is not established, so a first run on another machine may take longer. In a clean clone with an empty HOME at eight threads it took 1,479 s
 (24.7 minutes) on commit 168bd91 alone on the machine, of which the sign-off
 command's function checks took 948 s, most of it the mutant check, and its
 early checks on the placed layout 392 s; and 1,595 s (26.6 minutes) on the
