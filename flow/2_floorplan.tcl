@@ -51,14 +51,17 @@ set core_h       [snap [expr {$die_h_exact - 2 * $core_margin}] [expr {2 * $row_
 set die_h        [expr {$core_h + 2 * $core_margin}]
 set base_die_w   [expr {$die_aspect * $die_h}]
 set base_w       [snap [expr {$base_die_w - 2 * $core_margin}] $site_width]
-set narrow_w     [snap [expr {$design_area / ([dict get $utilization narrow] / 100.0) / $core_h}] \
-                       $site_width]
+# Core width, on the site grid, that holds an area at the narrow utilization
+proc narrow_core_w {area core_h} {
+  global utilization site_width
+  return [snap [expr {$area / ([dict get $utilization narrow] / 100.0) / $core_h}] $site_width]
+}
+set narrow_w     [narrow_core_w $design_area $core_h]
 set core_w       [expr {$variant eq "narrow" ? $narrow_w : $base_w}]
 set die_w        [expr {$core_w + 2 * $core_margin}]
 # North and south pins span the die width that the outline area takes at the
 # narrow utilization, which lies inside both outlines.
-set pin_span_w   [expr {[snap [expr {$outline_area / ([dict get $utilization narrow] / 100.0) / $core_h}] \
-                             $site_width] + 2 * $core_margin}]
+set pin_span_w   [expr {[narrow_core_w $outline_area $core_h] + 2 * $core_margin}]
 if {$pin_span_w > $die_w} {
   stage_fail [format "outline: the north and south pins span %.3f um, beyond the die's %.3f um" \
                 $pin_span_w $die_w]

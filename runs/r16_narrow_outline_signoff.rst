@@ -116,3 +116,11 @@ without a failed step:
 The release bars were not run on these layouts. ECO 1's layout stages and
 its ``narrow`` configuration, made for release 1.0's databases and outline,
 stay out of the build and CI; commit 0292406 runs them.
+
+After these runs the floorplan script took the narrow core width from one
+procedure for both of its uses (the narrow edge and the pins' span), and the
+scan check's buffer rule was read once per cell. Both floorplan stages were
+rerun with that script on R45 and R46's netlist and wrote floorplan DEF
+files byte for byte equal to those of R45 and R46 (md5 795f646e and
+c0d06c8d); the later stages were not rerun. The scan check passed on both
+routed netlists and failed on both damaged inputs, as before.

@@ -74,8 +74,9 @@ def inversion(master):
 
 def passes_through(master, pin, pins):
     """Cells that the chain may cross, and whether they invert."""
-    if pin == "A" and inversion(master) is not None:
-        return inversion(master)
+    inverts = inversion(master) if pin == "A" else None
+    if inverts is not None:
+        return inverts
     if master.startswith("AND2") and "test_mode_pin" in pins and pin != pins["test_mode_pin"]:
         return False
     return None
