@@ -96,10 +96,11 @@ every input, because a chunk that waits behind other inputs' packets returns
 its credit later than the reservations cover (DR-41). The ``shuffle_offset``
 run takes 7.75 in and 7.72 out, and the ``out_of_step`` run, which offers
 every output fresh permutations at wider offsets, 6.00 in and 5.99 out at
-worst at its own offsets; other offsets go lower, to 5.89 in and 5.90 out
-seen (Penwortham-RTR Torus Router Specification, Section 5.3). The buffer budget stays at 128 chunks, the largest that the
-requirements allow, and the link rules' reservation floor takes 120 of them
-on the torus inputs, so this is a miss of the design. Both runs stay in
+worst at its own offsets; other offsets go lower (5.89 in and 5.90 out in
+run R44; Penwortham-RTR Torus Router Specification, Section 5.3). The buffer
+budget stays at 128 chunks, the largest that the requirements allow, and the
+link rules' reservation floor takes 120 of them on the torus inputs, so this
+is a miss of the design. Both runs stay in
 ``make known-misses`` and CI, and the interface states the rate that a pool
 sustains against the time that a chunk waits. Release 1.0 also has the three
 faults that release 1.0.1 mends. The README lists the open items.
